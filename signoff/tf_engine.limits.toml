@@ -1,0 +1,30 @@
+# Fit engine partition: the specification's limits.
+kind = "block"
+kit = "asap7"
+
+# Planned size is about 24,000 cells; the bar is twice that.
+cells = 48000
+
+[limits]
+# The 3% static drop is shared: 0.5% inside the engine, 2.5% in the top grid.
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+# Each SRAM is counted at 2.5 mW.
+macro_mw.fakeram_256x128 = 2.5
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
