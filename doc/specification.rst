@@ -30,7 +30,8 @@ drive all eight engines up the spine, with one valid per engine. The dispatcher 
 registered copy of each engine's cmb_ready, so no spine wire feeds its decision logic. It raises an
 engine's cmb_valid only when that engine's cmb_ready was high in the previous cycle and no transfer
 to it happened in that cycle. Configuration items from the ordered-access slot take priority over
-combinations. A constant or control write is broadcast to all eight engines in one cycle, and only
+combinations, and once the slot holds an item no combination is dispatched until the item has been
+issued, so a configuration item can never be starved. A constant or control write is broadcast to all eight engines in one cycle, and only
 when all eight can accept. A constant read goes to the engine named in its address.
 
 ``tf_spine_merge`` holds one 113-bit input register per engine in the south band and selects
