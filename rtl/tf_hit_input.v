@@ -1,0 +1,90 @@
+// Hit input buffer
+
+module tf_hit_input (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         hit_valid,
+    output wire         hit_ready,
+    input  wire [159:0] hit_data,
+
+    output wire         combination_valid,
+    output wire [159:0] combination_data,
+    input  wire         combination_take,
+    output wire         reject
+);
+
+    reg         ready;
+    reg         main_valid;
+    reg         main_reject;
+    reg [159:0] main_data;
+    reg         skid_valid;
+    reg         skid_reject;
+    reg [159:0] skid_data;
+
+    // Flag masks with two or more layers missing
+    wire [7:0] missing = ~hit_data[139:132];
+    wire       one_missing_at_most = ((missing & (missing - 8'd1)) == 8'd0);
+    wire       input_reject = ~one_missing_at_most;
+
+    // Handshakes
+    wire push = hit_valid & ready;
+    wire pop = main_valid & (main_reject | combination_take);
+    wire main_free = pop | ~main_valid;
+    wire load_main = main_free & (skid_valid | push);
+    wire load_skid = push & ~main_free;
+
+    // Control state
+    wire main_valid_next = main_free ? (skid_valid | push) : 1'b1;
+    wire skid_valid_next = main_free ? 1'b0 : (skid_valid | push);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ready <= 1'b0;
+            main_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            ready <= ~skid_valid_next;
+            main_valid <= main_valid_next;
+            skid_valid <= skid_valid_next;
+        end
+    end
+
+    // Main register
+    wire main_clock;
+
+    tf_clock_gate u_main_gate (
+        .clk         (clk),
+        .enable      (load_main),
+        .test_enable (scan_en),
+        .gated_clk   (main_clock)
+    );
+
+    always @(posedge main_clock) begin
+        main_reject <= skid_valid ? skid_reject : input_reject;
+        main_data <= skid_valid ? skid_data : hit_data;
+    end
+
+    // Skid register
+    wire skid_clock;
+
+    tf_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (load_skid),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clock)
+    );
+
+    always @(posedge skid_clock) begin
+        skid_reject <= input_reject;
+        skid_data <= hit_data;
+    end
+
+    // Outputs
+    assign hit_ready = ready;
+    assign combination_valid = main_valid & ~main_reject;
+    assign combination_data = main_data;
+    assign reject = main_valid & main_reject;
+
+endmodule

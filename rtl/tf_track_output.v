@@ -1,0 +1,79 @@
+// Track output buffer
+
+module tf_track_output (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         track_valid,
+    input  wire [111:0] track_data,
+    output wire         track_ready,
+
+    output wire         trk_valid,
+    input  wire         trk_ready,
+    output wire [111:0] trk_data
+);
+
+    reg         ready;
+    reg         main_valid;
+    reg [111:0] main_data;
+    reg         skid_valid;
+    reg [111:0] skid_data;
+
+    // Handshakes
+    wire push = track_valid & ready;
+    wire pop = main_valid & trk_ready;
+    wire main_free = pop | ~main_valid;
+    wire load_main = main_free & (skid_valid | push);
+    wire load_skid = push & ~main_free;
+
+    // Control state
+    wire main_valid_next = main_free ? (skid_valid | push) : 1'b1;
+    wire skid_valid_next = main_free ? 1'b0 : (skid_valid | push);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ready <= 1'b0;
+            main_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            ready <= ~skid_valid_next;
+            main_valid <= main_valid_next;
+            skid_valid <= skid_valid_next;
+        end
+    end
+
+    // Main register
+    wire main_clock;
+
+    tf_clock_gate u_main_gate (
+        .clk         (clk),
+        .enable      (load_main),
+        .test_enable (scan_en),
+        .gated_clk   (main_clock)
+    );
+
+    always @(posedge main_clock) begin
+        main_data <= skid_valid ? skid_data : track_data;
+    end
+
+    // Skid register
+    wire skid_clock;
+
+    tf_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (load_skid),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clock)
+    );
+
+    always @(posedge skid_clock) begin
+        skid_data <= track_data;
+    end
+
+    // Outputs
+    assign track_ready = ready;
+    assign trk_valid = main_valid;
+    assign trk_data = main_data;
+
+endmodule
