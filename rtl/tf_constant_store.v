@@ -1,0 +1,127 @@
+// Constant store: four SRAMs, gather network, offsets and word updates
+
+module tf_constant_store #(
+    parameter LANES = 8
+) (
+    input  wire                clk,
+    input  wire                rst_n,
+    input  wire                scan_en,
+
+    // SRAM requests of the next cycle
+    input  wire [31:0]         sram_address,
+    input  wire [3:0]          sram_enable,
+    input  wire [3:0]          sram_write,
+
+    // Gather stage controls
+    input  wire                gather_valid,
+    input  wire [5*LANES-1:0]  gather_select,
+    input  wire                offset_load,
+    input  wire                word_load,
+    input  wire [1:0]          word_sram,
+    input  wire                word_replace,
+    input  wire [1:0]          word_quarter,
+    input  wire [31:0]         word_data,
+
+    output reg  [16*LANES-1:0] lane_constant,
+    output reg  [16*11-1:0]    offsets,
+    output wire [31:0]         read_quarter
+);
+
+    reg [31:0]  address_register;
+    reg [3:0]   enable_register;
+    reg [3:0]   write_register;
+    reg [127:0] write_word;
+
+    wire [511:0] read_data;
+
+    wire gather_clk;
+    wire offset_clk;
+    wire word_clk;
+
+    // Register the SRAM inputs next to the macros
+    always @(posedge clk) begin
+        address_register <= sram_address;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            enable_register <= 4'd0;
+            write_register <= 4'd0;
+        end else begin
+            enable_register <= sram_enable;
+            write_register <= sram_write;
+        end
+    end
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : memory
+            tf_sram_256x128 u_sram (
+                .clk          (clk),
+                .chip_enable  (enable_register[bank]),
+                .write_enable (write_register[bank]),
+                .address      (address_register[8*bank+7:8*bank]),
+                .write_data   (write_word),
+                .read_data    (read_data[128*bank+127:128*bank])
+            );
+        end
+    endgenerate
+
+    // Gather one place per lane
+    tf_clock_gate u_gather_gate (
+        .clk         (clk),
+        .enable      (gather_valid),
+        .test_enable (scan_en),
+        .gated_clk   (gather_clk)
+    );
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : gather
+            wire [4:0] place = gather_select[5*lane+4:5*lane];
+            always @(posedge gather_clk) begin
+                lane_constant[16*lane+15:16*lane] <= read_data[16*place +: 16];
+            end
+        end
+    endgenerate
+
+    // Row offsets from words 16 and 17
+    tf_clock_gate u_offset_gate (
+        .clk         (clk),
+        .enable      (offset_load),
+        .test_enable (scan_en),
+        .gated_clk   (offset_clk)
+    );
+
+    always @(posedge offset_clk) begin
+        offsets <= {read_data[128+47:128], read_data[127:0]};
+    end
+
+    // Word for a read-modify-write or a read reply
+    wire [127:0] selected_word = read_data[128*word_sram +: 128];
+
+    reg [127:0] updated_word;
+    integer quarter;
+    always @* begin
+        updated_word = selected_word;
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
+            if (word_replace && word_quarter == quarter[1:0]) begin
+                updated_word[32*quarter +: 32] = word_data;
+            end
+        end
+    end
+
+    tf_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_load),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge word_clk) begin
+        write_word <= updated_word;
+    end
+
+    assign read_quarter = write_word[32*word_quarter +: 32];
+
+endmodule

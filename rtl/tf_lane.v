@@ -1,0 +1,101 @@
+// Multiplier lane, 16 x 16 signed, two stages
+
+module tf_lane (
+    input  wire        clk,
+    input  wire        scan_en,
+    input  wire        stage1_enable,
+    input  wire        stage2_enable,
+    input  wire [15:0] multiplicand,
+    input  wire [15:0] multiplier,
+    output reg  [31:0] product
+);
+
+    wire stage1_clk;
+    wire stage2_clk;
+
+    reg [31:0] partial_sum;
+    reg [31:0] partial_carry;
+
+    // Booth radix-4 digits of the multiplier
+    wire [16:0] multiplier_bits = {multiplier, 1'b0};
+    wire [16:0] multiplicand_once = {multiplicand[15], multiplicand};
+    wire [16:0] multiplicand_twice = {multiplicand, 1'b0};
+
+    wire [32*8-1:0] rows;
+    wire [7:0] negative;
+
+    genvar digit;
+    generate
+        for (digit = 0; digit < 8; digit = digit + 1) begin : booth
+            wire [2:0] group = multiplier_bits[2*digit+2:2*digit];
+            wire one = group[1] ^ group[0];
+            wire two = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+            wire [16:0] magnitude = one ? multiplicand_once : (two ? multiplicand_twice : 17'd0);
+            wire [16:0] term = group[2] ? ~magnitude : magnitude;
+            wire [31:0] extended = {{15{term[16]}}, term};
+            assign negative[digit] = group[2];
+            assign rows[32*digit+31:32*digit] = extended << (2 * digit);
+        end
+    endgenerate
+
+    // Add one for each negated row
+    wire [31:0] correction = {16'd0, 1'b0, negative[7], 1'b0, negative[6], 1'b0, negative[5], 1'b0, negative[4],
+                              1'b0, negative[3], 1'b0, negative[2], 1'b0, negative[1], 1'b0, negative[0]};
+
+    wire [31:0] row0 = rows[31:0];
+    wire [31:0] row1 = rows[63:32];
+    wire [31:0] row2 = rows[95:64];
+    wire [31:0] row3 = rows[127:96];
+    wire [31:0] row4 = rows[159:128];
+    wire [31:0] row5 = rows[191:160];
+    wire [31:0] row6 = rows[223:192];
+    wire [31:0] row7 = rows[255:224];
+
+    // Reduce nine rows to six
+    wire [31:0] level1_sum_a = row0 ^ row1 ^ row2;
+    wire [31:0] level1_carry_a = ((row0 & row1) | (row0 & row2) | (row1 & row2)) << 1;
+    wire [31:0] level1_sum_b = row3 ^ row4 ^ row5;
+    wire [31:0] level1_carry_b = ((row3 & row4) | (row3 & row5) | (row4 & row5)) << 1;
+    wire [31:0] level1_sum_c = row6 ^ row7 ^ correction;
+    wire [31:0] level1_carry_c = ((row6 & row7) | (row6 & correction) | (row7 & correction)) << 1;
+
+    // Reduce six rows to four
+    wire [31:0] level2_sum_a = level1_sum_a ^ level1_carry_a ^ level1_sum_b;
+    wire [31:0] level2_carry_a = ((level1_sum_a & level1_carry_a) | (level1_sum_a & level1_sum_b) | (level1_carry_a & level1_sum_b)) << 1;
+    wire [31:0] level2_sum_b = level1_carry_b ^ level1_sum_c ^ level1_carry_c;
+    wire [31:0] level2_carry_b = ((level1_carry_b & level1_sum_c) | (level1_carry_b & level1_carry_c) | (level1_sum_c & level1_carry_c)) << 1;
+
+    // Reduce four rows to three
+    wire [31:0] level3_sum = level2_sum_a ^ level2_carry_a ^ level2_sum_b;
+    wire [31:0] level3_carry = ((level2_sum_a & level2_carry_a) | (level2_sum_a & level2_sum_b) | (level2_carry_a & level2_sum_b)) << 1;
+
+    // Reduce three rows to two
+    wire [31:0] level4_sum = level3_sum ^ level3_carry ^ level2_carry_b;
+    wire [31:0] level4_carry = ((level3_sum & level3_carry) | (level3_sum & level2_carry_b) | (level3_carry & level2_carry_b)) << 1;
+
+    // Stage 1: carry-save rows
+    tf_clock_gate u_stage1_gate (
+        .clk         (clk),
+        .enable      (stage1_enable),
+        .test_enable (scan_en),
+        .gated_clk   (stage1_clk)
+    );
+
+    always @(posedge stage1_clk) begin
+        partial_sum <= level4_sum;
+        partial_carry <= level4_carry;
+    end
+
+    // Stage 2: product
+    tf_clock_gate u_stage2_gate (
+        .clk         (clk),
+        .enable      (stage2_enable),
+        .test_enable (scan_en),
+        .gated_clk   (stage2_clk)
+    );
+
+    always @(posedge stage2_clk) begin
+        product <= partial_sum + partial_carry;
+    end
+
+endmodule
