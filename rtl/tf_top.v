@@ -56,6 +56,16 @@ module tf_top (
         .rst_n     (reg_side_rst_n)
     );
 
+    // Engine resets, one register for each spine net, bypassed in scan shift
+    reg  [7:0] engine_reset_register;
+    wire [7:0] engine_rst_n;
+
+    always @(posedge clk) begin
+        engine_reset_register <= {8{core_rst_n}};
+    end
+
+    assign engine_rst_n = test_mode ? {8{rst_n}} : engine_reset_register;
+
     // Register port
     wire        access_strobe;
     wire        access_write;
@@ -172,7 +182,7 @@ module tf_top (
 
     tf_engine u_engine_0 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (engine_rst_n[0]),
         .cmb_valid (cmb_valid[0]),
         .cmb_ready (cmb_ready[0]),
         .cmb_kind  (cmb_kind),
@@ -189,7 +199,7 @@ module tf_top (
 
     tf_engine u_engine_1 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (engine_rst_n[1]),
         .cmb_valid (cmb_valid[1]),
         .cmb_ready (cmb_ready[1]),
         .cmb_kind  (cmb_kind),
@@ -206,7 +216,7 @@ module tf_top (
 
     tf_engine u_engine_2 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (engine_rst_n[2]),
         .cmb_valid (cmb_valid[2]),
         .cmb_ready (cmb_ready[2]),
         .cmb_kind  (cmb_kind),
@@ -223,7 +233,7 @@ module tf_top (
 
     tf_engine u_engine_3 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (engine_rst_n[3]),
         .cmb_valid (cmb_valid[3]),
         .cmb_ready (cmb_ready[3]),
         .cmb_kind  (cmb_kind),
@@ -240,7 +250,7 @@ module tf_top (
 
     tf_engine u_engine_4 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (engine_rst_n[4]),
         .cmb_valid (cmb_valid[4]),
         .cmb_ready (cmb_ready[4]),
         .cmb_kind  (cmb_kind),
@@ -257,7 +267,7 @@ module tf_top (
 
     tf_engine u_engine_5 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (engine_rst_n[5]),
         .cmb_valid (cmb_valid[5]),
         .cmb_ready (cmb_ready[5]),
         .cmb_kind  (cmb_kind),
@@ -274,7 +284,7 @@ module tf_top (
 
     tf_engine u_engine_6 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (engine_rst_n[6]),
         .cmb_valid (cmb_valid[6]),
         .cmb_ready (cmb_ready[6]),
         .cmb_kind  (cmb_kind),
@@ -291,7 +301,7 @@ module tf_top (
 
     tf_engine u_engine_7 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (engine_rst_n[7]),
         .cmb_valid (cmb_valid[7]),
         .cmb_ready (cmb_ready[7]),
         .cmb_kind  (cmb_kind),
