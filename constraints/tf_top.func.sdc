@@ -1,0 +1,79 @@
+# Track-fit top, functional mode
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk -period 888.9 [get_ports clk]
+create_clock -name reg_clk -period 20000 [get_ports reg_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold the test pins low
+# The layout flow runs without a mode and leaves scan_en free, so that the scan paths get hold repair.
+# scan_en itself is static in this mode and timed at the shift period in the other, so the flow does
+# not time it.
+set_case_analysis 0 [get_ports test_mode]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports scan_en]
+}
+
+# Drivers and loads of every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {trk_valid trk_data[*]}]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hit link on clk
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 355 [get_ports {hit_valid hit_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {hit_valid hit_data[*]}]
+set_output_delay {*}$core -max 355 [get_ports hit_ready]
+set_output_delay {*}$core -min 0 [get_ports hit_ready]
+
+# Track link on clk
+set_input_delay {*}$core -max 400 [get_ports trk_ready]
+set_input_delay {*}$core -min 0 [get_ports trk_ready]
+set_output_delay {*}$core -max 400 [get_ports {trk_valid trk_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {trk_valid trk_data[*]}]
+
+# Register port on reg_clk
+set register [at_mean_arrival reg_clk]
+set_input_delay {*}$register -max 10000 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$register -max 10000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Test pins at 30% of the period; chain 39 runs on reg_clk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 266.7 [get_ports [concat scan_en test_mode $core_scan_in]]
+set_input_delay {*}$core -min 0 [get_ports [concat scan_en test_mode $core_scan_in]]
+set_output_delay {*}$core -max 266.7 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$register -max 6000 [get_ports {scan_in[39]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$register -max 6000 [get_ports {scan_out[39]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[39]}]
+
+# Resets enter their synchronizers with no clock. The bound keeps the wire to the
+# first stage within one core period, and hold is meaningless for an asynchronous edge.
+set_max_delay -ignore_clock_latency 888.9 -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# The register-port handshake crosses both ways through two-stage synchronizers, and
+# the captured address, data and read data stay stable until the synchronised level
+# has been seen, two destination cycles later. One core period bounds every such path.
+set_max_delay -ignore_clock_latency 888.9 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 888.9 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

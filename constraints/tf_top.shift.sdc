@@ -1,0 +1,53 @@
+# Track-fit top, scan shift mode
+source /opt/signoff/sdc.tcl
+
+# Clocks from the tester
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Shift with every reset synchronizer bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads of every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {trk_valid trk_data[*]}]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Every clk port at 30% of the period
+set core [at_mean_arrival clk]
+set core_inputs [get_ports {hit_valid hit_data[*] trk_ready rst_n scan_en test_mode}]
+set core_outputs [get_ports {hit_ready trk_valid trk_data[*]}]
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# Every reg_clk port at 30% of the period
+set register [at_mean_arrival reg_clk]
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] reg_rst_n scan_in[39]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[39]}]
+set_input_delay {*}$register -max 3000 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set_output_delay {*}$register -max 3000 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs
+
+# The register-port handshake crosses both ways through two-stage synchronizers, and
+# the captured address, data and read data stay stable until the synchronized level
+# has been seen, two destination cycles later. One core period bounds every such path.
+set_max_delay -ignore_clock_latency 888.9 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 888.9 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
