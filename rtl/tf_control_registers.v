@@ -33,14 +33,14 @@ module tf_control_registers (
     localparam [1:0]  KIND_CONTROL_WRITE = 2'd2;
     localparam [1:0]  KIND_CONSTANT_READ = 2'd3;
 
-    // Core registers
+    // Hold the registers that the core reset clears
     reg [15:0] bin_shift_register;
     reg [9:0]  chi2_cut;
     reg [95:0] event_count;
     reg [2:0]  saturated;
     reg [3:0]  tag_counter;
 
-    // Ordered-access slot
+    // Hold the ordered-access slot
     reg        slot_busy;
     reg [1:0]  slot_kind;
     reg [3:0]  slot_tag;
@@ -68,7 +68,7 @@ module tf_control_registers (
     wire slot_start = ordered & ~slot_busy;
     wire slot_refuse = ordered & slot_busy;
 
-    // Read multiplexer
+    // Select the read data
     always @(*) begin
         access_rdata = 32'd0;
         if (!constant_space) begin
@@ -86,7 +86,7 @@ module tf_control_registers (
         end
     end
 
-    // Replies that carry the slot's tag
+    // Complete the slot on replies with its tag
     wire [7:0] reply_source = 8'd1 << reply_engine;
     wire       reply_write = reply_data[36];
     wire [3:0] reply_tag = reply_data[35:32];
@@ -122,7 +122,7 @@ module tf_control_registers (
             count_event <= {sent_event, drop_event, reject_event};
     end
 
-    // Saturating event counters, cleared by any write
+    // Count events, saturate, clear on any write
     wire [2:0] count_clear = {3{register_write}} & {select_track, select_drop, select_reject};
 
     genvar c;
@@ -150,7 +150,7 @@ module tf_control_registers (
         end
     endgenerate
 
-    // Slot contents and status, kept through a core reset
+    // Keep the slot and status through a core reset
     always @(posedge clk) begin
         if (!port_rst_n) begin
             slot_busy <= 1'b0;
@@ -185,7 +185,7 @@ module tf_control_registers (
         end
     end
 
-    // Slot progress, restarted by either reset
+    // Restart the slot's progress on either reset
     always @(posedge clk) begin
         if (!core_rst_n || !port_rst_n) begin
             slot_issued <= 1'b0;
@@ -200,7 +200,7 @@ module tf_control_registers (
         end
     end
 
-    // Item to the dispatcher: data, quarter, word, sector, tag, control index 0
+    // Form the item for the dispatcher
     wire [31:0] item_payload = (slot_kind == KIND_CONSTANT_READ) ? 32'd0 : slot_data;
 
     assign item_valid = slot_busy & ~slot_issued;

@@ -29,24 +29,25 @@ module tf_dispatcher (
     reg [1:0]   kind;
     reg [159:0] data;
 
-    // Engines sure to have a free queue entry next cycle
+    // Find the engines sure to have a free queue entry next cycle
+    // cmb_ready is seen one cycle late, so an engine served in either of the last two cycles waits.
     wire [7:0] eligible = ready_seen & ~valid & ~valid_previous;
     wire       all_eligible = &eligible;
 
-    // Ordered item
+    // Issue the ordered item once its engines can take it
     wire [7:0] item_target = 8'd1 << item_engine;
     wire       item_target_eligible = |(eligible & item_target);
     wire       issue_item = item_valid & (item_broadcast ? all_eligible : item_target_eligible);
     wire [7:0] item_valid_next = item_broadcast ? 8'hff : item_target;
 
-    // Round-robin pick after the last engine served
+    // Pick round-robin after the last engine served
     wire [7:0] eligible_above = eligible & above_last;
     wire [7:0] first_above = eligible_above & (~eligible_above + 8'd1);
     wire [7:0] first_any = eligible & (~eligible + 8'd1);
     wire [7:0] pick = (|eligible_above) ? first_above : first_any;
     wire       issue_combination = ~item_valid & combination_valid & (|eligible);
 
-    // Next outputs
+    // Form the next outputs
     wire       issue = issue_item | issue_combination;
     wire [7:0] valid_next = issue_item ? item_valid_next : (issue_combination ? pick : 8'd0);
 
@@ -65,7 +66,7 @@ module tf_dispatcher (
         end
     end
 
-    // Shared item register
+    // Load the shared item register
     wire item_clock;
 
     tf_clock_gate u_item_gate (
@@ -80,7 +81,7 @@ module tf_dispatcher (
         data <= issue_item ? {104'd0, item_data} : combination_data;
     end
 
-    // Outputs
+    // Drive the outputs
     assign combination_take = issue_combination;
     assign item_issued = issue_item;
     assign cmb_valid = valid;

@@ -17,7 +17,7 @@ module tf_duplicate_filter (
     output wire         drop
 );
 
-    // Record of a sent track: tag, p3..p0, chi2
+    // Keep tag, p3 to p0 and chi2 of a sent track
     localparam RECORD = 89;
 
     reg         stage_valid;
@@ -33,9 +33,10 @@ module tf_duplicate_filter (
     wire [15:0]          earlier_match;
     wire [15:0]          shift_enable;
 
-    // Bin window of each incoming parameter
-    // Agreement within one bin, |floor(a/2^s) - floor(b/2^s)| <= 1, holds exactly when b lies in
-    // [floor(a/2^s)*2^s - 2^s, floor(a/2^s)*2^s + 2^(s+1) - 1], so stored parameters are never shifted.
+    // Form the bin window of each incoming parameter
+    // A stored b agrees with a new a, |floor(a/2^s) - floor(b/2^s)| <= 1, exactly when b lies in
+    // [floor(a/2^s)*2^s - 2^s, floor(a/2^s)*2^s + 2^(s+1) - 1]. Comparing with this window clamped to
+    // 16 bits leaves the stored parameters unshifted.
     wire [63:0] window_low;
     wire [63:0] window_high;
 
@@ -58,7 +59,7 @@ module tf_duplicate_filter (
         end
     endgenerate
 
-    // Bits below the bin of each parameter
+    // Decode the bits below each bin
     integer parameter_index;
 
     always @(posedge clk) begin
@@ -66,7 +67,7 @@ module tf_duplicate_filter (
             below_bin[16*parameter_index +: 16] <= (16'd1 << bin_shift[4*parameter_index +: 4]) - 16'd1;
     end
 
-    // Stage handshake
+    // Advance the stage
     wire advance = ~stage_valid | out_ready;
     wire resolve = stage_valid & out_ready;
 
@@ -79,7 +80,7 @@ module tf_duplicate_filter (
             stage_valid <= track_valid;
     end
 
-    // Stage register
+    // Load the stage register
     wire stage_clock;
 
     tf_clock_gate u_stage_gate (
@@ -128,7 +129,7 @@ module tf_duplicate_filter (
         end
     endgenerate
 
-    // Decide: send, send as replacement, or drop
+    // Send, send as a replacement, or drop
     wire any_match = |match;
     wire all_better = &(better | ~match);
     wire duplicate = any_match & ~all_better;
@@ -171,7 +172,7 @@ module tf_duplicate_filter (
             entry_valid <= (entry_valid & ~shift_enable) | ({entry_valid[14:0], 1'b1} & shift_enable);
     end
 
-    // Outputs
+    // Drive the outputs
     assign out_valid = insert;
     assign out_data = {stage_fields, any_match, stage_guessed};
     assign drop = resolve & duplicate;

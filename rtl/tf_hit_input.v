@@ -28,14 +28,14 @@ module tf_hit_input (
     wire       one_missing_at_most = ((missing & (missing - 8'd1)) == 8'd0);
     wire       input_reject = ~one_missing_at_most;
 
-    // Handshakes
+    // Move entries on the handshakes
     wire push = hit_valid & ready;
     wire pop = main_valid & (main_reject | combination_take);
     wire main_free = pop | ~main_valid;
     wire load_main = main_free & (skid_valid | push);
     wire load_skid = push & ~main_free;
 
-    // Control state
+    // Update the entry states
     wire main_valid_next = main_free ? (skid_valid | push) : 1'b1;
     wire skid_valid_next = main_free ? 1'b0 : (skid_valid | push);
 
@@ -51,7 +51,7 @@ module tf_hit_input (
         end
     end
 
-    // Main register
+    // Load the main entry
     wire main_clock;
 
     tf_clock_gate u_main_gate (
@@ -66,7 +66,7 @@ module tf_hit_input (
         main_data <= skid_valid ? skid_data : hit_data;
     end
 
-    // Skid register
+    // Load the skid entry
     wire skid_clock;
 
     tf_clock_gate u_skid_gate (
@@ -81,7 +81,7 @@ module tf_hit_input (
         skid_data <= hit_data;
     end
 
-    // Outputs
+    // Drive the outputs
     assign hit_ready = ready;
     assign combination_valid = main_valid & ~main_reject;
     assign combination_data = main_data;

@@ -21,7 +21,7 @@ module tf_register_port (
     input  wire [31:0] access_rdata
 );
 
-    // Register side
+    // Hold the reg_clk side
     reg        request_level;
     reg        acknowledge;
     reg        held_write;
@@ -29,7 +29,7 @@ module tf_register_port (
     reg [31:0] held_wdata;
     reg [31:0] read_data;
 
-    // Core side
+    // Hold the clk side
     reg        acknowledge_level;
     reg        pending;
     reg        captured_write;
@@ -40,7 +40,7 @@ module tf_register_port (
     wire acknowledge_seen;
     wire request_seen;
 
-    // Acknowledge level into reg_clk
+    // Bring the acknowledge level into reg_clk
     tf_sync acknowledge_u_sync (
         .clk      (reg_clk),
         .data_in  (acknowledge_level),
@@ -76,7 +76,7 @@ module tf_register_port (
         end
     end
 
-    // Read data from the core side, stable while its acknowledge is up
+    // Take the read data, stable while the acknowledge level is up
     always @(posedge reg_clk) begin
         if (!reg_side_rst_n)
             read_data <= 32'd0;
@@ -84,7 +84,7 @@ module tf_register_port (
             read_data <= reply_data;
     end
 
-    // Request level into clk
+    // Bring the request level into clk
     tf_sync request_u_sync (
         .clk      (clk),
         .data_in  (request_level),
@@ -127,7 +127,7 @@ module tf_register_port (
             reply_data <= access_rdata;
     end
 
-    // Outputs
+    // Drive the outputs
     assign reg_ack = acknowledge;
     assign reg_rdata = read_data;
     assign access_write = captured_write;

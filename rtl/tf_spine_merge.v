@@ -33,7 +33,7 @@ module tf_spine_merge (
     wire [7:0]   held_kind;
     wire [895:0] held_data;
 
-    // Input registers, one per engine
+    // Capture each engine's result
     wire [7:0] accept = res_valid & ready;
 
     genvar e;
@@ -60,11 +60,11 @@ module tf_spine_merge (
         end
     endgenerate
 
-    // Candidates: replies always move, tracks when the track register frees
+    // Let replies pass a waiting track
     wire       track_free = ~track_held | track_take;
     wire [7:0] candidate = full & (held_kind | {8{track_free}});
 
-    // Round-robin grant after the last engine served
+    // Grant round-robin after the last engine served
     wire [7:0] candidate_above = candidate & above_last;
     wire [7:0] first_above = candidate_above & (~candidate_above + 8'd1);
     wire [7:0] first_any = candidate & (~candidate + 8'd1);
@@ -86,7 +86,7 @@ module tf_spine_merge (
         end
     end
 
-    // Input register state
+    // Mark the full input registers
     wire [7:0] full_next = (full & ~grant) | accept;
 
     always @(posedge clk) begin
@@ -106,7 +106,7 @@ module tf_spine_merge (
         end
     end
 
-    // Track register
+    // Load the track register
     wire track_clock;
 
     tf_clock_gate u_track_gate (
@@ -121,13 +121,13 @@ module tf_spine_merge (
         guessed <= selected[0];
     end
 
-    // Reply register
+    // Load the reply register
     always @(posedge clk) begin
         reply_source <= selected_engine;
         reply <= selected[36:0];
     end
 
-    // Outputs
+    // Drive the outputs
     assign res_ready = ready;
     assign track_valid = track_held;
     assign track_fields = track;

@@ -23,14 +23,14 @@ module tf_top (
 
     input  wire         scan_en,
     input  wire         test_mode,
-    // Chains 32 to 39 are read once the layout flow stitches them
+    // Leave chains 32 to 39 to the layout flow, which stitches them
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [39:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [39:0]  scan_out
 );
 
-    // Resets
+    // Synchronize the resets
     wire core_rst_n;
     wire port_rst_n;
     wire reg_side_rst_n;
@@ -56,7 +56,7 @@ module tf_top (
         .rst_n     (reg_side_rst_n)
     );
 
-    // Engine resets, one register for each spine net, bypassed in scan shift
+    // Register each engine's reset for its own spine net, bypassed in scan shift
     reg  [7:0] engine_reset_register;
     wire [7:0] engine_rst_n;
 
@@ -66,7 +66,7 @@ module tf_top (
 
     assign engine_rst_n = test_mode ? {8{rst_n}} : engine_reset_register;
 
-    // Register port
+    // Cross the register port
     wire        access_strobe;
     wire        access_write;
     wire [15:0] access_address;
@@ -92,7 +92,7 @@ module tf_top (
         .access_rdata    (access_rdata)
     );
 
-    // Control registers
+    // Hold the registers and the ordered slot
     wire        reject_event;
     wire        drop_event;
     wire        sent_event;
@@ -131,7 +131,7 @@ module tf_top (
         .reply_data     (reply_data)
     );
 
-    // Hit input
+    // Buffer the hits
     wire         combination_valid;
     wire [159:0] combination_data;
     wire         combination_take;
@@ -174,7 +174,7 @@ module tf_top (
         .cmb_data          (cmb_data)
     );
 
-    // Engines
+    // Fit in eight engines
     wire [7:0]   res_valid;
     wire [7:0]   res_ready;
     wire [7:0]   res_kind;
@@ -316,7 +316,7 @@ module tf_top (
         .scan_out  (scan_out[31:28])
     );
 
-    // Result merge
+    // Merge the results
     wire         track_valid;
     wire [111:2] track_fields;
     wire         track_guessed;
@@ -339,7 +339,7 @@ module tf_top (
         .reply_data    (reply_data)
     );
 
-    // Duplicate filter
+    // Filter the duplicates
     wire         filtered_valid;
     wire [111:0] filtered_data;
     wire         filtered_ready;
@@ -359,9 +359,10 @@ module tf_top (
         .drop          (drop_event)
     );
 
-    // Track output, counted as the filter sends
+    // Count each track as the filter sends it
     assign sent_event = filtered_valid;
 
+    // Send the tracks
     tf_track_output u_track_output (
         .clk         (clk),
         .rst_n       (core_rst_n),
@@ -374,7 +375,7 @@ module tf_top (
         .trk_data    (trk_data)
     );
 
-    // Top chains, stitched by the layout flow
+    // Tie the top's own chains low until they are stitched
     assign scan_out[39:32] = 8'd0;
 
 endmodule

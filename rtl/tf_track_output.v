@@ -20,14 +20,14 @@ module tf_track_output (
     reg         skid_valid;
     reg [111:0] skid_data;
 
-    // Handshakes
+    // Move entries on the handshakes
     wire push = track_valid & ready;
     wire pop = main_valid & trk_ready;
     wire main_free = pop | ~main_valid;
     wire load_main = main_free & (skid_valid | push);
     wire load_skid = push & ~main_free;
 
-    // Control state
+    // Update the entry states
     wire main_valid_next = main_free ? (skid_valid | push) : 1'b1;
     wire skid_valid_next = main_free ? 1'b0 : (skid_valid | push);
 
@@ -43,7 +43,7 @@ module tf_track_output (
         end
     end
 
-    // Main register
+    // Load the main entry
     wire main_clock;
 
     tf_clock_gate u_main_gate (
@@ -57,7 +57,7 @@ module tf_track_output (
         main_data <= skid_valid ? skid_data : track_data;
     end
 
-    // Skid register
+    // Load the skid entry
     wire skid_clock;
 
     tf_clock_gate u_skid_gate (
@@ -71,7 +71,7 @@ module tf_track_output (
         skid_data <= track_data;
     end
 
-    // Outputs
+    // Drive the outputs
     assign track_ready = ready;
     assign trk_valid = main_valid;
     assign trk_data = main_data;
