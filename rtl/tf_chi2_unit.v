@@ -23,7 +23,6 @@ module tf_chi2_unit (
     output wire [111:0]  track_data
 );
 
-    reg [16*6-1:0] chi;
     reg            chi_valid;
     reg            square_stage1_valid;
     reg            square_valid;
@@ -36,37 +35,25 @@ module tf_chi2_unit (
     reg            pass;
     reg            verdict_valid;
 
-    wire chi_clk;
     wire partial_clk;
     wire sum_clk;
     wire verdict_clk;
 
-    // Capture the scaled constraint terms
-    tf_clock_gate u_chi_gate (
-        .clk         (clk),
-        .enable      (capture_constraint),
-        .test_enable (scan_en),
-        .gated_clk   (chi_clk)
-    );
-
-    always @(posedge chi_clk) begin
-        chi <= constraint_scaled;
-    end
-
-    // Six squarers
+    // Six squarers take the scaled constraint terms
     wire [32*6-1:0] squares;
 
     genvar term;
     generate
         for (term = 0; term < 6; term = term + 1) begin : squarer
             tf_lane u_square (
-                .clk           (clk),
-                .scan_en       (scan_en),
-                .stage1_enable (chi_valid),
-                .stage2_enable (square_stage1_valid),
-                .multiplicand  (chi[16*term+15:16*term]),
-                .multiplier    (chi[16*term+15:16*term]),
-                .product       (squares[32*term+31:32*term])
+                .clk               (clk),
+                .scan_en           (scan_en),
+                .load_enable       (capture_constraint),
+                .multiplicand_next (constraint_scaled[16*term+15:16*term]),
+                .multiplier_next   (constraint_scaled[16*term+15:16*term]),
+                .stage1_enable     (chi_valid),
+                .stage2_enable     (square_stage1_valid),
+                .product           (squares[32*term+31:32*term])
             );
         end
     endgenerate

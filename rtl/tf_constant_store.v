@@ -13,7 +13,6 @@ module tf_constant_store #(
     input  wire [3:0]          sram_write,
 
     // Gather stage controls
-    input  wire                gather_valid,
     input  wire [5*LANES-1:0]  gather_select,
     input  wire                offset_load,
     input  wire                word_load,
@@ -22,7 +21,7 @@ module tf_constant_store #(
     input  wire [1:0]          word_quarter,
     input  wire [31:0]         word_data,
 
-    output reg  [16*LANES-1:0] lane_constant,
+    output wire [16*LANES-1:0] lane_constant,
     output reg  [16*11-1:0]    offsets,
     output wire [31:0]         read_quarter
 );
@@ -34,7 +33,6 @@ module tf_constant_store #(
 
     wire [511:0] read_data;
 
-    wire gather_clk;
     wire offset_clk;
     wire word_clk;
 
@@ -67,21 +65,12 @@ module tf_constant_store #(
         end
     endgenerate
 
-    // Gather one place per lane
-    tf_clock_gate u_gather_gate (
-        .clk         (clk),
-        .enable      (gather_valid),
-        .test_enable (scan_en),
-        .gated_clk   (gather_clk)
-    );
-
+    // Gather one place per lane; the lane registers it
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : gather
             wire [4:0] place = gather_select[5*lane+4:5*lane];
-            always @(posedge gather_clk) begin
-                lane_constant[16*lane+15:16*lane] <= read_data[16*place +: 16];
-            end
+            assign lane_constant[16*lane+15:16*lane] = read_data[16*place +: 16];
         end
     endgenerate
 

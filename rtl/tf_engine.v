@@ -22,6 +22,13 @@ module tf_engine #(
     output wire [3:0]   scan_out
 );
 
+    // Reset for the logic behind the port registers
+    reg core_rst_n;
+
+    always @(posedge clk) begin
+        core_rst_n <= rst_n;
+    end
+
     // Item queue
     wire         head_valid;
     wire [1:0]   head_kind;
@@ -49,7 +56,7 @@ module tf_engine #(
     wire [31:0]         sram_address;
     wire [3:0]          sram_enable;
     wire [3:0]          sram_write;
-    wire                gather_valid;
+    wire [LANES-1:0]    gather_valid;
     wire [5*LANES-1:0]  gather_select;
     wire                offset_load;
     wire                word_load;
@@ -81,7 +88,7 @@ module tf_engine #(
         .LANES (LANES)
     ) u_fit_sequencer (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (core_rst_n),
         .scan_en            (scan_en),
         .head_valid         (head_valid),
         .head_kind          (head_kind),
@@ -130,12 +137,11 @@ module tf_engine #(
         .LANES (LANES)
     ) u_constant_store (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (core_rst_n),
         .scan_en       (scan_en),
         .sram_address  (sram_address),
         .sram_enable   (sram_enable),
         .sram_write    (sram_write),
-        .gather_valid  (gather_valid),
         .gather_select (gather_select),
         .offset_load   (offset_load),
         .word_load     (word_load),
@@ -155,13 +161,14 @@ module tf_engine #(
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
             tf_lane u_lane (
-                .clk           (clk),
-                .scan_en       (scan_en),
-                .stage1_enable (stage1_valid[lane]),
-                .stage2_enable (stage2_valid[lane]),
-                .multiplicand  (lane_constant[16*lane+15:16*lane]),
-                .multiplier    (lane_operand[16*lane+15:16*lane]),
-                .product       (lane_product[32*lane+31:32*lane])
+                .clk               (clk),
+                .scan_en           (scan_en),
+                .load_enable       (gather_valid[lane]),
+                .multiplicand_next (lane_constant[16*lane+15:16*lane]),
+                .multiplier_next   (lane_operand[16*lane+15:16*lane]),
+                .stage1_enable     (stage1_valid[lane]),
+                .stage2_enable     (stage2_valid[lane]),
+                .product           (lane_product[32*lane+31:32*lane])
             );
         end
     endgenerate
@@ -174,7 +181,7 @@ module tf_engine #(
         .LANES (LANES)
     ) u_accumulator_bank (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (core_rst_n),
         .scan_en           (scan_en),
         .lane_product      (lane_product),
         .row_select        (row_select),
@@ -197,7 +204,7 @@ module tf_engine #(
 
     tf_chi2_unit u_chi2_unit (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (core_rst_n),
         .scan_en            (scan_en),
         .capture_constraint (capture_constraint),
         .constraint_scaled  (constraint_scaled),

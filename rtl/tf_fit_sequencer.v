@@ -24,7 +24,7 @@ module tf_fit_sequencer #(
     output reg  [3:0]          sram_write,
 
     // Gather stage
-    output wire                gather_valid,
+    output wire [LANES-1:0]    gather_valid,
     output wire [5*LANES-1:0]  gather_select,
     output wire                offset_load,
     output wire                word_load,
@@ -38,7 +38,7 @@ module tf_fit_sequencer #(
     input  wire [15:0]         estimate_0,
     input  wire [15:0]         estimate_1,
     input  wire [16*6-1:0]     constraint_scaled,
-    output reg  [16*LANES-1:0] lane_operand,
+    output wire [16*LANES-1:0] lane_operand,
 
     // Lane stages
     output wire [LANES-1:0]    stage1_valid,
@@ -139,6 +139,9 @@ module tf_fit_sequencer #(
     wire [7:0] head_first_missing = !head_guessed ? 8'd0 : (head_pixel ? {4'd0, missing_layer, 1'b0} : {5'd0, missing_layer} + 8'd3);
     wire [7:0] head_missing_count = !head_guessed ? 8'd0 : (head_pixel ? 8'd2 : 8'd1);
 
+    wire [7:0] head_skip_start = 8'd6 * head_first_missing;
+    wire [7:0] head_skip_offset = 8'd6 * head_missing_count;
+
     reg [7:0] head_estimate_base;
     always @* begin
         case (missing_layer)
@@ -188,6 +191,20 @@ module tf_fit_sequencer #(
     reg [4:0]   fit_sector;
     reg [131:0] fit_coordinates;
 
+    // Candidate windows, prepared a cycle ahead
+    reg [LANES-1:0]   present_candidate_valid;
+    reg [8*LANES-1:0] present_candidate_place;
+    reg [3:0]         present_candidate_uses;
+    reg               present_candidate_constraint_done;
+    reg               present_candidate_last;
+    reg               present_candidate_arm;
+
+    reg [LANES-1:0]   missing_candidate_valid;
+    reg [8*LANES-1:0] missing_candidate_place;
+    reg [LANES-1:0]   missing_candidate_second;
+    reg [3:0]         missing_candidate_uses;
+    reg               missing_candidate_end;
+
     // Choose this cycle's window
     wire present_remaining = (present_index < fit_present_length);
     wire estimate_remaining = (estimate_count != fit_missing_count);
@@ -198,67 +215,71 @@ module tf_fit_sequencer #(
                          & (relative_cycle >= missing_due_cycle);
     wire window_issue = estimate_issue | present_issue | missing_issue;
 
-    wire [7:0] present_end = present_index + LANE_COUNT;
-    wire [7:0] missing_end = missing_index + LANE_COUNT;
-    wire [7:0] missing_length = missing_phase ? fit_missing_parameter_length : fit_missing_constraint_length;
-
-    wire present_constraint_done = present_issue & ~fit_guessed & (present_index < 8'd66) & (present_end >= 8'd66);
-    wire present_last = present_issue & ~fit_guessed & (present_end >= fit_present_length);
-    wire missing_constraint_done = missing_issue & ~missing_phase & (missing_end >= missing_length);
-    wire missing_last = missing_issue & missing_phase & (missing_end >= missing_length);
+    wire present_constraint_done = present_issue & ~fit_guessed & present_candidate_constraint_done;
+    wire present_last = present_issue & ~fit_guessed & present_candidate_last;
+    wire missing_constraint_done = missing_issue & ~missing_phase & missing_candidate_end;
+    wire missing_last = missing_issue & missing_phase & missing_candidate_end;
     wire window_constraint_done = present_constraint_done | missing_constraint_done;
     wire window_last = present_last | missing_last;
     wire window_first = present_issue & (relative_cycle == 5'd0);
-    wire arm_estimate = present_issue & fit_guessed & ~estimate_armed & (present_end >= fit_constraint_length);
+    wire arm_estimate = present_issue & fit_guessed & ~estimate_armed & present_candidate_arm;
     wire last_estimate = estimate_issue & (estimate_count + 2'd1 == fit_missing_count);
+
+    wire [7:0] present_end = present_index + LANE_COUNT;
+    wire [7:0] missing_end = missing_index + LANE_COUNT;
+
+    // Estimate window: lanes 0 to 5 read one row of terms
+    wire [7:0] estimate_start = fit_estimate_place + (estimate_count[0] ? 8'd6 : 8'd0);
 
     // Lane places of the window
     wire [LANES-1:0]   lane_valid;
     wire [8*LANES-1:0] lane_place;
     wire [2*LANES-1:0] lane_kind;
+    wire [LANES-1:0]   estimate_lane_valid;
+    wire [8*LANES-1:0] estimate_lane_place;
 
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : window
             localparam [7:0] LANE_OFFSET = lane;
 
-            wire [7:0] present_entry = present_index + LANE_OFFSET;
-            wire       present_valid = (present_entry < fit_present_length);
-            wire [7:0] present_offset = (present_entry < fit_skip_start) ? 8'd0
-                                      : ((present_entry < fit_parameter_skip) ? fit_skip_offset : fit_parameter_offset);
-            wire [7:0] present_place = present_entry + present_offset;
+            assign estimate_lane_valid[lane] = (lane < 6);
+            assign estimate_lane_place[8*lane+7:8*lane] = estimate_start + LANE_OFFSET;
 
-            wire [7:0] missing_entry = missing_index + LANE_OFFSET;
-            wire       missing_valid = (missing_entry < missing_length);
-            wire [7:0] missing_start = missing_phase ? fit_missing_parameter_place : fit_missing_constraint_place;
-            wire [7:0] missing_place = missing_start + missing_entry;
-            wire       missing_second = missing_phase ? (missing_entry >= 8'd5) : (missing_entry >= 8'd6);
-
-            wire [7:0] estimate_place = fit_estimate_place + (estimate_count[0] ? 8'd6 : 8'd0) + LANE_OFFSET;
-
-            assign lane_valid[lane] = present_issue ? present_valid
-                                    : (missing_issue ? missing_valid : (estimate_issue & (lane < 6)));
-            assign lane_place[8*lane+7:8*lane] = present_issue ? present_place
-                                               : (missing_issue ? missing_place : estimate_place);
+            assign lane_valid[lane] = present_issue ? present_candidate_valid[lane]
+                                    : (missing_issue ? missing_candidate_valid[lane] : (estimate_issue & estimate_lane_valid[lane]));
+            assign lane_place[8*lane+7:8*lane] = present_issue ? present_candidate_place[8*lane+7:8*lane]
+                                               : (missing_issue ? missing_candidate_place[8*lane+7:8*lane]
+                                                                : estimate_lane_place[8*lane+7:8*lane]);
             assign lane_kind[2*lane+1:2*lane] = estimate_issue ? OPERAND_CONSTRAINT
-                                              : (missing_issue ? (missing_second ? OPERAND_ESTIMATE_1 : OPERAND_ESTIMATE_0)
+                                              : (missing_issue ? (missing_candidate_second[lane] ? OPERAND_ESTIMATE_1 : OPERAND_ESTIMATE_0)
                                                                : OPERAND_COORDINATE);
         end
     endgenerate
 
-    // SRAMs that the window reads
-    reg [3:0] window_uses;
-    integer use_lane;
-    always @* begin
-        window_uses = 4'd0;
-        for (use_lane = 0; use_lane < LANES; use_lane = use_lane + 1) begin
-            if (lane_valid[use_lane]) begin
-                window_uses[lane_place[8*use_lane+4 -: 2]] = 1'b1;
+    // SRAMs that a set of lanes reads
+    function [3:0] sram_uses;
+        input [LANES-1:0]   valid;
+        input [8*LANES-1:0] place;
+        integer use_lane;
+        begin
+            sram_uses = 4'd0;
+            for (use_lane = 0; use_lane < LANES; use_lane = use_lane + 1) begin
+                if (valid[use_lane]) begin
+                    sram_uses[place[8*use_lane+3 +: 2]] = 1'b1;
+                end
             end
         end
-    end
+    endfunction
 
-    wire sram01_busy = window_issue & (window_uses[0] | window_uses[1]);
+    wire [3:0] estimate_uses = sram_uses(estimate_lane_valid, estimate_lane_place);
+    wire [3:0] window_uses = present_issue ? present_candidate_uses
+                           : (missing_issue ? missing_candidate_uses : (estimate_issue ? estimate_uses : 4'd0));
+
+    // An estimate window counts as busy for the offset read
+    wire sram01_busy = (present_issue & (present_candidate_uses[0] | present_candidate_uses[1]))
+                     | (missing_issue & (missing_candidate_uses[0] | missing_candidate_uses[1]))
+                     | estimate_issue;
 
     // Start of a fit or a register item
     wire credit_available = (credit_count != 2'd2);
@@ -351,7 +372,7 @@ module tf_fit_sequencer #(
                     missing_due_cycle <= relative_cycle + 5'd5;
                 end
                 if (missing_issue) begin
-                    if (missing_end >= missing_length) begin
+                    if (missing_candidate_end) begin
                         missing_index <= 8'd0;
                         missing_phase <= 1'b1;
                         missing_active <= ~missing_phase;
@@ -365,6 +386,104 @@ module tf_fit_sequencer #(
             end else if (prefetch) begin
                 offsets_prefetched <= 1'b1;
             end
+        end
+    end
+
+    // Next candidate windows
+    wire [LANES-1:0]   present_next_valid;
+    wire [8*LANES-1:0] present_next_place;
+    wire [LANES-1:0]   present_start_valid;
+    wire [8*LANES-1:0] present_start_place;
+    wire [LANES-1:0]   missing_next_valid;
+    wire [8*LANES-1:0] missing_next_place;
+    wire [LANES-1:0]   missing_next_second;
+    wire [LANES-1:0]   missing_start_valid;
+    wire [8*LANES-1:0] missing_start_place;
+    wire [LANES-1:0]   missing_start_second;
+
+    wire [7:0] missing_next_index = missing_candidate_end ? 8'd0 : missing_end;
+    wire       missing_next_phase = missing_candidate_end | missing_phase;
+    wire [7:0] missing_next_length = missing_next_phase ? fit_missing_parameter_length : fit_missing_constraint_length;
+    wire [7:0] missing_next_start = missing_next_phase ? fit_missing_parameter_place : fit_missing_constraint_place;
+    wire [7:0] head_missing_length = 8'd6 * head_missing_count;
+
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : candidate
+            localparam [7:0] LANE_OFFSET = lane;
+
+            // Present window after the one issued now
+            wire [7:0] present_entry = present_end + LANE_OFFSET;
+            wire [7:0] present_offset = (present_entry < fit_skip_start) ? 8'd0
+                                      : ((present_entry < fit_parameter_skip) ? fit_skip_offset : fit_parameter_offset);
+            assign present_next_valid[lane] = (present_entry < fit_present_length);
+            assign present_next_place[8*lane+7:8*lane] = present_entry + present_offset;
+
+            // First present window of the head combination
+            assign present_start_valid[lane] = 1'b1;
+            assign present_start_place[8*lane+7:8*lane] = (LANE_OFFSET < head_skip_start) ? LANE_OFFSET
+                                                                                          : LANE_OFFSET + head_skip_offset;
+
+            // Missing-column window after the one issued now
+            wire [7:0] missing_entry = missing_next_index + LANE_OFFSET;
+            assign missing_next_valid[lane] = (missing_entry < missing_next_length);
+            assign missing_next_place[8*lane+7:8*lane] = missing_next_start + missing_entry;
+            assign missing_next_second[lane] = missing_next_phase ? (missing_entry >= 8'd5) : (missing_entry >= 8'd6);
+
+            // First missing-column window of the head combination
+            assign missing_start_valid[lane] = (LANE_OFFSET < head_missing_length);
+            assign missing_start_place[8*lane+7:8*lane] = head_skip_start + LANE_OFFSET;
+            assign missing_start_second[lane] = (LANE_OFFSET >= 8'd6);
+        end
+    endgenerate
+
+    wire present_candidate_clk;
+    wire missing_candidate_clk;
+
+    tf_clock_gate u_present_candidate_gate (
+        .clk         (clk),
+        .enable      (start_fit | present_issue),
+        .test_enable (scan_en),
+        .gated_clk   (present_candidate_clk)
+    );
+
+    always @(posedge present_candidate_clk) begin
+        if (start_fit) begin
+            present_candidate_valid <= present_start_valid;
+            present_candidate_place <= present_start_place;
+            present_candidate_uses <= sram_uses(present_start_valid, present_start_place);
+            present_candidate_constraint_done <= 1'b0;
+            present_candidate_last <= 1'b0;
+            present_candidate_arm <= 1'b0;
+        end else begin
+            present_candidate_valid <= present_next_valid;
+            present_candidate_place <= present_next_place;
+            present_candidate_uses <= sram_uses(present_next_valid, present_next_place);
+            present_candidate_constraint_done <= (present_end < 8'd66) & (present_end + LANE_COUNT >= 8'd66);
+            present_candidate_last <= (present_end + LANE_COUNT >= fit_present_length);
+            present_candidate_arm <= (present_end + LANE_COUNT >= fit_constraint_length);
+        end
+    end
+
+    tf_clock_gate u_missing_candidate_gate (
+        .clk         (clk),
+        .enable      (start_fit | missing_issue),
+        .test_enable (scan_en),
+        .gated_clk   (missing_candidate_clk)
+    );
+
+    always @(posedge missing_candidate_clk) begin
+        if (start_fit) begin
+            missing_candidate_valid <= missing_start_valid;
+            missing_candidate_place <= missing_start_place;
+            missing_candidate_second <= missing_start_second;
+            missing_candidate_uses <= sram_uses(missing_start_valid, missing_start_place);
+            missing_candidate_end <= (LANE_COUNT >= head_missing_length);
+        end else begin
+            missing_candidate_valid <= missing_next_valid;
+            missing_candidate_place <= missing_next_place;
+            missing_candidate_second <= missing_next_second;
+            missing_candidate_uses <= sram_uses(missing_next_valid, missing_next_place);
+            missing_candidate_end <= (missing_next_index + LANE_COUNT >= missing_next_length);
         end
     end
 
@@ -491,7 +610,6 @@ module tf_fit_sequencer #(
     reg [LANES-1:0]   issue_valid;
     reg [8*LANES-1:0] issue_place;
     reg [2*LANES-1:0] issue_kind;
-    reg               issue_window;
     reg               issue_first;
     reg               issue_estimate;
     reg               issue_estimate_index;
@@ -508,7 +626,6 @@ module tf_fit_sequencer #(
     always @(posedge clk) begin
         if (!rst_n) begin
             issue_valid <= {LANES{1'b0}};
-            issue_window <= 1'b0;
             issue_first <= 1'b0;
             issue_estimate <= 1'b0;
             issue_constraint_done <= 1'b0;
@@ -516,7 +633,6 @@ module tf_fit_sequencer #(
             issue_offset_read <= 1'b0;
         end else begin
             issue_valid <= lane_valid;
-            issue_window <= window_issue;
             issue_first <= window_first;
             issue_estimate <= estimate_issue;
             issue_constraint_done <= window_constraint_done;
@@ -546,7 +662,6 @@ module tf_fit_sequencer #(
     reg [4*LANES-1:0] gather_column;
     reg [4*LANES-1:0] gather_row;
     reg [2*LANES-1:0] gather_kind;
-    reg               gather_window;
     reg               gather_first;
     reg               gather_estimate;
     reg               gather_estimate_index;
@@ -566,7 +681,6 @@ module tf_fit_sequencer #(
     always @(posedge clk) begin
         if (!rst_n) begin
             gather_lane_valid <= {LANES{1'b0}};
-            gather_window <= 1'b0;
             gather_first <= 1'b0;
             gather_estimate <= 1'b0;
             gather_constraint_done <= 1'b0;
@@ -574,7 +688,6 @@ module tf_fit_sequencer #(
             gather_offset_read <= 1'b0;
         end else begin
             gather_lane_valid <= issue_valid;
-            gather_window <= issue_window;
             gather_first <= issue_first;
             gather_estimate <= issue_estimate;
             gather_constraint_done <= issue_constraint_done;
@@ -597,19 +710,11 @@ module tf_fit_sequencer #(
         gather_coordinates <= fit_coordinates;
     end
 
-    assign gather_valid = gather_window;
     assign gather_select = gather_lane_select;
     assign offset_load = gather_offset_read;
 
-    // Lane operands
-    wire operand_clk;
-
-    tf_clock_gate u_operand_gate (
-        .clk         (clk),
-        .enable      (gather_window),
-        .test_enable (scan_en),
-        .gated_clk   (operand_clk)
-    );
+    // Lane operands, registered in the lanes
+    assign gather_valid = gather_lane_valid;
 
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : operand
@@ -647,9 +752,7 @@ module tf_fit_sequencer #(
                 end
             end
 
-            always @(posedge operand_clk) begin
-                lane_operand[16*lane+15:16*lane] <= value;
-            end
+            assign lane_operand[16*lane+15:16*lane] = value;
         end
     endgenerate
 

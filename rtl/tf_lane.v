@@ -3,37 +3,67 @@
 module tf_lane (
     input  wire        clk,
     input  wire        scan_en,
+    input  wire        load_enable,
+    input  wire [15:0] multiplicand_next,
+    input  wire [15:0] multiplier_next,
     input  wire        stage1_enable,
     input  wire        stage2_enable,
-    input  wire [15:0] multiplicand,
-    input  wire [15:0] multiplier,
     output reg  [31:0] product
 );
 
+    wire input_clk;
     wire stage1_clk;
     wire stage2_clk;
 
+    reg [15:0] multiplicand;
+    reg [7:0]  digit_one;
+    reg [7:0]  digit_two;
+    reg [7:0]  negative;
     reg [31:0] partial_sum;
     reg [31:0] partial_carry;
 
-    // Booth radix-4 digits of the multiplier
-    wire [16:0] multiplier_bits = {multiplier, 1'b0};
+    // Booth radix-4 digits of the next multiplier
+    wire [16:0] multiplier_bits = {multiplier_next, 1'b0};
+    wire [7:0]  next_one;
+    wire [7:0]  next_two;
+    wire [7:0]  next_negative;
+
+    genvar digit;
+    generate
+        for (digit = 0; digit < 8; digit = digit + 1) begin : recode
+            wire [2:0] group = multiplier_bits[2*digit+2:2*digit];
+            assign next_one[digit] = group[1] ^ group[0];
+            assign next_two[digit] = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+            assign next_negative[digit] = group[2] & ~(group[1] & group[0]);
+        end
+    endgenerate
+
+    // Input registers: constant and recoded operand
+    tf_clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (load_enable),
+        .test_enable (scan_en),
+        .gated_clk   (input_clk)
+    );
+
+    always @(posedge input_clk) begin
+        multiplicand <= multiplicand_next;
+        digit_one <= next_one;
+        digit_two <= next_two;
+        negative <= next_negative;
+    end
+
+    // Partial products
     wire [16:0] multiplicand_once = {multiplicand[15], multiplicand};
     wire [16:0] multiplicand_twice = {multiplicand, 1'b0};
 
     wire [32*8-1:0] rows;
-    wire [7:0] negative;
 
-    genvar digit;
     generate
         for (digit = 0; digit < 8; digit = digit + 1) begin : booth
-            wire [2:0] group = multiplier_bits[2*digit+2:2*digit];
-            wire one = group[1] ^ group[0];
-            wire two = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
-            wire [16:0] magnitude = one ? multiplicand_once : (two ? multiplicand_twice : 17'd0);
-            wire [16:0] term = group[2] ? ~magnitude : magnitude;
+            wire [16:0] magnitude = ({17{digit_one[digit]}} & multiplicand_once) | ({17{digit_two[digit]}} & multiplicand_twice);
+            wire [16:0] term = {17{negative[digit]}} ^ magnitude;
             wire [31:0] extended = {{15{term[16]}}, term};
-            assign negative[digit] = group[2];
             assign rows[32*digit+31:32*digit] = extended << (2 * digit);
         end
     endgenerate
