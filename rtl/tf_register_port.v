@@ -48,6 +48,7 @@ module tf_register_port (
     );
 
     // Raise a request only once the core side is idle
+    // An access that the host has dropped before its acknowledge, as at a port reset, ends unacknowledged.
     wire start = reg_req & ~request_level & ~acknowledge & ~acknowledge_seen;
     wire finish = request_level & acknowledge_seen;
 
@@ -61,7 +62,7 @@ module tf_register_port (
             else if (finish)
                 request_level <= 1'b0;
             if (finish)
-                acknowledge <= 1'b1;
+                acknowledge <= reg_req;
             else if (~reg_req)
                 acknowledge <= 1'b0;
         end
