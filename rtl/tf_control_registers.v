@@ -50,6 +50,7 @@ module tf_control_registers (
     reg        slot_issued;
     reg [7:0]  slot_replied;
     reg        refused;
+    reg        core_reset_seen;
     reg        read_done;
     reg [31:0] read_data;
 
@@ -74,7 +75,7 @@ module tf_control_registers (
         if (!constant_space) begin
             case (register_number)
                 15'd0: access_rdata = IDENTITY;
-                15'd1: access_rdata = {29'd0, read_done, refused, slot_busy};
+                15'd1: access_rdata = {28'd0, core_reset_seen, read_done, refused, slot_busy};
                 15'd2: access_rdata = {16'd0, bin_shift_register};
                 15'd3: access_rdata = {22'd0, chi2_cut};
                 15'd4: access_rdata = read_data;
@@ -155,9 +156,14 @@ module tf_control_registers (
         if (!port_rst_n) begin
             slot_busy <= 1'b0;
             refused <= 1'b0;
+            core_reset_seen <= 1'b0;
             read_done <= 1'b0;
             read_data <= 32'd0;
         end else begin
+            if (!core_rst_n)
+                core_reset_seen <= 1'b1;
+            else if (register_write & select_status & access_wdata[3])
+                core_reset_seen <= 1'b0;
             if (slot_start)
                 slot_busy <= 1'b1;
             else if (slot_complete)
