@@ -63,13 +63,13 @@ module tf_lane (
         for (digit = 0; digit < 8; digit = digit + 1) begin : booth
             wire [16:0] magnitude = ({17{digit_one[digit]}} & multiplicand_once) | ({17{digit_two[digit]}} & multiplicand_twice);
             wire [16:0] term = {17{negative[digit]}} ^ magnitude;
-            wire [31:0] extended = {{15{term[16]}}, term};
-            assign rows[32*digit+31:32*digit] = extended << (2 * digit);
+            wire [31:0] placed = {15'd0, ~term[16], term[15:0]};
+            assign rows[32*digit+31:32*digit] = placed << (2 * digit);
         end
     endgenerate
 
-    // Add one for each negated row
-    wire [31:0] correction = {16'd0, 1'b0, negative[7], 1'b0, negative[6], 1'b0, negative[5], 1'b0, negative[4],
+    // Add one for each negated row; the constant restores the inverted sign bits
+    wire [31:0] correction = {16'haaab, 1'b0, negative[7], 1'b0, negative[6], 1'b0, negative[5], 1'b0, negative[4],
                               1'b0, negative[3], 1'b0, negative[2], 1'b0, negative[1], 1'b0, negative[0]};
 
     wire [31:0] row0 = rows[31:0];
