@@ -1,0 +1,64 @@
+# Track-fit top: layout settings
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = tf_top
+export DESIGN_NICKNAME = tf_top
+export PLATFORM = asap7
+
+# Engine views: ENGINE_LEF, ENGINE_LIB_SLOW and ENGINE_LIB_FAST come from the make include
+export ADDITIONAL_LEFS = $(ENGINE_LEF)
+export ADDITIONAL_LIBS = $(ENGINE_LIB_SLOW)
+
+# Slow and fast corners, macros in both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_LIB_FAST)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Functional constraints; without a sign-off mode they leave the test pins free
+export SDC_FILE = $(PROJECT_DIR)/constraints/tf_top.func.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# Die from the engine's size: two columns, spine, four rows, south and north bands
+export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(ENGINE_LEF))
+export CORE_AREA = $(DIE_AREA)
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Signals on M2 to M7; the grid owns M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Planned repeaters before global placement; scan: the engine's flop swap serves the top too, and
+# chains are stitched after global placement
+export SCAN_SWAP_TCL = $(PROJECT_DIR)/flow/tf_engine/scan_swap.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/repeaters.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl
+
+# Clock tree: the port budgets follow the tree, so timing is repaired after it in the hook
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Global route: time the spine's wires
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/spine_report.tcl
+
+# Final report: resistance on the grid's top layers
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl
+
+export SKIP_REPORT_METRICS = 1

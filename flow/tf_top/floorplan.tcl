@@ -1,0 +1,149 @@
+# Top floorplan: engines, plain channels, bands and pins
+source [file join [file dirname [info script]] outline.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set engine_master [[ord::get_db] findMaster tf_engine]
+set plan [outline_plan [expr {double([$engine_master getWidth]) / $dbu}] \
+  [expr {double([$engine_master getHeight]) / $dbu}]]
+lassign [dict get $plan die] - - die_width die_height
+lassign [dict get $plan engine] engine_width engine_height
+lassign [dict get $plan columns] west_x east_x
+set rows [dict get $plan rows]
+puts "Floorplan: die $die_width x $die_height um, spine [dict get $plan spine] um, channels [format %.2f [dict get $plan channel]] um"
+
+# Keep logic out of the spine, the row channels and the side margins
+set bottom [lindex $rows 0]
+set top [expr {[lindex $rows end] + $engine_height}]
+set west_edge [expr {$west_x + $engine_width}]
+set east_edge [expr {$east_x + $engine_width}]
+create_blockage -region [list $west_edge $bottom $east_x $top] -soft
+create_blockage -region [list 0 $bottom $west_x $top] -soft
+create_blockage -region [list $east_edge $bottom $die_width $top] -soft
+for {set row 0} {$row < 3} {incr row} {
+  create_blockage -region [list 0 [expr {[lindex $rows $row] + $engine_height}] $die_width [lindex $rows [expr {$row + 1}]]] -soft
+}
+
+# Swap the flops for scan flops before they join a region
+source $::env(SCAN_SWAP_TCL)
+
+# Add a cell and the logic cone in front of its inputs, up to registers, macros and ports
+proc add_cone {inst cells_name} {
+  upvar 1 $cells_name cells
+  if {[dict exists $cells [$inst getName]]} return
+  dict set cells [$inst getName] $inst
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set master [[$driver getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      add_cone [$driver getInst] cells
+    }
+  }
+}
+
+# Make a region of a band for a list of cells
+proc band_region {name box cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells { $group addInst $inst }
+  puts "Band $name: [llength $cells] cells"
+}
+
+# Put the register port's reg_clk side in the north band
+# Regions are closed to other cells, and the channels are blocked, so all other logic is placed in the
+# south band.
+set north_cells {}
+foreach register [all_registers -clock reg_clk -cells] {
+  add_cone [sta::sta_to_db_inst $register] north_cells
+}
+
+# Leave a shared gate with the south band, where its other loads are
+set pruned 1
+while {$pruned} {
+  set pruned 0
+  dict for {name inst} $north_cells {
+    if {[[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && ![dict exists $north_cells [[$load getInst] getName]]} {
+          dict unset north_cells $name
+          set pruned 1
+          break
+        }
+      }
+      if {$pruned} break
+    }
+  }
+}
+
+# Leave the north band's top rows to the port buffers and the reg_clk tree, which join no region
+lassign [dict get $plan north_band] x0 y0 x1 y1
+set buffer_rows [expr {4 * 0.27}]
+band_region north_band [list $x0 $y0 $x1 [expr {$y1 - $buffer_rows}]] [dict values $north_cells]
+create_blockage -region [list $x0 [expr {$y1 - $buffer_rows}] $x1 $y1] -soft
+
+# Put each engine's result register in a strip under its column, at the top of the south band
+# Results from every row turn into a row channel and come down over the engine columns on M7, so each
+# engine's register sits under the tracks that its results arrive on.
+set strip_height [expr {16 * 0.27}]
+set band_top [lindex $rows 0]
+for {set engine 0} {$engine < 8} {incr engine} {
+  lassign [result_strip $plan $engine] x0 x1
+  set strip_cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_spine_merge\\.g_input\\\\?\\\[$engine\\\\?\\\]\\." [$inst getName]]} { add_cone $inst strip_cells }
+  }
+  if {[dict size $strip_cells] < 112} { error "only [dict size $strip_cells] result register cells for engine $engine" }
+  band_region result_$engine [list $x0 [expr {$band_top - $strip_height}] $x1 $band_top] [dict values $strip_cells]
+}
+
+# Return the bits of a bus port in ascending order, or the scalar port
+proc port_bits {name} {
+  set bits {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set term_name [$term getName]
+    if {$term_name eq $name} {
+      lappend bits [list 0 $name]
+    } elseif {[string first "$name\[" $term_name] == 0 && [regexp {\[(\d+)\]$} $term_name -> bit]} {
+      lappend bits [list $bit $term_name]
+    }
+  }
+  if {![llength $bits]} { error "no port $name" }
+  lmap pair [lsort -integer -index 0 $bits] { lindex $pair 1 }
+}
+
+# Spread pins evenly along the south or north edge, at y, between x0 and x1
+proc spread_pins {names y x0 x1} {
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($x1 - $x0) / ($count - 1) : 0}]
+  set k 0
+  foreach name $names {
+    place_pin -pin_name $name -layer M5 -location [list [expr {$x0 + $k * $step}] $y] -force_to_die_boundary
+    incr k
+  }
+}
+
+proc group_pins {ports} {
+  set names {}
+  foreach port $ports { lappend names {*}[port_bits $port] }
+  return $names
+}
+
+# South edge: hit link west, clock and reset at the centre, track link east
+set centre [expr {$die_width / 2}]
+spread_pins [group_pins {hit_valid hit_ready hit_data}] 0 3.0 [expr {$centre - 4.0}]
+spread_pins [group_pins {clk rst_n}] 0 [expr {$centre - 0.96}] [expr {$centre + 0.96}]
+spread_pins [group_pins {trk_valid trk_ready trk_data}] 0 [expr {$centre + 4.0}] [expr {$die_width - 3.0}]
+
+# North edge: register port west, test pins east
+spread_pins [group_pins {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata}] $die_height 3.0 [expr {$centre - 4.0}]
+spread_pins [group_pins {scan_en test_mode scan_in scan_out}] $die_height [expr {$centre + 4.0}] [expr {$die_width - 3.0}]

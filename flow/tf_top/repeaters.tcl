@@ -1,0 +1,225 @@
+# Planned repeaters for the spine's fan-out and the result buses, fixed in place
+source [file join [file dirname [info script]] outline.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set site [[lindex [$block getRows] 0] getSite]
+set engine_master [[ord::get_db] findMaster tf_engine]
+set plan [outline_plan [expr {double([$engine_master getWidth]) / $dbu}] \
+  [expr {double([$engine_master getHeight]) / $dbu}]]
+lassign [dict get $plan engine] engine_width engine_height
+lassign [dict get $plan columns] west_x east_x
+set rows [dict get $plan rows]
+set ::repeater_cell BUFx4_ASAP7_75t_L
+set ::repeater_width [[[ord::get_db] findMaster $::repeater_cell] getWidth]
+set ::site_width [$site getWidth]
+set ::row_height [$site getHeight]
+
+# Note the cells that already stand in each row, taps and end caps
+set ::taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend ::taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Return the row index of a height in um
+proc row_of {y} { expr {round($y * [[ord::get_db_block] getDefUnits] / $::row_height)} }
+
+# Return the orientation of the row at y, in database units
+proc row_orient {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == $y} { return [$row getOrient] }
+  }
+  error "repeaters: no row at $y"
+}
+
+# Return the first free site at or after x in the row at y, in database units, and take it
+proc take_site {x y} {
+  set x [expr {round(double($x) / $::site_width) * $::site_width}]
+  set intervals [expr {[dict exists $::taken $y] ? [dict get $::taken $y] : {}}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach interval $intervals {
+      lassign $interval x0 x1
+      if {$x < $x1 && $x + $::repeater_width > $x0} {
+        set x [expr {(($x1 + $::site_width - 1) / $::site_width) * $::site_width}]
+        set moved 1
+      }
+    }
+  }
+  dict lappend ::taken $y [list $x [expr {$x + $::repeater_width}]]
+  return $x
+}
+
+# Put a fixed repeater in front of the given load pins, x in um and a row index; return it
+proc place_repeater {pins x row name} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set y [expr {$row * $::row_height}]
+  set x [take_site [expr {round($x * $dbu)}] $y]
+  set buffer [insert_buffer -buffer_cell $::repeater_cell -load_pins $pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name]
+  set db_buffer [sta::sta_to_db_inst $buffer]
+  $db_buffer setOrient [row_orient $y]
+  $db_buffer setLocation $x $y
+  $db_buffer setPlacementStatus FIRM
+  return $buffer
+}
+
+# Keep a chain's repeaters and the nets that they drive as they are
+# Repairs would otherwise buffer the nets over the engines, and those buffers could only stand off the
+# route, in the spine or the margins.
+proc hold_chain {chain} {
+  set_dont_touch $chain
+  foreach buffer $chain {
+    set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+  }
+}
+
+# Return the input pins that a net of the given engine pin drives
+proc engine_loads {engine pin} {
+  set iterm [[[ord::get_db_block] findInst u_engine_$engine] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "repeaters: u_engine_$engine/$pin is open" }
+  set loads {}
+  foreach load [get_pins -of_objects [sta::db_net_to_sta [$iterm getNet]]] {
+    if {[get_property $load direction] eq "input"} { lappend loads $load }
+  }
+  return $loads
+}
+
+# Fan-out trunk up the spine
+# cmb_kind and cmb_data are one net for all eight engines. A repeater below each row drives that row's
+# two engines and the next repeater, so the spine carries one wire for each bit: row 0's repeaters
+# stand in the band at the spine's foot, the others in the channel below their row.
+set spine_centre [expr {$west_x + $engine_width + [dict get $plan spine] / 2}]
+set bits {}
+foreach iterm [[$block findInst u_engine_0] getITerms] {
+  set pin [[$iterm getMTerm] getName]
+  if {[regexp {^cmb_(kind|data)} $pin]} { lappend bits $pin }
+}
+set per_row [expr {([llength $bits] + 3) / 4}]
+set trunk 0
+set bit 0
+foreach pin $bits {
+  set loads [engine_loads 0 $pin]
+  set x [expr {$spine_centre - 10.0 + 20.0 * ($bit % $per_row) / $per_row}]
+  set lane [expr {2 * ($bit / $per_row)}]
+  set next {}
+  set chain {}
+  for {set row 3} {$row >= 0} {incr row -1} {
+    set pins $next
+    foreach engine [list $row [expr {$row + 4}]] {
+      set pin_object [get_pins u_engine_$engine/$pin]
+      if {[lsearch $loads $pin_object] < 0} { error "repeaters: u_engine_$engine/$pin is not on the fan-out of u_engine_0/$pin" }
+      lappend pins $pin_object
+    }
+    if {$row == 0} {
+      set at [expr {[row_of [lindex $rows 0]] - 26 + $lane}]
+    } else {
+      set at [expr {[row_of [expr {[lindex $rows [expr {$row - 1}]] + $engine_height}]] + 6 + $lane}]
+      if {$lane >= 6} { incr at 4 }
+    }
+    set buffer [place_repeater $pins $x $at "spine_repeater_${bit}_$row"]
+    set next [get_pins [get_full_name $buffer]/A]
+    lappend chain $buffer
+    incr trunk
+  }
+  hold_chain $chain
+  incr bit
+}
+puts "repeaters: $trunk on the fan-out trunk"
+
+# Result buses over the engine columns
+# Each engine's results turn into a row channel and come down over the engine columns on M7 to the
+# engine's result register at the top of the south band. A repeater in every channel on the way sets
+# that route: rows 0 to 2 turn into the channel above them, row 3 into the one below.
+set results 0
+for {set engine 0} {$engine < 8} {incr engine} {
+  set row [expr {$engine % 4}]
+  lassign [result_strip $plan $engine] strip_x0 strip_x1
+  set first_channel [expr {min($row, 2)}]
+  set pins {}
+  foreach iterm [[$block findInst u_engine_$engine] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^res_(kind|data)} $pin]} { lappend pins $pin }
+  }
+  set per_row [expr {([llength $pins] + 1) / 2}]
+  set step [expr {($strip_x1 - $strip_x0 - 0.6) / $per_row}]
+  set bit 0
+  foreach pin $pins {
+    set loads [engine_loads $engine $pin]
+    if {[llength $loads] != 1 || ![string match "u_spine_merge.g_input*" [get_full_name $loads]]} {
+      error "repeaters: u_engine_$engine/$pin does not end at one result register"
+    }
+    set x [expr {$strip_x0 + 0.3 + ($bit % $per_row) * $step}]
+    set chain {}
+    for {set channel 0} {$channel <= $first_channel} {incr channel} {
+      set at [expr {[row_of [expr {[lindex $rows $channel] + $engine_height}]] + 12 + 2 * ($bit / $per_row)}]
+      set buffer [place_repeater $loads $x $at "result_repeater_${engine}_${bit}_$channel"]
+      set loads [get_pins [get_full_name $buffer]/A]
+      lappend chain $buffer
+      incr results
+    }
+    hold_chain $chain
+    incr bit
+  }
+}
+puts "repeaters: $results on the result buses"
+
+# Nets between the bands up the spine
+# The register port's reg_clk side stands in the north band, the rest in the south band. A net between
+# them gets a repeater at the spine's foot and in every channel, in front of its loads in the other
+# band, so that the loads in its own band stay on a short net and the long one runs straight.
+set north_group [$block findGroup north_band]
+set die_height [expr {[[$block getDieArea] yMax]}]
+proc side_of {iterm_or_bterm group die_height} {
+  if {[string match *dbBTerm* $iterm_or_bterm]} {
+    set box [[lindex [$iterm_or_bterm getBPins] 0] getBBox]
+    return [expr {[$box yMin] > $die_height / 2 ? "north" : "south"}]
+  }
+  expr {[[$iterm_or_bterm getInst] getGroup] eq $group ? "north" : "south"}
+}
+set crossings 0
+set lane 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set driver $bterm }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "" || ([string match *dbITerm* $driver] && [[[$driver getInst] getMaster] isBlock])} continue
+  set from [side_of $driver $north_group $die_height]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    if {[[$iterm getMTerm] getName] eq "CLK"} { set far {}; break }
+    if {[side_of $iterm $north_group $die_height] ne $from} {
+      lappend far [sta::db_to_sta_pin $iterm]
+    }
+  }
+  if {![llength $far] || [llength $far] > 4} continue
+  set x [expr {$spine_centre - 4.0 + 8.0 * ($lane % 16) / 16}]
+  set offset [expr {18 + 2 * (($lane / 16) % 3)}]
+  set levels [list band 0 1 2]
+  if {$from eq "north"} { set levels [lreverse $levels] }
+  set loads $far
+  set chain {}
+  foreach level [lreverse $levels] {
+    if {$level eq "band"} {
+      set at [expr {[row_of [lindex $rows 0]] - 34 + 2 * (($lane / 16) % 3)}]
+    } else {
+      set at [expr {[row_of [expr {[lindex $rows $level] + $engine_height}]] + $offset}]
+    }
+    set buffer [place_repeater $loads $x $at "crossing_repeater_${lane}_$level"]
+    set loads [get_pins [get_full_name $buffer]/A]
+    lappend chain $buffer
+  }
+  hold_chain $chain
+  incr crossings
+  incr lane
+}
+puts "repeaters: $crossings nets between the bands on repeaters up the spine"

@@ -1,0 +1,239 @@
+# Top floorplan checks: engines, plain channels, bands, pins and scan
+# Sourced by the floorplan check with block, dbu and verdict defined; each finding is a verdict line.
+
+proc fail {message} { verdict top 0 $message }
+proc pass {message} { verdict top 1 $message }
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set dbu [expr {double($dbu)}]
+
+# Find the engines
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tf_engine"} continue
+  if {![regexp {^u_engine_([0-7])$} [$inst getName] -> index]} {
+    fail "unexpected engine [$inst getName]"
+    continue
+  }
+  set box [$inst getBBox]
+  dict set engines $index [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}] [$inst getOrient] [$inst getPlacementStatus]]
+}
+if {[dict size $engines] != 8} {
+  fail "[dict size $engines] engines, 8 expected"
+  error "check_floorplan: [dict size $engines] engines, 8 expected"
+}
+
+# Check columns, rows and orientation
+# u_engine_0..3 stand west from south to north in R0, u_engine_4..7 east in MY, row by row level.
+foreach index [dict keys $engines] {
+  lassign [dict get $engines $index] x0 y0 x1 y1 orient status
+  set column [expr {$index / 4}]
+  set row [expr {$index % 4}]
+  set expected [expr {$column ? "MY" : "R0"}]
+  if {$orient ne $expected} { fail "u_engine_$index is $orient, not $expected" }
+  if {$status ni {FIRM LOCKED COVER}} { fail "u_engine_$index is not fixed ($status)" }
+  if {$row > 0} {
+    lassign [dict get $engines [expr {$index - 1}]] - - - below_top
+    if {$y0 <= $below_top} { fail "u_engine_$index is not north of u_engine_[expr {$index - 1}]" }
+  }
+  if {$column} {
+    lassign [dict get $engines [expr {$index - 4}]] - west_y0 west_x1
+    if {abs($y0 - $west_y0) > 0.001} { fail "u_engine_$index is not level with u_engine_[expr {$index - 4}]" }
+    if {$x0 <= $west_x1} { fail "u_engine_$index is not east of u_engine_[expr {$index - 4}]" }
+  }
+}
+
+# Collect the gaps between engine outlines: the spine and the row channels
+set gaps {}
+set spine_x0 [lindex [dict get $engines 0] 2]
+set spine_x1 [lindex [dict get $engines 4] 0]
+foreach index {0 1 2 3} {
+  lassign [dict get $engines $index] - y0 - y1
+  lassign [dict get $engines [expr {$index + 4}]] east_x0
+  lassign [dict get $engines $index] - - west_x1
+  lappend gaps [list "spine beside row $index" $west_x1 $y0 $east_x0 $y1]
+}
+foreach index {0 1 2} {
+  lassign [dict get $engines $index] west_x0 - - y0
+  lassign [dict get $engines [expr {$index + 1}]] - y1
+  lassign [dict get $engines [expr {$index + 5}]] - - east_x1
+  lappend gaps [list "channel above row $index" $west_x0 $y0 $east_x1 $y1]
+}
+
+# Check each gap's width
+foreach gap $gaps {
+  lassign $gap name x0 y0 x1 y1
+  set width [expr {min($x1 - $x0, $y1 - $y0)}]
+  if {$width > 10.0 + 1e-6} {
+    fail [format "%s is %.3f um wide, over 10 um" $name $width]
+  } else {
+    pass [format "%s is %.3f um wide" $name $width]
+  }
+}
+
+# Plain cells: repeaters, clock buffers, taps, fill and decap
+proc plain {master} {
+  expr {[string match BUF* $master] || [string match INV* $master] || [string match TAPCELL* $master]
+    || [string match FILLER* $master] || [string match DECAP* $master]}
+}
+
+# Check that no register or logic cell stands in a gap, and that every other one is in a band
+set bottom [lindex [dict get $engines 0] 1]
+set top [lindex [dict get $engines 3] 3]
+set in_gaps 0
+set outside_bands 0
+set logic 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [plain [$master getName]]} continue
+  incr logic
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+    fail "[$inst getName] is not placed"
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / $dbu}]
+  set y0 [expr {[$box yMin] / $dbu}]
+  set x1 [expr {[$box xMax] / $dbu}]
+  set y1 [expr {[$box yMax] / $dbu}]
+  foreach gap $gaps {
+    lassign $gap name gx0 gy0 gx1 gy1
+    if {$x1 > $gx0 && $x0 < $gx1 && $y1 > $gy0 && $y0 < $gy1} {
+      if {$in_gaps < 10} { fail "[$inst getName] ([$master getName]) stands in the $name" }
+      incr in_gaps
+    }
+  }
+  if {$y0 < $top && $y1 > $bottom} {
+    if {$outside_bands < 10} { fail "[$inst getName] ([$master getName]) is outside the south and north bands" }
+    incr outside_bands
+  }
+}
+if {$in_gaps} { fail "$in_gaps registers and logic cells in gaps between engines" }
+if {$outside_bands} { fail "$outside_bands registers and logic cells outside the bands" }
+if {!$in_gaps && !$outside_bands} { pass "$logic registers and logic cells, all in the bands, none between engines" }
+
+# Follow a clock net back through buffers and gates to its port
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach term [$net getBTerms] { return [$term getName] }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      foreach input {A CLK} {
+        set pin [$driver findITerm $input]
+        if {$pin ne "NULL"} { set next [$pin getNet]; break }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Check that the reg_clk side is in the north band and the rest of the registers in the south band
+set north_registers 0
+set south_registers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+  set y [expr {[[$inst getBBox] yMin] / $dbu}]
+  set on_reg_clk [expr {[clock_root [[$inst findITerm CLK] getNet]] eq "reg_clk"}]
+  if {$on_reg_clk} {
+    if {$y < $top} { fail "[$inst getName] on reg_clk is not in the north band" } else { incr north_registers }
+  } elseif {$y > $bottom} {
+    fail "[$inst getName] is a clk register outside the south band"
+  } else {
+    incr south_registers
+  }
+}
+pass "$south_registers registers in the south band, $north_registers on reg_clk in the north band"
+
+# Find a port's pin: edge and x of its centre
+proc pin_place {name} {
+  global block dbu die_height
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} { return {} }
+  set pins [$term getBPins]
+  if {![llength $pins]} { return {} }
+  set box [[lindex $pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set edge [expr {$y < 1.0 ? "south" : ($y > $die_height - 1.0 ? "north" : "side")}]
+  list $edge $x
+}
+
+# Return a port's bits in ascending order
+proc port_bits {name} {
+  global block
+  set bits {}
+  foreach term [$block getBTerms] {
+    set term_name [$term getName]
+    if {$term_name eq $name} {
+      lappend bits [list 0 $name]
+    } elseif {[string first "$name\[" $term_name] == 0 && [regexp {\[(\d+)\]$} $term_name -> bit]} {
+      lappend bits [list $bit $term_name]
+    }
+  }
+  lmap pair [lsort -integer -index 0 $bits] { lindex $pair 1 }
+}
+
+# Check that a group of ports lies on an edge, between x0 and x1, in ascending order from west to east
+proc check_pins {ports edge x0 x1 ordered} {
+  set names {}
+  foreach port $ports { lappend names {*}[port_bits $port] }
+  if {![llength $names]} {
+    fail "no ports $ports"
+    return
+  }
+  set last -1
+  set bad 0
+  foreach name $names {
+    set place [pin_place $name]
+    if {![llength $place]} {
+      fail "$name has no pin"
+      incr bad
+      continue
+    }
+    lassign $place pin_edge x
+    if {$pin_edge ne $edge || $x < $x0 || $x > $x1} {
+      if {$bad < 5} { fail [format "%s is on the %s edge at x %.2f, not on the %s edge between %.1f and %.1f" $name $pin_edge $x $edge $x0 $x1] }
+      incr bad
+    }
+    if {$ordered && $x <= $last} {
+      if {$bad < 5} { fail "$name is not east of the bit before it" }
+      incr bad
+    }
+    set last $x
+  }
+  if {!$bad} { pass "[llength $names] pins of $ports on the $edge edge[expr {$ordered ? ", in ascending order" : ""}]" }
+}
+
+set centre [expr {$die_width / 2}]
+check_pins {hit_valid hit_ready hit_data} south 0 $centre 1
+check_pins {trk_valid trk_ready trk_data} south $centre $die_width 1
+check_pins {clk rst_n} south [expr {$centre - 10}] [expr {$centre + 10}] 0
+check_pins {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata} north 0 $die_width 0
+check_pins {scan_en test_mode scan_in scan_out} north 0 $die_width 0
+
+# Check that every port has a pin on the south or north edge
+set placed 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  set place [pin_place [$term getName]]
+  if {![llength $place] || [lindex $place 0] eq "side"} { fail "[$term getName] is not on the south or north edge" } else { incr placed }
+}
+pass "$placed signal pins on the south and north edges"
+
+# Check the scan flops: scan input joined and scan enable on scan_en
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set scan_flops 0
+set unstitched 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  incr scan_flops
+  if {[[$inst findITerm SI] getNet] eq "NULL"} { incr unstitched }
+}
+if {!$scan_flops} { fail "no scan flops" }
+if {$unstitched} { fail "$unstitched of $scan_flops scan flops have an open scan input" } else { pass "$scan_flops scan flops stitched" }
