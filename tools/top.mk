@@ -1,0 +1,92 @@
+# Track-fit top: synthesis and layout
+
+TOP := tf_top
+TOP_MODULES := tf_top tf_hit_input tf_dispatcher tf_spine_merge tf_duplicate_filter tf_track_output \
+	tf_register_port tf_control_registers tf_reset_sync tf_sync tf_clock_gate tf_engine
+RTL_tf_top = $(foreach module,$(TOP_MODULES),$(wildcard rtl/$(module).v rtl/$(module).sv))
+SDC_tf_top := constraints/tf_top.func.sdc
+BLACKBOXES_tf_top := tf_engine
+
+# Engine views: the engine flow's abstract, or another folder with the same three files
+ENGINE_VIEWS ?= $(ENGINE_RESULTS)
+ENGINE_LEF := $(abspath $(ENGINE_VIEWS)/tf_engine.lef)
+ENGINE_LIB_SLOW := $(abspath $(ENGINE_VIEWS)/tf_engine_slow.lib)
+ENGINE_LIB_FAST := $(abspath $(ENGINE_VIEWS)/tf_engine_fast.lib)
+MACRO_LIBS_tf_top = $(ENGINE_LIB_SLOW)
+MACRO_LEFS_tf_top = $(ENGINE_LEF)
+
+TOP_BUILD := $(BUILD_DIR)/tf_top
+TOP_NETLIST := $(TOP_BUILD)/synth/netlist.v
+TOP_WORK := $(abspath $(BUILD_DIR)/top_flow)
+TOP_RESULTS := $(TOP_WORK)/results/asap7/tf_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/tf_top/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/tf_top/base
+
+# Run the layout flow to one of its stages
+# The netlist and constraints are handed over as the flow's synthesis results, and -o keeps the flow
+# from synthesizing again.
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/tf_top/config.mk) WORK_HOME=$(TOP_WORK) \
+	OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1 \
+	ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) ENGINE_LIB_FAST=$(ENGINE_LIB_FAST) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# Synthesize with the engine as a macro; without a sign-off mode the test pins stay free
+$(TOP_NETLIST): $(ENGINE_LIB_SLOW) $(ENGINE_LEF)
+
+# Hand the netlist to the flow
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(SDC_tf_top)
+	@mkdir -p $(@D) $(TOP_LOGS) $(TOP_REPORTS)
+	cp $(TOP_NETLIST) $@
+	cp $(SDC_tf_top) $(TOP_RESULTS)/1_2_yosys.sdc
+	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-check top-flat top-bumps
+top-synth: $(TOP_NETLIST)
+	tclsh scripts/cell_count $(TOP_NETLIST) | tee $(TOP_BUILD)/synth/count.txt
+
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) floorplan
+
+top-place: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) place
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-grt: top-cts
+	$(TOP_FLOW) grt
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-gds: top-route
+	$(TOP_FLOW) finish
+
+# Floorplan check on the placed database
+top-check:
+	TOP_DB=$(TOP_RESULTS)/3_place.odb $(LAYPNR) -exit scripts/check_top_floorplan.tcl
+
+# Bump feed points for the drop analysis, from the engine's outline
+top-bumps: $(ENGINE_LEF)
+	tclsh flow/tf_top/power_sources.tcl $(ENGINE_LEF) > signoff/tf_top.power.toml
+
+# Flat timing across both levels, each mode at the slow and the fast corner
+# Each level's final netlist and extracted parasitics come from its sign-off run.
+FLAT_TOP := $(BUILD_DIR)/signoff/tf_top
+FLAT_ENGINE := $(BUILD_DIR)/signoff/tf_engine
+FLAT_SPEF_slow ?= SS
+FLAT_SPEF_fast ?= FF
+FLAT_LIBS_slow = $(SS_LIBS) $(SRAM_LIB)
+FLAT_LIBS_fast = $(subst _SS_,_FF_,$(SS_LIBS)) $(SRAM_LIB)
+top-flat:
+	@mkdir -p $(TOP_BUILD)/flat
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(FLAT_LIBS_slow)"; spef=$(FLAT_SPEF_slow); \
+	  else libs="$(FLAT_LIBS_fast)"; spef=$(FLAT_SPEF_fast); fi; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/tf_top.$$mode.sdc FLAT_LIBS="$$libs" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$$spef.spef \
+	  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE)/layout/final.v FLAT_ENGINE_SPEF=$(FLAT_ENGINE)/parasitics/$$spef.spef \
+	  FLAT_REPORT=$(TOP_BUILD)/flat/$$mode.$$corner.txt \
+	  $(LAYPNR) -exit scripts/flat_timing.tcl || status=1; done; done; exit $$status
