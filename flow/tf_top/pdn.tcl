@@ -34,7 +34,7 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2
 foreach net {VDD VSS} {
   set centre [bump_first_column $die_width $net]
   foreach side {-1 1} {
-    set x [expr {$centre + $side * $::bump_strap_offset - $::bump_strap_width / 2}]
+    set x [expr {$centre + $side * $::bump_strap_offset}]
     add_pdn_stripe -grid top -layer M9 -nets $net -width $::bump_strap_width -pitch $::bump_pitch -offset $x
   }
 }
