@@ -1,0 +1,89 @@
+# Fit engine constraints
+
+source /opt/signoff/sdc.tcl
+
+# Pick the mode
+# The layout flow runs without a mode: functional clock, scan_en and test_mode left free, so that
+# shift paths get hold repair too.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode layout
+}
+if {$mode ni {func shift layout}} {
+    error "tf_engine.sdc: unknown mode $mode"
+}
+puts "tf_engine.sdc: mode $mode"
+
+# Clock clk
+if {$mode eq "shift"} {
+    set period 10000.0
+} else {
+    set period 888.9
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Derate cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs further
+# The SRAM has a single typical view, so its delays get 10% each way in place of corner tables.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Test mode
+if {$mode eq "func"} {
+    # Hold scan_en low in functional mode, which passes the clock gates' enables and selects every
+    # flop's data input.
+    set_case_analysis 0 [get_ports scan_en]
+    # Hold test_mode low in functional mode, as the tester does.
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+    # Hold scan_en high while shifting, which opens the clock gates and selects every flop's scan input.
+    set_case_analysis 1 [get_ports scan_en]
+    # Hold test_mode high while shifting, as the tester does.
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# Drive and load the ports
+if {![info exists ::env(PORT_DRIVER)] || $::env(PORT_DRIVER) ne "none"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Set the port budget
+# Functional budgets are the time spent outside the engine, counted from the mean clock arrival at the
+# port registers; shift mode allows 30% of its period at every port.
+if {$mode eq "shift"} {
+    set budget 3000
+} else {
+    set budget 450
+}
+set outside [at_mean_arrival clk]
+
+# Combination interface
+set_input_delay {*}$outside -max $budget [get_ports {cmb_valid cmb_kind[*] cmb_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {cmb_valid cmb_kind[*] cmb_data[*]}]
+set_output_delay {*}$outside -max $budget [get_ports cmb_ready]
+set_output_delay {*}$outside -min 0 [get_ports cmb_ready]
+
+# Result interface
+set_input_delay {*}$outside -max $budget [get_ports res_ready]
+set_input_delay {*}$outside -min 0 [get_ports res_ready]
+set_output_delay {*}$outside -max $budget [get_ports {res_valid res_kind res_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {res_valid res_kind res_data[*]}]
+
+# Reset
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan interface
+set_input_delay {*}$outside -max $budget [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
