@@ -1,0 +1,52 @@
+# Shared tool settings
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD_DIR ?= build
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Tools
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+# Slow-corner Liberty for synthesis, every threshold flavour
+VT_TAGS := L R SL
+VT_NAMES := LVT RVT SLVT
+SS_LIBS := $(foreach vt,$(VT_NAMES),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# Cells kept out of synthesis and repair
+# The platform's small cells ease congestion; DFFHQx4 has no scan twin; scan flops and clock gates
+# come only from the scan swap and the RTL's own wrappers.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Cells kept out of layout repair
+# Repair adds no SLVT cell, so the SLVT share stays at what synthesis chose (at most 28% of cells).
+FLOW_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+# Synthesis of one level: make LEVEL's netlist from RTL_LEVEL and SDC_LEVEL
+.SECONDEXPANSION:
+$(BUILD_DIR)/%/synth/netlist.v: $$(RTL_$$*) $$(SDC_$$*) tools/synth.tcl tools/common.mk
+	@test -n "$(strip $(RTL_$*))" || { echo "synthesis: no RTL files for $*"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "synthesis: $* from $(words $(RTL_$*)) files, log in $(@D)/synth.log"
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_RTL="$(RTL_$*)" SYNTH_SDC=$(SDC_$*) \
+	SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS_$*)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_THREADS=$(NUM_CORES) \
+	$(GATESYN) --run-record $(@D)/run.json tools/synth.tcl 2> $(@D)/synth.log || \
+	  { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log || true

@@ -1,0 +1,5 @@
+# Write a layout database as DEF
+
+read_db $::env(LAYOUT_DB)
+write_def $::env(LAYOUT_DEF)
+puts "write_def: $::env(LAYOUT_DEF)"
