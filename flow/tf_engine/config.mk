@@ -1,0 +1,72 @@
+# Fit engine layout settings
+
+export ENGINE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ENGINE_ROOT := $(abspath $(ENGINE_FLOW_DIR)/../..)
+
+# Design
+export DESIGN_NAME = tf_engine
+export DESIGN_NICKNAME = tf_engine
+export PLATFORM = asap7
+export SDC_FILE = $(ENGINE_ROOT)/constraints/tf_engine.sdc
+export ENGINE_SDC = $(SDC_FILE)
+
+# SRAM views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Libraries and corners
+# LVT comes first, so flops, clock buffers and ties are LVT; SLVT is kept below 28% of the cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Outline
+# Core 132.084 x 132.03 um (2446 sites of 0.054 um, 489 rows of 0.27 um) inside a 1.08 um margin.
+export DIE_AREA = 0 0 134.244 134.19
+export CORE_AREA = 1.08 1.08 133.164 133.11
+
+# SRAM block
+export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW_DIR)/macro_place.tcl
+export SRAM_CHANNEL = 8.0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Pins
+export PIN_ORDER_FILE = $(ENGINE_FLOW_DIR)/pin_order.txt
+export IO_CONSTRAINTS = $(ENGINE_FLOW_DIR)/pins.tcl
+export PIN_LAYER = M4
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Power grid
+export PDN_TCL = $(ENGINE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(ENGINE_FLOW_DIR)/check_grid.tcl
+
+# Scan
+export SCAN_CHAINS = 4
+export POST_FLOORPLAN_TCL = $(ENGINE_FLOW_DIR)/scan_swap.tcl
+
+# Port buffers
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
+export BUFFER_PORTS_ARGS = -buffer_cell $(PORT_BUFFER)
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/post_global_place.tcl
+export SPARE_SCOPES = u_chi2_unit u_result_queue
+export SPARE_CLUSTERS = 8
+
+# Clock tree
+export PRE_CTS_TCL = $(ENGINE_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+
+# Repair
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,57 @@
+# SRAM block placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Find the SRAMs by master
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        lappend srams [list [$inst getName] $inst]
+    }
+}
+set srams [lmap entry [lsort -index 0 $srams] { lindex $entry 1 }]
+if {[llength $srams] != 4} {
+    error "macro_place: expected 4 SRAMs, found [llength $srams]"
+}
+
+# Size the block
+set master [[lindex $srams 0] getMaster]
+set sram_width [$master getWidth]
+set sram_height [$master getHeight]
+set channel [expr {round($::env(SRAM_CHANNEL) * $dbu / $site_width) * $site_width}]
+set step [expr {$sram_width + $channel}]
+set block_width [expr {[llength $srams] * $step}]
+
+# Centre the block on the west edge
+set x0 [$core xMin]
+set y0 [expr {[$core yMin] + (([$core dy] - $sram_height) / 2 / $row_height) * $row_height}]
+puts "macro_place: block [expr {$block_width / double($dbu)}] x [expr {$sram_height / double($dbu)}] um at ([expr {$x0 / double($dbu)}], [expr {$y0 / double($dbu)}])"
+
+# Place each SRAM mirrored, pin edge east
+set index 0
+foreach inst $srams {
+    set x [expr {$x0 + $index * $step}]
+    $inst setOrient MY
+    $inst setLocation $x $y0
+    $inst setPlacementStatus FIRM
+    puts "macro_place: [$inst getName] at ([expr {$x / double($dbu)}], [expr {$y0 / double($dbu)}]) MY"
+    incr index
+}
+
+# Thin out the channels
+# Each channel holds its SRAM's side registers and hold buffers; a density cap keeps room for their
+# wires. The cap stops short of the rows' ends, where the end caps stand.
+set inset [expr {$::env(MACRO_ROWS_HALO_X) + 0.5}]
+set index 0
+foreach inst $srams {
+    set left [expr {($x0 + $index * $step + $sram_width) / double($dbu) + $inset}]
+    set right [expr {($x0 + ($index + 1) * $step) / double($dbu) - $inset}]
+    set bottom [expr {$y0 / double($dbu)}]
+    set top [expr {($y0 + $sram_height) / double($dbu)}]
+    create_blockage -region [list $left $bottom $right $top] -max_density 50
+    incr index
+}
