@@ -14,7 +14,7 @@ module tf_constant_store #(
 
     // Gather stage controls
     input  wire [5*LANES-1:0]  gather_select,
-    input  wire                offset_load,
+    input  wire [1:0]          offset_load,
     input  wire                word_load,
     input  wire [1:0]          word_sram,
     input  wire                word_replace,
@@ -22,7 +22,7 @@ module tf_constant_store #(
     input  wire [31:0]         word_data,
 
     output wire [16*LANES-1:0] lane_constant,
-    output reg  [16*11-1:0]    offsets,
+    output wire [16*11-1:0]    offsets,
     output wire [31:0]         read_quarter
 );
 
@@ -30,10 +30,13 @@ module tf_constant_store #(
     reg [3:0]   enable_register;
     reg [3:0]   write_register;
     reg [127:0] write_word;
+    reg [127:0] offset_low;
+    reg [47:0]  offset_high;
 
     wire [511:0] read_data;
 
-    wire offset_clk;
+    wire offset_low_clk;
+    wire offset_high_clk;
     wire word_clk;
 
     // Register the SRAM inputs next to the macros
@@ -75,16 +78,29 @@ module tf_constant_store #(
     endgenerate
 
     // Row offsets from words 16 and 17
-    tf_clock_gate u_offset_gate (
+    tf_clock_gate u_offset_low_gate (
         .clk         (clk),
-        .enable      (offset_load),
+        .enable      (offset_load[0]),
         .test_enable (scan_en),
-        .gated_clk   (offset_clk)
+        .gated_clk   (offset_low_clk)
     );
 
-    always @(posedge offset_clk) begin
-        offsets <= {read_data[128+47:128], read_data[127:0]};
+    always @(posedge offset_low_clk) begin
+        offset_low <= read_data[127:0];
     end
+
+    tf_clock_gate u_offset_high_gate (
+        .clk         (clk),
+        .enable      (offset_load[1]),
+        .test_enable (scan_en),
+        .gated_clk   (offset_high_clk)
+    );
+
+    always @(posedge offset_high_clk) begin
+        offset_high <= read_data[128+47:128];
+    end
+
+    assign offsets = {offset_high, offset_low};
 
     // Word for a read-modify-write or a read reply
     wire [127:0] selected_word = read_data[128*word_sram +: 128];

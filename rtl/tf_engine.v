@@ -58,7 +58,7 @@ module tf_engine #(
     wire [3:0]          sram_write;
     wire [LANES-1:0]    gather_valid;
     wire [5*LANES-1:0]  gather_select;
-    wire                offset_load;
+    wire [1:0]          offset_load;
     wire                word_load;
     wire [1:0]          word_sram;
     wire                word_replace;

@@ -26,7 +26,7 @@ module tf_fit_sequencer #(
     // Gather stage
     output wire [LANES-1:0]    gather_valid,
     output wire [5*LANES-1:0]  gather_select,
-    output wire                offset_load,
+    output wire [1:0]          offset_load,
     output wire                word_load,
     output wire [1:0]          word_sram,
     output wire                word_replace,
@@ -168,7 +168,7 @@ module tf_fit_sequencer #(
     reg [4:0]   estimate_due_cycle;
     reg         missing_armed;
     reg [4:0]   missing_due_cycle;
-    reg         offsets_prefetched;
+    reg [1:0]   offsets_prefetched;
     reg         control_busy;
     reg [1:0]   control_step;
     reg [1:0]   credit_count;
@@ -205,7 +205,12 @@ module tf_fit_sequencer #(
     reg [3:0]         missing_candidate_uses;
     reg               missing_candidate_end;
 
-    // Choose this cycle's window
+    // Choose this cycle's window. Present columns go out in place order. In a
+    // guessed fit an estimate window replaces a present window four cycles
+    // after the last present constraint place, once the scaled terms are in
+    // the accumulators. The missing columns follow the present ones, no
+    // earlier than five cycles after the last estimate window, when the
+    // estimate is back; constraint rows go before parameter rows.
     wire present_remaining = (present_index < fit_present_length);
     wire estimate_remaining = (estimate_count != fit_missing_count);
 
@@ -276,20 +281,21 @@ module tf_fit_sequencer #(
     wire [3:0] window_uses = present_issue ? present_candidate_uses
                            : (missing_issue ? missing_candidate_uses : (estimate_issue ? estimate_uses : 4'd0));
 
-    // An estimate window counts as busy for the offset read
-    wire sram01_busy = (present_issue & (present_candidate_uses[0] | present_candidate_uses[1]))
-                     | (missing_issue & (missing_candidate_uses[0] | missing_candidate_uses[1]))
-                     | estimate_issue;
+    // Offsets are words 16 and 17, read from SRAMs 0 and 1 when a window
+    // leaves them free; an estimate window counts as busy
+    wire [1:0] offset_busy = (present_issue ? present_candidate_uses[1:0] : 2'd0)
+                           | (missing_issue ? missing_candidate_uses[1:0] : 2'd0)
+                           | {2{estimate_issue}};
 
     // Start of a fit or a register item
     wire credit_available = (credit_count != 2'd2);
     wire fit_done = window_issue & window_last;
     wire sequencer_free = ~control_busy & (~fit_active | fit_done);
 
-    wire start_fit = head_fit & credit_available & sequencer_free & (offsets_prefetched | ~sram01_busy);
-    wire prefetch = head_fit & ~offsets_prefetched & ~start_fit & ~control_busy & ~sram01_busy
-                    & (~fit_active | (relative_cycle >= 5'd3));
-    wire offset_read = (start_fit & ~offsets_prefetched) | prefetch;
+    wire start_fit = head_fit & credit_available & sequencer_free & (&(offsets_prefetched | ~offset_busy));
+    wire prefetch_allowed = head_fit & ~start_fit & ~control_busy & (~fit_active | (relative_cycle >= 5'd3));
+    wire [1:0] prefetch = {2{prefetch_allowed}} & ~offsets_prefetched & ~offset_busy;
+    wire [1:0] offset_read = ({2{start_fit}} & ~offsets_prefetched) | prefetch;
 
     reg [1:0] context_count;
     wire context_empty = (context_count == 2'd0);
@@ -312,7 +318,7 @@ module tf_fit_sequencer #(
             sram_address[8*bank +: 8] = {fit_sector, window_high + {2'd0, (bank < window_low)}};
             sram_enable[bank] = window_issue & window_uses[bank];
             sram_write[bank] = 1'b0;
-            if (offset_read && bank < 2) begin
+            if (bank < 2 && offset_read[bank]) begin
                 sram_address[8*bank +: 8] = {head_sector, 3'd4};
                 sram_enable[bank] = 1'b1;
             end
@@ -338,7 +344,7 @@ module tf_fit_sequencer #(
             estimate_due_cycle <= 5'd0;
             missing_armed <= 1'b0;
             missing_due_cycle <= 5'd0;
-            offsets_prefetched <= 1'b0;
+            offsets_prefetched <= 2'd0;
         end else begin
             if (start_fit) begin
                 fit_active <= 1'b1;
@@ -382,9 +388,9 @@ module tf_fit_sequencer #(
                 end
             end
             if (start_fit) begin
-                offsets_prefetched <= 1'b0;
-            end else if (prefetch) begin
-                offsets_prefetched <= 1'b1;
+                offsets_prefetched <= 2'd0;
+            end else begin
+                offsets_prefetched <= offsets_prefetched | prefetch;
             end
         end
     end
@@ -615,7 +621,7 @@ module tf_fit_sequencer #(
     reg               issue_estimate_index;
     reg               issue_constraint_done;
     reg               issue_last;
-    reg               issue_offset_read;
+    reg [1:0]         issue_offset_read;
 
     always @(posedge clk) begin
         issue_place <= lane_place;
@@ -630,7 +636,7 @@ module tf_fit_sequencer #(
             issue_estimate <= 1'b0;
             issue_constraint_done <= 1'b0;
             issue_last <= 1'b0;
-            issue_offset_read <= 1'b0;
+            issue_offset_read <= 2'd0;
         end else begin
             issue_valid <= lane_valid;
             issue_first <= window_first;
@@ -667,7 +673,7 @@ module tf_fit_sequencer #(
     reg               gather_estimate_index;
     reg               gather_constraint_done;
     reg               gather_last;
-    reg               gather_offset_read;
+    reg [1:0]         gather_offset_read;
     reg [131:0]       gather_coordinates;
 
     always @(posedge clk) begin
@@ -685,7 +691,7 @@ module tf_fit_sequencer #(
             gather_estimate <= 1'b0;
             gather_constraint_done <= 1'b0;
             gather_last <= 1'b0;
-            gather_offset_read <= 1'b0;
+            gather_offset_read <= 2'd0;
         end else begin
             gather_lane_valid <= issue_valid;
             gather_first <= issue_first;
