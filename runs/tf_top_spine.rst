@@ -3,12 +3,11 @@ Top placement and global routing: the spine
 
 The top was placed, given its clock tree and globally routed with ``make grt-top`` and
 ``ENGINE_VIEWS`` set to a provisional engine abstract, because the engine's own views did not exist
-yet. The abstract has the
-engine flow's outline (134.244 x 134.19 um) and its pin script's pin order on M4, and a timing view
-with registered ports: 150 ps of clock insertion, 35 ps setup, 12 ps hold and 205 ps clock to output
-at the slow corner. Every timing figure below rests on that view and on estimated wires, so all of
-them are estimates. The netlist is the top's synthesis of the RTL at commit 296d245: 11,994 cells,
-3,985 of them registers.
+yet. The abstract has the engine flow's outline (134.244 x 134.19 um) and its pin script's pin order
+on M4, and a timing view with registered ports: 150 ps of clock insertion, 35 ps setup, 12 ps hold
+and 205 ps clock to output at the slow corner. Every timing figure below rests on that view and on
+estimated wires, so all of them are estimates. The netlist is the top's synthesis of the RTL at
+commit 296d245: 11,994 cells, 3,985 of them registers.
 
 Congestion in the spine
 -----------------------
