@@ -11,6 +11,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold both resets released, as the tester does while it shifts
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports reg_rst_n]
+
 # Drivers and loads of every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
