@@ -58,7 +58,9 @@ module tf_accumulator_bank #(
             integer port;
             integer lane;
 
-            // Pick each lane group's product for this row
+            // Pick each lane group's product for this row. A window's places
+            // run in column order, so at most one lane of a group of SPAN
+            // lanes lands on a row and the group's products can be ORed.
             always @* begin
                 port_value = {32*PORTS{1'b0}};
                 row_active = accumulate_first;
