@@ -10,8 +10,8 @@ set plan [outline_plan [expr {double([$engine_master getWidth]) / $dbu}] \
 lassign [dict get $plan engine] engine_width engine_height
 lassign [dict get $plan columns] west_x east_x
 set rows [dict get $plan rows]
-set ::repeater_cell BUFx4_ASAP7_75t_L
-set ::repeater_width [[[ord::get_db] findMaster $::repeater_cell] getWidth]
+set trunk_cell BUFx12f_ASAP7_75t_L
+set result_cell BUFx6f_ASAP7_75t_L
 set ::site_width [$site getWidth]
 set ::row_height [$site getHeight]
 
@@ -34,8 +34,9 @@ proc row_orient {y} {
   error "repeaters: no row at $y"
 }
 
-# Return the first free site at or after x in the row at y, in database units, and take it
-proc take_site {x y} {
+# Return the first free site for a cell of the given width at or after x in the row at y, in
+# database units, and take it
+proc take_site {x y width} {
   set x [expr {round(double($x) / $::site_width) * $::site_width}]
   set intervals [expr {[dict exists $::taken $y] ? [dict get $::taken $y] : {}}]
   set moved 1
@@ -43,22 +44,22 @@ proc take_site {x y} {
     set moved 0
     foreach interval $intervals {
       lassign $interval x0 x1
-      if {$x < $x1 && $x + $::repeater_width > $x0} {
+      if {$x < $x1 && $x + $width > $x0} {
         set x [expr {(($x1 + $::site_width - 1) / $::site_width) * $::site_width}]
         set moved 1
       }
     }
   }
-  dict lappend ::taken $y [list $x [expr {$x + $::repeater_width}]]
+  dict lappend ::taken $y [list $x [expr {$x + $width}]]
   return $x
 }
 
 # Put a fixed repeater in front of the given load pins, x in um and a row index; return it
-proc place_repeater {pins x row name} {
+proc place_repeater {cell pins x row name} {
   set dbu [[ord::get_db_block] getDefUnits]
   set y [expr {$row * $::row_height}]
-  set x [take_site [expr {round($x * $dbu)}] $y]
-  set buffer [insert_buffer -buffer_cell $::repeater_cell -load_pins $pins \
+  set x [take_site [expr {round($x * $dbu)}] $y [[[ord::get_db] findMaster $cell] getWidth]]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name]
   set db_buffer [sta::sta_to_db_inst $buffer]
   $db_buffer setOrient [row_orient $y]
@@ -103,7 +104,7 @@ set trunk 0
 set bit 0
 foreach pin $bits {
   set loads [engine_loads 0 $pin]
-  set x [expr {$spine_centre - 10.0 + 20.0 * ($bit % $per_row) / $per_row}]
+  set x [expr {$spine_centre - 22.0 + 44.0 * ($bit % $per_row) / $per_row}]
   set lane [expr {2 * ($bit / $per_row)}]
   set next {}
   set chain {}
@@ -120,7 +121,7 @@ foreach pin $bits {
       set at [expr {[row_of [expr {[lindex $rows [expr {$row - 1}]] + $engine_height}]] + 6 + $lane}]
       if {$lane >= 6} { incr at 4 }
     }
-    set buffer [place_repeater $pins $x $at "spine_repeater_${bit}_$row"]
+    set buffer [place_repeater $trunk_cell $pins $x $at "spine_repeater_${bit}_$row"]
     set next [get_pins [get_full_name $buffer]/A]
     lappend chain $buffer
     incr trunk
@@ -156,7 +157,7 @@ for {set engine 0} {$engine < 8} {incr engine} {
     set chain {}
     for {set channel 0} {$channel <= $first_channel} {incr channel} {
       set at [expr {[row_of [expr {[lindex $rows $channel] + $engine_height}]] + 12 + 2 * ($bit / $per_row)}]
-      set buffer [place_repeater $loads $x $at "result_repeater_${engine}_${bit}_$channel"]
+      set buffer [place_repeater $result_cell $loads $x $at "result_repeater_${engine}_${bit}_$channel"]
       set loads [get_pins [get_full_name $buffer]/A]
       lappend chain $buffer
       incr results
@@ -202,7 +203,7 @@ foreach net [$block getNets] {
     }
   }
   if {![llength $far] || [llength $far] > 4} continue
-  set x [expr {$spine_centre - 4.0 + 8.0 * ($lane % 16) / 16}]
+  set x [expr {$spine_centre - 10.0 + 20.0 * ($lane % 16) / 16}]
   set offset [expr {18 + 2 * (($lane / 16) % 3)}]
   set levels [list band 0 1 2]
   if {$from eq "north"} { set levels [lreverse $levels] }
@@ -214,7 +215,7 @@ foreach net [$block getNets] {
     } else {
       set at [expr {[row_of [expr {[lindex $rows $level] + $engine_height}]] + $offset}]
     }
-    set buffer [place_repeater $loads $x $at "crossing_repeater_${lane}_$level"]
+    set buffer [place_repeater $trunk_cell $loads $x $at "crossing_repeater_${lane}_$level"]
     set loads [get_pins [get_full_name $buffer]/A]
     lappend chain $buffer
   }
