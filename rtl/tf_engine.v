@@ -1,7 +1,7 @@
 // Fit engine
 
 module tf_engine #(
-    parameter LANES = 8
+    parameter LANES = 9
 ) (
     input  wire         clk,
     input  wire         rst_n,
