@@ -1,0 +1,6 @@
+run,level,rtl,stage,lanes,cells,cells_no_buffers_ties,flops,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,slvt_pct,record
+engine-synth-1,tf_engine,98c680b,synthesis,8,22097,22087,3871,8818.3,-89.5,-9010.8,,,,4.6,tf_engine_synthesis.rst
+engine-synth-lanes9,tf_engine,98c680b,synthesis,9,23989,23979,4074,9067.8,-82.6,,,,,4.6,tf_engine_synthesis.rst
+engine-synth-lanes10,tf_engine,98c680b,synthesis,10,25714,25704,4277,9317.9,-87.5,,,,,4.0,tf_engine_synthesis.rst
+engine-synth-lanes12,tf_engine,98c680b,synthesis,12,29106,29096,4683,9831.5,-77.8,,,,,3.8,tf_engine_synthesis.rst
+engine-place-1,tf_engine,98c680b,placement,8,,,3871,,-138.7,-4106.9,-3.8,,,,tf_engine_synthesis.rst
