@@ -23,9 +23,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline
-# Core 132.084 x 132.03 um (2446 sites of 0.054 um, 489 rows of 0.27 um) inside a 1.08 um margin.
-export DIE_AREA = 0 0 134.244 134.19
-export CORE_AREA = 1.08 1.08 133.164 133.11
+# Cells and SRAMs of the synthesized netlist (8818 um2) at 54% give a core of 16330 um2; the square
+# core is 127.71 um (2365 sites of 0.054 um, 473 rows of 0.27 um), inside a 1.08 um margin.
+export DIE_AREA = 0 0 129.87 129.87
+export CORE_AREA = 1.08 1.08 128.79 128.79
 
 # SRAM block
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW_DIR)/macro_place.tcl

@@ -1,0 +1,31 @@
+# Timing of a layout stage in one mode
+
+# Load the stage
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::env(SIGNOFF_MODE) $::env(REPORT_MODE)
+if {[string match 4_* $::env(REPORT_STAGE)] || [string match 5_* $::env(REPORT_STAGE)]} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(ENGINE_SDC)
+
+# Estimate the wires
+if {[string match 5_* $::env(REPORT_STAGE)]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+# Report
+set report $::env(REPORTS_DIR)/timing_$::env(REPORT_STAGE)_$::env(REPORT_MODE).txt
+puts "report_timing: $::env(REPORT_STAGE) in mode $::env(REPORT_MODE), written to $report"
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+report_checks -path_delay max -group_path_count 30 -format end > $report
+report_checks -path_delay max -group_path_count 8 -fields {fanout cap slew} >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
