@@ -65,3 +65,11 @@ $(ENGINE_RESULTS)/%.def: $(ENGINE_RESULTS)/%.odb
 engine-check: $(ENGINE_RESULTS)/3_place.def
 	scripts/slvt_share $(ENGINE_RESULTS)/3_place.def
 	scripts/check_floorplan tf_engine $(ENGINE_RESULTS)/3_place.def $(ENGINE_NETLIST)
+
+# Report a stage's timing in one mode
+ENGINE_REPORT_STAGE ?= 3_place
+ENGINE_REPORT_MODE ?= func
+.PHONY: engine-timing
+engine-timing:
+	$(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/report_timing.tcl) \
+	  REPORT_STAGE=$(ENGINE_REPORT_STAGE) REPORT_MODE=$(ENGINE_REPORT_MODE) RUN_LOG_NAME_STEM=timing_$(ENGINE_REPORT_STAGE)_$(ENGINE_REPORT_MODE)
