@@ -50,3 +50,7 @@ $(BUILD_DIR)/%/synth/netlist.v: $$(RTL_$$*) $$(SDC_$$*) tools/synth.tcl tools/co
 	$(GATESYN) --run-record $(@D)/run.json tools/synth.tcl 2> $(@D)/synth.log || \
 	  { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log || true
+
+# Words for make functions
+comma := ,
+space := $(subst ,, )

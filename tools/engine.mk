@@ -32,22 +32,39 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(SDC_tf_engine)
 	cp $(SDC_tf_engine) $(ENGINE_RESULTS)/1_2_yosys.sdc
 	rm -f $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/1_synth.sdc
 
-.PHONY: engine-synth engine-floorplan engine-place engine-grt engine-cts engine-route engine-gds
+# Restart the flow from the first stage whose settings or hooks changed
+# Removing that stage's database makes the flow build it and every later stage again.
+ENGINE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 4_1_cts
+ENGINE_HOOKS_2_1_floorplan := flow/tf_engine/config.mk flow/tf_engine/scan_swap.tcl flow/tf_engine/pins.tcl \
+	flow/tf_engine/pin_order.txt
+ENGINE_HOOKS_2_2_floorplan_macro := flow/tf_engine/macro_place.tcl
+ENGINE_HOOKS_2_4_floorplan_pdn := flow/tf_engine/pdn.tcl flow/tf_engine/check_grid.tcl
+ENGINE_HOOKS_3_3_place_gp := flow/tf_engine/post_global_place.tcl flow/tf_engine/scan_stitch.tcl \
+	flow/tf_engine/spares.tcl
+ENGINE_HOOKS_4_1_cts := flow/tf_engine/pre_cts.tcl flow/tf_engine/post_cts.tcl
+engine_restart = if [ -f $(ENGINE_RESULTS)/$(1).odb ] && \
+	[ -n "$$(find $(ENGINE_HOOKS_$(1)) -newer $(ENGINE_RESULTS)/$(1).odb)" ]; then \
+	echo "flow: restart from $(1)"; rm -f $(ENGINE_RESULTS)/$(1).odb; fi
+
+.PHONY: engine-restart engine-synth engine-floorplan engine-place engine-grt engine-cts engine-route engine-gds
+engine-restart:
+	@$(foreach stage,$(ENGINE_STAGES),$(call engine_restart,$(stage));)
+
 engine-synth: $(ENGINE_NETLIST)
 	tclsh scripts/cell_count $(ENGINE_NETLIST) | tee $(ENGINE_BUILD)/synth/count.txt
 	tclsh scripts/slvt_share $(ENGINE_NETLIST)
 
-engine-floorplan: $(ENGINE_RESULTS)/1_2_yosys.v
+engine-floorplan: $(ENGINE_RESULTS)/1_2_yosys.v engine-restart
 	$(ENGINE_FLOW) floorplan
 
-engine-place: $(ENGINE_RESULTS)/1_2_yosys.v
+engine-place: $(ENGINE_RESULTS)/1_2_yosys.v engine-restart
 	$(ENGINE_FLOW) place
-
-engine-grt: engine-place
-	$(ENGINE_FLOW) grt
 
 engine-cts: engine-place
 	$(ENGINE_FLOW) cts
+
+engine-grt: engine-cts
+	$(ENGINE_FLOW) grt
 
 engine-route: engine-cts
 	$(ENGINE_FLOW) route
@@ -73,3 +90,59 @@ ENGINE_REPORT_MODE ?= func
 engine-timing:
 	$(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/report_timing.tcl) \
 	  REPORT_STAGE=$(ENGINE_REPORT_STAGE) REPORT_MODE=$(ENGINE_REPORT_MODE) RUN_LOG_NAME_STEM=timing_$(ENGINE_REPORT_STAGE)_$(ENGINE_REPORT_MODE)
+
+# Prove the last layout netlist equal to the RTL
+# The check runs in the build folder's real path, with its inputs one folder below. Scan is held off
+# by scan_en, and the scan outputs are compared on neither side.
+ENGINE_EQ_STAGE ?= 3_place
+ENGINE_EQ = $(shell readlink -f $(BUILD_DIR))/tf_engine/eqcheck
+ENGINE_EQ_WALL ?= 1800
+.PHONY: engine-eqcheck
+engine-eqcheck: $(ENGINE_RESULTS)/$(ENGINE_EQ_STAGE).odb
+	rm -rf $(ENGINE_EQ)
+	mkdir -p $(ENGINE_EQ)/ref $(ENGINE_EQ)/net
+	$(GATESYN) ref --top tf_engine --lib "$(SS_LIBS) $(SRAM_LIB)" --remove-port scan_out \
+	  --findings $(ENGINE_EQ)/ref/findings.txt -o $(ENGINE_EQ)/ref/ref.v $(RTL_tf_engine) 2> $(ENGINE_EQ)/ref.log
+	cp -r $(ENGINE_BUILD)/synth/stages $(ENGINE_EQ)/stages
+	LAYOUT_DB=$< EQ_NETLIST=$(ENGINE_EQ)/net/netlist.v $(LAYPNR) -exit tools/eqcheck_netlist.tcl > $(ENGINE_EQ)/netlist.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
+	  echo "  - ['net/netlist.v', 'ref/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'tf_engine'"; \
+	  echo "verilog_design2_top: 'tf_engine'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(SRAM_LIB)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['stages']"; \
+	  echo "budget_wall_s: $(ENGINE_EQ_WALL)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(ENGINE_EQ)/job.yaml
+	cd $(ENGINE_EQ) && $(EQCHECK) --config job.yaml
+
+# Hold a stage to its constraints, macros and supplies, in each mode
+# A warning of the constraints' read that a name was not found, or that a command does nothing,
+# fails too.
+ENGINE_CHECK_STAGE ?= 3_place
+.PHONY: engine-layout-checks
+engine-layout-checks:
+	@for mode in func shift; do \
+	  log=$(ENGINE_LOGS)/ci_checks_$(ENGINE_CHECK_STAGE)_$$mode.log; \
+	  $(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/ci_checks.tcl) CHECK_STAGE=$(ENGINE_CHECK_STAGE) \
+	    CHECK_MODE=$$mode RUN_LOG_NAME_STEM=ci_checks_$(ENGINE_CHECK_STAGE)_$$mode > /dev/null 2>&1; status=$$?; \
+	  grep "^ci_checks:" $$log; \
+	  if grep -E "WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)" $$log; then \
+	    echo "ci_checks: constraints FAIL  mode $$mode: a name matches nothing"; exit 1; fi; \
+	  if [ $$status -ne 0 ]; then tail -3 $$log; exit 1; fi; \
+	done
+
+# Continuous integration: synthesis, the flow through global placement, its checks and equivalence
+.PHONY: engine-ci
+engine-ci:
+	$(MAKE) --no-print-directory engine-synth
+	$(MAKE) --no-print-directory engine-place
+	$(MAKE) --no-print-directory engine-layout-checks
+	$(MAKE) --no-print-directory engine-eqcheck
+	$(MAKE) --no-print-directory engine-check
