@@ -8,6 +8,9 @@ include $(filter-out tools/common.mk,$(sort $(wildcard tools/*.mk)))
 STAGES := synth floorplan place grt cts route gds
 $(foreach stage,$(STAGES),$(eval $(stage)-%: %-$(stage) ;))
 
+# Continuous-integration run of a level
+ci-%: %-ci ;
+
 .PHONY: help
 help:
-	@echo "targets: STAGE-LEVEL with STAGE one of $(STAGES), LEVEL engine or top; ci-engine"
+	@echo "targets: STAGE-LEVEL with STAGE one of $(STAGES), LEVEL engine or top; ci-LEVEL"
