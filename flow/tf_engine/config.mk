@@ -23,10 +23,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline
-# Cells and SRAMs of the synthesized netlist (8818 um2) at 54% give a core of 16330 um2; the square
-# core is 127.71 um (2365 sites of 0.054 um, 473 rows of 0.27 um), inside a 1.08 um margin.
-export DIE_AREA = 0 0 129.87 129.87
-export CORE_AREA = 1.08 1.08 128.79 128.79
+# The synthesized netlist at nine lanes holds 3564 um2 of cells and 5618 um2 of SRAMs by their LEF
+# sizes; at 54% that gives a core of 17004 um2. The square core is 130.41 um (2415 sites of
+# 0.054 um, 483 rows of 0.27 um, 54.0%), inside a 1.08 um margin.
+export DIE_AREA = 0 0 132.57 132.57
+export CORE_AREA = 1.08 1.08 131.49 131.49
 
 # SRAM block
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW_DIR)/macro_place.tcl

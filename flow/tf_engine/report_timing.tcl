@@ -21,9 +21,9 @@ if {[string match 5_* $::env(REPORT_STAGE)]} {
 # Report
 set report $::env(REPORTS_DIR)/timing_$::env(REPORT_STAGE)_$::env(REPORT_MODE).txt
 puts "report_timing: $::env(REPORT_STAGE) in mode $::env(REPORT_MODE), written to $report"
-report_wns -max
+report_worst_slack -max
 report_tns -max
-report_wns -min
+report_worst_slack -min
 report_tns -min
 report_checks -path_delay max -group_path_count 30 -format end > $report
 report_checks -path_delay max -group_path_count 8 -fields {fanout cap slew} >> $report
