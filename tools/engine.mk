@@ -34,13 +34,14 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(SDC_tf_engine)
 
 # Restart the flow from the first stage whose settings or hooks changed
 # Removing that stage's database makes the flow build it and every later stage again.
-ENGINE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 4_1_cts
+ENGINE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 3_5_place_dp 4_1_cts
 ENGINE_HOOKS_2_1_floorplan := flow/tf_engine/config.mk flow/tf_engine/scan_swap.tcl flow/tf_engine/pins.tcl \
 	flow/tf_engine/pin_order.txt
 ENGINE_HOOKS_2_2_floorplan_macro := flow/tf_engine/macro_place.tcl
 ENGINE_HOOKS_2_4_floorplan_pdn := flow/tf_engine/pdn.tcl flow/tf_engine/check_grid.tcl
 ENGINE_HOOKS_3_3_place_gp := flow/tf_engine/post_global_place.tcl flow/tf_engine/scan_stitch.tcl \
 	flow/tf_engine/spares.tcl
+ENGINE_HOOKS_3_5_place_dp := flow/tf_engine/post_detail_place.tcl
 ENGINE_HOOKS_4_1_cts := flow/tf_engine/pre_cts.tcl flow/tf_engine/post_cts.tcl
 engine_restart = if [ -f $(ENGINE_RESULTS)/$(1).odb ] && \
 	[ -n "$$(find $(ENGINE_HOOKS_$(1)) -newer $(ENGINE_RESULTS)/$(1).odb)" ]; then \
