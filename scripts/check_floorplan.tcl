@@ -93,7 +93,8 @@ if {$::env(CHECK_NETLIST) ne ""} {
         set synthesized [expr {$synthesized + [master_area $master]}]
     }
     set start [expr {100.0 * $synthesized / $core_area}]
-    verdict start [expr {abs($start - 54.0) <= 2.0}] [format "synthesized cells and macros %.0f um2 are %.1f%% of the core, target 54 +- 2%%" $synthesized $start]
+    set side [expr {sqrt($synthesized / 0.54)}]
+    verdict start [expr {abs($start - 54.0) <= 2.0}] [format "synthesized cells and macros %.0f um2 are %.1f%% of the core, target 54 +- 2%% (a %.2f um square core at 54%%)" $synthesized $start $side]
 }
 
 # Level checks
