@@ -30,7 +30,8 @@ set findings [join $findings "\n"]
 verdict constraints [expr {$findings eq ""}] "mode $::env(CHECK_MODE): [expr {$findings eq "" ? "every endpoint constrained" : [lindex [split $findings "\n"] 0]}]"
 
 # Macros
-# Each lies inside the core, on the manufacturing grid, fixed, apart from the others and from rows.
+# Each lies inside the core, on the manufacturing grid, fixed, with its pins on their tracks and
+# apart from the others.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -45,6 +46,24 @@ foreach inst [$block getInsts] {
     lassign [$inst getOrigin] x y
     if {$x % $grid || $y % $grid} { lappend problems "[$inst getName] off the grid" }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "[$inst getName] not fixed" }
+    set off_track 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        set layer [$shape getTechLayer]
+        set tracks [$block findTrackGrid $layer]
+        if {$tracks eq "NULL"} continue
+        set pin_box [$iterm getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            lassign [$tracks getGridPatternY 0] origin count pitch
+            set middle [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        } else {
+            lassign [$tracks getGridPatternX 0] origin count pitch
+            set middle [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        }
+        if {($middle - $origin) % $pitch} { incr off_track }
+    }
+    if {$off_track} { lappend problems "[$inst getName] has $off_track pins off their tracks" }
     foreach other $macros {
         set them [$other getBBox]
         if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {

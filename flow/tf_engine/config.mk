@@ -60,6 +60,7 @@ export BUFFER_PORTS_ARGS = -buffer_cell $(PORT_BUFFER)
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW_DIR)/post_detail_place.tcl
 export SPARE_SCOPES = u_chi2_unit u_result_queue
 export SPARE_CLUSTERS = 8
 

@@ -32,13 +32,14 @@ set y0 [expr {[$core yMin] + (([$core dy] - $sram_height) / 2 / $row_height) * $
 puts "macro_place: block [expr {$block_width / double($dbu)}] x [expr {$sram_height / double($dbu)}] um at ([expr {$x0 / double($dbu)}], [expr {$y0 / double($dbu)}])"
 
 # Place each SRAM mirrored, pin edge east
+# place_macro moves each SRAM the least distance that puts its pins on the M4 tracks.
 set index 0
 foreach inst $srams {
     set x [expr {$x0 + $index * $step}]
-    $inst setOrient MY
-    $inst setLocation $x $y0
+    place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y0 / double($dbu)}]] -orientation MY
     $inst setPlacementStatus FIRM
-    puts "macro_place: [$inst getName] at ([expr {$x / double($dbu)}], [expr {$y0 / double($dbu)}]) MY"
+    lassign [$inst getLocation] placed_x placed_y
+    puts "macro_place: [$inst getName] at ([expr {$placed_x / double($dbu)}], [expr {$placed_y / double($dbu)}]) MY"
     incr index
 }
 
@@ -46,12 +47,9 @@ foreach inst $srams {
 # Each channel holds its SRAM's side registers and hold buffers; a density cap keeps room for their
 # wires. The cap stops short of the rows' ends, where the end caps stand.
 set inset [expr {$::env(MACRO_ROWS_HALO_X) + 0.5}]
-set index 0
 foreach inst $srams {
-    set left [expr {($x0 + $index * $step + $sram_width) / double($dbu) + $inset}]
-    set right [expr {($x0 + ($index + 1) * $step) / double($dbu) - $inset}]
-    set bottom [expr {$y0 / double($dbu)}]
-    set top [expr {($y0 + $sram_height) / double($dbu)}]
-    create_blockage -region [list $left $bottom $right $top] -max_density 50
-    incr index
+    set box [$inst getBBox]
+    set left [expr {[$box xMax] / double($dbu) + $inset}]
+    set right [expr {([$box xMax] + $channel) / double($dbu) - $inset}]
+    create_blockage -region [list $left [expr {[$box yMin] / double($dbu)}] $right [expr {[$box yMax] / double($dbu)}]] -max_density 50
 }
