@@ -1,0 +1,87 @@
+{
+  "top": "tf_engine",
+  "files": [
+    "rtl/tf_engine.v",
+    "rtl/tf_item_queue.v",
+    "rtl/tf_fit_sequencer.v",
+    "rtl/tf_constant_store.v",
+    "rtl/tf_lane.v",
+    "rtl/tf_accumulator_bank.v",
+    "rtl/tf_chi2_unit.v",
+    "rtl/tf_result_queue.v",
+    "rtl/tf_sram_256x128.v",
+    "rtl/tf_clock_gate.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tf_top_tb",
+    "files": [
+      "rtl/tf_top.v",
+      "rtl/tf_hit_input.v",
+      "rtl/tf_dispatcher.v",
+      "rtl/tf_spine_merge.v",
+      "rtl/tf_duplicate_filter.v",
+      "rtl/tf_track_output.v",
+      "rtl/tf_register_port.v",
+      "rtl/tf_control_registers.v",
+      "rtl/tf_reset_sync.v",
+      "rtl/tf_sync.v",
+      "model/tf_model_pkg.sv",
+      "tb/tf_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_engine_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=guessed +seed=3",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=duplicates +seed=4",
+      "+test=writes +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=reg_reset +seed=7",
+      "+test=after_reset +seed=8",
+      "+test=rejects +seed=9",
+      "+test=readback +seed=10"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tf_model_pkg.sv",
+  "macros": [
+    {
+      "name": "fakeram_256x128",
+      "model": "tb/models/fakeram_256x128.v"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tf_engine/config.mk",
+    "sdc": [
+      "constraints/tf_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "combinations_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
