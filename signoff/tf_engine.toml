@@ -1,6 +1,11 @@
 include = "signoff/tf_engine.limits.toml"
 design = "designs/tf_engine.json"
 
+# Constant memory: the kit's SRAM, simulated by the project's model, which writes plainly
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
 # Power activity from the steady part of the top's workload run
 [power]
 workload = "test=workload"
