@@ -12,8 +12,10 @@ module tf_constant_store #(
     input  wire [3:0]          sram_enable,
     input  wire [3:0]          sram_write,
 
+    // Place of each lane, a cycle ahead of the gather
+    input  wire [5*LANES-1:0]  fetch_select,
+
     // Gather stage controls
-    input  wire [5*LANES-1:0]  gather_select,
     input  wire [1:0]          offset_load,
     input  wire                word_load,
     input  wire [1:0]          word_sram,
@@ -29,11 +31,13 @@ module tf_constant_store #(
     reg [31:0]  address_register;
     reg [3:0]   enable_register;
     reg [3:0]   write_register;
+    reg [3:0]   read_pending;
     reg [127:0] write_word;
     reg [127:0] offset_low;
     reg [47:0]  offset_high;
 
     wire [511:0] read_data;
+    wire [511:0] read_word;
 
     wire offset_low_clk;
     wire offset_high_clk;
@@ -48,15 +52,20 @@ module tf_constant_store #(
         if (!rst_n) begin
             enable_register <= 4'd0;
             write_register <= 4'd0;
+            read_pending <= 4'd0;
         end else begin
             enable_register <= sram_enable;
             write_register <= sram_write;
+            read_pending <= enable_register & ~write_register;
         end
     end
 
     genvar bank;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : memory
+            wire read_clk;
+            reg [127:0] word;
+
             tf_sram_256x128 u_sram (
                 .clk          (clk),
                 .chip_enable  (enable_register[bank]),
@@ -65,15 +74,47 @@ module tf_constant_store #(
                 .write_data   (write_word),
                 .read_data    (read_data[128*bank+127:128*bank])
             );
+
+            // Register the read word next to the macro
+            tf_clock_gate u_read_gate (
+                .clk         (clk),
+                .enable      (read_pending[bank]),
+                .test_enable (scan_en),
+                .gated_clk   (read_clk)
+            );
+
+            always @(posedge read_clk) begin
+                word <= read_data[128*bank+127:128*bank];
+            end
+
+            assign read_word[128*bank+127:128*bank] = word;
         end
     endgenerate
 
-    // Gather one place per lane; the lane registers it
+    // Gather one place per lane through a one-hot select, so that each
+    // select bit drives the 16 bits of one place only
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : gather
-            wire [4:0] place = gather_select[5*lane+4:5*lane];
-            assign lane_constant[16*lane+15:16*lane] = read_data[16*place +: 16];
+            reg [31:0] select;
+            reg [15:0] constant;
+            integer decode_place;
+            integer gather_place;
+
+            always @(posedge clk) begin
+                for (decode_place = 0; decode_place < 32; decode_place = decode_place + 1) begin
+                    select[decode_place] <= (fetch_select[5*lane+4:5*lane] == decode_place[4:0]);
+                end
+            end
+
+            always @* begin
+                constant = 16'd0;
+                for (gather_place = 0; gather_place < 32; gather_place = gather_place + 1) begin
+                    constant = constant | ({16{select[gather_place]}} & read_word[16*gather_place +: 16]);
+                end
+            end
+
+            assign lane_constant[16*lane+15:16*lane] = constant;
         end
     endgenerate
 
@@ -86,7 +127,7 @@ module tf_constant_store #(
     );
 
     always @(posedge offset_low_clk) begin
-        offset_low <= read_data[127:0];
+        offset_low <= read_word[127:0];
     end
 
     tf_clock_gate u_offset_high_gate (
@@ -97,13 +138,13 @@ module tf_constant_store #(
     );
 
     always @(posedge offset_high_clk) begin
-        offset_high <= read_data[128+47:128];
+        offset_high <= read_word[128+47:128];
     end
 
     assign offsets = {offset_high, offset_low};
 
     // Word for a read-modify-write or a read reply
-    wire [127:0] selected_word = read_data[128*word_sram +: 128];
+    wire [127:0] selected_word = read_word[128*word_sram +: 128];
 
     reg [127:0] updated_word;
     integer quarter;

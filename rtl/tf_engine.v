@@ -56,8 +56,8 @@ module tf_engine #(
     wire [31:0]         sram_address;
     wire [3:0]          sram_enable;
     wire [3:0]          sram_write;
+    wire [5*LANES-1:0]  fetch_select;
     wire [LANES-1:0]    gather_valid;
-    wire [5*LANES-1:0]  gather_select;
     wire [1:0]          offset_load;
     wire                word_load;
     wire [1:0]          word_sram;
@@ -100,8 +100,8 @@ module tf_engine #(
         .sram_address       (sram_address),
         .sram_enable        (sram_enable),
         .sram_write         (sram_write),
+        .fetch_select       (fetch_select),
         .gather_valid       (gather_valid),
-        .gather_select      (gather_select),
         .offset_load        (offset_load),
         .word_load          (word_load),
         .word_sram          (word_sram),
@@ -142,7 +142,7 @@ module tf_engine #(
         .sram_address  (sram_address),
         .sram_enable   (sram_enable),
         .sram_write    (sram_write),
-        .gather_select (gather_select),
+        .fetch_select  (fetch_select),
         .offset_load   (offset_load),
         .word_load     (word_load),
         .word_sram     (word_sram),

@@ -23,9 +23,9 @@ module tf_fit_sequencer #(
     output reg  [3:0]          sram_enable,
     output reg  [3:0]          sram_write,
 
-    // Gather stage
+    // Fetch and gather stages
+    output wire [5*LANES-1:0]  fetch_select,
     output wire [LANES-1:0]    gather_valid,
-    output wire [5*LANES-1:0]  gather_select,
     output wire [1:0]          offset_load,
     output wire                word_load,
     output wire [1:0]          word_sram,
@@ -170,7 +170,7 @@ module tf_fit_sequencer #(
     reg [4:0]   missing_due_cycle;
     reg [1:0]   offsets_prefetched;
     reg         control_busy;
-    reg [1:0]   control_step;
+    reg [2:0]   control_step;
     reg [1:0]   credit_count;
     reg [9:0]   cut;
 
@@ -303,8 +303,8 @@ module tf_fit_sequencer #(
 
     wire control_write = (head_kind == KIND_CONTROL_WRITE);
     wire constant_write = (head_kind == KIND_CONSTANT_WRITE);
-    wire control_request = (start_control & ~control_write) | (control_busy & (control_step == 2'd2) & constant_write);
-    wire control_finish = control_busy & (control_step == 2'd3);
+    wire control_request = (start_control & ~control_write) | (control_busy & (control_step == 3'd3) & constant_write);
+    wire control_finish = control_busy & (control_step == 3'd4);
 
     assign head_pop = start_fit | (start_control & control_write) | control_finish;
 
@@ -525,15 +525,15 @@ module tf_fit_sequencer #(
     always @(posedge clk) begin
         if (!rst_n) begin
             control_busy <= 1'b0;
-            control_step <= 2'd0;
+            control_step <= 3'd0;
             cut <= 10'd1023;
         end else begin
             if (start_control && !control_write) begin
                 control_busy <= 1'b1;
-                control_step <= 2'd1;
+                control_step <= 3'd1;
             end else if (control_busy) begin
-                control_step <= control_step + 2'd1;
-                if (control_step == 2'd3) begin
+                control_step <= control_step + 3'd1;
+                if (control_step == 3'd4) begin
                     control_busy <= 1'b0;
                 end
             end
@@ -543,7 +543,7 @@ module tf_fit_sequencer #(
         end
     end
 
-    assign word_load = control_busy & (control_step == 2'd2);
+    assign word_load = control_busy & (control_step == 3'd3);
     assign word_sram = item_word[1:0];
     assign word_replace = constant_write;
     assign word_quarter = item_quarter;
@@ -662,9 +662,49 @@ module tf_fit_sequencer #(
         end
     endgenerate
 
-    // Gather stage registers
+    // Fetch stage registers, while the SRAMs are read
+    reg [LANES-1:0]   fetch_lane_valid;
+    reg [5*LANES-1:0] fetch_lane_select;
+    reg [4*LANES-1:0] fetch_column;
+    reg [4*LANES-1:0] fetch_row;
+    reg [2*LANES-1:0] fetch_kind;
+    reg               fetch_first;
+    reg               fetch_estimate;
+    reg               fetch_estimate_index;
+    reg               fetch_constraint_done;
+    reg               fetch_last;
+    reg [1:0]         fetch_offset_read;
+
+    always @(posedge clk) begin
+        fetch_lane_select <= lookup_select;
+        fetch_column <= lookup_column;
+        fetch_row <= lookup_row;
+        fetch_kind <= issue_kind;
+        fetch_estimate_index <= issue_estimate_index;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fetch_lane_valid <= {LANES{1'b0}};
+            fetch_first <= 1'b0;
+            fetch_estimate <= 1'b0;
+            fetch_constraint_done <= 1'b0;
+            fetch_last <= 1'b0;
+            fetch_offset_read <= 2'd0;
+        end else begin
+            fetch_lane_valid <= issue_valid;
+            fetch_first <= issue_first;
+            fetch_estimate <= issue_estimate;
+            fetch_constraint_done <= issue_constraint_done;
+            fetch_last <= issue_last;
+            fetch_offset_read <= issue_offset_read;
+        end
+    end
+
+    assign fetch_select = fetch_lane_select;
+
+    // Gather stage registers, while the read words are gathered
     reg [LANES-1:0]   gather_lane_valid;
-    reg [5*LANES-1:0] gather_lane_select;
     reg [4*LANES-1:0] gather_column;
     reg [4*LANES-1:0] gather_row;
     reg [2*LANES-1:0] gather_kind;
@@ -677,11 +717,10 @@ module tf_fit_sequencer #(
     reg [131:0]       gather_coordinates;
 
     always @(posedge clk) begin
-        gather_lane_select <= lookup_select;
-        gather_column <= lookup_column;
-        gather_row <= lookup_row;
-        gather_kind <= issue_kind;
-        gather_estimate_index <= issue_estimate_index;
+        gather_column <= fetch_column;
+        gather_row <= fetch_row;
+        gather_kind <= fetch_kind;
+        gather_estimate_index <= fetch_estimate_index;
     end
 
     always @(posedge clk) begin
@@ -693,12 +732,12 @@ module tf_fit_sequencer #(
             gather_last <= 1'b0;
             gather_offset_read <= 2'd0;
         end else begin
-            gather_lane_valid <= issue_valid;
-            gather_first <= issue_first;
-            gather_estimate <= issue_estimate;
-            gather_constraint_done <= issue_constraint_done;
-            gather_last <= issue_last;
-            gather_offset_read <= issue_offset_read;
+            gather_lane_valid <= fetch_lane_valid;
+            gather_first <= fetch_first;
+            gather_estimate <= fetch_estimate;
+            gather_constraint_done <= fetch_constraint_done;
+            gather_last <= fetch_last;
+            gather_offset_read <= fetch_offset_read;
         end
     end
 
@@ -707,7 +746,7 @@ module tf_fit_sequencer #(
 
     tf_clock_gate u_coordinate_gate (
         .clk         (clk),
-        .enable      (issue_first),
+        .enable      (fetch_first),
         .test_enable (scan_en),
         .gated_clk   (coordinate_clk)
     );
@@ -716,7 +755,6 @@ module tf_fit_sequencer #(
         gather_coordinates <= fit_coordinates;
     end
 
-    assign gather_select = gather_lane_select;
     assign offset_load = gather_offset_read;
 
     // Lane operands, registered in the lanes
