@@ -2,19 +2,32 @@
 
 set block [ord::get_db_block]
 
-# Find the leaves of the tree
-# A leaf is a net that a buffer drives and that reaches flop clock pins.
-proc tree_leaves {block} {
+# Find the leaves of the ungated tree
+# The walk starts at the SRAMs' own clock net and follows buffers only, so a leaf behind a clock
+# gate, whose clock stops with its enable, is never taken. A leaf is a net that a buffer drives and
+# that reaches flop clock pins.
+proc tree_leaves {root} {
     set leaves {}
-    foreach net [$block getNets] {
-        set driver ""
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
         set flops 0
         foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
-                set driver [$iterm getInst]
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [$master getName]]} {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend nets $output }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* $master]} {
                 incr flops
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set driver [$iterm getInst]
             }
         }
         if {$driver ne "" && $flops > 0} {
@@ -24,10 +37,15 @@ proc tree_leaves {block} {
     return $leaves
 }
 
-# Hang each SRAM clock pin on the nearest leaf
-set leaves [tree_leaves $block]
+# Hang each SRAM clock pin on the register tree
+# A leaf buffer of its own, driven from the net above the nearest leaf, gives the SRAM the flops'
+# latency without loading their leaf; an SRAM clock pin on a flop leaf raised its slew past 60 ps.
+set db [ord::get_db]
+set buffer_master [$db findMaster $::env(CTS_BUF_LIST)]
+set index 0
 foreach entry $::sram_clock_pins {
     lassign $entry iterm root
+    set leaves [tree_leaves [$block findNet $root]]
     lassign [$iterm getAvgXY] found x y
     set best ""
     foreach leaf $leaves {
@@ -35,16 +53,27 @@ foreach entry $::sram_clock_pins {
         lassign [$driver getLocation] bx by
         set distance [expr {abs($bx - $x) + abs($by - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
     if {$best eq ""} {
         error "post_cts: no leaf of the $root tree for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts "post_cts: [[$iterm getInst] getName]/clk on [$best getName]"
+    set parent [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "sram_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts "post_cts: [[$iterm getInst] getName]/clk on sram_clock_buffer_$index beside [$best getName], from [$parent getName] of the $root tree"
+    incr index
 }
+global_connect
+detailed_placement
 
 # Time against the built tree
 # The port budgets follow the tree's mean arrival, so the constraints are read again once it stands.
@@ -57,3 +86,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Connect the new cells' supplies
+global_connect
