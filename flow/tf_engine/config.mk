@@ -23,11 +23,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline
-# The synthesized netlist at nine lanes holds 3564 um2 of cells and 5618 um2 of SRAMs by their LEF
-# sizes; at 54% that gives a core of 17004 um2. The square core is 130.41 um (2415 sites of
-# 0.054 um, 483 rows of 0.27 um, 54.0%), inside a 1.08 um margin.
-export DIE_AREA = 0 0 132.57 132.57
-export CORE_AREA = 1.08 1.08 131.49 131.49
+# The synthesized netlist holds 4291 um2 of cells and 5618 um2 of SRAMs by their LEF sizes; at 54%
+# that gives a core of 18350 um2. The square core is 135.54 um (2510 sites of 0.054 um, 502 rows of
+# 0.27 um, 53.9%), inside a 1.08 um margin.
+export DIE_AREA = 0 0 137.70 137.70
+export CORE_AREA = 1.08 1.08 136.62 136.62
 
 # SRAM block
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW_DIR)/macro_place.tcl
@@ -69,6 +69,13 @@ export PRE_CTS_TCL = $(ENGINE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW_DIR)/post_global_route.tcl
+
+# Fill
+export PRE_FILLCELL_TCL = $(ENGINE_FLOW_DIR)/pre_fill.tcl
+export POST_FILLCELL_TCL = $(ENGINE_FLOW_DIR)/post_fill.tcl
 
 # Repair
 export HOLD_SLACK_MARGIN = 15

@@ -6,13 +6,15 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::env(SIGNOFF_MODE) $::env(REPORT_MODE)
-if {[string match 4_* $::env(REPORT_STAGE)] || [string match 5_* $::env(REPORT_STAGE)]} {
+if {[regexp {^[456]_} $::env(REPORT_STAGE)]} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(ENGINE_SDC)
 
-# Estimate the wires
-if {[string match 5_* $::env(REPORT_STAGE)]} {
+# Extract or estimate the wires
+if {[string match 6_* $::env(REPORT_STAGE)] || [string match 5_[23]* $::env(REPORT_STAGE)] || $::env(REPORT_STAGE) eq "5_route"} {
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} elseif {[string match 5_* $::env(REPORT_STAGE)]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

@@ -1,0 +1,4 @@
+# After global routing
+
+# Connect the repair buffers' supplies
+global_connect
