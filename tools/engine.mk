@@ -34,7 +34,8 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(SDC_tf_engine)
 
 # Restart the flow from the first stage whose settings or hooks changed
 # Removing that stage's database makes the flow build it and every later stage again.
-ENGINE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 3_5_place_dp 4_1_cts
+ENGINE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 3_5_place_dp 4_1_cts 5_1_grt \
+	5_3_fillcell
 ENGINE_HOOKS_2_1_floorplan := flow/tf_engine/config.mk flow/tf_engine/scan_swap.tcl flow/tf_engine/pins.tcl \
 	flow/tf_engine/pin_order.txt
 ENGINE_HOOKS_2_2_floorplan_macro := flow/tf_engine/macro_place.tcl
@@ -43,6 +44,8 @@ ENGINE_HOOKS_3_3_place_gp := flow/tf_engine/post_global_place.tcl flow/tf_engine
 	flow/tf_engine/spares.tcl
 ENGINE_HOOKS_3_5_place_dp := flow/tf_engine/post_detail_place.tcl
 ENGINE_HOOKS_4_1_cts := flow/tf_engine/pre_cts.tcl flow/tf_engine/post_cts.tcl
+ENGINE_HOOKS_5_1_grt := flow/tf_engine/post_global_route.tcl
+ENGINE_HOOKS_5_3_fillcell := flow/tf_engine/pre_fill.tcl flow/tf_engine/post_fill.tcl
 engine_restart = if [ -f $(ENGINE_RESULTS)/$(1).odb ] && \
 	[ -n "$$(find $(ENGINE_HOOKS_$(1)) -newer $(ENGINE_RESULTS)/$(1).odb)" ]; then \
 	echo "flow: restart from $(1)"; rm -f $(ENGINE_RESULTS)/$(1).odb; fi
@@ -73,6 +76,30 @@ engine-route: engine-cts
 engine-gds: engine-route
 	$(ENGINE_FLOW) finish
 
+# Write the hand-off views of the routed engine
+# The abstract, the netlist and each mode's constraints come from one session, the Liberty model and
+# parasitics of each corner from a session of their own.
+ENGINE_VIEWS_DIR := $(ENGINE_RESULTS)
+ENGINE_VIEW_STEPS := func shift slow typical fast
+ENGINE_VIEW_FILES := $(addprefix $(ENGINE_VIEWS_DIR)/,tf_engine.lef tf_engine.v tf_engine.func.sdc tf_engine.shift.sdc \
+	$(foreach corner,slow typical fast,tf_engine_$(corner).lib tf_engine_$(corner).spef))
+$(ENGINE_VIEW_FILES) &: $(ENGINE_RESULTS)/6_final.odb flow/tf_engine/write_views.tcl $(SDC_tf_engine)
+	@for step in $(ENGINE_VIEW_STEPS); do \
+	  $(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/write_views.tcl) VIEW_STEP=$$step \
+	    VIEWS_DIR=$(ENGINE_VIEWS_DIR) RUN_LOG_NAME_STEM=views_$$step > /dev/null 2>&1 || \
+	    { tail -5 $(ENGINE_LOGS)/views_$$step.log; exit 1; }; \
+	  grep "^write_views:" $(ENGINE_LOGS)/views_$$step.log; \
+	done
+
+# Write the spine-facing pin order from the routed pins
+# The committed file is checked against the planned order as it is written.
+ENGINE_PIN_ORDER := doc/tf_engine_pin_order.txt
+$(ENGINE_PIN_ORDER): $(ENGINE_RESULTS)/6_final.def scripts/placed_pin_order.tcl flow/tf_engine/pin_order.txt
+	tclsh scripts/placed_pin_order.tcl $< flow/tf_engine/pin_order.txt $@
+
+.PHONY: engine-views
+engine-views: $(ENGINE_VIEW_FILES) $(ENGINE_PIN_ORDER)
+
 # Write a stage's database as DEF
 $(ENGINE_RESULTS)/%.def: $(ENGINE_RESULTS)/%.odb
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit tools/write_def.tcl > $(ENGINE_LOGS)/$*_def.log 2>&1 || \
@@ -91,6 +118,19 @@ ENGINE_REPORT_MODE ?= func
 engine-timing:
 	$(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/report_timing.tcl) \
 	  REPORT_STAGE=$(ENGINE_REPORT_STAGE) REPORT_MODE=$(ENGINE_REPORT_MODE) RUN_LOG_NAME_STEM=timing_$(ENGINE_REPORT_STAGE)_$(ENGINE_REPORT_MODE)
+
+# Report a stage's clock tree at each corner
+# Latency and clock pin slew of the functional clock, the SRAMs against the flops' mean, and the port
+# registers' distance from it.
+ENGINE_CLOCK_STAGE ?= 4_cts
+.PHONY: engine-clocks
+engine-clocks:
+	@for corner in typical slow fast; do \
+	  $(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/report_clocks.tcl) REPORT_STAGE=$(ENGINE_CLOCK_STAGE) \
+	    CLOCK_CORNER=$$corner RUN_LOG_NAME_STEM=clocks_$(ENGINE_CLOCK_STAGE)_$$corner > /dev/null 2>&1 || \
+	    { tail -5 $(ENGINE_LOGS)/clocks_$(ENGINE_CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	  grep "^report_clocks:" $(ENGINE_LOGS)/clocks_$(ENGINE_CLOCK_STAGE)_$$corner.log; \
+	done
 
 # Prove the last layout netlist equal to the RTL
 # The check runs in the build folder's real path, with its inputs one folder below. Scan is held off
