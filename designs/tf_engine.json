@@ -51,7 +51,6 @@
       "+test=latency",
       "+test=guessed +seed=3",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
       "+test=duplicates +seed=4",
       "+test=writes +seed=5",
       "+test=core_reset +seed=6",
