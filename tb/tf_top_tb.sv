@@ -85,6 +85,7 @@ module tf_top_tb;
   longint reject_count_model;
   longint drop_count_model;
   longint received_count;
+  logic core_reset_seen;
   int combination_count;
   int next_tag;
 
@@ -610,6 +611,11 @@ module tf_top_tb;
       fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
   endtask
 
+  // STATUS as the model expects it
+  function automatic logic [31:0] status_word(logic busy, logic refused, logic read_done);
+    return {28'h0, core_reset_seen, read_done, refused, busy};
+  endfunction
+
   // Wait for the ordered slot
   task automatic wait_slot_idle(output logic [31:0] status, input int limit);
     int polls;
@@ -845,12 +851,14 @@ module tf_top_tb;
     hit_queue.delete();
     repeat (RESET_GRACE + 1) @(posedge clk);
     clear_for_core_reset();
+    core_reset_seen = 1'b1;
     repeat (length - RESET_GRACE - 1) @(posedge clk);
     rst_n <= 1'b1;
   endtask
 
   task automatic register_reset(int reg_cycles);
     reg_rst_n = 1'b0;
+    core_reset_seen = 1'b0;
     repeat (reg_cycles) @(posedge reg_clk);
     #3.1;
     reg_rst_n = 1'b1;
@@ -862,13 +870,18 @@ module tf_top_tb;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     core_reset_start = 0;
+    core_reset_seen = 1'b1;
     repeat (8) @(posedge reg_clk);
     reg_rst_n = 1'b1;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     repeat (20) @(posedge clk);
     expect_register(ADDRESS_ID, ID_VALUE, "after power-up");
-    expect_register(ADDRESS_STATUS, 32'h0, "after power-up");
+    // The core reset ended after the port's, so STATUS reports it
+    expect_register(ADDRESS_STATUS, status_word(1'b0, 1'b0, 1'b0), "after power-up");
+    reg_write32(ADDRESS_STATUS, 32'h8);
+    core_reset_seen = 1'b0;
+    expect_register(ADDRESS_STATUS, status_word(1'b0, 1'b0, 1'b0), "after clearing CORE_RESET_SEEN");
     expect_register(ADDRESS_CHI2_CUT, 32'd1023, "after power-up");
   endtask
 
@@ -1283,9 +1296,9 @@ module tf_top_tb;
     if (status[2:0] !== 3'b010)
       fail($sformatf("after the drain: STATUS %h, expected REFUSED alone", status));
     reg_write32(ADDRESS_STATUS, 32'h0000_0005);
-    expect_register(ADDRESS_STATUS, 32'h2, "STATUS after writing ones to BUSY and READ_DONE");
+    expect_register(ADDRESS_STATUS, status_word(1'b0, 1'b1, 1'b0), "STATUS after writing ones to BUSY and READ_DONE");
     reg_write32(ADDRESS_STATUS, 32'h0000_0002);
-    expect_register(ADDRESS_STATUS, 32'h0, "STATUS after clearing REFUSED");
+    expect_register(ADDRESS_STATUS, status_word(1'b0, 1'b0, 1'b0), "STATUS after clearing REFUSED");
     expect_register(ADDRESS_CHI2_CUT, 32'd700, "cut after the drain");
     drain(5000);
     expect_constant(4, 8, 5, "refused write");
@@ -1398,11 +1411,11 @@ module tf_top_tb;
     reg_read32(constant_address(2, 10, pair / 4, pair % 4), value);
     expect_busy("read before the port reset");
     register_reset(2);
-    expect_register(ADDRESS_STATUS, 32'h0, "STATUS after port reset with a read pending");
+    expect_register(ADDRESS_STATUS, status_word(1'b0, 1'b0, 1'b0), "STATUS after port reset with a read pending");
     expect_register(ADDRESS_READ_DATA, 32'h0, "READ_DATA after port reset");
     trk_mode = 0;
     drain(3000);
-    expect_register(ADDRESS_STATUS, 32'h0, "STATUS once the old read has run");
+    expect_register(ADDRESS_STATUS, status_word(1'b0, 1'b0, 1'b0), "STATUS once the old read has run");
     expect_register(ADDRESS_READ_DATA, 32'h0, "READ_DATA once the old read has run");
     pair = (pair + 1) % 61;
     expect_constant(2, 10, pair, "read after port reset");
@@ -1456,8 +1469,9 @@ module tf_top_tb;
           fail($sformatf("write with core reset at %0d: BIN_SHIFT %h", delay, value));
       end
       access_with_reset(1'b0, ADDRESS_STATUS, 32'h0, delay, 1'b1);
-      if (!trial_completed || trial_data !== 32'h4)
-        fail($sformatf("status read with core reset at %0d: %h, expected READ_DONE alone", delay, trial_data));
+      if (!trial_completed || trial_data !== status_word(1'b0, 1'b0, 1'b1))
+        fail($sformatf("status read with core reset at %0d: %h, expected %h", delay, trial_data,
+                       status_word(1'b0, 1'b0, 1'b1)));
     end
 
     // Port reset across a write and a read, the request dropped or held
@@ -1488,7 +1502,7 @@ module tf_top_tb;
         fail($sformatf("read with port reset %0d clk cycles after the request: reg_rdata %h, expected %h (reg_ack seen %0.1f ns after reg_rst_n fell%s)",
                        delay, trial_data, cut, acknowledge_time - reset_time, acknowledge_in_reset ? ", reg_rst_n still low" : ""));
     end
-    expect_register(ADDRESS_STATUS, 32'h0, "STATUS after the port resets");
+    expect_register(ADDRESS_STATUS, status_word(1'b0, 1'b0, 1'b0), "STATUS after the port resets");
     check_counters("port reset");
   endtask
 
@@ -1533,10 +1547,13 @@ module tf_top_tb;
     // Register access and hits in the first cycle after a core reset
     cut_write(32'd700);
     bin_shift_write(16'h3333);
+    reg_write32(ADDRESS_STATUS, 32'h8);
+    core_reset_seen = 1'b0;
     core_reset(10);
     queue_hit(random_hit(13, 0), 0);
     expect_register(ADDRESS_CHI2_CUT, 32'd1023, "first access after core reset");
     expect_register(ADDRESS_BIN_SHIFT, 32'h0, "BIN_SHIFT after core reset");
+    expect_register(ADDRESS_STATUS, status_word(1'b0, 1'b0, 1'b0), "CORE_RESET_SEEN after core reset");
     drain(2000);
 
     // A write busy across the reset goes ahead of the first hit
@@ -1566,6 +1583,7 @@ module tf_top_tb;
       queue_hit(random_hit(13, random_range(0, 8)), random_range(0, 1));
     register_reset(2);
     expect_register(ADDRESS_BIN_SHIFT, 32'h3333, "first access after port reset");
+    expect_register(ADDRESS_STATUS, status_word(1'b0, 1'b0, 1'b0), "CORE_RESET_SEEN after port reset");
     register_reset(2);
     bin_shift_write(16'h0101);
     expect_register(ADDRESS_BIN_SHIFT, 32'h0101, "write after port reset");
