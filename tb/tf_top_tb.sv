@@ -1499,8 +1499,8 @@ module tf_top_tb;
       if (delay[1] && !trial_completed)
         fail($sformatf("held read across port reset at %0d: no acknowledge", delay));
       if (trial_completed && trial_data !== cut)
-        fail($sformatf("read with port reset %0d clk cycles after the request: reg_rdata %h, expected %h (reg_ack seen %0.1f ns after reg_rst_n fell%s)",
-                       delay, trial_data, cut, acknowledge_time - reset_time, acknowledge_in_reset ? ", reg_rst_n still low" : ""));
+        fail($sformatf("read with port reset %0d clk cycles after the request: reg_rdata %h, expected %h (reg_ack seen %0.1f ns after reg_rst_n fell, reg_rst_n %0d)",
+                       delay, trial_data, cut, acknowledge_time - reset_time, !acknowledge_in_reset));
     end
     expect_register(ADDRESS_STATUS, status_word(1'b0, 1'b0, 1'b0), "STATUS after the port resets");
     check_counters("port reset");
