@@ -153,6 +153,17 @@ module tf_engine_tb;
     return word;
   endfunction
 
+  // A pair that the loads write
+  function automatic int loaded_pair();
+    int pair;
+    pair = random_range(0, 99);
+    if (pair >= 61)
+      pair = pair + 3;
+    if (pair >= 70)
+      pair = pair + 2;
+    return pair;
+  endfunction
+
   task automatic queue_item(logic [1:0] kind, logic [159:0] data, int gap);
     item_t item;
     item.kind = kind;
@@ -337,7 +348,7 @@ module tf_engine_tb;
           queue_item(2'd0, random_hit(random_range(0, 3) == 0 ? SECTOR_B : SECTOR_A, random_range(0, 8)),
                      random_range(0, 3));
         else if (choice < 88)
-          queue_item(2'd3, access_word(SECTOR_A, random_range(0, 104), random_range(0, 15), 32'h0, 0), 0);
+          queue_item(2'd3, access_word(SECTOR_A, loaded_pair(), random_range(0, 15), 32'h0, 0), 0);
         else if (choice < 94)
           queue_item(2'd2, access_word(0, 0, random_range(0, 15), 32'(random_range(200, 1023)),
                                        random_range(0, 3) == 0 ? random_range(1, 255) : 0), 0);
@@ -410,7 +421,7 @@ module tf_engine_tb;
       // Accepted in the first cycle after the reset, with the cut at its default
       for (int n = 0; n < 20; n++)
         queue_item(2'd0, random_hit(SECTOR_A, random_range(0, 8)), 0);
-      queue_item(2'd3, access_word(SECTOR_A, random_range(0, 104), 3, 32'h0, 0), 0);
+      queue_item(2'd3, access_word(SECTOR_A, loaded_pair(), 3, 32'h0, 0), 0);
       drain(3000);
     end
   endtask
