@@ -24,8 +24,6 @@ module tf_track_output (
     wire push = track_valid & ready;
     wire pop = main_valid & trk_ready;
     wire main_free = pop | ~main_valid;
-    wire load_main = main_free & (skid_valid | push);
-    wire load_skid = push & ~main_free;
 
     // Update the entry states
     wire main_valid_next = main_free ? (skid_valid | push) : 1'b1;
@@ -43,26 +41,22 @@ module tf_track_output (
         end
     end
 
-    // Load the main entry
-    wire main_clock;
-
-    tf_clock_gate u_main_gate (
-        .clk         (clk),
-        .enable      (load_main),
-        .test_enable (scan_en),
-        .gated_clk   (main_clock)
-    );
-
-    always @(posedge main_clock) begin
-        main_data <= skid_valid ? skid_data : track_data;
+    // Load the main entry whenever it is free
+    // Loading without waiting for a push keeps the filter's late decision off the 112 selects, and
+    // trk_data carries no meaning while trk_valid is low.
+    always @(posedge clk) begin
+        if (main_free)
+            main_data <= skid_valid ? skid_data : track_data;
     end
 
-    // Load the skid entry
+    // Load the skid entry while it is empty
+    // The entry follows the input until a push finds the main entry busy, so the gate's enable
+    // comes straight from the ready register.
     wire skid_clock;
 
     tf_clock_gate u_skid_gate (
         .clk         (clk),
-        .enable      (load_skid),
+        .enable      (ready),
         .test_enable (scan_en),
         .gated_clk   (skid_clock)
     );
