@@ -178,6 +178,8 @@ module tf_top_tb;
     return mask;
   endfunction
 
+  // Short loops stay loops: unrolled into every call that the compiler inlines, they made the
+  // bench take twenty minutes to build
   function automatic logic [131:0] random_coordinates();
     logic [131:0] coordinates;
     /* verilator unroll_disable */
