@@ -85,6 +85,8 @@ module tf_top_tb;
   longint reject_count_model;
   longint drop_count_model;
   longint received_count;
+  longint last_track_cycle;
+  longint track_spacing;
   logic core_reset_seen;
   int combination_count;
   int next_tag;
@@ -333,6 +335,8 @@ module tf_top_tb;
 
     tag = word[111:97];
     received_count++;
+    track_spacing = cycle - last_track_cycle;
+    last_track_cycle = cycle;
     found = -1;
     matched = -1;
     for (int index = 0; index < pending.size(); index++) begin
@@ -1071,6 +1075,9 @@ module tf_top_tb;
         hits = '{dup_hit(tag, 100, 100, 100, 100, order == 0 ? 5 : 6),
                  dup_hit(tag, 101, 100, 99, 100, order == 0 ? 6 : 5)};
         send_group(hits, gap);
+        if (order == 1)
+          $display("better track second, hits %0d cycles apart: tracks left %0d cycles apart", gap + 1,
+                   track_spacing);
       end
     end
 
@@ -1709,6 +1716,8 @@ module tf_top_tb;
     for (int sector = 0; sector < SECTORS; sector++)
       clear_sector(sector);
     clear_for_core_reset();
+    last_track_cycle = 0;
+    track_spacing = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
