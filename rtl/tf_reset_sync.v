@@ -7,16 +7,23 @@ module tf_reset_sync (
     output wire rst_n
 );
 
-    wire synchronized_rst_n;
+    reg sync_stage1;
+    reg sync_stage2;
 
-    // Synchronize the raw reset
-    tf_sync u_sync (
-        .clk      (clk),
-        .data_in  (raw_rst_n),
-        .data_out (synchronized_rst_n)
-    );
+    // Assert at once, release through two stages
+    // The clear acts without a clock edge, so no access can finish in the cycles after the reset pin
+    // falls and before a synchronous copy of it would have arrived.
+    always @(posedge clk or negedge raw_rst_n) begin
+        if (!raw_rst_n) begin
+            sync_stage1 <= 1'b0;
+            sync_stage2 <= 1'b0;
+        end else begin
+            sync_stage1 <= 1'b1;
+            sync_stage2 <= sync_stage1;
+        end
+    end
 
     // Bypass in scan shift
-    assign rst_n = test_mode ? raw_rst_n : synchronized_rst_n;
+    assign rst_n = test_mode ? raw_rst_n : sync_stage2;
 
 endmodule
