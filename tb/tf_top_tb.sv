@@ -4,7 +4,6 @@ module tf_top_tb;
 
   localparam int RESET_GRACE = 4;
   localparam int ACCESS_TIMEOUT = 400;
-  localparam int MAX_ALTERNATIVES = 3;
   localparam int WINDOWS = 256;
 
   // Clocks
@@ -124,10 +123,10 @@ module tf_top_tb;
   longint latency_guessed_max;
   longint latency_all_count;
   longint latency_guessed_count;
-  longint window_first_cycle;
-  longint window_last_cycle;
-  longint window_first_count;
-  longint window_last_count;
+  longint steady_first_cycle;
+  longint steady_last_cycle;
+  longint steady_first_count;
+  longint steady_last_count;
 
   // Reset bookkeeping
   longint core_reset_start;
@@ -141,7 +140,6 @@ module tf_top_tb;
   hit_item_t hit_queue [$];
   int trk_mode;
   int trk_ready_percent;
-  int trk_low_left;
 
   // Report an error
   function automatic void fail(string message);
@@ -967,15 +965,15 @@ module tf_top_tb;
     for (int n = 0; n < total; n++)
       queue_hit(random_hit(0, 0), 0);
     wait_tracks(300, 20000);
-    window_first_cycle = cycle;
-    window_first_count = received_count;
+    steady_first_cycle = cycle;
+    steady_first_count = received_count;
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
     wait_tracks(total - 300, 20000);
-    window_last_cycle = cycle;
-    window_last_count = received_count;
+    steady_last_cycle = cycle;
+    steady_last_count = received_count;
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
     drain(5000);
-    rate = 1000.0 * real'(window_last_count - window_first_count) / real'(window_last_cycle - window_first_cycle);
+    rate = 1000.0 * real'(steady_last_count - steady_first_count) / real'(steady_last_cycle - steady_first_cycle);
     $display("FIGURE combinations_per_kcycle %0.1f", rate);
     check_counters("workload");
   endtask
