@@ -69,10 +69,9 @@ module tf_engine #(
     wire [15:0]         estimate_1;
     wire [16*6-1:0]     constraint_scaled;
     wire [16*LANES-1:0] lane_operand;
-    wire [LANES-1:0]    stage1_valid;
-    wire [LANES-1:0]    stage2_valid;
+    wire [LANES-1:0]    product_valid;
     wire [11*LANES-1:0] row_select;
-    wire                accumulate_first;
+    wire                compress_first;
     wire                estimate_valid;
     wire                estimate_index;
     wire                capture_constraint;
@@ -113,10 +112,9 @@ module tf_engine #(
         .estimate_1         (estimate_1),
         .constraint_scaled  (constraint_scaled),
         .lane_operand       (lane_operand),
-        .stage1_valid       (stage1_valid),
-        .stage2_valid       (stage2_valid),
+        .product_valid      (product_valid),
         .row_select         (row_select),
-        .accumulate_first   (accumulate_first),
+        .compress_first     (compress_first),
         .estimate_valid     (estimate_valid),
         .estimate_index     (estimate_index),
         .capture_constraint (capture_constraint),
@@ -155,7 +153,8 @@ module tf_engine #(
     );
 
     // Multiplier lanes
-    wire [32*LANES-1:0] lane_product;
+    wire [32*LANES-1:0] product_sum;
+    wire [32*LANES-1:0] product_carry;
 
     genvar lane;
     generate
@@ -166,9 +165,9 @@ module tf_engine #(
                 .load_enable       (gather_valid[lane]),
                 .multiplicand_next (lane_constant[16*lane+15:16*lane]),
                 .multiplier_next   (lane_operand[16*lane+15:16*lane]),
-                .stage1_enable     (stage1_valid[lane]),
-                .stage2_enable     (stage2_valid[lane]),
-                .product           (lane_product[32*lane+31:32*lane])
+                .product_enable    (product_valid[lane]),
+                .product_sum       (product_sum[32*lane+31:32*lane]),
+                .product_carry     (product_carry[32*lane+31:32*lane])
             );
         end
     endgenerate
@@ -183,12 +182,13 @@ module tf_engine #(
         .clk               (clk),
         .rst_n             (core_rst_n),
         .scan_en           (scan_en),
-        .lane_product      (lane_product),
+        .product_sum       (product_sum),
+        .product_carry     (product_carry),
         .row_select        (row_select),
-        .accumulate_first  (accumulate_first),
-        .offsets           (offsets),
+        .compress_first    (compress_first),
         .estimate_valid    (estimate_valid),
         .estimate_index    (estimate_index),
+        .offsets           (offsets),
         .capture_param     (capture_param),
         .param_taken       (fit_complete),
         .constraint_scaled (constraint_scaled),

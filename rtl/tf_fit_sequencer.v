@@ -40,13 +40,12 @@ module tf_fit_sequencer #(
     input  wire [16*6-1:0]     constraint_scaled,
     output wire [16*LANES-1:0] lane_operand,
 
-    // Lane stages
-    output wire [LANES-1:0]    stage1_valid,
-    output wire [LANES-1:0]    stage2_valid,
+    // Lane products
+    output wire [LANES-1:0]    product_valid,
 
-    // Accumulate stage
+    // Compress and accumulate stages
     output reg  [11*LANES-1:0] row_select,
-    output wire                accumulate_first,
+    output wire                compress_first,
     output wire                estimate_valid,
     output wire                estimate_index,
     output wire                capture_constraint,
@@ -209,7 +208,7 @@ module tf_fit_sequencer #(
     // guessed fit an estimate window replaces a present window four cycles
     // after the last present constraint place, once the scaled terms are in
     // the accumulators. The missing columns follow the present ones, no
-    // earlier than five cycles after the last estimate window, when the
+    // earlier than four cycles after the last estimate window, when the
     // estimate is back; constraint rows go before parameter rows.
     wire present_remaining = (present_index < fit_present_length);
     wire estimate_remaining = (estimate_count != fit_missing_count);
@@ -375,7 +374,7 @@ module tf_fit_sequencer #(
                 end
                 if (last_estimate) begin
                     missing_armed <= 1'b1;
-                    missing_due_cycle <= relative_cycle + 5'd5;
+                    missing_due_cycle <= relative_cycle + 5'd4;
                 end
                 if (missing_issue) begin
                     if (missing_candidate_end) begin
@@ -809,19 +808,9 @@ module tf_fit_sequencer #(
     reg               multiply_constraint_done;
     reg               multiply_last;
 
-    reg [LANES-1:0]   product_valid;
-    reg [4*LANES-1:0] product_row;
-    reg               product_first;
-    reg               product_estimate;
-    reg               product_estimate_index;
-    reg               product_constraint_done;
-    reg               product_last;
-
     always @(posedge clk) begin
         multiply_row <= gather_row;
         multiply_estimate_index <= gather_estimate_index;
-        product_row <= multiply_row;
-        product_estimate_index <= multiply_estimate_index;
     end
 
     always @(posedge clk) begin
@@ -831,36 +820,23 @@ module tf_fit_sequencer #(
             multiply_estimate <= 1'b0;
             multiply_constraint_done <= 1'b0;
             multiply_last <= 1'b0;
-            product_valid <= {LANES{1'b0}};
-            product_first <= 1'b0;
-            product_estimate <= 1'b0;
-            product_constraint_done <= 1'b0;
-            product_last <= 1'b0;
         end else begin
             multiply_valid <= gather_lane_valid;
             multiply_first <= gather_first;
             multiply_estimate <= gather_estimate;
             multiply_constraint_done <= gather_constraint_done;
             multiply_last <= gather_last;
-            product_valid <= multiply_valid;
-            product_first <= multiply_first;
-            product_estimate <= multiply_estimate;
-            product_constraint_done <= multiply_constraint_done;
-            product_last <= multiply_last;
         end
     end
 
-    assign stage1_valid = multiply_valid;
-    assign stage2_valid = product_valid;
+    assign product_valid = multiply_valid;
 
-    // Accumulate stage registers
-    reg accumulate_first_flag;
-    reg accumulate_estimate;
-    reg accumulate_estimate_index;
-    reg accumulate_constraint_done;
-    reg accumulate_last;
-    reg capture_constraint_flag;
-    reg capture_param_flag;
+    // Compress stage registers
+    reg compress_first_flag;
+    reg compress_estimate;
+    reg compress_estimate_index;
+    reg compress_constraint_done;
+    reg compress_last;
 
     integer select_lane;
     integer select_row;
@@ -870,38 +846,55 @@ module tf_fit_sequencer #(
         end else begin
             for (select_lane = 0; select_lane < LANES; select_lane = select_lane + 1) begin
                 for (select_row = 0; select_row < ROWS; select_row = select_row + 1) begin
-                    row_select[ROWS*select_lane+select_row] <= product_valid[select_lane]
-                        & (product_row[4*select_lane +: 4] == select_row[3:0]);
+                    row_select[ROWS*select_lane+select_row] <= multiply_valid[select_lane]
+                        & (multiply_row[4*select_lane +: 4] == select_row[3:0]);
                 end
             end
         end
     end
 
     always @(posedge clk) begin
-        accumulate_estimate_index <= product_estimate_index;
+        compress_estimate_index <= multiply_estimate_index;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            accumulate_first_flag <= 1'b0;
-            accumulate_estimate <= 1'b0;
+            compress_first_flag <= 1'b0;
+            compress_estimate <= 1'b0;
+            compress_constraint_done <= 1'b0;
+            compress_last <= 1'b0;
+        end else begin
+            compress_first_flag <= multiply_first;
+            compress_estimate <= multiply_estimate;
+            compress_constraint_done <= multiply_constraint_done;
+            compress_last <= multiply_last;
+        end
+    end
+
+    assign compress_first = compress_first_flag;
+    assign estimate_valid = compress_estimate;
+    assign estimate_index = compress_estimate_index;
+
+    // Accumulate stage registers
+    reg accumulate_constraint_done;
+    reg accumulate_last;
+    reg capture_constraint_flag;
+    reg capture_param_flag;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
             accumulate_constraint_done <= 1'b0;
             accumulate_last <= 1'b0;
             capture_constraint_flag <= 1'b0;
             capture_param_flag <= 1'b0;
         end else begin
-            accumulate_first_flag <= product_first;
-            accumulate_estimate <= product_estimate;
-            accumulate_constraint_done <= product_constraint_done;
-            accumulate_last <= product_last;
+            accumulate_constraint_done <= compress_constraint_done;
+            accumulate_last <= compress_last;
             capture_constraint_flag <= accumulate_constraint_done;
             capture_param_flag <= accumulate_last;
         end
     end
 
-    assign accumulate_first = accumulate_first_flag;
-    assign estimate_valid = accumulate_estimate;
-    assign estimate_index = accumulate_estimate_index;
     assign capture_constraint = capture_constraint_flag;
     assign capture_param = capture_param_flag;
 

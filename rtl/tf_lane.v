@@ -1,4 +1,4 @@
-// Multiplier lane, 16 x 16 signed, two stages
+// Multiplier lane, 16 x 16 signed, carry-save product
 
 module tf_lane (
     input  wire        clk,
@@ -6,21 +6,22 @@ module tf_lane (
     input  wire        load_enable,
     input  wire [15:0] multiplicand_next,
     input  wire [15:0] multiplier_next,
-    input  wire        stage1_enable,
-    input  wire        stage2_enable,
-    output reg  [31:0] product
+    input  wire        product_enable,
+    output wire [31:0] product_sum,
+    output wire [32:1] product_carry
 );
 
     wire input_clk;
-    wire stage1_clk;
-    wire stage2_clk;
+    wire product_clk;
 
     reg [15:0] multiplicand;
     reg [7:0]  digit_one;
     reg [7:0]  digit_two;
     reg [7:0]  negative;
     reg [31:0] partial_sum;
-    reg [31:0] partial_carry;
+    reg [32:6] partial_carry_high;
+    reg        partial_carry_4;
+    reg        partial_carry_2;
 
     // Booth radix-4 digits of the next multiplier
     wire [16:0] multiplier_bits = {multiplier_next, 1'b0};
@@ -68,7 +69,10 @@ module tf_lane (
         end
     endgenerate
 
-    // Add one for each negated row; the constant restores the inverted sign bits
+    // Add one for each negated row; the constant restores the inverted sign
+    // bits, so that the rows add up to the product plus 2^32. Only the last
+    // carry reaches bit 32: the rows end at bit 30 and the constant's bit 31
+    // meets no other one.
     wire [31:0] correction = {16'haaab, 1'b0, negative[7], 1'b0, negative[6], 1'b0, negative[5], 1'b0, negative[4],
                               1'b0, negative[3], 1'b0, negative[2], 1'b0, negative[1], 1'b0, negative[0]};
 
@@ -99,33 +103,33 @@ module tf_lane (
     wire [31:0] level3_sum = level2_sum_a ^ level2_carry_a ^ level2_sum_b;
     wire [31:0] level3_carry = ((level2_sum_a & level2_carry_a) | (level2_sum_a & level2_sum_b) | (level2_carry_a & level2_sum_b)) << 1;
 
-    // Reduce three rows to two
+    // Reduce three rows to two. The carry's bits 1, 3 and 5 are always zero,
+    // because no two of the three rows can be one at bits 0, 2 and 4, so
+    // they are not formed.
     wire [31:0] level4_sum = level3_sum ^ level3_carry ^ level2_carry_b;
-    wire [31:0] level4_carry = ((level3_sum & level3_carry) | (level3_sum & level2_carry_b) | (level3_carry & level2_carry_b)) << 1;
+    wire [32:6] level4_carry_high = (level3_sum[31:5] & level3_carry[31:5]) | (level3_sum[31:5] & level2_carry_b[31:5])
+                                  | (level3_carry[31:5] & level2_carry_b[31:5]);
+    wire        level4_carry_4 = (level3_sum[3] & level3_carry[3]) | (level3_sum[3] & level2_carry_b[3])
+                               | (level3_carry[3] & level2_carry_b[3]);
+    wire        level4_carry_2 = (level3_sum[1] & level3_carry[1]) | (level3_sum[1] & level2_carry_b[1])
+                               | (level3_carry[1] & level2_carry_b[1]);
 
-    // Stage 1: carry-save rows
-    tf_clock_gate u_stage1_gate (
+    // Product register in carry-save form; the accumulators add the pair
+    tf_clock_gate u_product_gate (
         .clk         (clk),
-        .enable      (stage1_enable),
+        .enable      (product_enable),
         .test_enable (scan_en),
-        .gated_clk   (stage1_clk)
+        .gated_clk   (product_clk)
     );
 
-    always @(posedge stage1_clk) begin
+    always @(posedge product_clk) begin
         partial_sum <= level4_sum;
-        partial_carry <= level4_carry;
+        partial_carry_high <= level4_carry_high;
+        partial_carry_4 <= level4_carry_4;
+        partial_carry_2 <= level4_carry_2;
     end
 
-    // Stage 2: product
-    tf_clock_gate u_stage2_gate (
-        .clk         (clk),
-        .enable      (stage2_enable),
-        .test_enable (scan_en),
-        .gated_clk   (stage2_clk)
-    );
-
-    always @(posedge stage2_clk) begin
-        product <= partial_sum + partial_carry;
-    end
+    assign product_sum = partial_sum;
+    assign product_carry = {partial_carry_high, 1'b0, partial_carry_4, 1'b0, partial_carry_2, 1'b0};
 
 endmodule
