@@ -548,9 +548,35 @@ module tf_fit_sequencer #(
     assign word_quarter = item_quarter;
     assign word_data = item_data;
 
-    assign reply_push = (start_control & control_write) | control_finish;
-    assign reply_data = {75'd0, (head_kind != KIND_CONSTANT_READ), item_tag,
-                         (head_kind == KIND_CONSTANT_READ) ? read_quarter : 32'd0};
+    // Register each reply, so that the result queue's select comes straight
+    // from a flop
+    wire reply_next = (start_control & control_write) | control_finish;
+    wire reply_clk;
+
+    reg        reply_valid;
+    reg [36:0] reply_fields;
+
+    tf_clock_gate u_reply_gate (
+        .clk         (clk),
+        .enable      (reply_next),
+        .test_enable (scan_en),
+        .gated_clk   (reply_clk)
+    );
+
+    always @(posedge reply_clk) begin
+        reply_fields <= {(head_kind != KIND_CONSTANT_READ), item_tag, (head_kind == KIND_CONSTANT_READ) ? read_quarter : 32'd0};
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reply_valid <= 1'b0;
+        end else begin
+            reply_valid <= reply_next;
+        end
+    end
+
+    assign reply_push = reply_valid;
+    assign reply_data = {75'd0, reply_fields};
 
     // Result queue credits
     always @(posedge clk) begin
