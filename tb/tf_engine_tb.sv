@@ -252,7 +252,7 @@ module tf_engine_tb;
         fail("cmb_ready high during reset");
     end
     rst_n_last <= rst_n;
-    if (rst_n && res_valid_last && !res_ready_last && (!res_valid || {res_kind, res_data} !== res_last))
+    if (rst_n && rst_n_last && res_valid_last && !res_ready_last && (!res_valid || {res_kind, res_data} !== res_last))
       fail("res_valid or res_data changed before the transfer");
     if (res_valid && res_ready && rst_n) begin
       if (expected.size() == 0) begin
@@ -460,7 +460,7 @@ module tf_engine_tb;
     interval_max = 0;
     measure_interval = 1'b0;
     hold_items = 1'b0;
-    rst_n_last = 1'b0;
+    rst_n_last = 1'b1;
     for (int sector = 0; sector < SECTORS; sector++)
       for (int p = 0; p < PLACES; p++)
         image[sector][p] = 16'h0000;

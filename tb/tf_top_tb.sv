@@ -130,6 +130,7 @@ module tf_top_tb;
 
   // Reset bookkeeping
   longint core_reset_start;
+  logic monitors_on;
 
   // Traffic drivers
   typedef struct packed {
@@ -461,19 +462,19 @@ module tf_top_tb;
   logic [111:0] trk_data_last;
 
   always @(posedge clk) begin
-    if (rst_n && trk_valid_last && !trk_ready_last) begin
+    if (monitors_on && rst_n && trk_valid_last && !trk_ready_last) begin
       if (!trk_valid)
         fail("trk_valid fell before its transfer");
       else if (trk_data !== trk_data_last)
         fail("trk_data changed before its transfer");
     end
-    if (!rst_n && cycle >= core_reset_start + RESET_GRACE) begin
+    if (monitors_on && !rst_n && cycle >= core_reset_start + RESET_GRACE) begin
       if (trk_valid)
         fail("trk_valid high during core reset");
       if (hit_ready)
         fail("hit_ready high during core reset");
     end
-    if (trk_valid && trk_ready)
+    if (monitors_on && trk_valid && trk_ready)
       track_received(trk_data);
     trk_valid_last <= trk_valid;
     trk_ready_last <= trk_ready;
@@ -491,7 +492,7 @@ module tf_top_tb;
   logic reg_req_last;
 
   always @(posedge reg_clk) begin
-    if (reg_ack && !reg_ack_last && !reg_req_last)
+    if (monitors_on && reg_ack && !reg_ack_last && !reg_req_last)
       fail("reg_ack rose without a request");
     reg_ack_last <= reg_ack;
     reg_req_last <= reg_req;
@@ -875,7 +876,9 @@ module tf_top_tb;
     reg_rst_n = 1'b0;
     core_reset_start = 0;
     core_reset_seen = 1'b1;
+    // Outputs mean nothing until both resets have acted
     repeat (8) @(posedge reg_clk);
+    monitors_on = 1'b1;
     reg_rst_n = 1'b1;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
@@ -1692,6 +1695,7 @@ module tf_top_tb;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     host_holds_in_reset = 1'b0;
+    monitors_on = 1'b0;
     trk_valid_last = 1'b0;
     trk_ready_last = 1'b0;
     trk_data_last = '0;
