@@ -18,8 +18,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # LVT comes first, so flops, clock buffers and ties are LVT; SLVT is kept below 28% of the cells.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-export CORNERS = slow fast
+# The typical corner is repaired too, because hold at the typical corner was the worst of the three.
+export CORNERS = slow typical fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline

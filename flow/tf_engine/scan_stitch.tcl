@@ -30,11 +30,18 @@ foreach flop $flops {
 set ordered [lsort -integer -index 1 $ordered]
 set ordered [lsort -integer -index 0 $ordered]
 
+# Name a new cell or net after a port
+# Brackets inside a name, as in scan_in[2]_buffered, read as a bus index in the parasitics file, so
+# the timer left such nets without their wires; the new names carry the index without brackets.
+proc port_name {bterm suffix} {
+    return "[string map {[ _ ] {}} [$bterm getName]]_$suffix"
+}
+
 # Put a buffer at a scan port
 # The flow buffered the other ports before the chains existed; these get the same cell beside the pin.
 proc port_buffer {bterm input output} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] "[$bterm getName]_port_buffer"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] [port_name $bterm port_buffer]]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
     set pin [lindex [$bterm getBPins] 0]
@@ -60,7 +67,7 @@ proc port_net {bterm} {
             return [[$inst findITerm Y] getNet]
         }
     }
-    set buffered [odb::dbNet_create $block "[$bterm getName]_buffered"]
+    set buffered [odb::dbNet_create $block [port_name $bterm buffered]]
     port_buffer $bterm $net $buffered
     return $buffered
 }
