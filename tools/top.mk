@@ -7,9 +7,10 @@ RTL_tf_top = $(foreach module,$(TOP_MODULES),$(wildcard rtl/$(module).v rtl/$(mo
 SDC_tf_top := constraints/tf_top.func.sdc
 BLACKBOXES_tf_top := tf_engine
 
-# Engine views: the engine flow's abstract, or another folder with the same three files
+# Engine views: the engine flow's results, or another folder with the same files
 ENGINE_VIEWS ?= $(ENGINE_RESULTS)
 ENGINE_LEF := $(abspath $(ENGINE_VIEWS)/tf_engine.lef)
+ENGINE_GDS := $(abspath $(ENGINE_VIEWS)/6_final.gds)
 ENGINE_LIB_SLOW := $(abspath $(ENGINE_VIEWS)/tf_engine_slow.lib)
 ENGINE_LIB_FAST := $(abspath $(ENGINE_VIEWS)/tf_engine_fast.lib)
 MACRO_LIBS_tf_top = $(ENGINE_LIB_SLOW)
@@ -30,6 +31,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1 \
 	ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) ENGINE_LIB_FAST=$(ENGINE_LIB_FAST) \
+	ENGINE_GDS=$(ENGINE_GDS) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Synthesize with the engine as a macro; without a sign-off mode the test pins stay free
@@ -42,14 +44,37 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(SDC_tf_top)
 	cp $(SDC_tf_top) $(TOP_RESULTS)/1_2_yosys.sdc
 	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-check top-flat top-bumps
+# Restart the flow from the first stage whose settings or hooks changed
+# Removing that stage's database makes the flow build it and every later stage again.
+TOP_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp \
+	3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell
+TOP_HOOKS_2_1_floorplan := flow/tf_top/config.mk flow/tf_top/outline.tcl flow/tf_top/floorplan.tcl \
+	flow/tf_engine/scan_swap.tcl
+TOP_HOOKS_2_2_floorplan_macro := flow/tf_top/macro_place.tcl
+TOP_HOOKS_2_3_floorplan_tapcell := flow/tf_top/tapcell.tcl
+TOP_HOOKS_2_4_floorplan_pdn := flow/tf_top/pdn.tcl flow/tf_top/bumps.tcl
+TOP_HOOKS_3_3_place_gp := flow/tf_top/repeaters.tcl flow/tf_top/post_global_place.tcl flow/tf_top/band_fence.tcl \
+	flow/tf_top/scan_stitch.tcl
+TOP_HOOKS_3_5_place_dp := flow/tf_top/post_detail_place.tcl
+TOP_HOOKS_4_1_cts := flow/tf_top/pre_cts.tcl flow/tf_top/post_cts.tcl
+TOP_HOOKS_5_1_grt := flow/tf_top/spine_report.tcl
+TOP_HOOKS_5_2_route := $(wildcard flow/tf_top/pre_detail_route.tcl flow/tf_top/post_detail_route.tcl)
+TOP_HOOKS_5_3_fillcell := $(wildcard flow/tf_top/pre_fill.tcl flow/tf_top/post_fill.tcl)
+top_restart = if [ -f $(TOP_RESULTS)/$(1).odb ] && [ -n "$(strip $(TOP_HOOKS_$(1)))" ] && \
+	[ -n "$$(find $(TOP_HOOKS_$(1)) -newer $(TOP_RESULTS)/$(1).odb)" ]; then \
+	echo "flow: restart from $(1)"; rm -f $(TOP_RESULTS)/$(1).odb; fi
+
+.PHONY: top-restart top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-check top-flat top-bumps
+top-restart:
+	@$(foreach stage,$(TOP_STAGES),$(call top_restart,$(stage));)
+
 top-synth: $(TOP_NETLIST)
 	tclsh scripts/cell_count $(TOP_NETLIST) | tee $(TOP_BUILD)/synth/count.txt
 
-top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v top-restart
 	$(TOP_FLOW) floorplan
 
-top-place: $(TOP_RESULTS)/1_2_yosys.v
+top-place: $(TOP_RESULTS)/1_2_yosys.v top-restart
 	$(TOP_FLOW) place
 
 top-cts: top-place
@@ -63,6 +88,24 @@ top-route: top-cts
 
 top-gds: top-route
 	$(TOP_FLOW) finish
+
+# Report a stage's timing in one mode, at the slow and the fast corner, with each engine's clock pin
+# against the top's registers
+TOP_REPORT_STAGE ?= 5_1_grt
+TOP_REPORT_MODE ?= func
+.PHONY: top-timing
+top-timing:
+	@for mode in $(TOP_REPORT_MODE); do \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/tf_top/report_timing.tcl) REPORT_STAGE=$(TOP_REPORT_STAGE) \
+	    REPORT_MODE=$$mode RUN_LOG_NAME_STEM=timing_$(TOP_REPORT_STAGE)_$$mode > /dev/null 2>&1 || \
+	    { tail -5 $(TOP_LOGS)/timing_$(TOP_REPORT_STAGE)_$$mode.log; exit 1; }; \
+	  grep "^report_timing:" $(TOP_LOGS)/timing_$(TOP_REPORT_STAGE)_$$mode.log; \
+	done
+
+# Write a stage's database as DEF
+$(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit tools/write_def.tcl > $(TOP_LOGS)/$*_def.log 2>&1 || \
+	  { tail -5 $(TOP_LOGS)/$*_def.log; exit 1; }
 
 # Floorplan check on the placed database
 top-check:
