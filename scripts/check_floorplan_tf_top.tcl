@@ -150,9 +150,9 @@ foreach inst [$block getInsts] {
 }
 pass "$south_registers registers in the south band, $north_registers on reg_clk in the north band"
 
-# Find a port's pin: edge and x of its centre
+# Find a port's pin: edge and the centre's x and y
 proc pin_place {name} {
-  global block dbu die_height
+  global block dbu die_width die_height
   set term [$block findBTerm $name]
   if {$term eq "NULL"} { return {} }
   set pins [$term getBPins]
@@ -160,8 +160,18 @@ proc pin_place {name} {
   set box [[lindex $pins 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
-  set edge [expr {$y < 1.0 ? "south" : ($y > $die_height - 1.0 ? "north" : "side")}]
-  list $edge $x
+  if {$y < 1.0} {
+    set edge south
+  } elseif {$y > $die_height - 1.0} {
+    set edge north
+  } elseif {$x < 1.0} {
+    set edge west
+  } elseif {$x > $die_width - 1.0} {
+    set edge east
+  } else {
+    set edge inside
+  }
+  list $edge $x $y
 }
 
 # Return a port's bits in ascending order
@@ -179,10 +189,13 @@ proc port_bits {name} {
   lmap pair [lsort -integer -index 0 $bits] { lindex $pair 1 }
 }
 
-# Check that a group of ports lies on an edge, between x0 and x1, in ascending order from west to east
-proc check_pins {ports edge x0 x1 ordered} {
+# Check that a group of ports lies on an edge, between x0 and x1 (south and north) or y0 and y1 (west
+# and east), on the south and north edges optionally in ascending order from west to east
+proc check_pins {ports edge low high ordered} {
   set names {}
-  foreach port $ports { lappend names {*}[port_bits $port] }
+  foreach port $ports {
+    if {[regexp {\[} $port]} { lappend names $port } else { lappend names {*}[port_bits $port] }
+  }
   if {![llength $names]} {
     fail "no ports $ports"
     return
@@ -196,18 +209,19 @@ proc check_pins {ports edge x0 x1 ordered} {
       incr bad
       continue
     }
-    lassign $place pin_edge x
-    if {$pin_edge ne $edge || $x < $x0 || $x > $x1} {
-      if {$bad < 5} { fail [format "%s is on the %s edge at x %.2f, not on the %s edge between %.1f and %.1f" $name $pin_edge $x $edge $x0 $x1] }
+    lassign $place pin_edge x y
+    set along [expr {$edge in {south north} ? $x : $y}]
+    if {$pin_edge ne $edge || $along < $low || $along > $high} {
+      if {$bad < 5} { fail [format "%s is on the %s edge at (%.2f, %.2f), not on the %s edge between %.1f and %.1f" $name $pin_edge $x $y $edge $low $high] }
       incr bad
     }
-    if {$ordered && $x <= $last} {
+    if {$ordered && $along <= $last} {
       if {$bad < 5} { fail "$name is not east of the bit before it" }
       incr bad
     }
-    set last $x
+    set last $along
   }
-  if {!$bad} { pass "[llength $names] pins of $ports on the $edge edge[expr {$ordered ? ", in ascending order" : ""}]" }
+  if {!$bad} { pass "[llength $names] pins of [expr {[llength $ports] > 4 ? "[lrange $ports 0 3] ..." : $ports}] on the $edge edge[expr {$ordered ? ", in ascending order" : ""}]" }
 }
 
 set centre [expr {$die_width / 2}]
@@ -215,16 +229,47 @@ check_pins {hit_valid hit_ready hit_data} south 0 $centre 1
 check_pins {trk_valid trk_ready trk_data} south $centre $die_width 1
 check_pins {clk rst_n} south [expr {$centre - 10}] [expr {$centre + 10}] 0
 check_pins {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata} north 0 $die_width 0
-check_pins {scan_en test_mode scan_in scan_out} north 0 $die_width 0
+check_pins {scan_en test_mode} north 0 $die_width 0
+check_pins {scan_in[39] scan_out[39]} north 0 $die_width 0
 
-# Check that every port has a pin on the south or north edge
+# Check that each engine's chain pins stand on its column's edge, beside its row or the channel above it
+foreach index [lsort -integer [dict keys $engines]] {
+  lassign [dict get $engines $index] - y0 - y1
+  set reach [expr {$index % 4 == 3 ? $die_height : [lindex [dict get $engines [expr {$index + 1}]] 1]}]
+  set ports {}
+  for {set chain 0} {$chain < 4} {incr chain} {
+    lappend ports "scan_in\[[expr {4 * $index + $chain}]\]" "scan_out\[[expr {4 * $index + $chain}]\]"
+  }
+  check_pins $ports [expr {$index < 4 ? "west" : "east"}] $y0 $reach 0
+}
+
+# Check that the top's clk chain pins stand on the west or east edge beside the south band
+set west_ports {}
+set east_ports {}
+for {set chain 32} {$chain < 39} {incr chain} {
+  set place [pin_place "scan_in\[$chain\]"]
+  lappend [expr {[llength $place] && [lindex $place 0] eq "east" ? "east_ports" : "west_ports"}] \
+    "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+if {[llength $west_ports]} { check_pins $west_ports west 0 $bottom 0 }
+if {[llength $east_ports]} { check_pins $east_ports east 0 $bottom 0 }
+
+# Check that every port has a pin on the die's edge, and that only scan chain pins use the west and
+# east edges
 set placed 0
 foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
-  set place [pin_place [$term getName]]
-  if {![llength $place] || [lindex $place 0] eq "side"} { fail "[$term getName] is not on the south or north edge" } else { incr placed }
+  set name [$term getName]
+  set place [pin_place $name]
+  if {![llength $place] || [lindex $place 0] eq "inside"} {
+    fail "$name is not on the die's edge"
+  } elseif {[lindex $place 0] in {west east} && ![regexp {^scan_(in|out)\[} $name]} {
+    fail "$name is on the [lindex $place 0] edge, which only scan chain pins use"
+  } else {
+    incr placed
+  }
 }
-pass "$placed signal pins on the south and north edges"
+pass "$placed signal pins on the die's edges, the west and east edges for scan chains only"
 
 # Check the scan flops: scan input joined and scan enable on scan_en
 set scan_en_net [[$block findBTerm scan_en] getNet]

@@ -132,6 +132,15 @@ proc spread_pins {names y x0 x1} {
   }
 }
 
+# Stack pins on the west or east edge, at x, from y0 upwards at the given pitch
+proc stack_pins {names x y0 pitch} {
+  set k 0
+  foreach name $names {
+    place_pin -pin_name $name -layer M4 -location [list $x [expr {$y0 + $k * $pitch}]] -force_to_die_boundary
+    incr k
+  }
+}
+
 proc group_pins {ports} {
   set names {}
   foreach port $ports { lappend names {*}[port_bits $port] }
@@ -144,6 +153,34 @@ spread_pins [group_pins {hit_valid hit_ready hit_data}] 0 3.0 [expr {$centre - 4
 spread_pins [group_pins {clk rst_n}] 0 [expr {$centre - 0.96}] [expr {$centre + 0.96}]
 spread_pins [group_pins {trk_valid trk_ready trk_data}] 0 [expr {$centre + 4.0}] [expr {$die_width - 3.0}]
 
-# North edge: register port west, test pins east
-spread_pins [group_pins {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata}] $die_height 3.0 [expr {$centre - 4.0}]
-spread_pins [group_pins {scan_en test_mode scan_in scan_out}] $die_height [expr {$centre + 4.0}] [expr {$die_width - 3.0}]
+# North edge: the register port west, its reg_clk chain's ends next to the spine, then the test pins
+spread_pins [group_pins {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata}] $die_height 3.0 [expr {$centre - 6.0}]
+spread_pins {scan_in[39] scan_out[39]} $die_height [expr {$centre - 4.0}] [expr {$centre - 3.0}]
+spread_pins {scan_en test_mode} $die_height [expr {$centre + 4.0}] [expr {$centre + 5.0}]
+
+# Engine chains beside their engine's row: west column on the west edge, east column on the east edge
+# An engine's scan pins sit at the north end of its port edge, so its chain pins stand on the die
+# edge level with the channel just above the engine, where the wires cross to the port edge.
+for {set engine 0} {$engine < 8} {incr engine} {
+  set names {}
+  for {set chain 0} {$chain < 4} {incr chain} { lappend names "scan_in\[[expr {4 * $engine + $chain}]\]" }
+  for {set chain 0} {$chain < 4} {incr chain} { lappend names "scan_out\[[expr {4 * $engine + $chain}]\]" }
+  set x [expr {$engine < 4 ? 0 : $die_width}]
+  stack_pins $names $x [expr {[lindex $rows [expr {$engine % 4}]] + $engine_height + 1.0}] 0.576
+}
+
+# Top clk chains beside the south band: each chain runs out from its edge and back along its stripe
+# of the band, so both of its pins stand at that edge, level with the stripe.
+set band_top [lindex $rows 0]
+foreach {side chains} [list west [top_chains west] east [top_chains east]] {
+  set x [expr {$side eq "west" ? 0 : $die_width}]
+  set count [llength $chains]
+  set k 0
+  foreach chain $chains {
+    set y0 [expr {$band_top * $k / $count}]
+    set y1 [expr {$band_top * ($k + 1) / $count}]
+    stack_pins [list "scan_in\[$chain\]"] $x [expr {$y0 + 0.25 * ($y1 - $y0)}] 0
+    stack_pins [list "scan_out\[$chain\]"] $x [expr {$y0 + 0.75 * ($y1 - $y0)}] 0
+    incr k
+  }
+}

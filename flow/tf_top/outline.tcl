@@ -68,6 +68,12 @@ proc result_strip {plan engine} {
   list $x0 [expr {$x0 + $strip}]
 }
 
+# Top clk chains whose pins stand on the west or east edge, from south to north
+proc top_chains {side} {
+  if {$side eq "west"} { return {32 33 34 35} }
+  return {36 37 38}
+}
+
 # Print the die for make: tclsh outline.tcl ENGINE.lef
 if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
   puts [dict get [outline_plan {*}[outline_engine_size [lindex $argv 0]]] die]
