@@ -74,6 +74,11 @@ set_input_delay {*}$register 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 888.9 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
+# In this mode each engine's reset comes from its own register, and rst_n reaches an engine only
+# in shift. Synthesis builds the test-mode select with a consensus term, so with test_mode low the
+# timer still sees an arc from rst_n that the logic blocks.
+set_false_path -from [get_ports rst_n] -through [get_pins u_engine_*/rst_n]
+
 # The register-port handshake crosses both ways through two-stage synchronizers, and
 # the captured address, data and read data stay stable until the synchronised level
 # has been seen, two destination cycles later. One core period bounds every such path.

@@ -7,9 +7,10 @@ export DESIGN_NAME = tf_top
 export DESIGN_NICKNAME = tf_top
 export PLATFORM = asap7
 
-# Engine views: ENGINE_LEF, ENGINE_LIB_SLOW and ENGINE_LIB_FAST come from the make include
+# Engine views: ENGINE_LEF, ENGINE_LIB_SLOW, ENGINE_LIB_FAST and ENGINE_GDS come from the make include
 export ADDITIONAL_LEFS = $(ENGINE_LEF)
 export ADDITIONAL_LIBS = $(ENGINE_LIB_SLOW)
+export ADDITIONAL_GDS = $(ENGINE_GDS)
 
 # Slow and fast corners, macros in both
 export CORNER = WC
@@ -26,6 +27,10 @@ export TOP_SDC = $(SDC_FILE)
 export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(ENGINE_LEF))
 export CORE_AREA = $(DIE_AREA)
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+
+# Keep each fan-out bit on one net until its repeaters stand
+# The floorplan's timing repair would otherwise buffer the engines' heavy input pins apart.
+export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -52,6 +57,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+
+# Bound the skew, the engines' own insertion included
+# Left free, the tree builder clocked the row 1 engines 150 ps ahead of the top's registers, which
+# every path into them paid for.
+export CTS_ARGS = -buf_list $(CTS_BUF_LIST) -max_skew 40
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 

@@ -12,6 +12,7 @@ lassign [dict get $plan columns] west_x east_x
 set rows [dict get $plan rows]
 set trunk_cell BUFx12f_ASAP7_75t_L
 set result_cell BUFx6f_ASAP7_75t_L
+set drop_cell BUFx4f_ASAP7_75t_L
 set ::site_width [$site getWidth]
 set ::row_height [$site getHeight]
 
@@ -35,8 +36,9 @@ proc row_orient {y} {
 }
 
 # Return the first free site for a cell of the given width at or after x in the row at y, in
-# database units, and take it
-proc take_site {x y width} {
+# database units, and take it; with way -1 the search runs west and x is the cell's east end
+proc take_site {x y width {way 1}} {
+  if {$way < 0} { set x [expr {$x - $width}] }
   set x [expr {round(double($x) / $::site_width) * $::site_width}]
   set intervals [expr {[dict exists $::taken $y] ? [dict get $::taken $y] : {}}]
   set moved 1
@@ -45,7 +47,11 @@ proc take_site {x y width} {
     foreach interval $intervals {
       lassign $interval x0 x1
       if {$x < $x1 && $x + $width > $x0} {
-        set x [expr {(($x1 + $::site_width - 1) / $::site_width) * $::site_width}]
+        if {$way < 0} {
+          set x [expr {(($x0 - $width) / $::site_width) * $::site_width}]
+        } else {
+          set x [expr {(($x1 + $::site_width - 1) / $::site_width) * $::site_width}]
+        }
         set moved 1
       }
     }
@@ -55,10 +61,11 @@ proc take_site {x y width} {
 }
 
 # Put a fixed repeater in front of the given load pins, x in um and a row index; return it
-proc place_repeater {cell pins x row name} {
+# With way -1 the repeater ends at x and further ones stand west of it.
+proc place_repeater {cell pins x row name {way 1}} {
   set dbu [[ord::get_db_block] getDefUnits]
   set y [expr {$row * $::row_height}]
-  set x [take_site [expr {round($x * $dbu)}] $y [[[ord::get_db] findMaster $cell] getWidth]]
+  set x [take_site [expr {round($x * $dbu)}] $y [[[ord::get_db] findMaster $cell] getWidth] $way]
   set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name]
   set db_buffer [sta::sta_to_db_inst $buffer]
@@ -89,10 +96,36 @@ proc engine_loads {engine pin} {
   return $loads
 }
 
+# Return the row index and the spine-side x, in um, of an engine's pin, and the way to search
+# A cell beside the pin stands in the spine, on the row that starts next to the engine's halo.
+proc beside_pin {engine pin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set inst [$block findInst u_engine_$engine]
+  set box [[$inst findITerm $pin] getBBox]
+  set row [expr {int((([$box yMin] + [$box yMax]) / 2) / $::row_height)}]
+  set y [expr {$row * $::row_height}]
+  set inst_box [$inst getBBox]
+  set found {}
+  foreach candidate [$block getRows] {
+    set row_box [$candidate getBBox]
+    if {[$row_box yMin] != $y} continue
+    if {$engine < 4 && [$row_box xMin] >= [$inst_box xMax]} {
+      if {$found eq "" || [$row_box xMin] < $found} { set found [$row_box xMin] }
+    } elseif {$engine >= 4 && [$row_box xMax] <= [$inst_box xMin]} {
+      if {$found eq "" || [$row_box xMax] > $found} { set found [$row_box xMax] }
+    }
+  }
+  if {$found eq ""} { error "repeaters: no row in the spine beside u_engine_$engine/$pin" }
+  list $row [expr {double($found) / $dbu}] [expr {$engine < 4 ? 1 : -1}]
+}
+
 # Fan-out trunk up the spine
 # cmb_kind and cmb_data are one net for all eight engines. A repeater below each row drives that row's
-# two engines and the next repeater, so the spine carries one wire for each bit: row 0's repeaters
-# stand in the band at the spine's foot, the others in the channel below their row.
+# two drop buffers and the next repeater, so the spine carries one wire for each bit: row 0's
+# repeaters stand in the band at the spine's foot, the others in the channel below their row. Each
+# drop buffer stands in the spine beside its engine's pin, so that the trunk does not carry the
+# engine's input load.
 set spine_centre [expr {$west_x + $engine_width + [dict get $plan spine] / 2}]
 set bits {}
 foreach iterm [[$block findInst u_engine_0] getITerms] {
@@ -101,6 +134,7 @@ foreach iterm [[$block findInst u_engine_0] getITerms] {
 }
 set per_row [expr {([llength $bits] + 3) / 4}]
 set trunk 0
+set drops 0
 set bit 0
 foreach pin $bits {
   set loads [engine_loads 0 $pin]
@@ -113,7 +147,11 @@ foreach pin $bits {
     foreach engine [list $row [expr {$row + 4}]] {
       set pin_object [get_pins u_engine_$engine/$pin]
       if {[lsearch $loads $pin_object] < 0} { error "repeaters: u_engine_$engine/$pin is not on the fan-out of u_engine_0/$pin" }
-      lappend pins $pin_object
+      lassign [beside_pin $engine $pin] drop_row drop_x way
+      set drop [place_repeater $drop_cell $pin_object $drop_x $drop_row "spine_drop_${bit}_$engine" $way]
+      lappend pins [get_pins [get_full_name $drop]/A]
+      lappend chain $drop
+      incr drops
     }
     if {$row == 0} {
       set at [expr {[row_of [lindex $rows 0]] - 26 + $lane}]
@@ -129,12 +167,13 @@ foreach pin $bits {
   hold_chain $chain
   incr bit
 }
-puts "repeaters: $trunk on the fan-out trunk"
+puts "repeaters: $trunk on the fan-out trunk, $drops beside the engines' pins"
 
 # Result buses over the engine columns
 # Each engine's results turn into a row channel and come down over the engine columns on M7 to the
 # engine's result register at the top of the south band. A repeater in every channel on the way sets
-# that route: rows 0 to 2 turn into the channel above them, row 3 into the one below.
+# that route: rows 0 to 2 turn into the channel above them, row 3 into the one below. A first
+# repeater beside each pin in the spine takes the result off the engine's own output.
 set results 0
 for {set engine 0} {$engine < 8} {incr engine} {
   set row [expr {$engine % 4}]
@@ -162,11 +201,63 @@ for {set engine 0} {$engine < 8} {incr engine} {
       lappend chain $buffer
       incr results
     }
+    lassign [beside_pin $engine $pin] pickup_row pickup_x way
+    lappend chain [place_repeater $result_cell $loads $pickup_x $pickup_row "result_pickup_${engine}_$bit" $way]
+    incr results
     hold_chain $chain
     incr bit
   }
 }
 puts "repeaters: $results on the result buses"
+
+# Engine control nets up the spine
+# cmb_valid, res_ready and rst_n of each engine, and its cmb_ready and res_valid, are single nets
+# between the band and the engine's pins. Each gets a repeater beside the pin, one in every channel
+# below the engine's row and one at the spine's foot, so that it runs up the spine on the same
+# stages as the fan-out trunk.
+set controls 0
+set lane 0
+for {set engine 0} {$engine < 8} {incr engine} {
+  set row [expr {$engine % 4}]
+  foreach pin {cmb_valid res_ready rst_n cmb_ready res_valid} {
+    set x [expr {$spine_centre - 10.0 + 20.0 * ($lane % 16) / 16}]
+    set offset [expr {24 + 2 * (($lane / 16) % 3)}]
+    set levels [list band]
+    for {set channel 0} {$channel < $row} {incr channel} { lappend levels $channel }
+    set iterm [[$block findInst u_engine_$engine] findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} { error "repeaters: u_engine_$engine/$pin is open" }
+    set chain {}
+    if {[$iterm isInputSignal]} {
+      set loads [get_pins u_engine_$engine/$pin]
+      lassign [beside_pin $engine $pin] drop_row drop_x way
+      set buffer [place_repeater $trunk_cell $loads $drop_x $drop_row "control_drop_${engine}_$pin" $way]
+      set loads [get_pins [get_full_name $buffer]/A]
+      lappend chain $buffer
+      set order [lreverse $levels]
+    } else {
+      set loads [engine_loads $engine $pin]
+      set order $levels
+    }
+    foreach level $order {
+      if {$level eq "band"} {
+        set at [expr {[row_of [lindex $rows 0]] - 40 + 2 * (($lane / 16) % 3)}]
+      } else {
+        set at [expr {[row_of [expr {[lindex $rows $level] + $engine_height}]] + $offset}]
+      }
+      set buffer [place_repeater $trunk_cell $loads $x $at "control_repeater_${engine}_${pin}_$level"]
+      set loads [get_pins [get_full_name $buffer]/A]
+      lappend chain $buffer
+    }
+    if {![$iterm isInputSignal]} {
+      lassign [beside_pin $engine $pin] pickup_row pickup_x way
+      lappend chain [place_repeater $trunk_cell $loads $pickup_x $pickup_row "control_pickup_${engine}_$pin" $way]
+    }
+    hold_chain $chain
+    incr controls [llength $chain]
+    incr lane
+  }
+}
+puts "repeaters: $controls on the engines' control nets"
 
 # Nets between the bands up the spine
 # The register port's reg_clk side stands in the north band, the rest in the south band. A net between
