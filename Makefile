@@ -14,3 +14,36 @@ ci-%: %-ci ;
 .PHONY: help
 help:
 	@echo "targets: STAGE-LEVEL with STAGE one of $(STAGES), LEVEL engine or top; ci-LEVEL"
+
+# Test command: everything that runs on every landing
+# Function checks at both levels, the engine's flow through placement with its checks and
+# equivalence, the constraints of both levels before routing, and the reset and scan simulations.
+CI_OUT := $(BUILD_DIR)/ci
+CI_LEVELS := tf_engine tf_top
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+.PHONY: ci ci-function ci-early ci-verif
+ci:
+	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory engine-ci
+	$(MAKE) --no-print-directory ci-early
+	$(MAKE) --no-print-directory ci-verif
+	@echo "ci: every check passed"
+
+ci-function:
+	@for level in $(CI_LEVELS); do \
+	  echo "ci: $$level $(CI_FUNCTION_CHECKS)"; \
+	  signoff run signoff/$$level.toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_CORES) \
+	    --out $(CI_OUT)/function_$$level || exit 1; \
+	done
+
+# The engine is judged on its placed DEF, the top on a netlist synthesized with the engine as a box
+CI_TOP_EARLY := $(CI_OUT)/early
+ci-early: $(ENGINE_RESULTS)/3_place.def
+	signoff run signoff/tf_engine.toml --early $(ENGINE_RESULTS)/3_place.def --out $(CI_OUT)/early_tf_engine
+	$(MAKE) --no-print-directory BUILD_DIR=$(CI_TOP_EARLY) ENGINE_LIB_SLOW= ENGINE_LEF= \
+	  MACRO_LIBS_tf_top= MACRO_LEFS_tf_top= $(CI_TOP_EARLY)/tf_top/synth/netlist.v
+	signoff run signoff/tf_top.toml --early $(CI_TOP_EARLY)/tf_top/synth/netlist.v --out $(CI_OUT)/early_tf_top
+
+ci-verif:
+	$(MAKE) --no-print-directory top-reset-x
+	$(MAKE) --no-print-directory engine-scan-flush
