@@ -21,6 +21,7 @@ help:
 CI_OUT := $(BUILD_DIR)/ci
 CI_LEVELS := tf_engine tf_top
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_CORES ?= 8
 .PHONY: ci ci-function ci-early ci-verif
 ci:
 	$(MAKE) --no-print-directory ci-function
@@ -32,7 +33,7 @@ ci:
 ci-function:
 	@for level in $(CI_LEVELS); do \
 	  echo "ci: $$level $(CI_FUNCTION_CHECKS)"; \
-	  signoff run signoff/$$level.toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_CORES) \
+	  signoff run signoff/$$level.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) \
 	    --out $(CI_OUT)/function_$$level || exit 1; \
 	done
 
