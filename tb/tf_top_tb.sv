@@ -123,6 +123,8 @@ module tf_top_tb;
   longint latency_guessed_max;
   longint latency_all_count;
   longint latency_guessed_count;
+  longint kind_latency_min [9];
+  longint kind_latency_max [9];
   longint steady_first_cycle;
   longint steady_last_cycle;
   longint steady_first_count;
@@ -329,6 +331,7 @@ module tf_top_tb;
     logic [14:0] tag;
     int found;
     int matched;
+    int kind;
     longint latency;
     expect_t record;
 
@@ -382,6 +385,14 @@ module tf_top_tb;
     end
     latency = cycle - longint'(record.sent_cycle);
     if (measure_latency) begin
+      kind = 0;
+      for (int layer = 0; layer < LAYERS; layer++)
+        if (!record.hit[132 + layer])
+          kind = layer + 1;
+      if (latency < kind_latency_min[kind])
+        kind_latency_min[kind] = latency;
+      if (latency > kind_latency_max[kind])
+        kind_latency_max[kind] = latency;
       if (word[0]) begin
         latency_guessed_count++;
         if (latency > latency_guessed_max)
@@ -983,7 +994,7 @@ module tf_top_tb;
 
   // Run: isolated combinations on every engine and missing layer
   task automatic run_latency();
-    random_sector(2, 24, 700, 2000, 3000);
+    random_sector(2, 24, 700, 2000, 16384);
     load_sector(2, 1'b1);
     measure_latency = 1'b1;
     // 72 = 8 engines x 9 fit kinds, in round-robin order
@@ -995,6 +1006,14 @@ module tf_top_tb;
     if (latency_all_count != 8 || latency_guessed_count != 64)
       fail($sformatf("latency run measured %0d all-layer and %0d guessed fits", latency_all_count,
                      latency_guessed_count));
+    // The engines are identical, so each kind of fit takes one latency on all of them
+    for (int kind = 0; kind < 9; kind++) begin
+      $display("fit kind %0d (missing layer %0d): %0d to %0d cycles", kind, kind - 1, kind_latency_min[kind],
+               kind_latency_max[kind]);
+      if (kind_latency_min[kind] != kind_latency_max[kind])
+        fail($sformatf("fits with missing layer %0d took %0d to %0d cycles on different engines", kind - 1,
+                       kind_latency_min[kind], kind_latency_max[kind]));
+    end
     $display("FIGURE latency_all_layer_cycles %0d", latency_all_max);
     $display("FIGURE latency_guessed_cycles %0d", latency_guessed_max);
     drain(2000);
@@ -1011,9 +1030,12 @@ module tf_top_tb;
     for (int kind = 0; kind <= 8; kind++) begin
       /* verilator unroll_disable */
       foreach (values[v]) begin
-        coordinates = random_coordinates();
-        coordinates[12 * 6 +: 12] = 12'(values[v]);
-        queue_hit(hit_word(15'(take_tag()), 5'd3, mask_of_kind(kind), coordinates), random_range(0, 3));
+        // One copy for each engine
+        for (int copy = 0; copy < 8; copy++) begin
+          coordinates = random_coordinates();
+          coordinates[12 * 6 +: 12] = 12'(values[v]);
+          queue_hit(hit_word(15'(take_tag()), 5'd3, mask_of_kind(kind), coordinates), 0);
+        end
       end
     end
     for (int n = 0; n < 300; n++)
@@ -1025,7 +1047,7 @@ module tf_top_tb;
   // Run: random trk_ready
   task automatic run_backpressure();
     int percents [4] = '{90, 50, 10, 70};
-    random_sector(5, 32, 700, 2000, 3000);
+    random_sector(5, 32, 700, 2000, 16384);
     load_sector(5, 1'b1);
     cut_write(32'(random_range(600, 1000)));
     /* verilator unroll_disable */
@@ -1131,6 +1153,24 @@ module tf_top_tb;
     hits.push_back(dup_hit(take_tag(), 0, 0, 0, 0, 1));
     hits.push_back(dup_hit(tag, 1500, 1500, 1501, 1501, 3));
     send_group(hits, 4);
+
+    // A matching entry at every depth of the buffer, against each parameter
+    /* verilator unroll_disable */
+    for (int depth = 0; depth < 16; depth++) begin
+      int step;
+      tag = take_tag();
+      center = random_range(-1500, 1500);
+      step = depth[0] ? 2 : -2;
+      hits = '{dup_hit(tag, center, center, center, center, 3)};
+      for (int n = 0; n < depth; n++)
+        hits.push_back(dup_hit(take_tag(), 0, 0, 0, 0, 1));
+      hits.push_back(dup_hit(tag, center + step / 2, center - step / 2, center + step / 2, center - step / 2, 4));
+      hits.push_back(dup_hit(tag, center + step, center, center, center, 4));
+      hits.push_back(dup_hit(tag, center, center + step, center, center, 4));
+      hits.push_back(dup_hit(tag, center, center, center + step, center, 4));
+      hits.push_back(dup_hit(tag, center, center, center, center + step, 4));
+      send_group(hits, 4);
+    end
 
     // Coarse bins
     bin_shift_write(16'h2143);
@@ -1312,6 +1352,31 @@ module tf_top_tb;
     expect_register(ADDRESS_CHI2_CUT, 32'd700, "cut after the drain");
     drain(5000);
     expect_constant(4, 8, 5, "refused write");
+
+    // Replies queued behind tracks in the engines' result queues
+    /* verilator unroll_disable */
+    for (int count = 8; count <= 24; count += 2) begin
+      trk_mode = 2;
+      for (int n = 0; n < count; n++)
+        queue_hit(passing_hit(8, 1'b1), 0);
+      repeat (120) @(posedge clk);
+      if (count % 4 == 0) begin
+        pair = random_pair();
+        reg_read32(constant_address(7 - (count / 4) % 2, 8, pair / 4, pair % 4), value);
+        repeat (60) @(posedge clk);
+        trk_mode = 0;
+        wait_slot_idle(status, 100);
+        expect_register(ADDRESS_READ_DATA, pair_value(8, pair), "read reply behind tracks");
+      end else begin
+        pair = random_pair();
+        constant_write(8, pair, random_pair_value(pair));
+        repeat (60) @(posedge clk);
+        trk_mode = 0;
+        wait_slot_idle(status, 100);
+      end
+      drain(3000);
+    end
+    expect_constant(7, 8, pair, "write reply behind tracks");
 
     // A write while a combination that fails the cut is in flight
     cut_write(32'd5);
@@ -1708,6 +1773,10 @@ module tf_top_tb;
     latency_guessed_max = 0;
     latency_all_count = 0;
     latency_guessed_count = 0;
+    for (int kind = 0; kind < 9; kind++) begin
+      kind_latency_min[kind] = 1000;
+      kind_latency_max[kind] = 0;
+    end
     combination_count = 0;
     next_tag = 1;
     for (int window = 0; window < WINDOWS; window++) begin
