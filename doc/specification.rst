@@ -10,9 +10,10 @@ tracks that pass the chi² cut.
 
 The design has two levels. The fit engine ``tf_engine`` is hardened once and placed eight times, as
 ``u_engine_0`` to ``u_engine_7``. The top ``tf_top`` holds the shared logic, the spine between the
-two engine columns and the pins. Each engine is planned at about 24,000 cells and four SRAMs, and
-the top's own logic at about 16,000 cells, so the core holds about 208,000 cells and 32 SRAMs. These
-counts are estimates until the first synthesis. The ports, link formats and registers are given in the
+two engine columns and the pins. Each engine was planned at about 24,000 cells and four SRAMs, and
+the top's own logic at about 16,000 cells. As synthesized from the present RTL, an engine holds
+27,758 cells and the top's own logic 12,175 (runs/rtl_timing_changes.rst), so the core holds about
+234,000 cells and 32 SRAMs before placement. The ports, link formats and registers are given in the
 interface document (interface.rst).
 
 
@@ -27,41 +28,52 @@ counted in REJECT_COUNT.
 ``tf_dispatcher`` sends each combination to the next engine in round-robin order from the last one
 served, skipping engines that cannot accept. One shared 160-bit data register and one kind register
 drive all eight engines up the spine, with one valid per engine. The dispatcher decides from a
-registered copy of each engine's cmb_ready, so no spine wire feeds its decision logic. It raises an
-engine's cmb_valid only when that engine's cmb_ready was high in the previous cycle and no transfer
-to it happened in that cycle. Configuration items from the ordered-access slot take priority over
-combinations, and once the slot holds an item no combination is dispatched until the item has been
-issued, so a configuration item can never be starved. A constant or control write is broadcast to all eight engines in one cycle, and only
-when all eight can accept. A constant read goes to the engine named in its address.
+registered copy of each engine's cmb_ready, so no spine wire feeds its decision logic. Because that
+copy is a cycle old, an engine served in either of the last two cycles is skipped. An engine
+therefore takes at most one item every three cycles, while the dispatcher can serve another engine
+in every cycle. Configuration items from the ordered-access slot take priority over combinations,
+and once the slot holds an item no combination is dispatched until the item has been issued, so a
+configuration item can never be starved. A constant or control write is broadcast to all eight
+engines in one cycle, once every engine has shown cmb_ready and none is skipped. A constant read
+goes to the engine named in its address.
 
-``tf_spine_merge`` holds one 113-bit input register per engine in the south band and selects
-round-robin among the full ones. An engine's res_ready is high when its register is empty. A track
-goes on to ``tf_duplicate_filter`` when the filter can accept, and a reply goes to
-``tf_control_registers``, which always accepts. Surviving tracks leave through ``tf_track_output``,
-a two-entry skid buffer. ``tf_register_port`` holds the register-port handshake on both sides of the
-crossing, ``tf_control_registers`` holds the registers on ``clk`` and the ordered-access slot, and
+``tf_spine_merge`` holds one 113-bit input register per engine in the south band and grants
+round-robin among the full ones. An engine's res_ready is high when its register is empty. A granted
+track moves into the merge's track register, which feeds ``tf_duplicate_filter``, and a granted
+reply moves into a reply register of its own, which feeds ``tf_control_registers``. A reply is
+granted even while the track register waits for the filter, so replies to the control registers are
+never held behind a stalled track. Surviving tracks leave through ``tf_track_output``, a two-entry
+skid buffer. ``tf_register_port`` holds the register-port handshake on both sides of the crossing,
+``tf_control_registers`` holds the registers on ``clk`` and the ordered-access slot, and
 ``tf_reset_sync`` synchronizes each reset.
 
 Inside the engine, items arrive in ``tf_item_queue`` (two entries) and are executed strictly in
-queue order. ``tf_fit_sequencer`` runs the phases of a fit, drives the SRAM addresses and operand
-selection and inserts the stalls between phases. ``tf_constant_store`` holds the four SRAM wrappers
-``tf_sram_256x128`` (each around ``fakeram_256x128``), the gather network, the offset preload and
-the read-modify-write of a constant write. ``LANES`` copies of ``tf_lane`` each form one signed
-16 x 16 product in two stages. ``tf_accumulator_bank`` holds the eleven row accumulators and the
-estimate path, ``tf_chi2_unit`` scales, squares, sums and applies the cut, and ``tf_result_queue``
-(two entries) returns tracks and replies. ``tf_clock_gate`` and ``tf_sync`` wrap the clock gate and
-the two-flop synchronizer at both levels.
+queue order. ``tf_fit_sequencer`` issues the windows of a fit, drives the SRAM addresses and operand
+selection, waits for the scaled terms and the estimates where a guessed fit needs them, and
+registers each reply. ``tf_constant_store`` holds the four SRAM wrappers ``tf_sram_256x128`` (each
+around ``fakeram_256x128``), registers each SRAM's request and read word beside the macro, gathers
+each lane's constant through a registered one-hot place select, loads the offsets and does the
+read-modify-write of a constant write. ``LANES`` copies of ``tf_lane`` each form one signed 16 x 16
+product in two stages, an input register that holds the constant and the Booth-recoded operand, then
+the product in carry-save form. ``tf_accumulator_bank`` compresses each row's products a stage ahead
+of its accumulator, holds the eleven row accumulators and forms the estimates. ``tf_chi2_unit``
+scales, squares, sums and applies the cut, and ``tf_result_queue`` (two entries) returns tracks and
+replies. ``tf_clock_gate`` wraps the clock gate at both levels, and ``tf_sync`` the two-flop
+synchronizer of the register port.
 
-``LANES`` is 8, set in the engine's RTL and never overridden at instantiation. After the first
-synthesis it may be set from 6 to 12 to bring the engine nearest its planned size, and the fit rate
-follows it.
+``LANES`` is 9, set in the engine's RTL and never overridden at instantiation. The first synthesis
+gave 22,097 cells per engine at 8 lanes and 23,989 at 9 (runs/tf_engine_synthesis.rst), and nine
+lanes come nearest the planned 24,000. The fit rate follows from it, as given under Latency and
+throughput.
 
 An engine item is a combination, a constant write, a control write or a constant read. A fit reads
 its constants and captures CHI2_CUT when it starts, and a fit that fails the cut returns nothing.
-While a fit issues, the engine accepts the next item and prefetches the next sector's offsets and
-first words, but it never prefetches across a queued write. A write replies with one write
-completion once it has been applied (SRAM written, or control register loaded). A read replies with
-the 32 bits it names. Tracks and replies leave the engine in item order.
+While a fit issues, the engine takes the next item into its queue. When that item is a combination,
+the engine reads its offsets in cycles whose window leaves SRAMs 0 and 1 free, so the next fit can
+start in the cycle after the last window. A write or read item starts only once every earlier fit
+has finished, so nothing is read ahead across it. A write replies with one write completion once it
+has been applied (SRAM written, or control register loaded). A read replies with the 32 bits it
+names. Tracks and replies leave the engine in item order.
 
 
 Number formats
@@ -115,8 +127,9 @@ for a strip layer) is then estimated with a sum that starts at zero::
    x_m[r] = saturate16((sum over k of M[L][r][k] * t_k) >>> 12)
 
 The constraint and parameter rows are then completed over all eleven columns with x_m in place of
-the missing coordinates. The phase-1 products stay in the accumulators and only the missing columns
-are added, which gives exactly the full fit, because the sum is exact and does not depend on order.
+the missing coordinates. The products of the present columns stay in the accumulators and only the
+missing columns are added, which gives exactly the full fit, because the sum is exact and does not
+depend on order.
 
 A lane operand never exceeds 2^15 in magnitude, so a row's sum stays below
 11 x 2^15 x 2^15 + 2^15 x 2^12, far inside the 40-bit range. The estimate is kept as a signed 16-bit
@@ -178,11 +191,12 @@ memory. A sector owns 32 words of 128 bits. Word w of sector s lies in SRAM (w m
 The layer bases are base = {0, 12, 24, 36, 42, 48, 54, 60} for L = 0 to 7, which gives a pixel
 layer 12 places (two rows of six) and a strip layer 6.
 
-The constants that one issue cycle needs span at most three consecutive words, which always lie in
-different SRAMs, so each SRAM is read at its own address in the same cycle. The gather network
-gives each lane its constant from any of the four SRAM outputs. The offsets are read once per fit,
-ahead of its first issue cycle, and loaded as the accumulators' starting values, so they cost no
-issue slot.
+A window reads the four consecutive words that begin with the word of its first place, one from
+each SRAM at its own address, and every place of the window lies within them. Each SRAM's address
+is registered beside the macro and its read word is registered again beside it, and the gather
+network gives each lane its constant from any of the four read words. The offsets are read once per
+fit from words 16 and 17, ahead of its first window, and loaded as the accumulators' starting values
+with that window's products, so they cost no issue slot.
 
 A register-port constant access covers one quarter q (0 to 3) of a word, bits 32q+31 to 32q, which
 holds places 8w+2q (low half) and 8w+2q+1 (high half). The SRAM has no write mask, so a constant
@@ -194,125 +208,159 @@ it.
 Fit schedule
 ------------
 
-The engine issues ``LANES`` products a cycle, in place order. The six constraint rows come first,
-column by column, then the five parameter rows, so the chi² arithmetic overlaps the parameter rows.
-An accumulator can take more than one product in a cycle, since a cycle's products can fall on one
-row twice.
+The engine issues one window a cycle, of up to ``LANES`` products. A window takes the next places of
+the fit in place order, one place a lane, so the constraint rows come first, column by column, then
+the parameter rows, and the chi² arithmetic overlaps the parameter rows. An accumulator can take
+more than one product in a cycle, since the places of one window can fall on one row twice.
 
-A fit runs in four phases: phase 1 (constraint rows over the columns present), the estimate, phase
-3 (constraint rows over the missing columns) and the parameter rows over all columns. An all-layer
-fit has no estimate and no phase 3. The estimate waits for the phase-1 sums to leave the lane and
-accumulator pipeline and be scaled, and phase 3 waits for the estimates, so a guessed fit stalls
-twice. Its issue cycles, stalls included, stay within 28 at ``LANES`` = 8. Cells marked *measured*
-are filled in from bench run latency, worst over every engine.
+An all-layer fit issues present windows only. A guessed fit issues three kinds of window:
 
-.. list-table:: Fit schedule at LANES = 8
+* Present windows take the places of the present columns, constraint rows first, then parameter
+  rows.
+* An estimate window takes the issue slot of a present window once for each missing coordinate,
+  four cycles after the window that holds the last present constraint place, so that the present
+  constraint sums are complete when the window reads them. Lanes 0 to 5 multiply one row of M by the
+  six scaled terms.
+* Missing windows take the places of the missing columns, constraint rows first, with the estimates
+  as operands. They follow the present windows, no earlier than four cycles after the last estimate
+  window, when the estimates are back.
+
+A cycle in which no window is ready is a stall. The table gives each fit's windows and issue cycles
+at ``LANES`` = 9. They follow from the rules above and were counted at the sequencer's window
+signals during engine bench run timing (tb/tf_engine_tb.sv, ``+test=timing +seed=2``), which sends
+one combination of each kind to an idle engine.
+
+.. list-table:: Fit schedule at LANES = 9
    :header-rows: 1
-   :widths: 22 26 30 22
+   :widths: 22 26 26 10 16
 
    * - fit
-     - products by phase
-     - issue cycles by phase, stalls included
-     - issue cycles in all
+     - products (present, estimate, missing)
+     - windows (present, estimate, missing)
+     - stalls
+     - issue cycles
    * - all layers
-     - 66, 0, 0, 55
-     - 9, 0, 0, 7
-     - 16
+     - 121, 0, 0
+     - 14, 0, 0
+     - 0
+     - 14
    * - layer 0 missing
-     - 54, 12, 12, 55
-     - measured
-     - measured
+     - 99, 12, 22
+     - 11, 2, 4
+     - 1
+     - 18
    * - layer 1 missing
-     - 54, 12, 12, 55
-     - measured
-     - measured
+     - 99, 12, 22
+     - 11, 2, 4
+     - 1
+     - 18
    * - layer 2 missing
-     - 54, 12, 12, 55
-     - measured
-     - measured
+     - 99, 12, 22
+     - 11, 2, 4
+     - 1
+     - 18
    * - layer 3 missing
-     - 60, 6, 6, 55
-     - measured
-     - measured
+     - 110, 6, 11
+     - 13, 1, 2
+     - 0
+     - 16
    * - layer 4 missing
-     - 60, 6, 6, 55
-     - measured
-     - measured
+     - 110, 6, 11
+     - 13, 1, 2
+     - 0
+     - 16
    * - layer 5 missing
-     - 60, 6, 6, 55
-     - measured
-     - measured
+     - 110, 6, 11
+     - 13, 1, 2
+     - 0
+     - 16
    * - layer 6 missing
-     - 60, 6, 6, 55
-     - measured
-     - measured
+     - 110, 6, 11
+     - 13, 1, 2
+     - 0
+     - 16
    * - layer 7 missing
-     - 60, 6, 6, 55
-     - measured
-     - measured
+     - 110, 6, 11
+     - 13, 1, 2
+     - 0
+     - 16
+
+With an idle engine a fit starts at the first clock edge after its cmb transfer. After its last
+window it passes nine registers (the issue stage with the SRAM request, the SRAM read, the read
+word, the lane input, the product, the row compress stage, the accumulator, the parameter capture
+and the result queue), and the res transfer follows at the next edge. An all-layer fit thus takes 1
++ 14 + 9 cycles from pin to pin. The chi² unit adds four registers after the constraint rows are
+complete (magnitudes, squares, sum, cut) against one for the parameters. A guessed fit issues its
+missing constraint places close to its end, so its cut is known one cycle (pixel layer) or two
+cycles (strip layer) after its parameters, and the track leaves that much later.
 
 
 Latency and throughput
 ----------------------
 
 Latency is counted from the cycle of the hit transfer to the cycle of the track transfer, with
-trk_ready high and no other traffic. Each spine wire is crossed inside one registered cycle.
+trk_ready high and no other traffic. The engine's share is counted from the cmb transfer to the res
+transfer, with an idle engine and res_ready high. Each spine wire is crossed inside one registered
+cycle.
 
-.. list-table:: Latency budget in cycles
+.. list-table:: Latency in cycles
    :header-rows: 1
-   :widths: 56 22 22
+   :widths: 46 18 18 18
 
    * - segment
      - all layers
-     - guessed hit
-   * - hit input and dispatch (spine wire in the dispatch cycle)
+     - pixel layer missing
+     - strip layer missing
+   * - hit transfer to cmb transfer (hit input, dispatch with the spine wire)
      - 2
      - 2
-   * - engine issue cycles
-     - 16
+     - 2
+   * - engine, cmb transfer to res transfer
+     - 24
+     - 29
      - 28
-   * - engine pipeline around them (input capture, offset preload, lanes, accumulators, chi² unit,
-       result queue)
-     - 12
-     - 18
-   * - engine, pin to pin
-     - 28
-     - 46
-   * - result register and merge (spine wire in the first cycle)
-     - 2
-     - 2
-   * - duplicate filter and track output
-     - 3
-     - 3
+   * - res transfer to track transfer (result register with the spine wire, merge, filter, track
+       output)
+     - 4
+     - 4
+     - 4
    * - total
+     - 30
      - 35
-     - 53
+     - 34
    * - bound
      - 40
      - 60
+     - 60
 
-The engine's figure is counted from the cmb transfer to the rise of res_valid, with an idle engine
-and res_ready high. ``LANES`` from 7 to 12 keeps both bounds with margin, and 6 meets them with none.
+The engine's figures were measured at its pins in engine bench run timing and the totals in bench
+run latency (tb/tf_top_tb.sv, ``+test=latency``), which sends every kind of fit to each of the eight
+engines and found the same count on all of them. The top's own stages take 6 cycles of each total.
+The engine's budget within the bounds is 28 cycles for an all-layer fit and 46 for a guessed fit,
+and engine bench run timing fails above either.
 
-An engine fed back to back returns one all-layer result every 16 cycles, whatever the sectors. Eight
-engines therefore take 8 x 1/16 = 0.5 combination a cycle, which is the required one combination
-every two cycles at the hit input (500 per 1,000 cycles in bench run workload). The spine, merge,
-filter and track output each carry one item a cycle. With ``LANES`` below 8 the all-layer fit takes
-more than 16 issue cycles, and the throughput target is restated as eight divided by that count.
+An engine fed back to back starts the next all-layer fit in the cycle after the last window of the
+previous one, so it returns one result every ceil(121 / 9) = 14 cycles, whatever the sectors (engine
+bench run timing). Eight engines therefore take 8 / 14 = 0.571 combination a cycle. The top does not
+limit this rate, because the hit input, the dispatcher, the merge, the filter and the track output
+each take one item a cycle, and the dispatcher serves another engine in every cycle. Bench run
+workload measured 571.4 combinations per 1,000 cycles with trk_ready high, against the required one
+combination every two cycles.
 
 
 Duplicate filter
 ----------------
 
 The filter resolves tracks strictly in order, one a cycle, against a buffer of 16 entries kept in
-order of sending, entry 0 the newest. The result is exactly that of judging each track after the
-previous one has been resolved, so agreeing tracks on consecutive cycles are handled like spaced
-ones.
+order of sending, entry 0 the newest. Each decision is applied to the buffer one cycle later through
+pending registers, and meanwhile the next track is compared with the pending record as well as with
+the entries. The result is exactly that of judging each track after the previous one has been
+resolved, so agreeing tracks on consecutive cycles are handled like spaced ones.
 
-For parameters p0 to p3 the coarse value is ``c_i = p_i >>> BIN_SHIFT_i`` (p4 is not compared). A track
-agrees with an entry when their event tags are equal and ``|c_i(new) - c_i(entry)| <= 1`` for all four,
-with both coarse values formed with the current BIN_SHIFT. Entries hold p0 to p3, not the coarse
-values. The matches of a track are the valid entries that it agrees with.
+For parameters p0 to p3 the coarse value is ``c_i = p_i >>> BIN_SHIFT_i`` (p4 is not compared). A
+track agrees with an entry when their event tags are equal and ``|c_i(new) - c_i(entry)| <= 1`` for
+all four, with both coarse values formed with the current BIN_SHIFT. Entries hold p0 to p3, not the
+coarse values. The matches of a track are the valid entries that it agrees with.
 
 .. list-table::
    :header-rows: 1
@@ -324,21 +372,23 @@ values. The matches of a track are the valid entries that it agrees with.
      - The track is sent with replacement 0 and inserted at entry 0. The other entries move one
        place older and entry 15 falls out.
    * - chi2 lower than that of every match
-     - The track is sent with replacement 1. The most recent match (lowest index) is removed, the new
-       track is inserted at entry 0 as the newest, and the entries newer than the removed one move
-       one place older. Other matches stay.
+     - The track is sent with replacement 1. The most recent match (lowest index) is removed, the
+       new track is inserted at entry 0 as the newest, and the entries newer than the removed one
+       move one place older. Other matches stay.
    * - some match with chi2 equal or lower
      - The track is dropped and counted in DROP_COUNT.
 
 Equal chi² therefore drops the new track. A dropped track never enters the buffer and never
 suppresses a later track. A replacement is the newest entry, so eviction always follows the order of
 sending. A track sent with replacement 1 supersedes the most recently sent track of the same event
-that it agrees with, which is the entry that it removed. The filter never holds a track back, because
-the latency bound leaves no room to wait for a better one, so a better duplicate that arrives second
-is sent as a replacement.
+that it agrees with, which is the entry that it removed. The filter never holds a track back,
+because the latency bound leaves no room to wait for a better one, so a better duplicate that
+arrives second is sent as a replacement.
 
-A core reset empties the buffer. A BIN_SHIFT write takes effect in the cycle after the register is
-written, so tracks inside the filter at that time may be judged with the old or the new value.
+A core reset empties the buffer. A BIN_SHIFT write reaches the filter two cycles after the register
+is written. Every track that enters the filter's compare stage from then on is judged with the new
+value, for itself and for every entry, and tracks in flight at the write may be judged with either
+value.
 
 
 Ordered accesses
@@ -367,9 +417,33 @@ Resets
 
 The core reset ``rst_n`` and the register-port reset ``reg_rst_n`` are independent and active low.
 ``tf_reset_sync`` synchronizes rst_n into ``clk``, and reg_rst_n into ``reg_clk`` and into ``clk``
-for the core side of the handshake. Each domain enters and leaves reset on an edge of its own clock
-within four cycles of the pin's change. Hold each reset pin low for at least eight cycles of its
-clock. All flops outside the synchronizers have synchronous resets.
+for the core side of the handshake. Each synchronizer clears its two stages asynchronously, so its
+output falls as soon as the pin falls, and releases the output through the two stages. Every flop
+behind it resets synchronously. Because the output falls at once, no register access is executed
+after rst_n falls, and none is acknowledged after reg_rst_n falls. Each engine takes its reset from
+a register of its own at the top, one cycle after the top's logic, and inside the engine the logic
+behind the two queues takes it through one more register. Hold each reset pin low for at least eight
+cycles of its clock.
+
+.. list-table:: Reset entry and exit, in rising edges of the domain's clock after the pin changes
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - logic
+     - pin falls
+     - pin rises
+   * - synchronizer output
+     - falls at once
+     - rises at the 2nd edge
+   * - top logic on that clock (hit_ready, trk_valid, reg_ack, registers, buffers)
+     - reset at the 1st edge
+     - runs from the 3rd edge, so hit_ready rises at the 3rd
+   * - engines' queues (cmb_ready, res_valid)
+     - reset at the 2nd edge
+     - run from the 4th edge, so cmb_ready rises at the 4th
+
+At the 1st edge after rst_n falls the link registers still show their old levels. A hit transferred
+at that edge is lost with the work in flight, and a track transferred at that edge is delivered.
 
 .. list-table::
    :header-rows: 1
@@ -381,27 +455,33 @@ clock. All flops outside the synchronizers have synchronous resets.
    * - core (rst_n)
      - Every control register of the top and the engines returns to its default. All queues, fits,
        the filter buffer and both links' skid buffers are emptied, and the tag counter returns to 0.
-       hit_ready and trk_valid stay low during the reset.
-     - SRAM contents. The ordered-access slot with its tag, STATUS and READ_DATA. The core side of
-       the register handshake.
+       hit_ready and trk_valid stay low during the reset. STATUS.CORE_RESET_SEEN is set.
+     - SRAM contents. The ordered-access slot with its tag, the rest of STATUS and READ_DATA. The
+       core side of the register handshake.
    * - register port (reg_rst_n)
      - The reg_clk side of the handshake, which abandons any access in progress. The core side of
        the handshake (capture registers, acknowledge level, read data), the ordered-access slot,
-       STATUS and READ_DATA.
+       STATUS with CORE_RESET_SEEN, and READ_DATA.
      - Everything on the core side that rst_n clears. Traffic goes on.
 
 During a core reset a register access waits, and it is executed and acknowledged when the reset
 ends. After a core reset a busy slot forgets which engines have replied and issues its item again,
 ahead of the first combination accepted after the reset. A repeated write is harmless, because it
 writes the same data to the same word, so an acknowledged write ends up in all eight engines. A
-repeated read returns the SRAM word, which the reset kept. You must write CHI2_CUT and BIN_SHIFT
-again after a core reset, since both return to their defaults.
+repeated read returns the SRAM word, which the reset kept.
+
+Every core reset sets STATUS.CORE_RESET_SEEN, which stays set until you write 1 to it or reset the
+register port. It tells you that CHI2_CUT, BIN_SHIFT and the counters have returned to their
+defaults, and you must then write CHI2_CUT and BIN_SHIFT again. The bit is set in every clk cycle in
+which the core is in reset and the register port is not, so it reads 1 after a power-up that
+releases rst_n after reg_rst_n.
 
 After a register-port reset the reg_clk side raises no request until it sees the core side's
 acknowledge level low, so a reset can neither repeat an access nor give a stale acknowledge. The
 slot is emptied. An item that it had already issued still runs in the engines, and its replies are
-discarded by tag. An ordered write that was still busy may have been applied in all engines or in
-none, so you must repeat it, and a busy read must be repeated too.
+discarded by tag. If STATUS.BUSY was set when you reset the register port, you must repeat that
+ordered access. Until you do, an issued write may stand in all engines or in none, and in some of
+them only if a core reset follows.
 
 
 Clocks, modes and scan
@@ -444,31 +524,46 @@ at least two ``clk`` cycles through its synchronizer.
        synchronizer bypassed so that rst_n and reg_rst_n act directly
 
 The design has full scan. No ASAP7 scan flop has an asynchronous reset, which is why every flop
-outside the synchronizers resets synchronously. Scan flops are swapped in and stitched by location in
-the layout flow, and the RTL ties scan_out low. No chain mixes clocks, so no lockup latch is needed.
+outside the synchronizers resets synchronously. Scan flops are swapped in and stitched by location
+in the layout flow, and the RTL ties scan_out low. No chain mixes clocks, so no lockup latch is
+needed.
+
+Every scan port has a budget of 30% of its clock's period in func as well, so each chain's scan_in
+and scan_out pins stand beside the chain's ends.
 
 .. list-table:: Scan chains at the top
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 16 12 34 38
 
    * - chain
      - clock
      - contents
+     - pins
    * - 4e + c (0 to 31)
      - clk
      - chain c (0 to 3) of engine e, passed straight through
-   * - 32 to 38
+     - west die edge for engines 0 to 3, east die edge for engines 4 to 7, level with the channel
+       above the engine, next to the north end of its port edge where its scan pins stand
+   * - 32 to 35
      - clk
-     - the top's own clk flops
+     - the top's own clk flops, each chain in a stripe of the south band
+     - west die edge, beside the chain's stripe
+   * - 36 to 38
+     - clk
+     - as chains 32 to 35
+     - east die edge, beside the chain's stripe
    * - 39
      - reg_clk
-     - the top's reg_clk flops
+     - the top's reg_clk flops in the north band
+     - north die edge, beside the spine
 
 Wide registers that load on an enable are clock gated through ``tf_clock_gate``, which wraps the
 ASAP7 integrated clock gate ``ICGx1_ASAP7_75t_R``. Its test enable is scan_en, so every gate passes
-the clock during shift. At the top, test_mode selects the reset synchronizers' bypass. In the
-engine's RTL, scan_in and test_mode are read by nothing, and the layout flow joins scan_in to the
-chains.
+the clock during shift. The track output's main entry is the exception. It loads through a data
+enable whenever it is free, so that the filter's late decision drives no clock gate, and trk_data
+can therefore change while trk_valid is low. At the top, test_mode selects the reset synchronizers'
+bypass and each engine's reset straight from rst_n. In the engine's RTL, scan_in and test_mode are
+read by nothing, and the layout flow joins scan_in to the chains.
 
 
 Floorplan of the engine
@@ -476,28 +571,36 @@ Floorplan of the engine
 
 The engine is drawn for the west column with its port edge on the east. Its core is a square at 54%
 starting utilization, where utilization is standard-cell and SRAM area over core area. The side
-comes from the first synthesis at the chosen ``LANES``::
+comes from the synthesized netlist of the present RTL::
 
    side = sqrt((A_cells + 4 x 16.72 um x 84 um) / 0.54)
 
-with A_cells the standard-cell area of that synthesis, entered here from its run record, and the
-side rounded up to the placement grid.
+with A_cells the standard-cell area of that netlist by the cells' LEF sizes, and the side rounded up
+to the placement grid. The core is ringed by a margin of 1.08 um. The figures stand under Sizes and
+margins.
 
 Each SRAM is 16.72 x 84 um, with every signal pin on M4 along one long edge, and blocks M1 to M4.
 The four stand side by side against the west edge, each mirrored so that its pin edge faces east,
-with a channel of about 8 um in front of each pin edge. The channel holds the SRAM-side registers and
-the hold buffers that the SRAM's 50 ps hold time needs. The block measures about 99 x 84 um and is
-centred on the west edge. The signals of the three western SRAMs (267 each) cross the SRAMs east of
-them on M6, while M5 runs north to south. The global route must show the M6 tracks over the block
-free of overflow. If it overflows, the SRAMs are placed as two pairs facing each other across a
-shared channel.
+with a channel of about 8 um in front of each pin edge. The channel holds the SRAM-side registers
+and the hold buffers that the SRAM's 50 ps hold time needs. The block measures about 99 x 84 um and
+is centred on the west edge, each SRAM moved the least distance that puts its pins on the M4 tracks.
+The channels are held to half density, which keeps room for the wires of their registers. The
+signals of the three western SRAMs (267 each) cross the SRAMs east of them on M6, while M5 runs
+north to south. The global route of the first nine-lane netlist shows this crossing clear, with
+little room over the easternmost SRAM (runs/tf_engine_placement.rst). Detailed routing has not been
+run, so the fallback of two SRAM pairs facing each other across a shared channel is kept open.
 
 The lanes, accumulators and chi² unit fill the strip between the SRAM block and the east edge and
-the regions north and south of the block, and the queues sit at the pins. Every pin is on the east
-edge, on M4, in the spine's bit order from south to north: clk, rst_n, cmb_valid, cmb_ready,
-cmb_kind, cmb_data, res_valid, res_ready, res_kind, res_data, scan_en, test_mode, scan_in, scan_out,
-each bus from bit 0 up. The east column places the engine mirrored about the spine, so all eight
-placements share one pin list. Spare cells are spread over the chi² unit and the result logic.
+the regions north and south of the block, and the queues sit at the pins. Spare cells are spread
+over the chi² unit and the result logic.
+
+Every signal pin is on the east edge, on M4, in the spine's bit order. From south to north, the
+southern half of the edge carries cmb_valid, cmb_ready, cmb_kind[0..1] and cmb_data[0..159], clk and
+rst_n sit at the middle, and the northern half carries res_valid, res_ready, res_kind,
+res_data[0..111], scan_en, test_mode, scan_in[0..3] and scan_out[0..3]. The list is generated into
+the flow's pin order file (flow/tf_engine/pin_order.txt), and the pins as placed, with their
+heights, stand in tf_engine_pin_order.txt beside this document. The east column places the engine
+mirrored about the spine, so all eight placements share one pin list.
 
 Signals route on M1 to M6. The power grid has M1 rails with M2 followpins and straps on M5 and M6,
 and the M6 straps are the engine's supply pins.
@@ -506,22 +609,28 @@ and the M6 straps are the engine's supply pins.
 Floorplan of the top
 --------------------
 
-The die is about 290 x 600 um (derived under Sizes and margins). The engines stand in two columns of four, ``u_engine_0`` to
-``u_engine_3`` on the west from south to north and ``u_engine_4`` to ``u_engine_7`` on the east,
-mirrored. Every channel between engines is plain, holding repeaters and clock buffers only, and at
-most 10 um wide. That includes the spine between the columns, which carries the combination fan-out
-and the results as wires. The wide result buses may also run on M7 over the engine columns, since
-the engines route only up to M6.
+The die follows from the engine's outline (flow/tf_top/outline.tcl), as derived under Sizes and
+margins. The engines stand in two columns of four, ``u_engine_0`` to ``u_engine_3`` on the west from
+south to north and ``u_engine_4`` to ``u_engine_7`` on the east, mirrored. Every channel between
+engines is plain, holding repeaters and clock buffers only, and at most 10 um wide. That includes
+the spine between the columns, which carries the combination fan-out and the results as wires.
 
-A band about 25 um tall along the south edge holds all shared logic but the register port, and a band of about 10 um at
-the north edge holds ``tf_register_port``. Signals route on M1 to M7, and M8 and M9 carry the power
-grid over the whole die, dropping onto each engine's M6 pins through stacked vias.
+A band along the south edge holds all shared logic but the reg_clk side of the register port, and a
+band at the north edge holds that side. Each engine's result register stands in a strip of its own
+at the top of the south band, under its engine column. A result bit turns into the row channel next
+to its engine and comes down over the engine column on M7, since the engines route only up to M6,
+with a repeater fixed in every channel on the way. The combination fan-out rises in the spine on one
+fixed repeater per bit and row, which drives that row's two engines and the next repeater. Signals
+route on M1 to M7. The power grid has M1 rails with M2 followpins, strap pairs on M7 every 5.4 um
+with one pair centred in the spine, pairs on M8 every 10 um and straps on M9 under the bump pads. It
+drops from M7 onto each engine's M6 supply pins.
 
-Hit input and track output sit on the south edge in the link block's lane order, each bus in
-ascending bit order from west to east. From west to east the south edge carries hit_data, hit_valid,
-hit_ready, clk, rst_n, trk_valid, trk_ready and trk_data. The north edge carries, from west to east,
-reg_clk, reg_rst_n, reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata, scan_en,
-test_mode, scan_in and scan_out, each bus from bit 0 up.
+Hit input and track output sit on the south edge in the link block's lane order. From west to east
+the south edge carries hit_valid, hit_ready, hit_data[0..159], clk and rst_n at the centre, then
+trk_valid, trk_ready and trk_data[0..111]. From west to east the north edge carries reg_clk,
+reg_rst_n, reg_req, reg_write, reg_addr, reg_wdata, reg_ack and reg_rdata, each bus from bit 0 up,
+then the pins of scan chain 39 beside the spine, and scan_en and test_mode east of the spine. Pins
+on the south and north edges are on M5, and the scan pins on the west and east edges on M4.
 
 clk enters at the south centre and runs up the spine as a trunk, with its buffers in the channel.
 The top's tree is balanced against the engines' own insertion delay, and flat timing confirms it.
@@ -534,8 +643,8 @@ Port budgets count from the mean clock arrival at the port registers. The partne
 therefore taken as clocked with the same insertion delay as the port registers, and the tree's
 insertion delay is not charged to the budget. The port registers are held within sign-off's clocks
 window of their mean arrival. Every port is registered next to its pin at both levels, and every
-engine input is captured into a register before any logic beyond an enable. The minimum delay of
-every port is 0, so the hit inputs need no hold padding for the tree's insertion delay.
+engine input reaches a register through at most the enable and count logic of its queue. The minimum
+delay of every port is 0, so the hit inputs need no hold padding for the tree's insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -553,15 +662,15 @@ every port is 0, so the hit inputs need no hold padding for the tree's insertion
    * - reg_*
      - func
      - 10 ns
-   * - other top ports
+   * - rst_n, reg_rst_n
+     - func
+     - asynchronous, bounded to one clk period up to the first stage of their synchronizers
+   * - other top ports (scan_en, test_mode, scan_in, scan_out)
      - func
      - 30% of their clock's period
-   * - engine cmb_*, res_*, rst_n
+   * - every engine port
      - func
      - 0.45 ns, until derived from the top's placed paths
-   * - other engine ports
-     - func
-     - 30% of their clock's period
    * - every port, both levels
      - shift
      - 30% of the 10 ns period
@@ -579,7 +688,8 @@ Static IR drop stays within 3% of the supply on each rail, shared as 0.5% inside
 in the top's grid, because the drops of the two levels add. Each SRAM counts at 2.5 mW, so an
 engine's SRAM block alone draws 10 mW. The engine is fed at its M6 pins. The top is fed at the
 package's bumps, taken as 16 um pads on a 50 um grid for each rail with the rails interleaved, each
-modelled as feed points across its pad on the M9 straps.
+modelled as feed points across its pad on the M9 straps. The ir check has not been run at either
+level yet.
 
 SLVT cells are at most 28% of all cells over the whole design, and LVT is free.
 
@@ -589,40 +699,39 @@ Sizes and margins
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 50 24
+   :widths: 24 50 26
 
    * - quantity
      - derivation
      - value
    * - engine core side
-     - formula above, with A_cells of about 3,800 um² until the first synthesis
-     - about 132 um
+     - formula above, with A_cells = 4,291 um² for the 27,758 synthesized cells (flow settings in
+       flow/tf_engine/config.mk), 5,618 um² of SRAMs and 18,350 um² of core
+     - 135.54 um (2,510 sites, 53.9%), in a die of 137.70 um
+   * - SRAM block
+     - 4 x (16.72 um SRAM and 7.99 um channel) by 84 um
+     - about 99 x 84 um
    * - top die width
-     - 2 x 132 um of engines, the 10 um spine and the edge margins
-     - about 290 um
+     - 2 x 137.70 um of engines, the 10.0 um spine and margins of 5.0 um, on the site grid
+     - 295.434 um
    * - top die height
-     - 4 x 132 um of engines, three 10 um channels, the 25 um south band, the 10 um north band and
-       the edge margins
-     - about 600 um
-   * - longest spine wire
-     - south band to the row 3 engine pins
-     - about 560 um, about 0.37 ns buffered at SS
+     - a 25.92 um south band, four engine rows on a 146.88 um pitch (channels of 9.18 um) and a
+       10.26 um north band
+     - 614.52 um
+   * - longest fan-out wire
+     - dispatch register to the row 3 engine pins, repeaters included, at global route on the
+       288.5 x 598 um die of a provisional engine view (runs/tf_top_spine.rst, estimate)
+     - 547.6 ps
    * - engine input path outside
-     - clock to output of the top's register at SS (about 0.06 ns) and the longest spine wire
-     - about 0.43 ns of the 0.45 ns budget
+     - clock to output of the dispatch register and the longest fan-out wire
+     - above the 0.45 ns starting budget, so the engine's budgets are still to be derived
    * - engine inside share
-     - the clk period less the outside share and the setup uncertainty
+     - the clk period less the 0.45 ns starting budget and the setup uncertainty
      - about 0.41 ns
-   * - throughput
-     - 8 engines x 1/16 fit a cycle
-     - 0.5 a cycle
-   * - latency margin
-     - bounds less the budget above
-     - 5 and 7 cycles
    * - M6 crossing
-     - up to 3 x 267 nets over the eastmost SRAM against the tracks at 64 nm pitch over 84 um less
-       the straps
-     - shown by the global route
+     - up to 3 x 267 nets over the easternmost SRAM, at global route on the 130.41 um core of the
+       first nine-lane netlist (runs/tf_engine_placement.rst)
+     - 80 to 100% of the estimated M6 capacity there, 16 tracks of M6 overflow on the die
    * - IR drop, engine
      - 10 mW of SRAM through the M5 and M6 straps
      - about 0.2% of the 0.5% share
