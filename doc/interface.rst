@@ -134,17 +134,18 @@ Top ports
      - in
      - 40
      - chain's clock
-     - north
+     - west, east, north
      - chain inputs
    * - scan_out
      - out
      - 40
      - chain's clock
-     - north
+     - west, east, north
      - chain outputs
 
 Chain 4e + c is chain c of engine e, chains 32 to 38 are the top's clk chains and chain 39 is its
-reg_clk chain.
+reg_clk chain. Each chain's two pins stand beside the chain's ends, as the specification gives under
+Clocks, modes and scan, and the order of the pins along each edge is given there too.
 
 
 Link formats
@@ -220,7 +221,8 @@ The hit and track links and the engine's cmb and res ports follow one rule. A tr
 rising clk edge at which valid and ready are both high. Once the sender raises valid, it holds valid
 and the data unchanged until the transfer. Ready does not depend on valid in the same cycle.
 hit_ready, trk_valid and trk_data come straight from registers, and so do the engine's cmb_ready,
-res_valid, res_kind and res_data.
+res_valid, res_kind and res_data. trk_data has no meaning while trk_valid is low, and it can change
+then.
 
 Tracks leave in the order in which the duplicate filter resolves them. That order is free with
 respect to the order of the hits, because the engines finish out of order and the merge serves them
@@ -295,8 +297,10 @@ Engine ports
      - 4
      - chain outputs
 
-The top raises an engine's cmb_valid only in a cycle in which that engine's cmb_ready is high, but
-the engine must accept any item offered while cmb_ready is high and need not rely on this.
+Every pin is on the engine's east edge, in the order that the specification gives under Floorplan of
+the engine. The top raises an engine's cmb_valid for one cycle at a time, at most once in three
+cycles, and only in a cycle in which that engine's cmb_ready is high. The engine must accept any
+item offered while cmb_ready is high and need not rely on this.
 
 .. list-table:: Engine items
    :header-rows: 1
@@ -398,7 +402,7 @@ STATUS shows when it completes. After a write or a constant read, reg_rdata has 
      - identity
    * - 0x0001
      - STATUS
-     - RO, bit 1 W1C
+     - RO, bits 1 and 3 W1C
      - 0
      - reg_rst_n
      - see below
@@ -466,6 +470,10 @@ buffer.
    * - 2
      - READ_DONE
      - READ_DATA holds the data of the last constant read, cleared when a new ordered access starts
+   * - 3
+     - CORE_RESET_SEEN
+     - a core reset has happened since the bit was last cleared, write 1 to clear, cleared by the
+       register-port reset only
 
 .. list-table:: CONSTANT address
    :header-rows: 1
@@ -502,7 +510,8 @@ Where requests meet
        STATUS.REFUSED. A read after a write has completed returns the written data.
    * - ordered item and combinations at the dispatcher
      - Once the slot holds an item, no combination is dispatched until the item has been issued.
-       A write goes to all eight engines in one cycle, when all can accept.
+       A write goes to all eight engines in one cycle, when every engine shows cmb_ready and none
+       was served in the last two cycles.
    * - constant write and fits of the same sector
      - The hit stream is split at one point, the same for every engine. Combinations before it are
        fitted with the old constants and those after it with the new. Every combination transferred
@@ -511,7 +520,7 @@ Where requests meet
      - As for a constant write, with the cut captured when each fit starts. A read of CHI2_CUT
        returns the new value once the write has completed.
    * - BIN_SHIFT write and traffic
-     - The value takes effect in the cycle after the register is written. Every track whose
+     - The value reaches the filter two cycles after the register is written. Every track whose
        combination is transferred after the write's acknowledge is judged with the new value, and
        earlier tracks may be judged with either. Entries and new track always use the same value.
    * - constant read while fits run
@@ -534,13 +543,17 @@ Where requests meet
      - The read may see BUSY 1 or 0.
    * - results of several engines at the merge
      - Served round-robin, so the order of tracks from different engines is free.
+   * - reply and a track waiting for the filter at the merge
+     - The reply passes the track and reaches the control registers, so an ordered access can
+       complete while the filter is stalled.
 
 
 Resets
 ------
 
 No port accepts a transfer while the logic behind it is in reset. Each reset's effect on the
-registers and buffers is given in the specification.
+registers and buffers, and the clock edges at which each domain enters and leaves reset, are given
+in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -550,11 +563,16 @@ registers and buffers is given in the specification.
      - outcome
    * - hit and track links during a core reset
      - hit_ready and trk_valid are low. Tracks in flight are lost.
+   * - transfers at the first clk edge after rst_n falls
+     - hit_ready and trk_valid still show their old levels. A hit transferred at that edge is lost
+       with the work in flight, and a track transferred at that edge is delivered.
    * - engine ports while rst_n is low
-     - cmb_ready and res_valid are low.
+     - cmb_ready and res_valid are low from the first clk edge at which the engine's rst_n is low.
    * - register access during a core reset
-     - Not acknowledged during the reset. It is executed and acknowledged after the reset ends,
-       against the registers at their defaults.
+     - Not executed from the moment rst_n falls and not acknowledged during the reset. It is
+       executed and acknowledged after the reset ends, against the registers at their defaults.
+   * - STATUS after a core reset
+     - CORE_RESET_SEEN is 1 until you write 1 to it or reset the register port.
    * - register access in the first cycle after a core reset
      - Executed normally, with the control registers and counters at their defaults.
    * - hit transfer in the first cycle after a core reset
@@ -564,16 +582,17 @@ registers and buffers is given in the specification.
      - Kept in the slot and issued again ahead of the first combination after the reset. A write is
        then present in all eight engines, and a read returns the kept SRAM word.
    * - register access during a register-port reset
-     - reg_ack stays low and nothing is executed. A request still held high after the reset is taken
-       once the core side is idle.
+     - reg_ack falls at the first reg_clk edge after reg_rst_n falls and stays low, and nothing is
+       executed. A request still held high after the reset is taken once the core side is idle.
    * - register access in the first reg_clk cycle after a register-port reset
      - Executed normally, after the core side has shown idle. No earlier access is repeated and no
        stale acknowledge is given.
    * - access in progress when the register-port reset starts
      - Abandoned at the port. A plain register write may or may not have taken effect.
    * - ordered access pending across a register-port reset
-     - The slot is emptied and STATUS and READ_DATA return to 0. An item already issued still runs,
-       and its replies are discarded by tag. A pending write may have been applied in all engines or
-       in none, so you must repeat it, and a pending read must be repeated.
+     - The slot is emptied and STATUS, CORE_RESET_SEEN included, and READ_DATA return to 0. An item
+       already issued still runs, and its replies are discarded by tag. If STATUS.BUSY was set, you
+       must repeat that ordered access. Until you do, an issued write may stand in all engines or in
+       none, and in some of them only if a core reset follows.
    * - traffic during a register-port reset
      - Not affected.
