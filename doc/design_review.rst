@@ -1,11 +1,13 @@
 Seedsnipe-TF design review
 ==========================
 
-The design was reviewed against its requirements before design work, for faults in normal
-operation, at limits, under resets and mode changes, and against its budgets. A second review of the
-same kind followed. Each finding below gives its failing case, its severity, the fix now in the
-specification or the reason for none, and the test or run that covers it. A covering run marked
-pending has not been made yet.
+The design was reviewed against its requirements before design work, for faults in normal operation,
+at limits, under resets and mode changes, and against its budgets. A second review of the same kind
+followed. Each finding below gives its failing case, its severity, the fix now in the specification
+or the reason for none, and the test or run that covers it. Bench runs are those of the top's
+testbench (tb/tf_top_tb.sv) unless they are named as engine bench runs (tb/tf_engine_tb.sv), and
+every one named here passes. A covering run marked pending has not been made yet, and only DR-9,
+DR-11 and DR-15 still wait for one.
 
 .. list-table::
    :header-rows: 1
@@ -20,16 +22,18 @@ pending has not been made yet.
      - With the eleven offsets issued as products, an all-layer fit takes 17 cycles at 8 lanes, so
        eight engines take a combination every 2.125 cycles instead of every 2.
      - high
-     - The offsets are read once per fit and preloaded into the accumulators, so 121 products take
-       16 cycles.
-     - bench run workload (pending)
+     - The offsets are read once per fit and preloaded into the accumulators, so only the 121
+       products are issued.
+     - bench run workload, engine bench run timing for the back-to-back result interval
    * - DR-2
      - A spine holding the dispatch, merge and register logic is wider than the 10 um allowed for a
        plain channel between engines.
      - high
      - The spine is a plain channel of at most 10 um. Shared logic sits in a south band, the
-       register port in a north band, and result buses may run on M7 over the engines.
-     - floorplan and scan settings check, top placement record (pending)
+       register port's reg_clk side in a north band, and result buses may run on M7 over the
+       engines.
+     - top placement and global route record runs/tf_top_spine.rst, on a provisional engine view,
+       with the top's floorplan check on that layout
    * - DR-3
      - A core reset between the core's acknowledge and its arrival on reg_clk gives reg_ack with
        cleared read data. A register-port reset while a write waits lets the core execute it later
@@ -37,78 +41,86 @@ pending has not been made yet.
      - medium
      - Direction, address and data are captured on clk. The core side of the handshake resets only
        with the register port, and after its own reset the register side waits for it to be idle.
-     - bench runs core_reset, reg_reset and after_reset (pending)
+       Each reset synchronizer asserts its output at once, so no access is acknowledged after a
+       register-port reset begins.
+     - bench runs core_reset, reg_reset and after_reset, and runs/rtl_timing_changes.rst for the
+       synchronizer change that reg_reset called for
    * - DR-4
      - A drain before a write can hang the port, since a failing fit returns nothing. A prefetch
        can read across a queued write, and a cut or bin-width write can reach older combinations.
      - medium
      - No drain. Writes enter every engine's queue in order, a fit captures its cut when it starts,
        nothing is prefetched across a write, and tracks in the filter may see either BIN_SHIFT.
-     - bench runs writes and backpressure (pending)
+     - bench runs writes and backpressure, engine bench run stream
    * - DR-5
      - Two agreeing tracks on consecutive cycles are both sent, because the second is judged before
        the first enters the buffer.
      - medium
-     - Each track is judged after the previous one has been resolved.
-     - bench run duplicates (pending)
+     - Each track is judged after the previous one has been resolved. The filter applies each
+       decision to its buffer a cycle later and compares the next track with the pending record too.
+     - bench run duplicates, with pairs that leave the filter on consecutive cycles, and
+       runs/rtl_timing_changes.rst for the pending decision
    * - DR-6
      - An estimate of 4095.6 rounds to 4096 and wraps to 0 in 12 bits, and the track is lost.
      - medium
      - Estimates are saturated signed 16-bit operands, and constraint terms saturate before the
        squarers.
-     - bench runs guessed and rejects (pending)
+     - bench run guessed, engine bench run stream
    * - DR-7
      - At 6 lanes the earlier budget gave 43 and 61 cycles. At 10 lanes or more a cycle needs three
        words, from two SRAMs that are not neighbours when a layer is missing.
      - medium
-     - The top takes 7 cycles, so 7 to 12 lanes meet both bounds with margin and 6 meets them with
-       none. The gather network takes constants from any SRAM.
-     - bench run latency (pending)
+     - The top's own stages get a budget of 7 cycles around the engine, so 7 to 12 lanes meet both
+       bounds with margin and 6 meets them with none. The gather network takes constants from any
+       SRAM.
+     - bench run latency, worst over every engine and missing layer, engine bench run timing
    * - DR-8
      - Four SRAMs do not fit above one another along the engine's edge. Side by side, the western
        three must cross their neighbours on M6.
      - medium
      - A side-by-side SRAM block at the west edge with register channels, a planned M6 crossing,
        logic north and south of the block, and two facing pairs as the fallback.
-     - engine floorplan and global route record (pending)
+     - engine floorplan, placement and global route record runs/tf_engine_placement.rst, with the
+       congestion picture of the M6 crossing
    * - DR-9
      - With 10 mW of SRAM in each engine, bumps fed at one point read about 2.0% at the top, all of
        an earlier 2.0% share.
      - medium
      - The split is 0.5% in the engine and 2.5% in the top, and each bump is modelled as feed points
        across its pad.
-     - signoff ir check at both levels (pending)
+     - signoff ir check at both levels (pending, not run at either level)
    * - DR-10
      - A lower-chi² duplicate that arrives second is sent as well, so the link carries both.
      - low
      - None, because holding tracks back does not fit the latency bound. The replacement flag marks
        the track that supersedes the earlier one.
-     - bench run duplicates (pending)
+     - bench run duplicates
    * - DR-11
      - Register-port budgets of 10 ns each way would fail at the 10 ns shift clock.
      - none
      - None needed. Those budgets apply in func only, and shift has 30% of its period at every port.
-     - signoff sdc and slack checks in shift at the slow corner (pending)
+     - signoff sdc and slack checks of the top in shift at the slow corner (pending, the top has not
+       reached sign-off)
    * - DR-12
      - A core reset after a constant write reached every queue leaves the new constant in engines
        that had applied it and the old one in the rest, with nothing reported.
      - high
      - The ordered-access slot lies outside the core reset, issues its item again after a core reset
        and completes only on write completions from all eight engines.
-     - bench runs core_reset and writes (pending)
+     - bench runs core_reset and writes
    * - DR-13
      - A track dropped against an entry is itself matched by the next track, which is dropped too,
        so a valid track is lost.
      - medium
      - Tracks are resolved in order, and a dropped track never enters the buffer.
-     - bench run duplicates (pending)
+     - bench run duplicates
    * - DR-14
      - A constant read queued in an engine is cleared by a core reset, so reg_ack never comes, or
        survives a register-port reset and answers a later read.
      - high
      - Ordered items carry a tag, a busy slot issues its item again after a core reset, and replies
        with another tag are discarded.
-     - bench runs core_reset, reg_reset and readback (pending)
+     - bench runs core_reset, reg_reset and readback
    * - DR-15
      - The balanced tree gives the track output registers the engines' insertion delay, leaving no
        time for the 400 ps output delay counted from the clock pin.
@@ -116,17 +128,17 @@ pending has not been made yet.
      - None to the tree. Port budgets count from the mean clock arrival at the port registers, so
        the insertion delay is not charged to them, and those registers stay within the clocks
        window of their mean.
-     - signoff clocks and slack checks at the top (pending)
+     - signoff clocks and slack checks at the top (pending, the top has not reached sign-off)
    * - DR-16
      - With trk_ready held low every queue fills, a broadcast write is never accepted, and the
        register port hangs.
      - high
      - An ordered access is acknowledged at once, completion shows in STATUS, and further ordered
        accesses are refused while one is busy.
-     - bench runs backpressure and writes (pending)
+     - bench runs backpressure and writes
    * - DR-17
      - A replacement takes the old entry's age, is evicted by the next track, and a later duplicate
        of it is sent.
      - medium
      - A replacement enters the buffer as the newest entry.
-     - bench run duplicates (pending)
+     - bench run duplicates
