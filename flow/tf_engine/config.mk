@@ -25,11 +25,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline
-# The synthesized netlist holds 4291 um2 of cells and 5618 um2 of SRAMs by their LEF sizes; at 54%
-# that gives a core of 18350 um2. The square core is 135.54 um (2510 sites of 0.054 um, 502 rows of
-# 0.27 um, 53.9%), inside a 1.08 um margin.
-export DIE_AREA = 0 0 137.70 137.70
-export CORE_AREA = 1.08 1.08 136.62 136.62
+# The synthesized netlist holds 4258 um2 of cells and 5618 um2 of SRAMs by their LEF sizes; at 54%
+# that gives a core of 18289 um2. The square core is 135.27 um (2505 sites of 0.054 um, 501 rows of
+# 0.27 um, 54.0%), inside a 1.08 um margin.
+export DIE_AREA = 0 0 137.43 137.43
+export CORE_AREA = 1.08 1.08 136.35 136.35
 
 # SRAM block
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW_DIR)/macro_place.tcl
