@@ -120,7 +120,7 @@ verdict pins [expr {![llength $problems]}] "[llength $pins] pins on [setting PIN
 
 # Scan chains
 # Trace each chain from scan_in through buffers and inverters, SI to QN, to scan_out.
-proc passes_through {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+proc passes_through {inst} { regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName] }
 proc scan_sinks {net} {
     set sinks {}
     set nets [list $net]
@@ -214,7 +214,7 @@ foreach inst [$block getInsts] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
         if {$driver eq "" || ![passes_through $driver]} break
-        if {[string match INV* [[$driver getMaster] getName]]} { incr inversions }
+        if {[regexp {^(CK)?INV} [[$driver getMaster] getName]]} { incr inversions }
         set net [[$driver findITerm A] getNet]
     }
     if {!$found} { incr stray }
