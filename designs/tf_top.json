@@ -77,6 +77,9 @@
     {
       "name": "fakeram_256x128",
       "model": "tb/models/fakeram_256x128.v"
+    },
+    {
+      "name": "tf_engine"
     }
   ],
   "platform": "asap7",

@@ -129,7 +129,7 @@ module tf_register_port (
     end
 
     // Drive the outputs
-    assign reg_ack = acknowledge;
+    assign reg_ack = acknowledge & reg_side_rst_n;
     assign reg_rdata = read_data;
     assign access_write = captured_write;
     assign access_address = captured_address;

@@ -56,6 +56,18 @@ module tf_top (
         .rst_n     (reg_side_rst_n)
     );
 
+    // Close the links as soon as the core reset pin falls
+    // A separate synchronizer keeps this copy off the core reset's large tree, so that the two
+    // port gates stay within the links' budgets.
+    wire link_rst_n;
+
+    tf_reset_sync u_link_reset (
+        .clk       (clk),
+        .raw_rst_n (rst_n),
+        .test_mode (test_mode),
+        .rst_n     (link_rst_n)
+    );
+
     // Register each engine's reset for its own spine net, bypassed in scan shift
     reg  [7:0] engine_reset_register;
     wire [7:0] engine_rst_n;
@@ -132,6 +144,8 @@ module tf_top (
     );
 
     // Buffer the hits
+    wire         hit_ready_buffered;
+    wire         trk_valid_buffered;
     wire         combination_valid;
     wire [159:0] combination_data;
     wire         combination_take;
@@ -141,7 +155,7 @@ module tf_top (
         .rst_n             (core_rst_n),
         .scan_en           (scan_en),
         .hit_valid         (hit_valid),
-        .hit_ready         (hit_ready),
+        .hit_ready         (hit_ready_buffered),
         .hit_data          (hit_data),
         .combination_valid (combination_valid),
         .combination_data  (combination_data),
@@ -370,10 +384,14 @@ module tf_top (
         .track_valid (filtered_valid),
         .track_data  (filtered_data),
         .track_ready (filtered_ready),
-        .trk_valid   (trk_valid),
+        .trk_valid   (trk_valid_buffered),
         .trk_ready   (trk_ready),
         .trk_data    (trk_data)
     );
+
+    // Gate the link handshakes with the reset
+    assign hit_ready = hit_ready_buffered & link_rst_n;
+    assign trk_valid = trk_valid_buffered & link_rst_n;
 
     // Tie the top's own chains low until they are stitched
     assign scan_out[39:32] = 8'd0;
