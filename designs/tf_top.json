@@ -75,6 +75,9 @@
   "model": "model/tf_model_pkg.sv",
   "macros": [
     {
+      "name": "tf_engine"
+    },
+    {
       "name": "fakeram_256x128",
       "model": "tb/models/fakeram_256x128.v"
     },
