@@ -7,11 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M1 rails and M2 followpins under M5 and M6 straps; the M6 straps are the block's supply pins.
+# M1 rails and M2 followpins under M5 and M6 straps; the M6 straps are the block's supply pins. The
+# M5 pairs stand every 2.7 um: at 5.4 um the workload's static drop reached 0.54% beside the SRAM
+# block, over the engine's 0.5% share, and the rails between straps carried most of it.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
