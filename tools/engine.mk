@@ -132,6 +132,16 @@ engine-clocks:
 	  grep "^report_clocks:" $(ENGINE_LOGS)/clocks_$(ENGINE_CLOCK_STAGE)_$$corner.log; \
 	done
 
+# Estimate the routed engine's static drop
+# Every net toggles ENGINE_IR_ACTIVITY times a cycle and each SRAM counts at 2.5 mW, until the
+# sign-off run's workload activity is at hand.
+ENGINE_IR_ACTIVITY ?= 0.2
+.PHONY: engine-ir
+engine-ir: $(ENGINE_RESULTS)/6_final.odb
+	@$(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/report_ir.tcl) IR_ACTIVITY=$(ENGINE_IR_ACTIVITY) \
+	  RUN_LOG_NAME_STEM=ir > /dev/null 2>&1 || { tail -5 $(ENGINE_LOGS)/ir.log; exit 1; }
+	@grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(ENGINE_LOGS)/ir.log
+
 # Prove the last layout netlist equal to the RTL
 # The check runs in the build folder's real path, with its inputs one folder below. Scan is held off
 # by scan_en, and the scan outputs are compared on neither side.
