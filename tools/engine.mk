@@ -76,6 +76,10 @@ engine-route: engine-cts
 engine-gds: engine-route
 	$(ENGINE_FLOW) finish
 
+# Route the engine when its final database is missing
+$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.def:
+	$(MAKE) --no-print-directory engine-gds
+
 # Write the hand-off views of the routed engine
 # The abstract, the netlist and each mode's constraints come from one session, the Liberty model and
 # parasitics of each corner from a session of their own.
