@@ -124,6 +124,14 @@ of the east edge (``doc/tf_engine_pin_order.txt``) is read from the routed pins 
 the planned order. The final database and DEF stay in the build, with the 104 spare cells over the
 chi-square and result logic placed and kept from repair.
 
+Layout
+------
+
+.. image:: tf_engine_layout.png
+
+The routed engine of route-3, drawn from its final DEF by ``scripts/layout_picture.tcl`` (supply
+straps left out; M6 in blue crosses the SRAM block, pins on the east edge).
+
 Not run or open
 ---------------
 
