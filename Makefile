@@ -23,11 +23,13 @@ CI_LEVELS := tf_engine tf_top
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 CI_CORES ?= 8
 .PHONY: ci ci-function ci-early ci-verif
+# The flow runs in a folder of its own, so that a local run leaves the signed-off layouts alone.
+CI_WORK := $(BUILD_DIR)/ci_work
 ci:
 	$(MAKE) --no-print-directory ci-function
-	$(MAKE) --no-print-directory engine-ci
-	$(MAKE) --no-print-directory ci-early
-	$(MAKE) --no-print-directory ci-verif
+	$(MAKE) --no-print-directory BUILD_DIR=$(CI_WORK) engine-ci
+	$(MAKE) --no-print-directory BUILD_DIR=$(CI_WORK) ci-early
+	$(MAKE) --no-print-directory BUILD_DIR=$(CI_WORK) ci-verif
 	@echo "ci: every check passed"
 
 ci-function:
@@ -48,3 +50,23 @@ ci-early: $(ENGINE_RESULTS)/3_place.def
 ci-verif:
 	$(MAKE) --no-print-directory top-reset-x
 	$(MAKE) --no-print-directory engine-scan-flush
+
+# SLVT share over the whole design: the top's own cells and eight engines
+.PHONY: slvt-design
+slvt-design:
+	scripts/slvt_share $(TOP_RESULTS)/6_final.def "$(ENGINE_RESULTS)/6_final.def*8"
+
+# Every level from a clean checkout to GDS, then the sign-off command and the project's own scripts
+# Each sign-off run may end OPEN while misses stand in signoff/pending; FAIL stops here.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory engine-gds
+	$(MAKE) --no-print-directory engine-views
+	$(MAKE) --no-print-directory top-gds
+	signoff run signoff/tf_engine.toml -j $(CI_CORES)
+	signoff run signoff/tf_top.toml -j $(CI_CORES)
+	$(MAKE) --no-print-directory top-flat
+	$(MAKE) --no-print-directory SCAN_STAGE=6_final scan-flush
+	$(MAKE) --no-print-directory top-reset-x
+	$(MAKE) --no-print-directory slvt-design
+	$(MAKE) --no-print-directory engine-check top-check
