@@ -65,6 +65,10 @@ export CTS_ARGS = -buf_list $(CTS_BUF_LIST) -max_skew 40
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# Repair setup to a margin over the flow's own estimate
+# After routing the flow's timing read 13 ps better than sign-off's extraction.
+export SETUP_SLACK_MARGIN = 20
+
 # Global route: time the spine's wires
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/spine_report.tcl
 

@@ -121,13 +121,33 @@ proc port_bits {name} {
   lmap pair [lsort -integer -index 0 $bits] { lindex $pair 1 }
 }
 
-# Spread pins evenly along the south or north edge, at y, between x0 and x1
+# Note where the supply's via stacks meet the south and north edges
+# The rows at both edges have VSS rails, and where an M7 VSS strap crosses them a stack of vias
+# stands at the die's edge, too close to a pin on M5 beside it.
+lassign [outline_m7_straps $plan] m7_offset m7_width m7_pair
+set ::edge_stacks {}
+for {set x [expr {$m7_offset + $m7_pair + $m7_width / 2}]} {$x < $die_width} {set x [expr {$x + 5.4}]} {
+  lappend ::edge_stacks $x
+}
+
+# Spread pins evenly along the south or north edge, at y, between x0 and x1, on M5 tracks clear of
+# the edge's via stacks
 proc spread_pins {names y x0 x1} {
+  set tracks {}
+  for {set track [expr {0.012 + 0.048 * ceil(($x0 - 0.012) / 0.048)}]} {$track <= $x1} {set track [expr {$track + 0.048}]} {
+    set clear 1
+    foreach stack $::edge_stacks {
+      if {abs($track - $stack) < 0.5} { set clear 0; break }
+    }
+    if {$clear} { lappend tracks $track }
+  }
   set count [llength $names]
-  set step [expr {$count > 1 ? ($x1 - $x0) / ($count - 1) : 0}]
+  if {$count > [llength $tracks]} { error "floorplan: $count pins for [llength $tracks] tracks between $x0 and $x1" }
+  set step [expr {$count > 1 ? ([llength $tracks] - 1) / double($count - 1) : 0}]
   set k 0
   foreach name $names {
-    place_pin -pin_name $name -layer M5 -location [list [expr {$x0 + $k * $step}] $y] -force_to_die_boundary
+    set x [lindex $tracks [expr {round($k * $step)}]]
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
     incr k
   }
 }

@@ -68,6 +68,16 @@ proc result_strip {plan engine} {
   list $x0 [expr {$x0 + $strip}]
 }
 
+# M7 supply straps: pairs every 5.4 um, one pair centred in the spine; return the offset of the
+# first VDD strap's west edge, the strap width and the distance from VDD to VSS
+proc outline_m7_straps {plan} {
+  lassign [dict get $plan columns] west_x
+  lassign [dict get $plan engine] width
+  set spine_centre [expr {$west_x + $width + [dict get $plan spine] / 2}]
+  set strap 0.288
+  list [expr {fmod($spine_centre - 1.35 - $strap / 2, 5.4)}] $strap 2.7
+}
+
 # Top clk chains whose pins stand on the west or east edge, from south to north
 proc top_chains {side} {
   if {$side eq "west"} { return {32 33 34 35} }

@@ -13,9 +13,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set engine_master [[ord::get_db] findMaster tf_engine]
-lassign [dict get [outline_plan [expr {double([$engine_master getWidth]) / $dbu}] \
-  [expr {double([$engine_master getHeight]) / $dbu}]] columns] west_x east_x
-set spine_centre [expr {($west_x + [$engine_master getWidth] / double($dbu) + $east_x) / 2}]
+set plan [outline_plan [expr {double([$engine_master getWidth]) / $dbu}] \
+  [expr {double([$engine_master getHeight]) / $dbu}]]
 
 # Cell rails
 define_pdn_grid -name top -voltage_domains CORE
@@ -23,9 +22,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # M7 pairs every 5.4 um, one pair centred in the spine, over the engines' M6 pins
-set m7_width 0.288
-set m7_offset [expr {fmod($spine_centre - 1.35 - $m7_width / 2, 5.4)}]
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {2.7 - $m7_width}] -pitch 5.4 -offset $m7_offset -starts_with POWER
+lassign [outline_m7_straps $plan] m7_offset m7_width m7_pair
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pair - $m7_width}] -pitch 5.4 -offset $m7_offset -starts_with POWER
 
 # M8 pairs every 10 um
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -starts_with POWER

@@ -173,7 +173,9 @@ puts "repeaters: $trunk on the fan-out trunk, $drops beside the engines' pins"
 # Each engine's results turn into a row channel and come down over the engine columns on M7 to the
 # engine's result register at the top of the south band. A repeater in every channel on the way sets
 # that route: rows 0 to 2 turn into the channel above them, row 3 into the one below. A first
-# repeater beside each pin in the spine takes the result off the engine's own output.
+# repeater beside each pin in the spine takes the result off the engine's own output. Rows 0 to 2
+# also get a repeater where the result turns from the spine into its channel, since their strips lie
+# up to 140 um out along it.
 set results 0
 for {set engine 0} {$engine < 8} {incr engine} {
   set row [expr {$engine % 4}]
@@ -199,6 +201,18 @@ for {set engine 0} {$engine < 8} {incr engine} {
       set buffer [place_repeater $result_cell $loads $x $at "result_repeater_${engine}_${bit}_$channel"]
       set loads [get_pins [get_full_name $buffer]/A]
       lappend chain $buffer
+      incr results
+    }
+    if {$row < 3} {
+      set out [expr {23.0 + 40.0 * ($bit % $per_row) / $per_row}]
+      set at [expr {[row_of [expr {[lindex $rows $row] + $engine_height}]] + 15 + ($bit % 3)}]
+      if {$engine < 4} {
+        set turn [place_repeater $result_cell $loads [expr {$spine_centre - $out}] $at "result_turn_${engine}_$bit" -1]
+      } else {
+        set turn [place_repeater $result_cell $loads [expr {$spine_centre + $out}] $at "result_turn_${engine}_$bit"]
+      }
+      set loads [get_pins [get_full_name $turn]/A]
+      lappend chain $turn
       incr results
     }
     lassign [beside_pin $engine $pin] pickup_row pickup_x way
