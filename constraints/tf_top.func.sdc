@@ -74,6 +74,13 @@ set_input_delay {*}$register 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 888.9 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
+# Each reset pin also closes its links' handshakes at once, through a gate after the reset
+# synchronizer's asynchronous clear. That path may take one core period inside the die, on top of the
+# port's own budget outside it.
+set_max_delay -ignore_clock_latency [expr {888.9 + 355}] -from [get_ports rst_n] -to [get_ports hit_ready]
+set_max_delay -ignore_clock_latency [expr {888.9 + 400}] -from [get_ports rst_n] -to [get_ports trk_valid]
+set_max_delay -ignore_clock_latency [expr {888.9 + 10000}] -from [get_ports reg_rst_n] -to [get_ports reg_ack]
+
 # In this mode each engine's reset comes from its own register, and rst_n reaches an engine only
 # in shift. Synthesis builds the test-mode select with a consensus term, so with test_mode low the
 # timer still sees an arc from rst_n that the logic blocks.

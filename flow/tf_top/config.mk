@@ -41,9 +41,9 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Planned repeaters before global placement; scan: the engine's flop swap serves the top too, and
-# chains are stitched after global placement
-export SCAN_SWAP_TCL = $(PROJECT_DIR)/flow/tf_engine/scan_swap.tcl
+# Planned repeaters before global placement; scan flops are swapped in after the floorplan and
+# stitched after global placement
+export SCAN_SWAP_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/repeaters.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 

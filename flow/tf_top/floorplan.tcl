@@ -65,22 +65,38 @@ foreach register [all_registers -clock reg_clk -cells] {
   add_cone [sta::sta_to_db_inst $register] north_cells
 }
 
-# Leave a shared gate with the south band, where its other loads are
+# Leave a shared gate with the south band, where its other loads are, unless every one of its inputs
+# comes from the north band or a north edge pin
+# The register port's reset enters at the north edge; a gate on it that also feeds the south band
+# stays north, so that its net crosses the die once rather than down and back.
+proc north_driven {inst cells} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      if {![regexp {^(reg_|scan_en$|test_mode$)} [$bterm getName]]} { return 0 }
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && ![dict exists $cells [[$driver getInst] getName]]} { return 0 }
+    }
+  }
+  return 1
+}
 set pruned 1
 while {$pruned} {
   set pruned 0
   dict for {name inst} $north_cells {
-    if {[[$inst getMaster] isSequential]} continue
+    if {[[$inst getMaster] isSequential] || [north_driven $inst $north_cells]} continue
+    set shared 0
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal] && ![dict exists $north_cells [[$load getInst] getName]]} {
-          dict unset north_cells $name
-          set pruned 1
-          break
-        }
+        if {[$load isInputSignal] && ![dict exists $north_cells [[$load getInst] getName]]} { set shared 1 }
       }
-      if {$pruned} break
+    }
+    if {$shared} {
+      dict unset north_cells $name
+      set pruned 1
     }
   }
 }

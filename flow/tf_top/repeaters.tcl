@@ -85,6 +85,13 @@ proc hold_chain {chain} {
   }
 }
 
+# Keep the short net from an engine's output pin to its first repeater as it is
+# Repair had put a buffer on one such net away from the pin, and the detour left the router with a
+# dead end beside the engine.
+proc hold_pin_net {engine pin} {
+  set_dont_touch [get_nets -of_objects [get_pins u_engine_$engine/$pin]]
+}
+
 # Return the input pins that a net of the given engine pin drives
 proc engine_loads {engine pin} {
   set iterm [[[ord::get_db_block] findInst u_engine_$engine] findITerm $pin]
@@ -219,6 +226,7 @@ for {set engine 0} {$engine < 8} {incr engine} {
     lappend chain [place_repeater $result_cell $loads $pickup_x $pickup_row "result_pickup_${engine}_$bit" $way]
     incr results
     hold_chain $chain
+    hold_pin_net $engine $pin
     incr bit
   }
 }
@@ -267,6 +275,7 @@ for {set engine 0} {$engine < 8} {incr engine} {
       lappend chain [place_repeater $trunk_cell $loads $pickup_x $pickup_row "control_pickup_${engine}_$pin" $way]
     }
     hold_chain $chain
+    if {![$iterm isInputSignal]} { hold_pin_net $engine $pin }
     incr controls [llength $chain]
     incr lane
   }
