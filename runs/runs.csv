@@ -10,3 +10,14 @@ engine-grt-2,tf_engine,e190761,global route,9,29309,25794,4074,,10.1,0.0,11.5,63
 engine-route-1,tf_engine,draft of b1838bc,GDS (sign-off: hold fails on unannotated scan nets),9,,,5424,,,0.0,-9.6,13,0,,tf_engine_route.rst
 engine-route-2,tf_engine,draft of b1838bc,GDS (sign-off passes but static drop 0.54%),9,33604,,5424,5142.7,21.2,0.0,8.7,25,0,1.8,tf_engine_route.rst
 engine-route-3,tf_engine,50044d7,GDS (sign-off of layout passes; drop 0.33%),9,34361,,5413,5160.5,24.2,0.0,11.7,130,0,3.0,tf_engine_route.rst
+top-grt-1,tf_top,29c8aca,global route (provisional engine; scan pins at chain ends),9,,,4094,,-30.3,-160.0,6.3,1,,,tf_top_scan_pins.rst
+top-grt-2,tf_top,29c8aca,global route (engine route-2 views),9,,,4094,,-421.5,-8695.5,2.1,1,,,tf_top_layout.rst
+top-grt-3,tf_top,29c8aca,global route (drop buffers and result pickups),9,,,4094,,-170.0,-2826.1,1.4,0,,,tf_top_layout.rst
+top-grt-4,tf_top,29c8aca,global route (control repeaters; clock skew bound),9,,,4094,,-17.6,-23.3,10.0,0,,,tf_top_layout.rst
+top-route-1,tf_top,29c8aca,detailed route (edge pins against VSS via stacks),9,,,4094,,19.0,0.0,7.7,,7,,tf_top_layout.rst
+top-gds-1,tf_top,29c8aca,GDS (sign-off: setup -1.2 ps; one slew 325 ps),9,,,4094,3902.4,-1.2,-1.2,10.6,,0,,tf_top_layout.rst
+top-gds-2,tf_top,29c8aca,GDS (sign-off of layout passes; route-2 views),9,26219,,4094,4005.6,13.3,0.0,9.1,,0,,tf_top_layout.rst
+top-gds-3,tf_top,86d2d62,detailed route (engine route-3 views; 64 violations left),9,,,4096,,,,,1,64,,tf_top_layout.rst
+top-gds-4,tf_top,86d2d62,GDS (sign-off: 49 endpoints from reg_rst_n miss),9,,,4096,,-154.0,-5337.0,,1,0,,tf_top_layout.rst
+top-gds-5,tf_top,86d2d62,GDS (sign-off of layout passes; route-3 views),9,25509,12190,4096,3919.9,23.4,0.0,9.9,1,0,4.3,tf_top_layout.rst
+top-flat-1,tf_top and tf_engine,86d2d62 and 50044d7,flat timing of both routed levels (both modes; SS and FF),9,,,,,24.0,0.0,9.9,,,3.1,tf_top_layout.rst
