@@ -69,8 +69,9 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[39]}]
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register 0 [get_ports reg_rst_n]
 
-# Both resets enter their synchronizers and nothing else. The bound keeps the wire to the first stage
-# within one core period, and an asynchronous edge has no hold requirement.
+# Both resets enter their synchronizers, which clear at the pin and release through two stages. The
+# bound keeps each reset's paths within one core period, and an asynchronous edge has no hold
+# requirement.
 set_max_delay -ignore_clock_latency 888.9 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
