@@ -37,6 +37,7 @@
       "rtl/tf_register_port.v",
       "rtl/tf_control_registers.v",
       "rtl/tf_reset_sync.v",
+      "rtl/tf_test_mux.v",
       "rtl/tf_sync.v",
       "model/tf_model_pkg.sv",
       "tb/tf_top_tb.sv"

@@ -10,6 +10,7 @@
     "rtl/tf_register_port.v",
     "rtl/tf_control_registers.v",
     "rtl/tf_reset_sync.v",
+    "rtl/tf_test_mux.v",
     "rtl/tf_sync.v",
     "rtl/tf_engine.v",
     "rtl/tf_item_queue.v",

@@ -24,6 +24,11 @@ module tf_reset_sync (
     end
 
     // Bypass in scan shift
-    assign rst_n = test_mode ? raw_rst_n : sync_stage2;
+    tf_test_mux u_bypass (
+        .test_mode  (test_mode),
+        .functional (sync_stage2),
+        .test       (raw_rst_n),
+        .selected   (rst_n)
+    );
 
 endmodule

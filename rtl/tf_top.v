@@ -76,7 +76,18 @@ module tf_top (
         engine_reset_register <= {8{core_rst_n}};
     end
 
-    assign engine_rst_n = test_mode ? {8{rst_n}} : engine_reset_register;
+    genvar bypass;
+
+    generate
+        for (bypass = 0; bypass < 8; bypass = bypass + 1) begin : g_engine_reset
+            tf_test_mux u_bypass (
+                .test_mode  (test_mode),
+                .functional (engine_reset_register[bypass]),
+                .test       (rst_n),
+                .selected   (engine_rst_n[bypass])
+            );
+        end
+    endgenerate
 
     // Cross the register port
     wire        access_strobe;
