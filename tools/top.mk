@@ -2,7 +2,7 @@
 
 TOP := tf_top
 TOP_MODULES := tf_top tf_hit_input tf_dispatcher tf_spine_merge tf_duplicate_filter tf_track_output \
-	tf_register_port tf_control_registers tf_reset_sync tf_sync tf_clock_gate tf_engine
+	tf_register_port tf_control_registers tf_reset_sync tf_test_mux tf_sync tf_clock_gate tf_engine
 RTL_tf_top = $(foreach module,$(TOP_MODULES),$(wildcard rtl/$(module).v rtl/$(module).sv))
 SDC_tf_top := constraints/tf_top.func.sdc
 BLACKBOXES_tf_top := tf_engine
