@@ -82,11 +82,6 @@ set_max_delay -ignore_clock_latency [expr {888.9 + 355}] -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency [expr {888.9 + 400}] -from [get_ports rst_n] -to [get_ports trk_valid]
 set_max_delay -ignore_clock_latency [expr {888.9 + 10000}] -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 
-# In this mode each engine's reset comes from its own register, and rst_n reaches an engine only
-# in shift. Synthesis builds the test-mode select with a consensus term, so with test_mode low the
-# timer still sees an arc from rst_n that the logic blocks.
-set_false_path -from [get_ports rst_n] -through [get_pins u_engine_*/rst_n]
-
 # The register-port handshake crosses both ways through two-stage synchronizers, and
 # the captured address, data and read data stay stable until the synchronised level
 # has been seen, two destination cycles later. One core period bounds every such path.
