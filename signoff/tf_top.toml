@@ -1,4 +1,5 @@
-include = "signoff/tf_top.limits.toml"
+# The bump feed points are generated from the floorplan (make top-bumps)
+include = ["signoff/tf_top.limits.toml", "signoff/tf_top.power.toml"]
 design = "designs/tf_top.json"
 
 [files]
@@ -14,9 +15,12 @@ sdc = ["constraints/tf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/tf_top.shift.sdc"]
 
-# The hardened engine, placed eight times
+# The hardened engine, placed eight times, with the views that its own flow writes
 [[macro]]
 name = "tf_engine"
+lef = "build/tf_engine/flow/results/asap7/tf_engine/base/tf_engine.lef"
+gds = "build/tf_engine/flow/results/asap7/tf_engine/base/6_final.gds"
+lib = { slow = "build/tf_engine/flow/results/asap7/tf_engine/base/tf_engine_slow.lib", typical = "build/tf_engine/flow/results/asap7/tf_engine/base/tf_engine_typical.lib", fast = "build/tf_engine/flow/results/asap7/tf_engine/base/tf_engine_fast.lib" }
 
 # Constant memory: the kit's SRAM, simulated by the project's model, which writes plainly
 [[macro]]
@@ -35,3 +39,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains 32 to 39 of the top are stitched by the layout flow after global placement"
+
+# Register-port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level", "u_register_port.acknowledge_level"]
+reason = "the four-phase handshake's request and acknowledge levels, each through a two-stage tf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_write", "u_register_port.held_address", "u_register_port.held_wdata", "u_register_port.reply_data"]
+reason = "held stable while the synchronized request or acknowledge level that qualifies their capture is high"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset enters its own tf_reset_sync in every clock domain that it resets"
