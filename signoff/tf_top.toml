@@ -15,12 +15,15 @@ sdc = ["constraints/tf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/tf_top.shift.sdc"]
 
+[vars]
+engine_views = "build/tf_engine/flow/results/asap7/tf_engine/base"
+
 # The hardened engine, placed eight times, with the views that its own flow writes
 [[macro]]
 name = "tf_engine"
-lef = "build/tf_engine/flow/results/asap7/tf_engine/base/tf_engine.lef"
-gds = "build/tf_engine/flow/results/asap7/tf_engine/base/6_final.gds"
-lib = { slow = "build/tf_engine/flow/results/asap7/tf_engine/base/tf_engine_slow.lib", typical = "build/tf_engine/flow/results/asap7/tf_engine/base/tf_engine_typical.lib", fast = "build/tf_engine/flow/results/asap7/tf_engine/base/tf_engine_fast.lib" }
+lef = "$engine_views/tf_engine.lef"
+gds = "$engine_views/6_final.gds"
+lib = { slow = "$engine_views/tf_engine_slow.lib", typical = "$engine_views/tf_engine_typical.lib", fast = "$engine_views/tf_engine_fast.lib" }
 
 # Constant memory: the kit's SRAM, simulated by the project's model, which writes plainly
 [[macro]]
