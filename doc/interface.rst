@@ -563,9 +563,9 @@ in the specification.
      - outcome
    * - hit and track links during a core reset
      - hit_ready and trk_valid are low. Tracks in flight are lost.
-   * - transfers at the first clk edge after rst_n falls
-     - hit_ready and trk_valid still show their old levels. A hit transferred at that edge is lost
-       with the work in flight, and a track transferred at that edge is delivered.
+   * - transfers after rst_n falls
+     - hit_ready and trk_valid fall as soon as rst_n falls, without waiting for a clk edge, so no
+       hit or track is transferred once the pin is low.
    * - engine ports while rst_n is low
      - cmb_ready and res_valid are low from the first clk edge at which the engine's rst_n is low.
    * - register access during a core reset

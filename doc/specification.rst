@@ -442,8 +442,11 @@ cycles of its clock.
      - reset at the 2nd edge
      - run from the 4th edge, so cmb_ready rises at the 4th
 
-At the 1st edge after rst_n falls the link registers still show their old levels. A hit transferred
-at that edge is lost with the work in flight, and a track transferred at that edge is delivered.
+hit_ready and trk_valid are gated by a reset synchronizer of their own (``u_link_reset``), which
+clears at the pin, so both fall as soon as rst_n falls and no link transfer happens once the pin is
+low. reg_ack is gated in the same way by the reg_clk side's reset. The test-mode bypass of every
+reset is built from kit cells (``tf_test_mux``), because a synthesized select can carry a consensus
+term through which a raw reset would reach its flops in the functional mode.
 
 .. list-table::
    :header-rows: 1
