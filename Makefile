@@ -70,3 +70,11 @@ signoff:
 	$(MAKE) --no-print-directory top-reset-x
 	$(MAKE) --no-print-directory slvt-design
 	$(MAKE) --no-print-directory engine-check top-check
+
+# Layout pictures of both levels for the README and the run records
+.PHONY: pictures
+pictures:
+	PICTURE_DEF=$(ENGINE_RESULTS)/6_final.def PICTURE_PNG=$(abspath runs/tf_engine_layout.png) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
+	PICTURE_RESOLUTION=0.5 PICTURE_LEFS=$(ENGINE_LEF) PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
+	  PICTURE_PNG=$(abspath runs/tf_top_layout.png) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl

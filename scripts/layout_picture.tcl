@@ -18,7 +18,11 @@ if {[info exists ::env(PICTURE_LEFS)]} {
 read_def $def_file
 
 # Draw cells and signal wires, without the supply straps
-save_image -resolution 0.25 \
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
     -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
     -display_option {{Misc/Scale bar} true} $image_file
 puts "picture: $image_file"
