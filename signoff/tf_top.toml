@@ -2,6 +2,9 @@
 include = ["signoff/tf_top.limits.toml", "signoff/tf_top.power.toml"]
 design = "designs/tf_top.json"
 
+# The top simulates eight engines in RTL, so its runs need more time than a block's
+patience = 2
+
 [files]
 synth = "build/tf_top/synth/netlist.v"
 def = "build/top_flow/results/asap7/tf_top/base/6_final.def"
