@@ -77,10 +77,13 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Each reset pin also closes its links' handshakes at once, through a gate after the reset
 # synchronizer's asynchronous clear. That path may take one core period inside the die, on top of the
-# port's own budget outside it.
-set_max_delay -ignore_clock_latency [expr {888.9 + 355}] -from [get_ports rst_n] -to [get_ports hit_ready]
-set_max_delay -ignore_clock_latency [expr {888.9 + 400}] -from [get_ports rst_n] -to [get_ports trk_valid]
-set_max_delay -ignore_clock_latency [expr {888.9 + 10000}] -from [get_ports reg_rst_n] -to [get_ports reg_ack]
+# port's own budget outside it. Synthesis times the clear-to-output arc and needs these bounds; the
+# sign-off timer traces no path through it, so there they would match nothing and are left out.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_max_delay -ignore_clock_latency [expr {888.9 + 355}] -from [get_ports rst_n] -to [get_ports hit_ready]
+    set_max_delay -ignore_clock_latency [expr {888.9 + 400}] -from [get_ports rst_n] -to [get_ports trk_valid]
+    set_max_delay -ignore_clock_latency [expr {888.9 + 10000}] -from [get_ports reg_rst_n] -to [get_ports reg_ack]
+}
 
 # The register-port handshake crosses both ways through two-stage synchronizers, and
 # the captured address, data and read data stay stable until the synchronised level
