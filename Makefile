@@ -16,11 +16,12 @@ help:
 	@echo "targets: STAGE-LEVEL with STAGE one of $(STAGES), LEVEL engine or top; ci-LEVEL"
 
 # Test command: everything that runs on every landing
-# Function checks at both levels, the engine's flow through placement with its checks and
-# equivalence, the constraints of both levels before routing, and the reset and scan simulations.
+# Function checks at both levels (coverage since the RTL freeze), the engine's flow through
+# placement with its checks and equivalence, the constraints of both levels before routing, and the
+# reset and scan simulations.
 CI_OUT := $(BUILD_DIR)/ci
 CI_LEVELS := tf_engine tf_top
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 .PHONY: ci ci-function ci-early ci-verif
 # The flow runs in a folder of its own, so that a local run leaves the signed-off layouts alone.
