@@ -1,0 +1,57 @@
+First whole sign-off of both levels
+===================================
+
+Each level was judged by a whole run of the sign-off command, one run at a time, on the layouts of
+``runs/tf_engine_route.rst`` (route-3) and ``runs/tf_top_layout.rst``. The verdict lines of the
+last run of each level are kept in ``runs/signoff/``.
+
+Engine
+------
+
+The first whole run (``signoff run signoff/tf_engine.toml -j 8``, commit 2cea258) passed 27 checks
+and failed one::
+
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for tf_engine: run once with --record, and commit it
+
+A run with ``--record`` at the same commit gave SIGNOFF PASS. The top's RTL then changed (the
+kit-cell reset bypass, commit df793fa), and since the engine is tested where it stands in the top's
+bench, the engine was run again with ``--record`` at commit 2e0bdb8: SIGNOFF PASS, 27 checks passed,
+frozen, antenna, rebuilt, levels, goals and faults not applicable.
+
+==========================  =================
+figure                      engine, 2e0bdb8
+==========================  =================
+setup slack (func, SS)      +24.2 ps
+hold slack (FF)             +11.7 ps
+power (workload, TT)        39.9 mW
+static drop                 0.33%
+synthesized cells           27,754
+placed cells                34,361
+==========================  =================
+
+Top
+---
+
+A first whole run of the top (commit 2e0bdb8) failed one check before it was stopped to save time::
+
+  FAIL  exceptions   2 of 3 items passed, 408 s
+          fail paths: 3 of 19 exceptions match no path in any mode: set_max_delay at
+          constraints/tf_top.func.sdc:81, set_max_delay at constraints/tf_top.func.sdc:82,
+          set_max_delay at constraints/tf_top.func.sdc:83
+
+The three bounds run from each reset pin through a synchronizer's asynchronous clear to the port it
+gates (hit_ready, trk_valid, reg_ack). Synthesis times that clear-to-output arc and needs the bounds,
+while the sign-off timer traces no path through it. They now apply only where no sign-off mode is
+set (commit 0244b5a). Every other check that had finished passed: slack, clocks, crossings (after
+the kit-cell bypass), ir, power, gatesim, lvs, mutants and the rest. The run with ``--record``
+follows in ``runs/signoff/tf_top.txt``.
+
+Test command
+------------
+
+``bash .ci/run`` in a fresh clone with an empty HOME (commit c2b03b2) passed the function checks of
+both levels, the engine's flow through placement with its checks and equivalence, and both early
+runs, then failed the reset check: the simulator found no model of the kit cells that the new
+test-mode selects use. The check now loads the kit's AO and INVBUF models and passes 36 of 36; the
+remaining steps (reset and scan simulations) passed in the same clone.
