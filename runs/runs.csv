@@ -21,3 +21,4 @@ top-gds-3,tf_top,86d2d62,detailed route (engine route-3 views; 64 violations lef
 top-gds-4,tf_top,86d2d62,GDS (sign-off: 49 endpoints from reg_rst_n miss),9,,,4096,,-154.0,-5337.0,,1,0,,tf_top_layout.rst
 top-gds-5,tf_top,86d2d62,GDS (sign-off of layout passes; route-3 views),9,25509,12190,4096,3919.9,23.4,0.0,9.9,1,0,4.3,tf_top_layout.rst
 top-flat-1,tf_top and tf_engine,86d2d62 and 50044d7,flat timing of both routed levels (both modes; SS and FF),9,,,,,24.0,0.0,9.9,,,3.1,tf_top_layout.rst
+top-flat-2,tf_top and tf_engine,14905f8 and 2e0bdb8,flat timing of both signed-off layouts (both modes; SS and FF),9,,,,,24.0,0.0,8.8,,,3.3,signoff_first_pass.rst

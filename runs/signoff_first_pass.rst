@@ -55,3 +55,24 @@ both levels, the engine's flow through placement with its checks and equivalence
 runs, then failed the reset check: the simulator found no model of the kit cells that the new
 test-mode selects use. The check now loads the kit's AO and INVBUF models and passes 36 of 36; the
 remaining steps (reset and scan simulations) passed in the same clone.
+
+Flat timing
+-----------
+
+``make top-flat`` read both levels' sign-off netlists and parasitics (the engine's SPEF once for each
+of the eight instances with ``-path``) and timed both modes at the slow and fast corners. Every
+class passes; the lines are in ``runs/signoff/flat_timing.txt``.
+
+===================  ======================  ======================  ======================  ======================
+class                func SS setup / hold    func FF setup / hold    shift SS setup / hold   shift FF setup / hold
+===================  ======================  ======================  ======================  ======================
+inside the engines   +24.0 / +29.0 ps        +405.2 / +12.3 ps       +9,135 / +29.0 ps       +9,516 / +12.3 ps
+engine to top        +103.1 / +147.1 ps      +308.8 / +82.0 ps       +6,481 / +147.1 ps      +6,687 / +82.0 ps
+top to engine        +72.7 / +117.1 ps       +347.8 / +44.8 ps       +6,563 / +117.1 ps      +6,749 / +44.8 ps
+inside the top       +43.4 / +17.1 ps        +245.9 / +8.8 ps        +168.5 / +17.1 ps       +395.2 / +8.8 ps
+===================  ======================  ======================  ======================  ======================
+
+The engine's own run reads +24.2 ps setup and +11.7 ps hold; flat timing agrees on setup and reads
+hold inside the engines 0.6 ps better at FF. The worst port path into the engines (top to engine,
+func SS) is +72.7 ps from the top's per-engine reset register, within the engines' 0.45 ns input
+budget.
