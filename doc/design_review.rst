@@ -6,8 +6,7 @@ at limits, under resets and mode changes, and against its budgets. A second revi
 followed. Each finding below gives its failing case, its severity, the fix now in the specification
 or the reason for none, and the test or run that covers it. Bench runs are those of the top's
 testbench (tb/tf_top_tb.sv) unless they are named as engine bench runs (tb/tf_engine_tb.sv), and
-every one named here passes. A covering run marked pending has not been made yet, and only DR-9,
-DR-11 and DR-15 still wait for one.
+every one named here passes.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +87,7 @@ DR-11 and DR-15 still wait for one.
      - medium
      - The split is 0.5% in the engine and 2.5% in the top, and each bump is modelled as feed points
        across its pad.
-     - signoff ir check at both levels (pending, not run at either level)
+     - signoff ir check at both levels: 0.33% in the engine, 1.83% in the top (runs/signoff)
    * - DR-10
      - A lower-chi² duplicate that arrives second is sent as well, so the link carries both.
      - low
@@ -99,8 +98,7 @@ DR-11 and DR-15 still wait for one.
      - Register-port budgets of 10 ns each way would fail at the 10 ns shift clock.
      - none
      - None needed. Those budgets apply in func only, and shift has 30% of its period at every port.
-     - signoff sdc and slack checks of the top in shift at the slow corner (pending, the top has not
-       reached sign-off)
+     - signoff sdc and slack checks of the top in shift at every corner (runs/signoff)
    * - DR-12
      - A core reset after a constant write reached every queue leaves the new constant in engines
        that had applied it and the old one in the rest, with nothing reported.
@@ -128,7 +126,8 @@ DR-11 and DR-15 still wait for one.
      - None to the tree. Port budgets count from the mean clock arrival at the port registers, so
        the insertion delay is not charged to them, and those registers stay within the clocks
        window of their mean.
-     - signoff clocks and slack checks at the top (pending, the top has not reached sign-off)
+     - signoff clocks and slack checks at the top, and flat timing of both levels
+       (runs/signoff_first_pass.rst)
    * - DR-16
      - With trk_ready held low every queue fills, a broadcast write is never accepted, and the
        register port hangs.
