@@ -691,8 +691,8 @@ Static IR drop stays within 3% of the supply on each rail, shared as 0.5% inside
 in the top's grid, because the drops of the two levels add. Each SRAM counts at 2.5 mW, so an
 engine's SRAM block alone draws 10 mW. The engine is fed at its M6 pins. The top is fed at the
 package's bumps, taken as 16 um pads on a 50 um grid for each rail with the rails interleaved, each
-modelled as feed points across its pad on the M9 straps. The ir check has not been run at either
-level yet.
+modelled as feed points across its pad on the M9 straps. The engine's M5 straps stand every 2.7 um,
+because at 5.4 um the rows beside the SRAM block read 0.54% at sign-off.
 
 SLVT cells are at most 28% of all cells over the whole design, and LVT is free.
 
@@ -708,26 +708,27 @@ Sizes and margins
      - derivation
      - value
    * - engine core side
-     - formula above, with A_cells = 4,291 um² for the 27,758 synthesized cells (flow settings in
-       flow/tf_engine/config.mk), 5,618 um² of SRAMs and 18,350 um² of core
-     - 135.54 um (2,510 sites, 53.9%), in a die of 137.70 um
+     - formula above, with A_cells = 4,258 um² for the 27,754 synthesized cells (flow settings in
+       flow/tf_engine/config.mk), 5,618 um² of SRAMs and 18,289 um² of core
+     - 135.27 um (2,505 sites, 54.0%), in a die of 137.43 um
    * - SRAM block
      - 4 x (16.72 um SRAM and 7.99 um channel) by 84 um
      - about 99 x 84 um
    * - top die width
-     - 2 x 137.70 um of engines, the 10.0 um spine and margins of 5.0 um, on the site grid
-     - 295.434 um
+     - 2 x 137.43 um of engines, the 10.0 um spine and margins of 5.0 um, on the site grid
+     - 294.894 um
    * - top die height
-     - a 25.92 um south band, four engine rows on a 146.88 um pitch (channels of 9.18 um) and a
-       10.26 um north band
-     - 614.52 um
+     - a 25.92 um south band, four engine rows with row channels of 9.45 um and a 10.26 um north
+       band (flow/tf_top/outline.tcl)
+     - 614.25 um
    * - longest fan-out wire
-     - dispatch register to the row 3 engine pins, repeaters included, at global route on the
-       288.5 x 598 um die of a provisional engine view (runs/tf_top_spine.rst, estimate)
-     - 547.6 ps
+     - dispatch register to the row 3 engine pins, repeaters and drop buffers included, at global
+       route with the routed engine's views (runs/tf_top_layout.rst)
+     - 428 ps
    * - engine input path outside
-     - clock to output of the dispatch register and the longest fan-out wire
-     - above the 0.45 ns starting budget, so the engine's budgets are still to be derived
+     - clock to output of the dispatch register and the fan-out wire with its drop buffers, checked
+       by flat timing of both routed levels (worst top-to-engine path +72.7 ps, func, SS)
+     - 0.45 ns kept as the engines' budget
    * - engine inside share
      - the clk period less the 0.45 ns starting budget and the setup uncertainty
      - about 0.41 ns
@@ -736,14 +737,15 @@ Sizes and margins
        first nine-lane netlist (runs/tf_engine_placement.rst)
      - 80 to 100% of the estimated M6 capacity there, 16 tracks of M6 overflow on the die
    * - IR drop, engine
-     - 10 mW of SRAM through the M5 and M6 straps
-     - about 0.2% of the 0.5% share
+     - 10 mW of SRAM and 40 mW in all through the M5 and M6 straps, sign-off ir check
+     - 0.33% of the 0.5% share
    * - IR drop, top
-     - M9 at 0.4 ohm a square fed at one point a bump
-     - about 2.0% of the 2.5% share, less with feed points across each pad
+     - feed points across each bump pad on the M9 straps, sign-off ir check
+     - 1.83% of the 2.5% share
 
-The IR figures are the design review's estimates (DR-9) and are replaced by the sign-off ir check
-at both levels.
+The IR figures come from the whole sign-off runs of both levels (runs/signoff_first_pass.rst). The
+SRAM has a typical view only, so its share of power and drop rests on the 2.5 mW that the
+specification assigns it.
 
 
 Late change
