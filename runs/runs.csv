@@ -22,3 +22,5 @@ top-gds-4,tf_top,86d2d62,GDS (sign-off: 49 endpoints from reg_rst_n miss),9,,,40
 top-gds-5,tf_top,86d2d62,GDS (sign-off of layout passes; route-3 views),9,25509,12190,4096,3919.9,23.4,0.0,9.9,1,0,4.3,tf_top_layout.rst
 top-flat-1,tf_top and tf_engine,86d2d62 and 50044d7,flat timing of both routed levels (both modes; SS and FF),9,,,,,24.0,0.0,9.9,,,3.1,tf_top_layout.rst
 top-flat-2,tf_top and tf_engine,14905f8 and 2e0bdb8,flat timing of both signed-off layouts (both modes; SS and FF),9,,,,,24.0,0.0,8.8,,,3.3,signoff_first_pass.rst
+engine-signoff-2,tf_engine,2e0bdb8,whole sign-off (SIGNOFF PASS),9,34361,,5413,5160.5,24.2,0.0,11.7,,0,3.0,signoff_first_pass.rst
+top-signoff-1,tf_top,14905f8,whole sign-off (SIGNOFF PASS),9,25509,12086,4096,3959.8,9.4,0.0,8.7,,0,4.3,signoff_first_pass.rst

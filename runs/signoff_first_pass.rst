@@ -47,6 +47,26 @@ set (commit 0244b5a). Every other check that had finished passed: slack, clocks,
 the kit-cell bypass), ir, power, gatesim, lvs, mutants and the rest. The run with ``--record``
 follows in ``runs/signoff/tf_top.txt``.
 
+The run with ``--record`` at commit 14905f8 (``signoff run signoff/tf_top.toml -j 10 --record``)
+gave SIGNOFF PASS: 29 checks passed, levels among them (the engine's own run said PASS on the same
+GDS and RTL), and frozen, antenna, rebuilt, faults and record not applicable. DRC ran on 372 windows
+and took 45 minutes of the 47.
+
+==========================  =================
+figure                      top, 14905f8
+==========================  =================
+setup slack (SS)            +9.4 ps
+hold slack (FF)             +8.7 ps
+power (workload, TT)        332.3 mW
+static drop, VDD / VSS      1.83% / 1.80%
+synthesized cells           12,086
+cell area                   3,959.8 um2
+signal wire                 801,420 um
+==========================  =================
+
+The top's setup slack is its own registers and its ports, with each engine timed by its Liberty
+view; flat timing below reads the same layouts through the engines' netlists.
+
 Test command
 ------------
 
