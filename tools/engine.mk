@@ -36,7 +36,7 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(SDC_tf_engine)
 # Removing that stage's database makes the flow build it and every later stage again.
 ENGINE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 3_5_place_dp 4_1_cts 5_1_grt \
 	5_3_fillcell
-ENGINE_HOOKS_2_1_floorplan := flow/tf_engine/config.mk flow/tf_engine/scan_swap.tcl flow/tf_engine/pins.tcl \
+ENGINE_HOOKS_2_1_floorplan := flow/tf_engine/config.mk flow/common/scan_swap.tcl flow/tf_engine/pins.tcl \
 	flow/tf_engine/pin_order.txt
 ENGINE_HOOKS_2_2_floorplan_macro := flow/tf_engine/macro_place.tcl
 ENGINE_HOOKS_2_4_floorplan_pdn := flow/tf_engine/pdn.tcl flow/tf_engine/check_grid.tcl

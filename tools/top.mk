@@ -49,7 +49,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(SDC_tf_top)
 TOP_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp \
 	3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell
 TOP_HOOKS_2_1_floorplan := flow/tf_top/config.mk flow/tf_top/outline.tcl flow/tf_top/floorplan.tcl \
-	flow/tf_top/scan_swap.tcl
+	flow/common/scan_swap.tcl
 TOP_HOOKS_2_2_floorplan_macro := flow/tf_top/macro_place.tcl
 TOP_HOOKS_2_3_floorplan_tapcell := flow/tf_top/tapcell.tcl
 TOP_HOOKS_2_4_floorplan_pdn := flow/tf_top/pdn.tcl flow/tf_top/bumps.tcl

@@ -53,7 +53,7 @@ export POST_PDN_TCL = $(ENGINE_FLOW_DIR)/check_grid.tcl
 
 # Scan
 export SCAN_CHAINS = 4
-export POST_FLOORPLAN_TCL = $(ENGINE_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(ENGINE_ROOT)/flow/common/scan_swap.tcl
 
 # Port buffers
 export PORT_BUFFER = BUFx4_ASAP7_75t_L

@@ -43,7 +43,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Planned repeaters before global placement; scan flops are swapped in after the floorplan and
 # stitched after global placement
-export SCAN_SWAP_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export SCAN_SWAP_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/repeaters.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 

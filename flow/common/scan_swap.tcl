@@ -6,15 +6,20 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Swap each flop for its scan twin
 # A new scan flop keeps the old flop's name, data, clock and output nets; SE goes to scan_en, and SI
-# stays open until the chains are stitched by location after global placement.
+# stays open until the chains are stitched by location after global placement. The reset
+# synchronizers' flops clear at the reset pin, and no scan flop has an asynchronous clear, so they
+# stay plain: test_mode bypasses their outputs in shift.
 set swapped 0
+set kept {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master -> drive flavour]} {
-        if {![[$inst getMaster] isBlock] && [[$inst getMaster] isSequential] && ![string match ICG* $master] && ![string match SDFH* $master]} {
-            error "scan_swap: $master [$inst getName] has no scan twin"
+        if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] || [string match ICG* $master] || [string match SDFH* $master]} continue
+        if {[string match DFFASRHQN* $master] && [regexp {_reset\.sync_stage[12]} [$inst getName]]} {
+            lappend kept [$inst getName]
+            continue
         }
-        continue
+        error "scan_swap: $master [$inst getName] has no scan twin"
     }
     set name [$inst getName]
     set nets {}
@@ -31,4 +36,7 @@ foreach inst [$block getInsts] {
     [$scan findITerm SE] connect $scan_enable
     incr swapped
 }
-puts "scan_swap: $swapped flops swapped for scan flops"
+puts "scan_swap: $swapped flops swapped for scan flops, [llength $kept] reset synchronizer flops kept plain"
+foreach name [lsort $kept] {
+    puts "scan_swap: kept $name"
+}
