@@ -28,3 +28,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at the RTL freeze: a near-square die of 137.43 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18900

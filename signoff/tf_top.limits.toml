@@ -78,10 +78,11 @@ output_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# Sustained all-layer workload: one combination every two cycles
+# Sustained all-layer workload: with nine lanes each of the eight engines finishes an all-layer fit
+# every 14 cycles, so the rate follows the lane count above one combination every two cycles
 [[goal]]
 figure = "bench_combinations_per_kcycle"
-min = 500
+min = 560
 
 # Top input to top output without contention
 [[goal]]
@@ -91,3 +92,8 @@ max = 40
 [[goal]]
 figure = "bench_latency_guessed_cycles"
 max = 60
+
+# Outline at the RTL freeze: two engine columns, the spine, the south and north bands
+[[goal]]
+figure = "die_area_um2"
+max = 181200
