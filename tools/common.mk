@@ -38,9 +38,24 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Repair adds no SLVT cell, so the SLVT share stays at what synthesis chose (at most 28% of cells).
 FLOW_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
+# Content copy of the sources
+# Synthesis and the flow take their dates from a copy under the build folder in which a file is
+# rewritten only when its content differs, so a new checkout beside an old build folder redoes a
+# stage only where the content of its inputs changed. The settings that make passes on are written
+# there the same way.
+SRC_COPY := $(BUILD_DIR)/src
+SRC_COPY_PATHS := rtl constraints flow tools/synth.tcl
+$(shell mkdir -p $(SRC_COPY)/settings && rsync -rR --checksum --delete $(SRC_COPY_PATHS) $(SRC_COPY)/)
+write_setting = $(shell printf '%s\n' '$(2)' > $(SRC_COPY)/settings/$(1).new; \
+	if cmp -s $(SRC_COPY)/settings/$(1).new $(SRC_COPY)/settings/$(1); then rm $(SRC_COPY)/settings/$(1).new; \
+	else mv $(SRC_COPY)/settings/$(1).new $(SRC_COPY)/settings/$(1); fi)
+src_copy = $(addprefix $(SRC_COPY)/,$(1))
+
 # Synthesis of one level: make LEVEL's netlist from RTL_LEVEL and SDC_LEVEL
+$(call write_setting,synth,$(SS_LIBS) $(DONT_USE) $(NUM_CORES))
 .SECONDEXPANSION:
-$(BUILD_DIR)/%/synth/netlist.v: $$(RTL_$$*) $$(SDC_$$*) tools/synth.tcl tools/common.mk
+$(BUILD_DIR)/%/synth/netlist.v: $$(call src_copy,$$(RTL_$$*) $$(SDC_$$*)) $(SRC_COPY)/tools/synth.tcl \
+		$(SRC_COPY)/settings/synth
 	@test -n "$(strip $(RTL_$*))" || { echo "synthesis: no RTL files for $*"; exit 1; }
 	@mkdir -p $(@D)
 	@echo "synthesis: $* from $(words $(RTL_$*)) files, log in $(@D)/synth.log"

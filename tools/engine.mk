@@ -19,25 +19,27 @@ ENGINE_LOGS := $(ENGINE_WORK)/logs/asap7/tf_engine/base
 # The netlist and constraints are handed over as the flow's synthesis results, and -o keeps the flow
 # from synthesizing again.
 ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/tf_engine/config.mk) WORK_HOME=$(ENGINE_WORK) \
+	DESIGN_CONFIG=$(abspath $(SRC_COPY)/flow/tf_engine/config.mk) WORK_HOME=$(ENGINE_WORK) \
 	OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(ENGINE_NETLIST)) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" SKIP_REPORT_METRICS=1 \
 	-o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
 
 # Hand the netlist to the flow
 # A new netlist removes the flow's first database, so every later stage is made again.
-$(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(SDC_tf_engine)
+$(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(call src_copy,$(SDC_tf_engine))
 	@mkdir -p $(@D) $(ENGINE_LOGS) $(ENGINE_REPORTS)
 	cp $(ENGINE_NETLIST) $@
 	cp $(SDC_tf_engine) $(ENGINE_RESULTS)/1_2_yosys.sdc
 	rm -f $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/1_synth.sdc
 
 # Restart the flow from the first stage whose settings or hooks changed
-# Removing that stage's database makes the flow build it and every later stage again.
+# Removing that stage's database makes the flow build it and every later stage again. The hooks are
+# the content copies, so only a change of content counts.
+$(call write_setting,engine_flow,$(FLOW_DONT_USE) $(NUM_CORES))
 ENGINE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 3_5_place_dp 4_1_cts 5_1_grt \
 	5_3_fillcell
 ENGINE_HOOKS_2_1_floorplan := flow/tf_engine/config.mk flow/common/scan_swap.tcl flow/tf_engine/pins.tcl \
-	flow/tf_engine/pin_order.txt
+	flow/tf_engine/pin_order.txt constraints/tf_engine.sdc
 ENGINE_HOOKS_2_2_floorplan_macro := flow/tf_engine/macro_place.tcl
 ENGINE_HOOKS_2_4_floorplan_pdn := flow/tf_engine/pdn.tcl flow/tf_engine/check_grid.tcl
 ENGINE_HOOKS_3_3_place_gp := flow/tf_engine/post_global_place.tcl flow/tf_engine/scan_stitch.tcl \
@@ -47,7 +49,8 @@ ENGINE_HOOKS_4_1_cts := flow/tf_engine/pre_cts.tcl flow/tf_engine/post_cts.tcl
 ENGINE_HOOKS_5_1_grt := flow/tf_engine/post_global_route.tcl
 ENGINE_HOOKS_5_3_fillcell := flow/tf_engine/pre_fill.tcl flow/tf_engine/post_fill.tcl
 engine_restart = if [ -f $(ENGINE_RESULTS)/$(1).odb ] && \
-	[ -n "$$(find $(ENGINE_HOOKS_$(1)) -newer $(ENGINE_RESULTS)/$(1).odb)" ]; then \
+	[ -n "$$(find $(call src_copy,$(ENGINE_HOOKS_$(1))) $(if $(filter 2_1_floorplan,$(1)),$(SRC_COPY)/settings/engine_flow) \
+	  -newer $(ENGINE_RESULTS)/$(1).odb)" ]; then \
 	echo "flow: restart from $(1)"; rm -f $(ENGINE_RESULTS)/$(1).odb; fi
 
 .PHONY: engine-restart engine-synth engine-floorplan engine-place engine-grt engine-cts engine-route engine-gds
@@ -87,7 +90,7 @@ ENGINE_VIEWS_DIR := $(ENGINE_RESULTS)
 ENGINE_VIEW_STEPS := func shift slow typical fast
 ENGINE_VIEW_FILES := $(addprefix $(ENGINE_VIEWS_DIR)/,tf_engine.lef tf_engine.v tf_engine.func.sdc tf_engine.shift.sdc \
 	$(foreach corner,slow typical fast,tf_engine_$(corner).lib tf_engine_$(corner).spef))
-$(ENGINE_VIEW_FILES) &: $(ENGINE_RESULTS)/6_final.odb flow/tf_engine/write_views.tcl $(SDC_tf_engine)
+$(ENGINE_VIEW_FILES) &: $(ENGINE_RESULTS)/6_final.odb $(call src_copy,flow/tf_engine/write_views.tcl $(SDC_tf_engine))
 	@for step in $(ENGINE_VIEW_STEPS); do \
 	  $(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/write_views.tcl) VIEW_STEP=$$step \
 	    VIEWS_DIR=$(ENGINE_VIEWS_DIR) RUN_LOG_NAME_STEM=views_$$step > /dev/null 2>&1 || \
@@ -98,7 +101,7 @@ $(ENGINE_VIEW_FILES) &: $(ENGINE_RESULTS)/6_final.odb flow/tf_engine/write_views
 # Write the spine-facing pin order from the routed pins
 # The committed file is checked against the planned order as it is written.
 ENGINE_PIN_ORDER := doc/tf_engine_pin_order.txt
-$(ENGINE_PIN_ORDER): $(ENGINE_RESULTS)/6_final.def scripts/placed_pin_order.tcl flow/tf_engine/pin_order.txt
+$(ENGINE_PIN_ORDER): $(ENGINE_RESULTS)/6_final.def $(call src_copy,flow/tf_engine/pin_order.txt)
 	tclsh scripts/placed_pin_order.tcl $< flow/tf_engine/pin_order.txt $@
 
 .PHONY: engine-views

@@ -27,7 +27,7 @@ TOP_LOGS := $(TOP_WORK)/logs/asap7/tf_top/base
 # The netlist and constraints are handed over as the flow's synthesis results, and -o keeps the flow
 # from synthesizing again.
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/tf_top/config.mk) WORK_HOME=$(TOP_WORK) \
+	DESIGN_CONFIG=$(abspath $(SRC_COPY)/flow/tf_top/config.mk) WORK_HOME=$(TOP_WORK) \
 	OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1 \
 	ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) ENGINE_LIB_FAST=$(ENGINE_LIB_FAST) \
@@ -38,18 +38,20 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(TOP_NETLIST): $(ENGINE_LIB_SLOW) $(ENGINE_LEF)
 
 # Hand the netlist to the flow
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(SDC_tf_top)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(call src_copy,$(SDC_tf_top))
 	@mkdir -p $(@D) $(TOP_LOGS) $(TOP_REPORTS)
 	cp $(TOP_NETLIST) $@
 	cp $(SDC_tf_top) $(TOP_RESULTS)/1_2_yosys.sdc
 	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
 
 # Restart the flow from the first stage whose settings or hooks changed
-# Removing that stage's database makes the flow build it and every later stage again.
+# Removing that stage's database makes the flow build it and every later stage again. The hooks are
+# the content copies, so only a change of content counts.
+$(call write_setting,top_flow,$(DONT_USE) $(NUM_CORES))
 TOP_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp \
 	3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell
 TOP_HOOKS_2_1_floorplan := flow/tf_top/config.mk flow/tf_top/outline.tcl flow/tf_top/floorplan.tcl \
-	flow/common/scan_swap.tcl
+	flow/common/scan_swap.tcl constraints/tf_top.func.sdc
 TOP_HOOKS_2_2_floorplan_macro := flow/tf_top/macro_place.tcl
 TOP_HOOKS_2_3_floorplan_tapcell := flow/tf_top/tapcell.tcl
 TOP_HOOKS_2_4_floorplan_pdn := flow/tf_top/pdn.tcl flow/tf_top/bumps.tcl
@@ -61,7 +63,8 @@ TOP_HOOKS_5_1_grt := flow/tf_top/spine_report.tcl
 TOP_HOOKS_5_2_route := $(wildcard flow/tf_top/pre_detail_route.tcl flow/tf_top/post_detail_route.tcl)
 TOP_HOOKS_5_3_fillcell := $(wildcard flow/tf_top/pre_fill.tcl flow/tf_top/post_fill.tcl)
 top_restart = if [ -f $(TOP_RESULTS)/$(1).odb ] && [ -n "$(strip $(TOP_HOOKS_$(1)))" ] && \
-	[ -n "$$(find $(TOP_HOOKS_$(1)) -newer $(TOP_RESULTS)/$(1).odb)" ]; then \
+	[ -n "$$(find $(call src_copy,$(TOP_HOOKS_$(1))) $(if $(filter 2_1_floorplan,$(1)),$(SRC_COPY)/settings/top_flow) \
+	  -newer $(TOP_RESULTS)/$(1).odb)" ]; then \
 	echo "flow: restart from $(1)"; rm -f $(TOP_RESULTS)/$(1).odb; fi
 
 .PHONY: top-restart top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-check top-flat top-bumps
