@@ -58,19 +58,26 @@ slvt-design:
 	scripts/slvt_share $(TOP_RESULTS)/6_final.def "$(ENGINE_RESULTS)/6_final.def*8"
 
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own scripts
-# Each sign-off run may end OPEN while misses stand in signoff/pending; FAIL stops here.
-.PHONY: signoff
+# Each sign-off run may end OPEN while misses stand in signoff/pending; FAIL stops here. Each step
+# prints its wall time.
+SIGNOFF_STEPS := engine-gds engine-views top-gds signoff-engine signoff-top top-flat scan-flush-final \
+	top-reset-x slvt-design engine-check top-check
+.PHONY: signoff signoff-engine signoff-top scan-flush-final
 signoff:
-	$(MAKE) --no-print-directory engine-gds
-	$(MAKE) --no-print-directory engine-views
-	$(MAKE) --no-print-directory top-gds
-	signoff run signoff/tf_engine.toml -j $(CI_CORES)
-	signoff run signoff/tf_top.toml -j $(CI_CORES)
-	$(MAKE) --no-print-directory top-flat
+	@start=$$(date +%s); for step in $(SIGNOFF_STEPS); do \
+	  begin=$$(date +%s); echo "signoff-step: $$step started $$(date -u +%H:%M:%S)"; \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff-step: $$step FAILED after $$(( $$(date +%s) - begin )) s"; exit 1; }; \
+	  echo "signoff-step: $$step done in $$(( $$(date +%s) - begin )) s"; \
+	done; echo "signoff-step: all steps done in $$(( $$(date +%s) - start )) s"
+
+signoff-engine:
+	signoff run signoff/tf_engine.toml -j $(CI_CORES) $(SIGNOFF_ARGS)
+
+signoff-top:
+	signoff run signoff/tf_top.toml -j $(CI_CORES) $(SIGNOFF_ARGS)
+
+scan-flush-final:
 	$(MAKE) --no-print-directory SCAN_STAGE=6_final scan-flush
-	$(MAKE) --no-print-directory top-reset-x
-	$(MAKE) --no-print-directory slvt-design
-	$(MAKE) --no-print-directory engine-check top-check
 
 # Layout pictures of both levels for the README and the run records
 .PHONY: pictures
