@@ -211,7 +211,27 @@ Link formats
 
 A combination with every layer present is fitted in full, one with exactly one layer missing gets a
 guessed fit, and one with two or more missing is dropped and counted in REJECT_COUNT. A fit that
-fails the chi² cut sends nothing.
+fails the chi² cut sends nothing and is counted nowhere. The ECO build, which carries the late
+change, cuts guessed fits at half the programmed value. The table gives the cut of each build, with
+chi2 the 10-bit saturated value of trk_data[11:2] and CHI2_CUT the value captured when the fit
+started.
+
+.. list-table:: Chi² cut
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - fit (trk_data[0])
+     - frozen build sends a track when
+     - ECO build sends a track when
+   * - all layers (0)
+     - chi2 <= CHI2_CUT
+     - chi2 <= CHI2_CUT
+   * - guessed (1)
+     - chi2 <= CHI2_CUT
+     - chi2 <= CHI2_CUT >> 1, an integer shift, so cut 7 passes chi2 up to 3, cuts 0 and 1 pass
+       only 0, and cut 1023 passes up to 511 and never a saturated chi2 of 1023
+
+An all-layer fit with a saturated chi2 of 1023 is sent at a cut of 1023 in both builds.
 
 
 Valid/ready links
@@ -518,7 +538,9 @@ Where requests meet
        after the write's acknowledge uses the new constants, and an earlier one may use either.
    * - CHI2_CUT write and traffic
      - As for a constant write, with the cut captured when each fit starts. A read of CHI2_CUT
-       returns the new value once the write has completed.
+       returns the new value once the write has completed. In the ECO build a guessed fit forms its
+       halved limit from the same captured cut, so a guessed fit in flight at the write is judged
+       wholly with the old cut or wholly with the new.
    * - BIN_SHIFT write and traffic
      - The value reaches the filter two cycles after the register is written. Every track whose
        combination is transferred after the write's acknowledge is judged with the new value, and

@@ -118,7 +118,8 @@ the arithmetic shift (floor) and ``saturate16`` a clamp to -32768 and 32767::
    chi2_full = sum over k of chi_k * chi_k
    chi2      = min(1023, chi2_full >> 8)
 
-A fit passes when chi2 <= CHI2_CUT. The default cut of 1023 passes every fit.
+A fit passes when chi2 <= CHI2_CUT. The default cut of 1023 passes every fit. In the ECO build a
+guessed fit must also meet half the cut, as given under Late change.
 
 With layer L missing, the six constraint rows are first accumulated over the coordinates present and
 scaled, t_k = scale(acc_constraint_k). Each missing coordinate r (r = 0 and 1 for a pixel layer, 0
@@ -344,8 +345,8 @@ previous one, so it returns one result every ceil(121 / 9) = 14 cycles, whatever
 bench run timing). Eight engines therefore take 8 / 14 = 0.571 combination a cycle. The top does not
 limit this rate, because the hit input, the dispatcher, the merge, the filter and the track output
 each take one item a cycle, and the dispatcher serves another engine in every cycle. Bench run
-workload measured 571.4 combinations per 1,000 cycles with trk_ready high, against the required one
-combination every two cycles.
+workload measured 571.4 combinations per 1,000 cycles with trk_ready high, against the
+specification's minimum of 560, which follows the nine lanes.
 
 
 Duplicate filter
@@ -748,10 +749,103 @@ SRAM has a typical view only, so its share of power and drop rests on the 2.5 mW
 specification assigns it.
 
 
+Targets
+-------
+
+The limits stand in signoff/tf_engine.limits.toml and signoff/tf_top.limits.toml, with the bump
+feed points in signoff/tf_top.power.toml. The ECO build is judged against the same files. Clocks,
+uncertainty and port budgets are given above, under Clocks, modes and scan and under Port timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - tf_engine
+     - tf_top
+   * - cells, synthesized (twice the planned size)
+     - at most 48,000
+     - at most 32,000
+   * - static IR drop, share of the supply
+     - at most 0.5%
+     - at most 2.5%
+   * - signal routing layers
+     - M1 to M6
+     - M1 to M7
+   * - die area
+     - at most 18,900 um² (the 137.43 um square die)
+     - at most 181,200 um² (294.894 x 614.25 um)
+   * - combinations per 1,000 cycles, bench run workload
+     -
+     - at least 560
+   * - latency, all-layer fit, bench run latency
+     -
+     - at most 40 cycles
+   * - latency, guessed fit, bench run latency
+     -
+     - at most 60 cycles
+   * - SLVT cells, whole design
+     - at most 28% of cells, counted over the top and eight engines
+     -
+
+
 Late change
 -----------
 
-After the design is frozen, a guessed fit must also pass a chi² cut at half the programmed value,
-chi2 <= CHI2_CUT >> 1. This goes in as an ECO on the frozen engine, the same in all eight
-placements, with the outline and every pin kept, using the spare cells placed for it. It is not part
-of the frozen RTL.
+After the design was frozen, a guessed fit must also pass a chi² cut at half the programmed value.
+The change is an ECO on the frozen engine, the same in all eight placements, with the outline and
+every pin kept, using the spare cells placed for it. The frozen RTL, model and testbench stay as
+they are. The ECO build is made from a copy of them with the patches in eco/ applied
+(``make eco-src``), and everything else about the two builds is the same.
+
+.. list-table:: When a fit sends a track
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - fit
+     - frozen build
+     - ECO build
+   * - all layers present
+     - chi2 <= CHI2_CUT
+     - chi2 <= CHI2_CUT
+   * - one layer missing (guessed)
+     - chi2 <= CHI2_CUT
+     - chi2 <= CHI2_CUT and chi2 <= CHI2_CUT >> 1
+
+Because CHI2_CUT >> 1 never exceeds CHI2_CUT, a guessed fit in the ECO build passes exactly when
+chi2 <= floor(CHI2_CUT / 2). Both comparisons use the 10-bit saturated chi2, the value that the
+track carries, so a fit whose chi2_full >> 8 exceeds 1023 is judged as 1023. The shift is an integer
+shift of the 10-bit cut, so an odd cut rounds down.
+
+.. list-table:: Passing chi2 in the ECO build
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - CHI2_CUT
+     - all-layer fit passes at chi2
+     - guessed fit passes at chi2
+   * - 0
+     - 0
+     - 0
+   * - 1
+     - 0 to 1
+     - 0
+   * - 2c (even)
+     - 0 to 2c
+     - 0 to c
+   * - 2c + 1 (odd, such as 7)
+     - 0 to 2c + 1 (0 to 7)
+     - 0 to c (0 to 3)
+   * - 1023 (default)
+     - 0 to 1023, a saturated chi2 included
+     - 0 to 511, so a saturated chi2 never passes
+
+Each fit is judged with the cut captured when the fit starts, which is held in the fit's context
+entry beside its guessed flag, and the halved limit is formed from that captured cut. A CHI2_CUT
+write made while guessed fits are in flight therefore leaves their verdicts alone, for both
+comparisons, and applies from the next fit started after the write has reached the engine, as for
+any ordered write (Ordered accesses). A fit that fails sends nothing and is counted in no register,
+as in the frozen build. A track's fields, the fit schedule, latency and throughput are unchanged.
+
+In the RTL the change is one statement in the verdict register of ``tf_chi2_unit``, which compares
+the saturated chi2 with the cut and, for a guessed fit, with the cut shifted right by one.
