@@ -78,8 +78,8 @@ Checks
 ``make ci-engine`` (1 min 40 s): constraints in both modes with every endpoint constrained and no
 name that matches nothing, four legal SRAMs with their pins on tracks, legal placement, every supply
 pin on its net and both supplies connected; the placed netlist after scan proved equal to the RTL
-(eqcheck, mode replace, scan_en held at 0, scan outputs left out); SLVT 10.2% of the placed cells;
-floorplan check: outline, layers, utilization (placed 56.8%, start 54.0%), square core, SRAM block,
+by the equivalence checker (scan_en held at 0, scan outputs left out); SLVT 10.2% of the placed
+cells; floorplan check: outline, layers, utilization (placed 56.8%, start 54.0%), square core, SRAM block,
 keep-outs, 291 pins in order on the east edge, four scan chains of 1,018 and 1,019 flops.
 
 ``signoff run --early`` on the placed DEF, with a scratch configuration that adds the two modes, the

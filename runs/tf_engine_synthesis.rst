@@ -18,7 +18,7 @@ LANES  cells   no buffers  flops  area (um2)  worst (ps)  SLVT
 =====  ======  ========  =====  ==========  ==========  =====
 
 Each lane adds about 1,750 cells and 250 um2. Nine lanes come nearest the planned 24,000 cells.
-Synthesis's own estimate of the layout (FLOW-040) met the 888.9 ps clock with 0 to 3 ps to spare
+Synthesis's own estimate of the layout met the 888.9 ps clock with 0 to 3 ps to spare
 at every count. At 8 lanes the netlist holds 3,871 flops, 56 clock gates (ICGx1), 2,133 full
 adders and 4 SRAMs; the four largest kinds are DFFHQN (3,871), INV (3,691), FA (2,133) and AO32
 (1,921).
