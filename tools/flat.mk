@@ -1,0 +1,36 @@
+# Reset paths in the flat timing
+
+FLAT_RESET_BUILD := $(BUILD_DIR)/flat_reset
+FLAT_THREADS ?= 2
+
+# Run the flat timing once: mode, corner, report stem, further variables
+# The files and Liberty sets are those of top-flat; the report is STEM.txt and the log STEM.log.
+flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/tf_top.$(1).sdc FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$(FLAT_SPEF_$(2)).spef \
+	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE)/layout/final.v \
+	FLAT_ENGINE_SPEF=$(FLAT_ENGINE)/parasitics/$(FLAT_SPEF_$(2)).spef FLAT_REPORT=$(3).txt $(4) \
+	$(LAYPNR) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(3).log 2>&1
+
+# Time one mode at each corner; make -j2 runs them side by side
+FLAT_RESET_MODE ?= func
+FLAT_RESET_CORNERS := slow fast
+.PHONY: flat-reset $(addprefix flat-reset-,$(FLAT_RESET_CORNERS)) flat-reset-fault
+flat-reset: $(addprefix flat-reset-,$(FLAT_RESET_CORNERS))
+
+$(addprefix flat-reset-,$(FLAT_RESET_CORNERS)): flat-reset-%:
+	@mkdir -p $(FLAT_RESET_BUILD)
+	@echo "flat-reset: $(FLAT_RESET_MODE), $*, log in $(FLAT_RESET_BUILD)/$(FLAT_RESET_MODE).$*.log"
+	@status=0; $(call flat_run,$(FLAT_RESET_MODE),$*,$(FLAT_RESET_BUILD)/$(FLAT_RESET_MODE).$*) || status=1; \
+	  grep "^flat_timing:" $(FLAT_RESET_BUILD)/$(FLAT_RESET_MODE).$*.log; \
+	  sed -n '/^# Reset pins/,$$p' $(FLAT_RESET_BUILD)/$(FLAT_RESET_MODE).$*.txt; exit $$status
+
+# Show that the reset check fails on a bound that the layout cannot meet
+flat-reset-fault:
+	@mkdir -p $(FLAT_RESET_BUILD)
+	@echo "flat-reset-fault: func, slow, bounds from tests/cases/flat_reset_tight.sdc"
+	@if $(call flat_run,func,slow,$(FLAT_RESET_BUILD)/fault,FLAT_RESET_SDC=tests/cases/flat_reset_tight.sdc); then \
+	  echo "flat-reset-fault: the check passed the tight bound"; exit 1; fi
+	@grep "^flat_timing:" $(FLAT_RESET_BUILD)/fault.log
+	@grep -E "^rst_n +hit_ready .* MISS " $(FLAT_RESET_BUILD)/fault.txt || \
+	  { echo "flat-reset-fault: no miss reported from rst_n to hit_ready"; exit 1; }
+	@echo "flat-reset-fault: the check failed on the tight bound, as it must"
