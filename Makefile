@@ -86,3 +86,5 @@ pictures:
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 	PICTURE_RESOLUTION=0.5 PICTURE_LEFS=$(ENGINE_LEF) PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
 	  PICTURE_PNG=$(abspath runs/tf_top_layout.png) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
+
+include eco/eco.mk
