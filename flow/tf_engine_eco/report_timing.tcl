@@ -47,6 +47,15 @@ foreach delay {max min} {
         [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]]]
 }
 
+# Write every endpoint's slack for the comparison of the two databases
+set endpoints [open $::env(TIMING_ENDPOINTS) w]
+foreach delay {max min} {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+        puts $endpoints [format "%s %s %.2f" $delay [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
+    }
+}
+close $endpoints
+
 # Write the reports
 set report $::env(TIMING_REPORT)
 report_checks -to $verdict -path_delay max -fields {fanout cap slew} -digits 1 > $report
