@@ -103,23 +103,22 @@ $(ECO_VIEW_FILES) &: $(ECO_RESULTS)/6_final.odb flow/tf_engine/write_views.tcl $
 eco-engine-views: $(ECO_VIEW_FILES)
 
 # Time the frozen and the ECO engine at the slow and fast corners in both modes
-# Each database, corner and mode is timed in a session of its own with the frozen constraints. The
-# ECO fails on a negative setup slack anywhere, a negative hold slack between registers, or a
-# negative slack at the verdict register.
+# Each database, corner and mode is timed in a session of its own with the frozen constraints, and
+# every endpoint's slack is compared between the two.
 ECO_TIMING_RUNS = frozen:$(ECO_FROZEN_DB) eco:$(ECO_RESULTS)/6_final.odb
+ECO_TIMING_CASES := slow_func slow_shift fast_func fast_shift
 .PHONY: eco-engine-timing
 eco-engine-timing: $(ECO_RESULTS)/6_final.odb
-	@for run in $(ECO_TIMING_RUNS); do for corner in slow fast; do for mode in func shift; do \
-	  label=$${run%%:*}; stem=timing_$${label}_$${corner}_$$mode; \
+	@for run in $(ECO_TIMING_RUNS); do for case in $(ECO_TIMING_CASES); do \
+	  label=$${run%%:*}; stem=timing_$${label}_$$case; \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine_eco/report_timing.tcl) TIMING_DB=$${run#*:} \
-	    TIMING_CORNER=$$corner TIMING_MODE=$$mode TIMING_LABEL=$$label \
-	    TIMING_REPORT=$(ECO_REPORTS)/$$stem.txt RUN_LOG_NAME_STEM=$$stem > /dev/null 2>&1 || \
-	    { tail -5 $(ECO_LOGS)/$$stem.log; exit 1; }; \
+	    TIMING_CORNER=$${case%_*} TIMING_MODE=$${case#*_} TIMING_LABEL=$$label \
+	    TIMING_REPORT=$(ECO_REPORTS)/$$stem.txt TIMING_ENDPOINTS=$(ECO_REPORTS)/endpoints_$${label}_$$case.txt \
+	    RUN_LOG_NAME_STEM=$$stem > /dev/null 2>&1 || { tail -5 $(ECO_LOGS)/$$stem.log; exit 1; }; \
 	  grep "^eco_timing:" $(ECO_LOGS)/$$stem.log | grep -v "written to"; \
-	done; done; done
-	@! grep -h "^eco_timing: eco .*\(setup\|registers hold\|verdict [a-z]* slack\) -[0-9]" $(ECO_LOGS)/timing_eco_*.log || \
-	  { echo "eco_timing: FAIL, a slack above is negative"; exit 1; }
-	@echo "eco_timing: every setup slack, hold slack between registers and verdict slack of the ECO is positive"
+	done; done
+	tclsh flow/tf_engine_eco/compare_timing.tcl $(foreach case,$(ECO_TIMING_CASES),\
+	  $(ECO_REPORTS)/endpoints_frozen_$(case).txt $(ECO_REPORTS)/endpoints_eco_$(case).txt)
 
 # Prove the ECO engine equal to the patched RTL's synthesized netlist
 # Both netlists lose their scan outputs, which synthesis ties low and the layout drives from the
