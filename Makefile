@@ -70,11 +70,27 @@ signoff:
 	  echo "signoff-step: $$step done in $$(( $$(date +%s) - begin )) s"; \
 	done; echo "signoff-step: all steps done in $$(( $$(date +%s) - start )) s"
 
+# Run one configuration, unless its last run passed on inputs of the same content
+# The report lists every input that the run read; the configurations, benches and the engine's own
+# report for the top's levels check are compared through a stamp beside it.
+SIGNOFF_STAMPS := $(BUILD_DIR)/signoff_stamps
+SIGNOFF_EXTRA = signoff/$(1).toml $(wildcard tb/*.sv tb/models/*.v) $(SIGNOFF_EXTRA_$(1))
+SIGNOFF_EXTRA_tf_engine = signoff/tf_engine.limits.toml
+SIGNOFF_EXTRA_tf_top = signoff/tf_top.limits.toml signoff/tf_top.power.toml $(BUILD_DIR)/signoff/tf_engine/report.json
+signoff_level = mkdir -p $(SIGNOFF_STAMPS); \
+	if scripts/signoff_current check $(BUILD_DIR)/signoff/$(1)/report.json $(SIGNOFF_STAMPS)/$(1) $(call SIGNOFF_EXTRA,$(1)); then \
+	  echo "signoff: $(1) not run again"; \
+	else \
+	  rm -f $(SIGNOFF_STAMPS)/$(1); \
+	  signoff run signoff/$(1).toml -j $(CI_CORES) $(SIGNOFF_ARGS) && \
+	  scripts/signoff_current write - $(SIGNOFF_STAMPS)/$(1) $(call SIGNOFF_EXTRA,$(1)); \
+	fi
+
 signoff-engine:
-	signoff run signoff/tf_engine.toml -j $(CI_CORES) $(SIGNOFF_ARGS)
+	@$(call signoff_level,tf_engine)
 
 signoff-top:
-	signoff run signoff/tf_top.toml -j $(CI_CORES) $(SIGNOFF_ARGS)
+	@$(call signoff_level,tf_top)
 
 scan-flush-final:
 	$(MAKE) --no-print-directory SCAN_STAGE=6_final scan-flush
