@@ -120,6 +120,15 @@ eco-engine-timing: $(ECO_RESULTS)/6_final.odb
 	tclsh flow/tf_engine_eco/compare_timing.tcl $(foreach case,$(ECO_TIMING_CASES),\
 	  $(ECO_REPORTS)/endpoints_frozen_$(case).txt $(ECO_REPORTS)/endpoints_eco_$(case).txt)
 
+# Show that the comparison fails on a bad input: the frozen engine at the fast corner against the
+# changed one at the slow corner, whose hold slacks lie below the fast corner's worst
+.PHONY: eco-engine-timing-bad
+eco-engine-timing-bad:
+	@if tclsh flow/tf_engine_eco/compare_timing.tcl $(ECO_REPORTS)/endpoints_frozen_fast_func.txt \
+	    $(ECO_REPORTS)/endpoints_eco_slow_func.txt | tail -3; then \
+	  echo "eco_timing: the comparison passed a mismatched pair of corners"; exit 1; \
+	else echo "eco_timing: the comparison fails on a mismatched pair of corners, as it must"; fi
+
 # Prove the ECO engine equal to the patched RTL's synthesized netlist
 # Both netlists lose their scan outputs, which synthesis ties low and the layout drives from the
 # chains, and scan is held off by scan_en. The check runs in the build folder's real path, with its
