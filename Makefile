@@ -20,37 +20,88 @@ help:
 # placement with its checks and equivalence, the constraints of both levels before routing, and the
 # reset and scan simulations.
 CI_OUT := $(BUILD_DIR)/ci
-CI_LEVELS := tf_engine tf_top
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 .PHONY: ci ci-function ci-early ci-verif
-# The flow runs in a folder of its own, so that a local run leaves the signed-off layouts alone.
+
+# Folders
+# The engine's flow and the top's synthesis run in folders of their own, so that a local run leaves
+# the signed-off layouts alone. Steps that run side by side never share a build folder, because
+# every make call refreshes its folder's content copy.
 CI_WORK := $(BUILD_DIR)/ci_work
+CI_TOP := $(CI_OUT)/top
+CI_LOGS := $(CI_OUT)/logs
+CI_ENGINE_DEF = $(subst $(abspath $(BUILD_DIR)),$(abspath $(CI_WORK)),$(ENGINE_RESULTS))/3_place.def
+CI_TOP_NETLIST := $(CI_TOP)/tf_top/synth/netlist.v
+
+# Cores
+# The two function checks run side by side with half of the cores each. Every flow and synthesis
+# step takes one core, so that its results do not depend on the machine; these steps are short and
+# mostly run while the function checks compile their benches.
+CI_FUNCTION_JOBS ?= $(shell cores=$$(nproc); echo $$(( cores / 2 > 1 ? cores / 2 : 1 )))
+CI_FLOW_CORES ?= 1
+CI_ENGINE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(CI_WORK) NUM_CORES=$(CI_FLOW_CORES)
+CI_TOP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(CI_TOP) NUM_CORES=$(CI_FLOW_CORES)
+
+# Steps
+# The engine is judged early on its placed DEF, the top on a netlist synthesized with the engine
+# as a box.
+ci_function = signoff run signoff/$(1).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) \
+	--out $(CI_OUT)/function_$(1)
+CI_EARLY_ENGINE = signoff run signoff/tf_engine.toml --early $(CI_ENGINE_DEF) --out $(CI_OUT)/early_tf_engine
+CI_TOP_SYNTH = $(CI_TOP_MAKE) ENGINE_LIB_SLOW= ENGINE_LEF= MACRO_LIBS_tf_top= MACRO_LEFS_tf_top= $(CI_TOP_NETLIST)
+CI_EARLY_TOP = signoff run signoff/tf_top.toml --early $(CI_TOP_NETLIST) --out $(CI_OUT)/early_tf_top
+
+# Run one step with its output in a log of its own
+# Each step prints when it starts and its wall time when it ends. A failing step is listed in
+# failed.txt, and its log is printed once every stream has ended.
+CI_STEP = step() { \
+	  name=$$1; shift; log=$(CI_LOGS)/$$name.log; begin=$$(date +%s); \
+	  echo "ci-step: $$name started $$(date -u +%H:%M:%S)"; \
+	  if "$$@" > $$log 2>&1; then echo "ci-step: $$name done in $$(( $$(date +%s) - begin )) s"; \
+	  else echo "ci-step: $$name FAILED after $$(( $$(date +%s) - begin )) s"; \
+	    echo $$name >> $(CI_LOGS)/failed.txt; return 1; fi; }
+
+# Start four streams, then wait for each
+# The engine's stream runs the steps of engine-ci one by one, and judges the placed DEF's
+# constraints alongside its checks.
 ci:
-	$(MAKE) --no-print-directory ci-function
-	$(MAKE) --no-print-directory BUILD_DIR=$(CI_WORK) engine-ci
-	$(MAKE) --no-print-directory BUILD_DIR=$(CI_WORK) ci-early
-	$(MAKE) --no-print-directory BUILD_DIR=$(CI_WORK) ci-verif
-	@echo "ci: every check passed"
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); $(CI_STEP); start=$$(date +%s); \
+	echo "ci: $(CI_FUNCTION_JOBS) jobs for each function check, $(CI_FLOW_CORES) core for each flow step, logs in $(CI_LOGS)"; \
+	step function_tf_engine $(call ci_function,tf_engine) & pids=$$!; \
+	step function_tf_top $(call ci_function,tf_top) & pids="$$pids $$!"; \
+	{ step engine_synth $(CI_ENGINE_MAKE) engine-synth && \
+	  step engine_place $(CI_ENGINE_MAKE) engine-place $(CI_ENGINE_DEF) && \
+	  { step early_tf_engine $(CI_EARLY_ENGINE) & early=$$!; \
+	    step engine_layout_checks $(CI_ENGINE_MAKE) engine-layout-checks && \
+	    step engine_eqcheck $(CI_ENGINE_MAKE) engine-eqcheck && \
+	    step engine_check $(CI_ENGINE_MAKE) engine-check && \
+	    step engine_scan_flush $(CI_ENGINE_MAKE) engine-scan-flush; checks=$$?; \
+	    wait $$early && [ $$checks -eq 0 ]; }; } & pids="$$pids $$!"; \
+	{ step top_synth $(CI_TOP_SYNTH) && step early_tf_top $(CI_EARLY_TOP) && \
+	  step top_reset_x $(CI_TOP_MAKE) top-reset-x; } & pids="$$pids $$!"; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	echo "ci: total $$(( $$(date +%s) - start )) s"; \
+	for name in $$(cat $(CI_LOGS)/failed.txt 2> /dev/null); do \
+	  echo "ci: log of $$name"; cat $(CI_LOGS)/$$name.log; done; \
+	if [ $$failed -ne 0 ] || [ -s $(CI_LOGS)/failed.txt ]; then \
+	  echo "ci: FAIL, failed steps: $$(echo $$(cat $(CI_LOGS)/failed.txt 2> /dev/null))"; exit 1; fi; \
+	echo "ci: every check passed"
 
+# Groups of steps, one after the other, for a local run
 ci-function:
-	@for level in $(CI_LEVELS); do \
-	  echo "ci: $$level $(CI_FUNCTION_CHECKS)"; \
-	  signoff run signoff/$$level.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) \
-	    --out $(CI_OUT)/function_$$level || exit 1; \
-	done
+	$(call ci_function,tf_engine)
+	$(call ci_function,tf_top)
 
-# The engine is judged on its placed DEF, the top on a netlist synthesized with the engine as a box
-CI_TOP_EARLY := $(CI_OUT)/early
-ci-early: $(ENGINE_RESULTS)/3_place.def
-	signoff run signoff/tf_engine.toml --early $(ENGINE_RESULTS)/3_place.def --out $(CI_OUT)/early_tf_engine
-	$(MAKE) --no-print-directory BUILD_DIR=$(CI_TOP_EARLY) ENGINE_LIB_SLOW= ENGINE_LEF= \
-	  MACRO_LIBS_tf_top= MACRO_LEFS_tf_top= $(CI_TOP_EARLY)/tf_top/synth/netlist.v
-	signoff run signoff/tf_top.toml --early $(CI_TOP_EARLY)/tf_top/synth/netlist.v --out $(CI_OUT)/early_tf_top
+ci-early:
+	$(CI_ENGINE_MAKE) $(CI_ENGINE_DEF)
+	$(CI_EARLY_ENGINE)
+	$(CI_TOP_SYNTH)
+	$(CI_EARLY_TOP)
 
 ci-verif:
-	$(MAKE) --no-print-directory top-reset-x
-	$(MAKE) --no-print-directory engine-scan-flush
+	$(CI_TOP_MAKE) top-reset-x
+	$(CI_ENGINE_MAKE) engine-scan-flush
 
 # SLVT share over the whole design: the top's own cells and eight engines
 .PHONY: slvt-design
