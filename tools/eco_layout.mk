@@ -129,37 +129,46 @@ eco-engine-timing-bad:
 	  echo "eco_timing: the comparison passed a mismatched pair of corners"; exit 1; \
 	else echo "eco_timing: the comparison fails on a mismatched pair of corners, as it must"; fi
 
-# Prove the ECO engine equal to the patched RTL's synthesized netlist
-# Both netlists lose their scan outputs, which synthesis ties low and the layout drives from the
-# chains, and scan is held off by scan_en. The check runs in the build folder's real path, with its
-# inputs one folder below.
+# Prove the ECO engine equal to the patched RTL's netlist, then to the patched RTL itself
+# Both sides lose their scan outputs, which the RTL ties low and the layout drives from the chains,
+# and scan is held off by scan_en. The second proof uses the patched synthesis's stages as hints, as
+# the frozen engine's check does. The checks run in the build folder's real path, with their inputs
+# one folder below.
 ECO_EQ_NAME ?= eqcheck
 ECO_EQ = $(shell readlink -f $(BUILD_DIR))/eco_flow/$(ECO_EQ_NAME)
 ECO_EQ_WALL ?= 1800
 ECO_EQ_CANDIDATE ?= $(ECO_RESULTS)/6_final.odb
-.PHONY: eco-engine-eqcheck
-eco-engine-eqcheck: $(ECO_NETLIST) $(ECO_EQ_CANDIDATE)
-	rm -rf $(ECO_EQ)
-	mkdir -p $(ECO_EQ)/golden $(ECO_EQ)/net
-	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine_eco/golden_netlist.tcl) GOLDEN_IN=$(abspath $(ECO_NETLIST)) \
-	  GOLDEN_OUT=$(ECO_EQ)/golden/netlist.v RUN_LOG_NAME_STEM=eqcheck_golden > $(ECO_EQ)/golden.log 2>&1 || \
-	  { tail -5 $(ECO_EQ)/golden.log; exit 1; }
-	LAYOUT_DB=$(abspath $(ECO_EQ_CANDIDATE)) EQ_NETLIST=$(ECO_EQ)/net/netlist.v $(LAYPNR) -exit tools/eqcheck_netlist.tcl \
-	  > $(ECO_EQ)/netlist.log 2>&1 || { tail -5 $(ECO_EQ)/netlist.log; exit 1; }
-	{ echo "input_paths:"; \
-	  echo "  - ['golden/netlist.v']"; \
-	  echo "  - ['net/netlist.v']"; \
+eco_eq_job = { echo "input_paths:"; \
+	  echo "  - $(1)"; \
+	  echo "  - $(2)"; \
 	  echo "verilog_design1_top: 'tf_engine'"; \
 	  echo "verilog_design2_top: 'tf_engine'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(SRAM_LIB)))]"; \
 	  echo "mode: replace"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
+	  $(4) \
 	  echo "budget_wall_s: $(ECO_EQ_WALL)"; \
 	  echo "threads: $(ECO_CORES)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(ECO_EQ)/job.yaml
-	cd $(ECO_EQ) && $(EQCHECK) --config job.yaml
+	  echo "report_json: 'report_$(3).json'"; \
+	  echo "log_file: 'eqcheck_$(3).log'"; } > $(ECO_EQ)/job_$(3).yaml
+.PHONY: eco-engine-eqcheck
+eco-engine-eqcheck: $(ECO_NETLIST) $(ECO_EQ_CANDIDATE)
+	rm -rf $(ECO_EQ)
+	mkdir -p $(ECO_EQ)/golden $(ECO_EQ)/net $(ECO_EQ)/ref
+	LAYOUT_DB=$(abspath $(ECO_EQ_CANDIDATE)) EQ_NETLIST=$(ECO_EQ)/net/netlist.v $(LAYPNR) -exit tools/eqcheck_netlist.tcl \
+	  > $(ECO_EQ)/netlist.log 2>&1 || { tail -5 $(ECO_EQ)/netlist.log; exit 1; }
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine_eco/golden_netlist.tcl) GOLDEN_IN=$(abspath $(ECO_NETLIST)) \
+	  GOLDEN_OUT=$(ECO_EQ)/golden/netlist.v RUN_LOG_NAME_STEM=eqcheck_golden > $(ECO_EQ)/golden.log 2>&1 || \
+	  { tail -5 $(ECO_EQ)/golden.log; exit 1; }
+	$(call eco_eq_job,['golden/netlist.v'],['net/netlist.v'],netlist,)
+	cd $(ECO_EQ) && $(EQCHECK) --config job_netlist.yaml
+	$(GATESYN) ref --top tf_engine --lib "$(SS_LIBS) $(SRAM_LIB)" --remove-port scan_out \
+	  --findings $(ECO_EQ)/ref/findings.txt -o $(ECO_EQ)/ref/ref.v $(ECO_RTL) 2> $(ECO_EQ)/ref.log
+	cp -r $(ECO_SYNTH)/stages $(ECO_EQ)/stages
+	$(call eco_eq_job,['ref/ref.v'$(comma) 'ref/ref.v.boxes'],['net/netlist.v'$(comma) 'ref/ref.v.boxes'],rtl,\
+	  echo "golden_x: free"; echo "coarse_cells: true"; echo "hints: ['stages']";)
+	cd $(ECO_EQ) && $(EQCHECK) --config job_rtl.yaml
 
 # Show that the check fails on the frozen engine, which lacks the change
 # Only a proven difference counts; no answer or a refused input fails this target too.
@@ -167,7 +176,7 @@ eco-engine-eqcheck: $(ECO_NETLIST) $(ECO_EQ_CANDIDATE)
 eco-engine-eqcheck-frozen:
 	@$(MAKE) --no-print-directory ECO_EQ_CANDIDATE=$(ECO_FROZEN_DB) ECO_EQ_NAME=eqcheck_frozen eco-engine-eqcheck \
 	  > $(ECO_BUILD)/eqcheck_frozen.log 2>&1; status=$$?; \
-	grep "Found difference\|Verdict" $(ECO_BUILD)/eqcheck_frozen/eqcheck.log; \
-	if [ $$status -ne 0 ] && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(ECO_BUILD)/eqcheck_frozen/eqcheck.log; then \
+	grep "Found difference\|Verdict" $(ECO_BUILD)/eqcheck_frozen/eqcheck_netlist.log; \
+	if [ $$status -ne 0 ] && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(ECO_BUILD)/eqcheck_frozen/eqcheck_netlist.log; then \
 	  echo "eco: the frozen engine differs from the patched RTL's netlist, as it must"; \
 	else echo "eco: the check did not prove the frozen engine different"; exit 1; fi
