@@ -113,9 +113,10 @@ Equivalence
 -----------
 
 The patched RTL from ``make eco-src`` was synthesized with the frozen engine's script and
-constraints. The equivalence checker proved the changed layout's netlist equal to that netlist,
-with scan held off and the scan outputs taken off both sides (``make eco-engine-eqcheck``, 18 s).
-The same check on the frozen engine finds the difference at ``res_valid``
+constraints. The equivalence checker proved the changed layout's netlist equal to that netlist, and
+then to the patched RTL itself with the synthesis stages as hints, in both cases with scan held off
+and the scan outputs taken off both sides (``make eco-engine-eqcheck``, 29 s for both, at commit
+41bed51). The same check on the frozen engine finds the difference at ``res_valid``
 (``make eco-engine-eqcheck-frozen``)::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free ...
@@ -142,7 +143,7 @@ of it, the change with incremental routing     8 s
 of it, fill, final database and GDS            21 s
 ``eco-engine-views``                           37 s
 ``eco-engine-timing``, both databases          44 s
-``eco-engine-eqcheck``                         18 s
+``eco-engine-eqcheck`` (netlist only)          18 s
 =============================================  ========
 
 The rest of ``eco-engine`` is the synthesis of the patched RTL. All steps ran with 8 threads.
