@@ -1,0 +1,171 @@
+# Hand-off: the top's views and the folder for chip integration
+
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_WORK := $(BUILD_DIR)/handoff_work
+
+# Top views
+# The top's database and the engine views of its build are parameters, so that the same rule writes
+# the ECO top's views from the same database with the ECO engine's Liberty. top.mk is read after this
+# file, so these defaults stay lazy.
+TOP_VIEWS_DB ?= $(TOP_RESULTS)/6_final.odb
+TOP_VIEWS_DIR ?= $(TOP_RESULTS)
+TOP_VIEW_STEPS := func shift slow typical fast
+TOP_VIEW_NAMES := tf_top.lef tf_top.v tf_top.func.sdc tf_top.shift.sdc \
+	$(foreach corner,slow typical fast,tf_top_$(corner).lib tf_top_$(corner).spef)
+top_view_files = $(addprefix $(1)/,$(TOP_VIEW_NAMES))
+top_views_work = $(abspath $(HANDOFF_WORK)/top_views/$(notdir $(1)))
+
+# Run a script in the layout flow's setting, with logs under the hand-off's work folder
+TOP_VIEWS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(SRC_COPY)/flow/tf_top/config.mk) WORK_HOME=$(call top_views_work,$(1)) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) SKIP_REPORT_METRICS=1 \
+	ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) ENGINE_LIB_FAST=$(ENGINE_LIB_FAST) \
+	ENGINE_GDS=$(ENGINE_GDS)
+
+# Write the views of the routed top into its results folder
+# Each corner's Liberty model and parasitics come from a session of their own, and each mode's
+# constraints from a slow-corner session. The rule is a pattern because top.mk is read later; a
+# folder other than TOP_VIEWS_DIR gets a prerequisite that cannot exist, so the rule never claims
+# another file of the same name (such as the content copy of the constraints).
+$(foreach name,$(TOP_VIEW_NAMES),%/$(name)): \
+		$$(if $$(filter $$(abspath $$*),$$(abspath $$(TOP_VIEWS_DIR))),,$$*/not-the-top-views-folder) \
+		$$(TOP_VIEWS_DB) \
+		$$(addprefix $$(ENGINE_VIEWS)/,tf_engine_slow.lib tf_engine_typical.lib tf_engine_fast.lib) \
+		$$(call src_copy,flow/tf_top/write_views.tcl constraints/tf_top.func.sdc constraints/tf_top.shift.sdc)
+	@echo "top-views: $(TOP_VIEWS_DB) with the engine views in $(ENGINE_VIEWS), into $*"
+	@logs=$(call top_views_work,$*)/logs/asap7/tf_top/base; \
+	for step in $(TOP_VIEW_STEPS); do \
+	  $(call TOP_VIEWS_FLOW,$*) run RUN_SCRIPT=$(abspath flow/tf_top/write_views.tcl) VIEW_STEP=$$step \
+	    VIEWS_DIR=$(abspath $*) TOP_VIEWS_DB=$(abspath $(TOP_VIEWS_DB)) ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) \
+	    TOP_SDC_DIR=$(abspath constraints) VIEWS_WORK=$(call top_views_work,$*) \
+	    RUN_LOG_NAME_STEM=views_$$step > /dev/null 2>&1 || \
+	    { tail -5 $$logs/views_$$step.log; exit 1; }; \
+	  grep "^write_views:" $$logs/views_$$step.log; \
+	done
+
+.PHONY: top-views
+top-views: $$(call top_view_files,$$(TOP_VIEWS_DIR))
+
+# Results of both builds
+# The ECO build's folders are defaults until its flow is in place. The ECO top is the frozen top's
+# layout with the ECO engine inside, so its database may be named apart from its views' folder.
+FROZEN_ENGINE_RESULTS ?= $(ENGINE_RESULTS)
+FROZEN_TOP_RESULTS ?= $(TOP_RESULTS)
+ECO_ENGINE_RESULTS ?= $(BUILD_DIR)/eco_flow/results/asap7/tf_engine/eco
+ECO_TOP_RESULTS ?= $(BUILD_DIR)/top_flow/results/asap7/tf_top/eco
+ECO_TOP_DB ?= $(ECO_TOP_RESULTS)/6_final.odb
+ECO_TOP_DEF ?= $(ECO_TOP_RESULTS)/6_final.def
+ECO_TOP_GDS ?= $(ECO_TOP_RESULTS)/6_final.gds
+
+# Files of one level and build as NAME=SOURCE
+# Arguments: level, build, views folder, database, DEF, GDS.
+handoff_files = $(1)_$(2).gds=$(6) $(1)_$(2).lef=$(3)/$(1).lef $(1)_$(2).v=$(3)/$(1).v \
+	$(foreach corner,slow typical fast,$(1)_$(2)_$(corner).lib=$(3)/$(1)_$(corner).lib \
+	  $(1)_$(2)_$(corner).spef=$(3)/$(1)_$(corner).spef) \
+	$(foreach mode,func shift,$(1)_$(2).$(mode).sdc=$(3)/$(1).$(mode).sdc) \
+	$(1)_$(2).odb=$(4) $(1)_$(2).def=$(5)
+handoff_build = $(call handoff_files,$(1),$(2),$(abspath $(3)),$(abspath $(3))/6_final.odb,$(abspath $(3))/6_final.def,$(abspath $(3))/6_final.gds)
+HANDOFF_CHECKS := $(HANDOFF_WORK)/checks
+HANDOFF_FILES = \
+	$(call handoff_build,tf_engine,frozen,$(FROZEN_ENGINE_RESULTS)) \
+	$(call handoff_build,tf_top,frozen,$(FROZEN_TOP_RESULTS)) \
+	$(call handoff_build,tf_engine,eco,$(ECO_ENGINE_RESULTS)) \
+	$(call handoff_files,tf_top,eco,$(abspath $(ECO_TOP_RESULTS)),$(abspath $(ECO_TOP_DB)),$(abspath $(ECO_TOP_DEF)),$(abspath $(ECO_TOP_GDS))) \
+	tf_engine.pin_order.txt=$(ENGINE_PIN_ORDER) tf_top.pin_order.txt=$(HANDOFF_CHECKS)/tf_top.frozen.pin_order.txt \
+	tf_engine.port_budgets.txt=$(HANDOFF_CHECKS)/tf_engine.frozen.port_budgets.txt \
+	tf_top.port_budgets.txt=$(HANDOFF_CHECKS)/tf_top.frozen.port_budgets.txt
+
+# Port budgets of a level from its sign-off configuration and a build's views
+# Arguments: level, build, views folder.
+handoff_budgets = scripts/port_budgets $(1) signoff/$(1).toml $(3)/$(1).lef \
+	$(HANDOFF_CHECKS)/$(1).$(2).port_budgets.txt --sdc func=$(3)/$(1).func.sdc --sdc shift=$(3)/$(1).shift.sdc
+
+# Fail when the ECO build's file differs from the frozen build's
+handoff_same = cmp -s $(HANDOFF_CHECKS)/$(1).frozen.$(2) $(HANDOFF_CHECKS)/$(1).eco.$(2) || \
+	{ echo "handoff: FAIL, the ECO build's $(1) $(2) differs from the frozen build's"; \
+	  diff $(HANDOFF_CHECKS)/$(1).frozen.$(2) $(HANDOFF_CHECKS)/$(1).eco.$(2) | head -5; exit 1; }
+
+# Write the hand-off folder
+# Both builds' top views are written first. Pins and budgets are derived from each build and must
+# agree, because the ECO keeps the outline, every pin and the limits.
+.PHONY: handoff
+handoff:
+	@missing=0; for file in $(abspath $(ECO_TOP_DB) $(ECO_TOP_DEF)) \
+	    $(addprefix $(abspath $(ECO_ENGINE_RESULTS))/,6_final.def tf_engine_slow.lib tf_engine_typical.lib tf_engine_fast.lib); do \
+	  test -s $$file || { echo "handoff: missing $$file"; missing=1; }; \
+	done; test $$missing = 0 || { echo "handoff: FAIL, inputs of the ECO build are missing"; exit 1; }
+	$(MAKE) --no-print-directory top-views TOP_VIEWS_DB=$(abspath $(FROZEN_TOP_RESULTS))/6_final.odb \
+	  TOP_VIEWS_DIR=$(abspath $(FROZEN_TOP_RESULTS)) ENGINE_VIEWS=$(abspath $(FROZEN_ENGINE_RESULTS))
+	$(MAKE) --no-print-directory top-views TOP_VIEWS_DB=$(abspath $(ECO_TOP_DB)) \
+	  TOP_VIEWS_DIR=$(abspath $(ECO_TOP_RESULTS)) ENGINE_VIEWS=$(abspath $(ECO_ENGINE_RESULTS))
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECKS)
+	mkdir -p $(HANDOFF_CHECKS)
+	tclsh scripts/placed_pin_order.tcl $(abspath $(FROZEN_ENGINE_RESULTS))/6_final.def flow/tf_engine/pin_order.txt \
+	  $(HANDOFF_CHECKS)/tf_engine.frozen.pin_order.txt
+	tclsh scripts/placed_pin_order.tcl $(abspath $(ECO_ENGINE_RESULTS))/6_final.def flow/tf_engine/pin_order.txt \
+	  $(HANDOFF_CHECKS)/tf_engine.eco.pin_order.txt
+	test "$$(grep -m1 ' SIZE ' $(abspath $(FROZEN_ENGINE_RESULTS))/tf_engine.lef)" = \
+	  "$$(grep -m1 ' SIZE ' $(abspath $(ECO_ENGINE_RESULTS))/tf_engine.lef)" || \
+	  { echo "handoff: FAIL, the ECO engine's outline differs from the frozen engine's"; exit 1; }
+	cmp -s $(HANDOFF_CHECKS)/tf_engine.frozen.pin_order.txt $(ENGINE_PIN_ORDER) || \
+	  { echo "handoff: FAIL, the routed engine's pins differ from $(ENGINE_PIN_ORDER)"; exit 1; }
+	@$(call handoff_same,tf_engine,pin_order.txt)
+	tclsh scripts/top_pin_order.tcl $(abspath $(FROZEN_TOP_RESULTS))/6_final.def $(HANDOFF_CHECKS)/tf_top.frozen.pin_order.txt
+	tclsh scripts/top_pin_order.tcl $(abspath $(ECO_TOP_DEF)) $(HANDOFF_CHECKS)/tf_top.eco.pin_order.txt
+	@$(call handoff_same,tf_top,pin_order.txt)
+	$(call handoff_budgets,tf_engine,frozen,$(abspath $(FROZEN_ENGINE_RESULTS)))
+	$(call handoff_budgets,tf_engine,eco,$(abspath $(ECO_ENGINE_RESULTS)))
+	@$(call handoff_same,tf_engine,port_budgets.txt)
+	$(call handoff_budgets,tf_top,frozen,$(abspath $(FROZEN_TOP_RESULTS)))
+	$(call handoff_budgets,tf_top,eco,$(abspath $(ECO_TOP_RESULTS)))
+	@$(call handoff_same,tf_top,port_budgets.txt)
+	scripts/handoff_folder $(HANDOFF_DIR) $(HANDOFF_FILES)
+
+# Boundary timing of the signed-off top with the engine's Liberty model against flat timing
+# Both views take the top's netlist and parasitics from its sign-off run; the flat view takes the
+# engine's from the engine's sign-off run, and the model view the engine's views. Setup is read at
+# the slow corner and hold at the fast one, on every engine pin of every placement.
+BOUNDARY_OUT := $(HANDOFF_WORK)/boundary
+BOUNDARY_MODES ?= func
+BOUNDARY_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
+BOUNDARY_DETAIL ?=
+.PHONY: handoff-boundary
+handoff-boundary:
+	@mkdir -p $(BOUNDARY_OUT)
+	@for mode in $(BOUNDARY_MODES); do for check in setup hold; do for view in model flat; do \
+	  if [ $$check = setup ]; then corner=slow; libs="$(FLAT_LIBS_slow)"; spef=$(FLAT_SPEF_slow); \
+	  else corner=fast; libs="$(FLAT_LIBS_fast)"; spef=$(FLAT_SPEF_fast); fi; \
+	  if [ $$view = model ]; then engine=$(ENGINE_VIEWS)/tf_engine_$$corner.lib; \
+	  else engine="$(FLAT_ENGINE)/layout/final.v $(FLAT_ENGINE)/parasitics/$$spef.spef"; fi; \
+	  name=$$mode.$$check.$$view; \
+	  BOUNDARY_VIEW=$$view BOUNDARY_CHECK=$$check BOUNDARY_MODE=$$mode BOUNDARY_SDC=constraints/tf_top.$$mode.sdc \
+	  BOUNDARY_LIBS="$$libs" BOUNDARY_TOP_NETLIST=$(BOUNDARY_TOP_NETLIST) \
+	  BOUNDARY_TOP_SPEF=$(FLAT_TOP)/parasitics/$$spef.spef BOUNDARY_ENGINE="$$engine" \
+	  BOUNDARY_REPORT=$(BOUNDARY_OUT)/$$name.tsv BOUNDARY_DETAIL="$(BOUNDARY_DETAIL)" \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit scripts/boundary_timing.tcl > $(BOUNDARY_OUT)/$$name.log 2>&1 || \
+	    { tail -5 $(BOUNDARY_OUT)/$$name.log; exit 1; }; \
+	  grep "^boundary_timing:" $(BOUNDARY_OUT)/$$name.log; \
+	done; done; done
+	scripts/model_vs_flat $(BOUNDARY_OUT) $(BOUNDARY_MODES) | tee $(BOUNDARY_OUT)/comparison.txt
+
+# Show that the hand-off's checks fail on faulty inputs
+# A missing ECO build, an empty view, a budget that the constraints do not keep and a pin off the die
+# edge must each stop their check.
+HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
+.PHONY: handoff-faults
+handoff-faults:
+	@rm -rf $(HANDOFF_FAULTS); mkdir -p $(HANDOFF_FAULTS)
+	@if $(MAKE) --no-print-directory handoff ECO_ENGINE_RESULTS=tests/cases/no_eco_build HANDOFF_DIR=$(HANDOFF_FAULTS)/handoff \
+	    > $(HANDOFF_FAULTS)/handoff.log 2>&1; then \
+	  echo "handoff-faults: the hand-off passed without the ECO build"; exit 1; fi
+	@grep "^handoff: FAIL" $(HANDOFF_FAULTS)/handoff.log
+	@if scripts/handoff_folder $(HANDOFF_FAULTS)/folder tf_engine_frozen.lef=tests/cases/handoff_empty.lef; then \
+	  echo "handoff-faults: the folder took an empty view"; exit 1; fi
+	@sed -f tests/cases/port_budget_fault.sed $(ENGINE_RESULTS)/tf_engine.func.sdc > $(HANDOFF_FAULTS)/tf_engine.func.sdc
+	@if scripts/port_budgets tf_engine signoff/tf_engine.toml $(ENGINE_RESULTS)/tf_engine.lef \
+	    $(HANDOFF_FAULTS)/tf_engine.port_budgets.txt --sdc func=$(HANDOFF_FAULTS)/tf_engine.func.sdc \
+	    --sdc shift=$(ENGINE_RESULTS)/tf_engine.shift.sdc; then \
+	  echo "handoff-faults: the budgets passed a tightened constraint"; exit 1; fi
+	@if tclsh scripts/top_pin_order.tcl tests/cases/top_pin_off_edge.def $(HANDOFF_FAULTS)/tf_top.pin_order.txt; then \
+	  echo "handoff-faults: the pin order passed a pin off the edge"; exit 1; fi
+	@echo "handoff-faults: every faulty input failed its check"
