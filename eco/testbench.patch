@@ -8,7 +8,7 @@
      track_spacing = cycle - last_track_cycle;
      last_track_cycle = cycle;
      found = -1;
-@@ -1729,6 +1730,215 @@
+@@ -1729,6 +1730,300 @@
      check_counters("readback");
    endtask
  
@@ -140,6 +140,86 @@
 +    close_window();
 +  endtask
 +
++  // Estimates near the range ends, from constraint terms small enough for the halved cut
++  // Every constraint row is its offset of 90 alone (chi2 189 for every fit), and each estimate row
++  // M[L][r] is set so that (90 x sum of the row) >>> 12 gives its target. Parameter i adds the
++  // coordinates j with j mod 5 = i, so every estimate shows in a parameter.
++  int estimate_targets [11] = '{-1, 0, 1, 99, 2048, 4094, 4095, 4096, 4097, 4319, -4000};
++
++  function automatic int estimate_slot(int layer, int r);
++    return (layer < 3) ? 2 * layer + r : layer + 3;
++  endfunction
++
++  function automatic void estimate_cut_sector(int sector, int shift);
++    int slot;
++    int target;
++    longint sum;
++    longint base;
++    clear_sector(sector);
++    /* verilator unroll_disable */
++    for (int k = 0; k < 6; k++)
++      image[sector][constraint_offset_place(k)] = 16'd90;
++    /* verilator unroll_disable */
++    for (int j = 0; j < COORDINATES; j++)
++      image[sector][parameter_place(j % 5, j)] = 16'd4096;
++    slot = 0;
++    /* verilator unroll_disable */
++    for (int layer = 0; layer < LAYERS; layer++) begin
++      for (int r = 0; r < layer_width(layer); r++) begin
++        target = estimate_targets[(slot + shift) % 11];
++        sum = (longint'(target) * 4096 + 89) / 90;
++        if (longint'(target) * 4096 + 89 < 0)
++          sum = -((-(longint'(target) * 4096 + 89)) / 90);
++        while (90 * sum < longint'(target) * 4096)
++          sum++;
++        while (90 * (sum - 1) >= longint'(target) * 4096)
++          sum--;
++        base = sum / 6;
++        for (int k = 0; k < 6; k++)
++          image[sector][estimate_place(layer, r, k)] = 16'((k == 0) ? sum - 5 * base : base);
++        slot++;
++      end
++    end
++  endfunction
++
++  task automatic run_estimate_cut(int shift, logic [9:0] cut, logic whole_sector);
++    logic [159:0] hit;
++    logic [31:0] status;
++    fit_t result;
++    int checked;
++    estimate_cut_sector(22, shift);
++    if (whole_sector) begin
++      load_sector(22, 1'b1);
++    end else begin
++      // Only the estimate rows change
++      for (int pair = 72; pair <= 104; pair++)
++        reg_write32(constant_address(0, 22, pair / 4, pair % 4), pair_value(22, pair));
++      wait_slot_idle(status, 50);
++      if (status[1])
++        fail($sformatf("estimate rows: STATUS %h shows a refused write", status));
++    end
++    cut_write({22'h0, cut});
++    checked = 0;
++    /* verilator unroll_disable */
++    for (int kind = 0; kind <= 8; kind++) begin
++      for (int copy = 0; copy < 2; copy++) begin
++        hit = hit_word(15'(take_tag()), 5'd22, mask_of_kind(kind), random_coordinates());
++        result = fit_with(22, hit, cut_model, 1'b0);
++        if (result.chi2 != 10'd189)
++          fail($sformatf("bench: estimate sector gives chi2 %0d", result.chi2));
++        for (int r = 0; kind > 0 && r < layer_width(kind - 1); r++)
++          if (int'($signed(result.estimates[16 * r +: 16])) != estimate_targets[(estimate_slot(kind - 1, r) + shift) % 11])
++            fail($sformatf("bench: layer %0d estimate %0d is %0d", kind - 1, r, $signed(result.estimates[16 * r +: 16])));
++        if (kind > 0 && result.passed != cut_rule_passes(1'b1, 189, cut_model))
++          cut_fail($sformatf("cut rule: the model differs from the rule on a guessed fit at cut %0d", cut_model));
++        queue_hit(hit, random_range(0, 2));
++        checked++;
++      end
++    end
++    drain(5000);
++    $display("estimates near the range ends, rotation %0d, cut %0d: %0d fits checked", shift, cut_model, checked);
++  endtask
++
 +  // Run: the halved cut of guessed fits against all-layer fits
 +  task automatic run_eco_cut();
 +    int cuts [10] = '{0, 1, 6, 7, 2, 600, 701, 511, 1022, 1023};
@@ -218,13 +298,18 @@
 +      $display("cut %0d written over %0d: %0d fits checked, %0d tracks of the old cut left after the request",
 +               new_cut, old_cut, count, in_flight);
 +    end
++
++    // Estimates near the range ends in guessed fits that meet the halved cut
++    run_estimate_cut(0, 10'd1023, 1'b1);
++    run_estimate_cut(6, 10'd378, 1'b0);
++    run_estimate_cut(3, 10'd379, 1'b0);
 +    check_counters("eco_cut");
 +  endtask
 +
    // Watchdog
    initial begin
      longint limit_ns;
-@@ -1810,7 +2020,7 @@
+@@ -1810,7 +2105,7 @@
    function automatic logic known_run(string name);
      return name == "workload" || name == "latency" || name == "guessed" || name == "backpressure"
          || name == "duplicates" || name == "writes" || name == "core_reset" || name == "reg_reset"
@@ -233,7 +318,7 @@
    endfunction
  
    task automatic finish_run();
-@@ -1911,5 +2121,13 @@
+@@ -1911,5 +2206,13 @@
        finish_run();
      end
    end
