@@ -8,7 +8,7 @@
      track_spacing = cycle - last_track_cycle;
      last_track_cycle = cycle;
      found = -1;
-@@ -1729,6 +1730,300 @@
+@@ -1729,6 +1730,312 @@
      check_counters("readback");
    endtask
  
@@ -141,9 +141,10 @@
 +  endtask
 +
 +  // Estimates near the range ends, from constraint terms small enough for the halved cut
-+  // Every constraint row is its offset of 90 alone (chi2 189 for every fit), and each estimate row
-+  // M[L][r] is set so that (90 x sum of the row) >>> 12 gives its target. Parameter i adds the
-+  // coordinates j with j mod 5 = i, so every estimate shows in a parameter.
++  // With every coordinate sent as 0, each constraint term is its offset of 90 before the missing
++  // columns, and each estimate row M[L][r] is set so that (90 x sum of the row) >>> 12 gives its
++  // target. Every constraint coefficient is 1, so the estimates move chi2 a little (185 to 198),
++  // and parameter i adds the coordinates j with j mod 5 = i, so every estimate shows in a parameter.
 +  int estimate_targets [11] = '{-1, 0, 1, 99, 2048, 4094, 4095, 4096, 4097, 4319, -4000};
 +
 +  function automatic int estimate_slot(int layer, int r);
@@ -160,8 +161,11 @@
 +    for (int k = 0; k < 6; k++)
 +      image[sector][constraint_offset_place(k)] = 16'd90;
 +    /* verilator unroll_disable */
-+    for (int j = 0; j < COORDINATES; j++)
++    for (int j = 0; j < COORDINATES; j++) begin
 +      image[sector][parameter_place(j % 5, j)] = 16'd4096;
++      for (int k = 0; k < 6; k++)
++        image[sector][constraint_place(k, j)] = 16'd1;
++    end
 +    slot = 0;
 +    /* verilator unroll_disable */
 +    for (int layer = 0; layer < LAYERS; layer++) begin
@@ -187,6 +191,8 @@
 +    logic [31:0] status;
 +    fit_t result;
 +    int checked;
++    logic [9:0] chi2_low;
++    logic [9:0] chi2_high;
 +    estimate_cut_sector(22, shift);
 +    if (whole_sector) begin
 +      load_sector(22, 1'b1);
@@ -200,24 +206,30 @@
 +    end
 +    cut_write({22'h0, cut});
 +    checked = 0;
++    chi2_low = 10'd1023;
++    chi2_high = 10'd0;
 +    /* verilator unroll_disable */
 +    for (int kind = 0; kind <= 8; kind++) begin
 +      for (int copy = 0; copy < 2; copy++) begin
-+        hit = hit_word(15'(take_tag()), 5'd22, mask_of_kind(kind), random_coordinates());
++        hit = hit_word(15'(take_tag()), 5'd22, mask_of_kind(kind), 132'd0);
 +        result = fit_with(22, hit, cut_model, 1'b0);
-+        if (result.chi2 != 10'd189)
-+          fail($sformatf("bench: estimate sector gives chi2 %0d", result.chi2));
++        if (!result.passed)
++          fail($sformatf("bench: estimate fit with chi2 %0d fails the cut %0d", result.chi2, cut_model));
++        chi2_low = (result.chi2 < chi2_low) ? result.chi2 : chi2_low;
++        chi2_high = (result.chi2 > chi2_high) ? result.chi2 : chi2_high;
 +        for (int r = 0; kind > 0 && r < layer_width(kind - 1); r++)
 +          if (int'($signed(result.estimates[16 * r +: 16])) != estimate_targets[(estimate_slot(kind - 1, r) + shift) % 11])
 +            fail($sformatf("bench: layer %0d estimate %0d is %0d", kind - 1, r, $signed(result.estimates[16 * r +: 16])));
-+        if (kind > 0 && result.passed != cut_rule_passes(1'b1, 189, cut_model))
-+          cut_fail($sformatf("cut rule: the model differs from the rule on a guessed fit at cut %0d", cut_model));
++        if (result.passed != cut_rule_passes(kind > 0, int'(result.chi2), cut_model))
++          cut_fail($sformatf("cut rule: the model differs from the rule on a fit with chi2 %0d at cut %0d",
++                             result.chi2, cut_model));
 +        queue_hit(hit, random_range(0, 2));
 +        checked++;
 +      end
 +    end
 +    drain(5000);
-+    $display("estimates near the range ends, rotation %0d, cut %0d: %0d fits checked", shift, cut_model, checked);
++    $display("estimates near the range ends, rotation %0d, cut %0d: %0d fits checked, chi2 %0d to %0d", shift,
++             cut_model, checked, chi2_low, chi2_high);
 +  endtask
 +
 +  // Run: the halved cut of guessed fits against all-layer fits
@@ -301,15 +313,15 @@
 +
 +    // Estimates near the range ends in guessed fits that meet the halved cut
 +    run_estimate_cut(0, 10'd1023, 1'b1);
-+    run_estimate_cut(6, 10'd378, 1'b0);
-+    run_estimate_cut(3, 10'd379, 1'b0);
++    run_estimate_cut(6, 10'd396, 1'b0);
++    run_estimate_cut(3, 10'd397, 1'b0);
 +    check_counters("eco_cut");
 +  endtask
 +
    // Watchdog
    initial begin
      longint limit_ns;
-@@ -1810,7 +2105,7 @@
+@@ -1810,7 +2117,7 @@
    function automatic logic known_run(string name);
      return name == "workload" || name == "latency" || name == "guessed" || name == "backpressure"
          || name == "duplicates" || name == "writes" || name == "core_reset" || name == "reg_reset"
@@ -318,7 +330,7 @@
    endfunction
  
    task automatic finish_run();
-@@ -1911,5 +2206,13 @@
+@@ -1911,5 +2218,13 @@
        finish_run();
      end
    end
