@@ -1,0 +1,493 @@
+Seedsnipe-TF integration notes
+==============================
+
+``tf_top`` is a hard macro of 294.894 x 614.25 um in ASAP7. It holds eight placements of the fit
+engine ``tf_engine`` (137.43 um square, four SRAMs each), the shared logic in a band along the south
+edge and the register port's reg_clk side in a band along the north edge. Every signal pin is on the
+die edge, and the supplies are fed from the package's bumps through the core's own grid up to M9.
+These notes tell you how to place, supply, clock and test the core, and how far its timing views
+can be trusted. The ports and registers are in the interface document (interface.rst), the
+derivation of the sizes and budgets in the specification (specification.rst).
+
+
+Hand-off files
+--------------
+
+``make handoff`` writes one folder, ``build/handoff/``, for both levels and both builds. ``frozen``
+is the signed-off design and ``eco`` the same layout with the late change in every engine
+(specification, Late change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - file (LEVEL is tf_engine or tf_top, BUILD frozen or eco)
+     - content
+   * - ``LEVEL_BUILD.gds``
+     - layout; the top's GDS contains the engines of its build
+   * - ``LEVEL_BUILD.lef``
+     - abstract: outline, pins, supply pins and blockages
+   * - ``LEVEL_BUILD_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Liberty timing model of the whole level, one per corner, functional mode
+   * - ``LEVEL_BUILD.v``
+     - netlist, without fill, tap and decap cells
+   * - ``LEVEL_BUILD_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of the level's own wires
+   * - ``LEVEL_BUILD.func.sdc``, ``LEVEL_BUILD.shift.sdc``
+     - constraints of each mode, as read against the routed clock tree
+   * - ``LEVEL_BUILD.odb``, ``LEVEL_BUILD.def``
+     - layout database and its DEF
+   * - ``LEVEL.pin_order.txt``
+     - pins as placed, with edge, layer and place along the edge
+   * - ``LEVEL.port_budgets.txt``
+     - port budgets of each mode, held against the constraints when written
+   * - ``MANIFEST.tsv``
+     - every file with its size, sha256, the commit of the checkout that wrote the folder, and its
+       source
+
+The ECO build keeps the outline, every pin and the limits, and the target checks this as it writes
+the folder: the engine's outline and pin order, the top's pin order and both levels' budgets must be
+the same in both builds, or it fails. It fails too when any input is missing or empty. The SRAM
+(``fakeram_256x128``) is the kit's macro, and its views are not copied.
+
+
+Outline and blockages
+---------------------
+
+The abstract blocks M1 to M9 and the threshold-voltage layers over the whole outline, so you can
+route nothing over the core and place nothing inside it. The core's pins sit on its edge, so you
+reach them from outside the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - level
+     - outline
+     - blocked
+     - pins
+   * - tf_top
+     - 294.894 x 614.25 um
+     - M1 to M9
+     - signals on M4 (west, east) and M5 (south, north); supplies on M1, M2 and M8
+   * - tf_engine
+     - 137.43 x 137.43 um
+     - M1 to M6
+     - every signal on M4 on the east edge; supplies on M6 straps
+
+Only the top is placed at the chip level. The engine's views are handed over for analysis and for
+a rebuild of the top.
+
+
+Pins
+----
+
+The south edge belongs to the links, in the link block's lane order. The north edge holds the
+register port and the test controls, and the west and east edges hold the scan pins, each chain's
+pins beside its ends. ``tf_top.pin_order.txt`` gives every pin's place, generated from the routed
+DEF by ``scripts/top_pin_order.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 8 46
+
+   * - edge
+     - pins, in order
+     - layer
+     - place along the edge (um from the west or south corner)
+   * - south
+     - hit_valid, hit_ready, hit_data[0] to [159]
+     - M5
+     - 3.516 to 142.860
+   * - south
+     - clk, rst_n
+     - M5
+     - 146.508, 148.284
+   * - south
+     - trk_valid, trk_ready, trk_data[0] to [111]
+     - M5
+     - 151.452 to 291.852
+   * - north
+     - reg_clk, reg_rst_n, reg_req, reg_write, reg_addr[0:15], reg_wdata[0:31], reg_ack,
+       reg_rdata[0:31]
+     - M5
+     - 3.516 to 141.420
+   * - north
+     - scan_in[39], scan_out[39], scan_en, test_mode
+     - M5
+     - 143.916, 144.444, 151.452, 152.412
+   * - west
+     - scan_in and scan_out of chains 32 to 35
+     - M4
+     - 1.644 to 24.300
+   * - west
+     - chains 0 to 15, four in and four out for each engine row
+     - M4
+     - about 164.4, 311.2, 458.1 and 605.0, each group 4.7 um long
+   * - east
+     - scan_in and scan_out of chains 36 to 38
+     - M4
+     - 2.172 to 23.772
+   * - east
+     - chains 16 to 31, as on the west edge
+     - M4
+     - as on the west edge
+
+The engine's pins, all on its east edge, are listed in ``tf_engine.pin_order.txt``. The east column
+places the engine mirrored, so all eight placements share that list.
+
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - layers
+     - use inside the core
+     - free to you
+   * - M1, M2
+     - cell rails and followpins, short signal wires
+     - outside the outline only
+   * - M3 to M7
+     - signals (the engines use M1 to M6, the top up to M7, the result buses run on M7 over the
+       engine columns); M7 strap pairs every 5.4 um
+     - outside the outline only
+   * - M8
+     - supply strap pairs every 10 um, 1.6 um wide, east to west
+     - outside the outline only
+   * - M9
+     - supply straps, two 1.6 um straps under every bump pad column of a rail, south to north
+     - outside the outline only
+   * - Pad and above
+     - not used
+     - the bump pads over the core
+
+The core leaves no metal layer free over its area. Your package connects to it only through bump
+pads on the M9 straps.
+
+
+Power and bumps
+---------------
+
+The core has one supply pair, VDD and VSS, at 0.7 V. The abstract shows them as the ends of the M8
+straps and the M1 and M2 rails at the die edges, but the grid is meant to be fed from above. The
+package is assumed to place 16 um bump pads on a 50 um grid for each rail, the rails offset by half
+a step in both directions, and the core's M9 straps run under every pad column of their rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 28 12 20
+
+   * - rail
+     - pad centres in x (um)
+     - pad centres in y (um)
+     - pads
+     - feed points
+   * - VDD
+     - 9.9 + 50 i, i = 0 to 5
+     - 19.6 + 50 j, j = 0 to 11
+     - 72
+     - 8 a pad, 576
+   * - VSS
+     - 34.9 + 50 i, i = 0 to 5
+     - 44.6 + 50 j, j = 0 to 11
+     - 72
+     - 8 a pad, 576
+
+``signoff/tf_top.power.toml`` lists the feed points on M9, across each pad, and is generated from
+the outline by ``make top-bumps``. If your package's pads differ, the drop below no longer holds.
+
+The specification allows a static drop of 3% of the supply on each rail, shared as 0.5% inside
+the engine, from its M6 supply pins, and 2.5% in the top's grid, from the feed points to the
+engines' pins. It gives the whole 3% to the core, so none of it is budgeted for the package or the chip above the bumps, and the drop there must
+come out of your own budget. The signed-off layouts use less than their shares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - part
+     - share
+     - measured
+     - run
+   * - engine, inside
+     - 0.5%
+     - 0.33% (2.3 mV)
+     - engine sign-off, commit 2e0bdb8
+   * - top grid, feed points to the engines' pins
+     - 2.5%
+     - 1.83% (12.8 mV)
+     - top sign-off, commit 14905f8
+   * - together
+     - 3.0%
+     - 2.16%
+     -
+
+The 0.84% between the measured 2.16% and the 3% (about 5.9 mV) is margin of the core, not an
+allowance. If you need part of it for the package, the sign-off command's drop check must be run
+again with your pads as feed points. Each SRAM is counted at the specification's 2.5 mW, because
+the SRAM has a typical view only, so the drop figures are estimates.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 48
+
+   * - clock
+     - func
+     - shift
+     - pin
+   * - clk
+     - 0.8889 ns (1.125 GHz)
+     - 10 ns
+     - south edge, centre; trunk up the spine
+   * - reg_clk
+     - 20 ns (50 MHz), asynchronous to clk
+     - 10 ns
+     - north edge, west end
+
+The constraints take 27 ps of setup and 8 ps of hold uncertainty on both clocks. Every clk register,
+the engines' included, is balanced against the engines' own insertion delay. The timing models carry
+the insertion delay from the clock pin to the registers as clock tree arcs, early and late with the
+constraints' 5% derates. The table gives them at a clock pin slew of 0, from ``tf_top_slow.lib``
+and ``tf_top_fast.lib`` (``make top-views``, flow/tf_top/write_views.tcl at commit ec04973):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - corner
+     - early (ps)
+     - late (ps)
+   * - clk
+     - SS
+     - 361
+     - 435
+   * - clk
+     - FF
+     - 225
+     - 278
+   * - reg_clk
+     - SS
+     - 82
+     - 90
+   * - reg_clk
+     - FF
+     - 55
+     - 61
+
+Balance your clock to the core against these figures. The port budgets below already count from
+the mean arrival at the core's port registers, so the insertion delay is not part of them.
+
+
+Resets
+------
+
+rst_n resets the core on clk, and reg_rst_n the register port on reg_clk. Both are active low,
+independent and asynchronous at the pin. Each enters a two-stage synchronizer in every clock domain
+that it resets, which clears at once and releases after two edges of that clock, so you need no
+timing between the reset pins and the clocks. Hold each pin low for at least eight cycles of its
+clock. hit_ready, trk_valid and reg_ack fall as soon as their reset pin falls. The specification
+(Resets) gives what each reset clears and keeps.
+
+The constraints bound the path from each reset pin to its synchronizers to one clk period and check
+no hold on it. In shift mode test_mode bypasses every synchronizer, and the tester must hold both
+resets high while it shifts.
+
+
+Scan and test pins
+------------------
+
+The core has full scan with 40 chains, each on one clock, with no lockup latches. In shift mode
+scan_en and test_mode are high and every clock runs at 10 ns. scan_en also opens every clock gate,
+and test_mode selects the reset bypass. Both must be low in functional mode. Every scan flop drives
+the chain from its inverting output, so a chain inverts once for each flop and inverter on it; take
+each chain's polarity from the netlist. The chain lengths are those that the scan stitch step of
+each level's layout flow reported for the signed-off layouts (engine at commit 2e0bdb8, top at
+14905f8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 44 28
+
+   * - chains
+     - clock
+     - contents
+     - flops each
+   * - 0 to 31
+     - clk
+     - chain 4e + c is chain c of engine e, passed straight through
+     - 1,353 or 1,354
+   * - 32 to 38
+     - clk
+     - the top's clk flops in the south band
+     - 571 or 572
+   * - 39
+     - reg_clk
+     - the top's reg_clk flops in the north band
+     - 85
+
+
+Port budgets
+------------
+
+Each budget is the delay outside the core, counted from the mean clock arrival at the core's port
+registers. Your side must deliver an input within its maximum delay after that arrival, and must
+take an output at its maximum delay before the next one. Every minimum is 0, so no hold padding is
+needed at the hit inputs. The budgets assume the driver and load given, each port driven by
+``BUFx4_ASAP7_75t_L``. ``tf_top.port_budgets.txt`` gives every port, with a bus on one line where
+its bits agree. It is generated by ``scripts/port_budgets`` from signoff/tf_top.toml and held
+against the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 16 24
+
+   * - ports
+     - clock
+     - func maximum
+     - shift maximum
+     - load (func)
+   * - hit_valid, hit_data, hit_ready
+     - clk
+     - 0.355 ns
+     - 3 ns
+     - 5 fF
+   * - trk_valid, trk_data, trk_ready
+     - clk
+     - 0.4 ns
+     - 3 ns
+     - 10 fF
+   * - reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata
+     - reg_clk
+     - 10 ns
+     - 3 ns
+     - 5 fF
+   * - scan_in[0:38], scan_out[0:38]
+     - clk
+     - 0.2667 ns
+     - 3 ns
+     - 5 fF
+   * - scan_in[39], scan_out[39]
+     - reg_clk
+     - 6 ns
+     - 3 ns
+     - 5 fF
+   * - scan_en, test_mode
+     - clk
+     - held low
+     - held high
+     -
+   * - rst_n, reg_rst_n
+     - clk, reg_clk
+     - asynchronous
+     - held high
+     -
+
+The engine's own budgets (``tf_engine.port_budgets.txt``) are 0.45 ns outside on every port in
+func and 3 ns in shift. They matter only if you rebuild the top.
+
+
+What the models leave out
+-------------------------
+
+* The Liberty models hold functional mode only. Time scan shift with the netlist, parasitics and
+  shift constraints.
+* The models carry timing only, no power. Their area attribute is the cell area (89,274 um² for the
+  top), not the outline: take the outline from the LEF.
+* The SRAM has a typical view only. Its delays are derated by 10% each way inside the engine's
+  models, and its power is the specification's 2.5 mW, so every SRAM figure is an estimate.
+* Path exceptions with -through or -to are left out of the models, so the core's clk to reg_clk
+  bounds are missing from them. No such path reaches a port.
+* ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same extraction.
+  No crosstalk is analysed.
+* A model holds the level's wires as the layout flow extracted them, which gives the engine 63.6 pF
+  of wire capacitance against the 59.0 pF of the sign-off extraction. The next section shows what
+  this costs.
+
+
+Engine model against flat timing
+--------------------------------
+
+The top was signed off with the engines as Liberty models. To see how far that model can be
+trusted, every engine pin of every placement was timed twice on the signed-off layouts: once as at
+sign-off, with the engine's model (``tf_engine_slow.lib`` or ``_fast.lib``), and once flat, with the
+engine's routed netlist and its sign-off parasitics in each placement. Both use the top's sign-off
+netlist and parasitics, setup at SS and hold at FF, in functional mode. The figures come from
+``make handoff-boundary BOUNDARY_MODES="func shift"`` at commit 1e5f1aa
+(build/handoff_work/boundary/comparison.txt). A difference is the model's slack less the flat slack
+on the same pin, so a positive one means the model is optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 14 14 16 16
+
+   * - class
+     - check
+     - pins
+     - worst model (ps)
+     - worst flat (ps)
+     - difference on a pin, range (ps)
+     - pins optimistic by over 1 ps
+   * - top to engine
+     - setup
+     - 1,320
+     - 9.4
+     - 10.1
+     - -11.0 to +8.7
+     - 79
+   * - engine to top
+     - setup
+     - 920
+     - 111.2
+     - 115.0
+     - -8.4 to -2.1
+     - 0
+   * - top to engine
+     - hold
+     - 1,320
+     - 106.7
+     - 105.1
+     - -9.0 to +5.0
+     - 806
+   * - engine to top
+     - hold
+     - 920
+     - 83.2
+     - 82.0
+     - -0.5 to +3.2
+     - 812
+
+The worst path of each class is the same in both views and its slack differs by at most 3.8 ps.
+The top-to-engine setup worst (res_ready of u_engine_7 into the result queue's clock gate) is the
+top's signed-off +9.4 ps. The model is optimistic in setup by up to 8.7 ps (cmb_data[56] of
+u_engine_3), and in hold by up to 5.0 ps into the engines and 3.2 ps out of them, on most pins by
+about 1.5 ps. It is limited mainly by its wires: its internal delays come from the layout flow's
+extraction, about 8% more capacitance than sign-off's, which makes it pessimistic in setup and
+optimistic in hold. Keep at least 10 ps of setup and 5 ps of hold margin on paths into and out of
+the engines when you time with the model.
+
+The 32 engine scan pins that reach a top scan port are left out of the table. On those the two
+views differ by up to 25.7 ps for another reason: the port budgets count from the mean arrival over
+the top's registers, and flat timing counts the engines' registers into that mean, which moves it
+about 20 ps earlier at SS and 8 ps at FF. The worst of them has 44.8 ps of hold and 103.1 ps of
+setup slack flat. The same run in shift mode gives the same differences on every class.
+
+The flat script of the project (``make top-flat``) times only register data pins as ends, so its
+top-to-engine class reads +72.7 ps of setup where the clock-gate enable behind res_ready has 10.1 ps.
+
+
+ECO build
+---------
+
+The ECO build changes only the chi² verdict inside each engine, with spare cells, and keeps the
+outline, every pin and the limits. Its top is the frozen top's layout with the ECO engine inside,
+so its abstract, netlist, parasitics and constraints are the frozen top's, and its Liberty models
+differ only where the engine's do. Use the ``eco`` files of one build together, and never mix an
+``eco`` engine with a ``frozen`` top.

@@ -1,0 +1,88 @@
+Hand-off views and folder
+=========================
+
+This record covers the first run of the top's views, the hand-off folder, its faulty-input runs and
+the comparison of the engine's Liberty model with flat timing. The integration notes
+(doc/integration.rst) give the results to the integrator.
+
+Top views
+---------
+
+``make top-views`` wrote the routed top's abstract, netlist, two mode constraints, and three
+parasitics and Liberty files into its results folder, with flow/tf_top/write_views.tcl as committed
+in ec04973. The five sessions took 30 s together. Each model session read a copy of the functional
+constraints with its one set_driving_cell line left out, and each warned that the model leaves out
+exceptions given with -through or -to, which are the clk to reg_clk bounds::
+
+  write_views: model constraints .../tf_top.func.no_driver.sdc, set_driving_cell lines left out: 1
+  [WARNING LPN-0006] write_timing_model leaves out path exceptions with -through or -to: the model may be too tight.
+
+All twelve Liberty files and both abstracts of the folder read without error in OpenROAD.
+
+Hand-off folder
+---------------
+
+The ECO top has no folder yet, so ``make handoff`` ran with the ECO variables set to the frozen
+paths, at commit ea14cf0 with other files of the tree changed (the manifest says ``+dirty`` and
+lists them). The paths were given through the build link's target (/var/cache/seedsnipe/build),
+because the content copies of the engine's view script and constraints are newer than the engine's
+views, and make would otherwise have written the engine's views again first::
+
+  make handoff FROZEN_ENGINE_RESULTS=$R/tf_engine/flow/results/asap7/tf_engine/base \
+    FROZEN_TOP_RESULTS=$R/top_flow/results/asap7/tf_top/base \
+    ECO_ENGINE_RESULTS=$R/tf_engine/flow/results/asap7/tf_engine/base \
+    ECO_TOP_RESULTS=$R/top_flow/results/asap7/tf_top/base
+
+It wrote 56 files and the manifest (1.8 GB) in 48 s. The ``eco`` files of this folder are copies of
+the frozen ones.
+
+A second run took the ECO engine's real results (build/eco_flow/results/asap7/tf_engine/eco) and
+wrote the ECO top's views from the frozen top's database into build/handoff_work/trial_eco_top, at
+commit d75e1ba. The ECO engine's abstract has the same sha256 as the frozen one, its 291 pins stand
+in the planned order, and both levels' budgets agree in both builds. The ECO top's views differ from
+the frozen top's only in the three Liberty files. That run's ``tf_top_eco.gds`` is still the frozen
+top's, so its folder (build/handoff_work/trial_handoff) is no hand-off.
+
+``make handoff-faults`` showed each check failing on its faulty input::
+
+  handoff: FAIL, inputs of the ECO build are missing
+  handoff_folder: FAIL, nothing copied; inputs missing or wrong: 1
+  port_budgets: func cmb_valid: constraints 0.0..0.4 ns, budget 0..0.45 ns
+  top_pin_order: FAIL, pins off the die edges: 1, such as trk_valid
+
+Engine model against flat timing
+--------------------------------
+
+``make handoff-boundary BOUNDARY_MODES="func shift"`` at commit 1e5f1aa timed every engine pin of
+the eight placements through the top's sign-off netlist and parasitics, once with the engine's
+Liberty model and once with its sign-off netlist and parasitics. The difference is the model's slack
+less the flat slack on the same pin.
+
+=====================  =====  =====  ===========  ==========  ==============  =============
+class                  check  pins   worst model  worst flat  range on a pin  optimistic >1
+=====================  =====  =====  ===========  ==========  ==============  =============
+top to engine          setup  1,320  9.4          10.1        -11.0 to +8.7   79
+engine to top          setup  920    111.2        115.0       -8.4 to -2.1    0
+top to engine          hold   1,320  106.7        105.1       -9.0 to +5.0    806
+engine to top          hold   920    83.2         82.0        -0.5 to +3.2    812
+=====================  =====  =====  ===========  ==========  ==============  =============
+
+The model's internal wires come from the layout flow's extraction (63.6 pF of wire capacitance in
+tf_engine_slow.spef), while flat timing reads the sign-off extraction (59.0 pF), so the model is
+mostly pessimistic in setup and optimistic in hold. The worst model path into the engines, res_ready
+of u_engine_7 into the enable of its result queue's clock gate, is the top's signed-off +9.4 ps.
+
+Two findings came with it. First, ``make top-flat`` (scripts/flat_timing.tcl) takes only register
+data pins as ends, so its top-to-engine setup of +72.7 ps leaves out that clock gate's enable, which
+has 10.1 ps flat. Second, on the 32 engine scan pins that reach top scan ports, the views differ by
+up to 25.7 ps because the top's port budgets count from the mean arrival over the registers, and
+flat timing counts the engines' registers into it. In the full paths the reference register arrives
+19.6 ps earlier at SS and 7.7 ps earlier at FF in the flat view. Neither finding changes a verdict:
+both views pass every class.
+
+What was not run
+----------------
+
+The ECO top's database, DEF and merged GDS do not exist yet, so no hand-off of the ECO build has
+been written. The rebuild of the engine's views that make would start in this tree was not run. The
+views were read back by OpenROAD only, not by another tool.
