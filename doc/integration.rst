@@ -151,8 +151,8 @@ Routing layers
      - cell rails and followpins, short signal wires
      - outside the outline only
    * - M3 to M7
-     - signals (the engines use M1 to M6, the top up to M7, the result buses run on M7 over the
-       engine columns); M7 strap pairs every 5.4 um
+     - signals, up to M6 in the engines and M7 in the top, with the result buses on M7 over the
+       engine columns, and supply strap pairs on M7 every 5.4 um
      - outside the outline only
    * - M8
      - supply strap pairs every 10 um, 1.6 um wide, east to west
@@ -307,7 +307,7 @@ Scan and test pins
 The core has full scan with 40 chains, each on one clock, with no lockup latches. In shift mode
 scan_en and test_mode are high and every clock runs at 10 ns. scan_en also opens every clock gate,
 and test_mode selects the reset bypass. Both must be low in functional mode. Every scan flop drives
-the chain from its inverting output, so a chain inverts once for each flop and inverter on it; take
+the chain from its inverting output, so a chain inverts once for each flop and inverter on it. Take
 each chain's polarity from the netlist. The chain lengths are those that the scan stitch step of
 each level's layout flow reported for the signed-off layouts (engine at commit 2e0bdb8, top at
 14905f8).
