@@ -69,27 +69,21 @@ while {[llength $pending]} {
 }
 puts "eco: verdict cone holds [dict size $cone] gates"
 
-# Find the context head's cut bits
-# Cut bit k is the cone gate that reads both context entries' bit 21+k, a select between their
-# inverted outputs: Y = !((A1 | A2) & (B1 | B2)). Pin pairs A and B give the read pointer's two
-# polarities beside the entries.
-proc partner {pin} {
-    return [string map {1 2 2 1} $pin]
-}
-set cut_nets {}
+# Find the context head's cut selects
+# Cut bit k comes from the cone gate that reads both context entries' bit 21+k, a select between
+# their inverted outputs: Y = !((A1 | A2) & (B1 | B2)), with the read pointer's two polarities on the
+# other pin of each pair. The select's output feeds only the comparator.
 set cut_selects {}
+set entry_pins [dict create]
 for {set bit 0} {$bit < 10} {incr bit} {
-    set entry0 [net_of [register "u_fit_sequencer.context_entry0\[[expr {21 + $bit}]\]"] QN]
-    set entry1 [net_of [register "u_fit_sequencer.context_entry1\[[expr {21 + $bit}]\]"] QN]
+    set entry_nets {}
+    foreach entry {0 1} {
+        lappend entry_nets [net_of [register "u_fit_sequencer.context_entry${entry}\[[expr {21 + $bit}]\]"] QN]
+    }
     set found {}
     dict for {name inst} $cone {
-        set inputs [dict create]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                dict set inputs [[$iterm getNet] getName] [[$iterm getMTerm] getName]
-            }
-        }
-        if {[dict exists $inputs [$entry0 getName]] && [dict exists $inputs [$entry1 getName]]} {
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}]
+        if {[lindex $entry_nets 0] in $inputs && [lindex $entry_nets 1] in $inputs} {
             lappend found $inst
         }
     }
@@ -100,50 +94,29 @@ for {set bit 0} {$bit < 10} {incr bit} {
     if {![string match OAI22* [[$select getMaster] getName]]} {
         fail "cut bit $bit: [$select getName] is [[$select getMaster] getName], not a select"
     }
-    lappend cut_nets [net_of $select Y]
-    lappend cut_selects $select
-    puts "eco: cut\[$bit\] is [[net_of $select Y] getName] from [$select getName]"
-}
-
-# Find the read pointer in both polarities
-# In the select of cut bit 9, the pin paired with entry 0 carries the pointer itself, the pin paired
-# with entry 1 its complement.
-set select [lindex $cut_selects 9]
-set entry0 [net_of [register {u_fit_sequencer.context_entry0[30]}] QN]
-set entry1 [net_of [register {u_fit_sequencer.context_entry1[30]}] QN]
-foreach iterm [$select getITerms] {
-    if {[$iterm getNet] eq $entry0} { set pointer [net_of $select [partner [[$iterm getMTerm] getName]]] }
-    if {[$iterm getNet] eq $entry1} { set pointer_n [net_of $select [partner [[$iterm getMTerm] getName]]] }
-}
-set guessed0_n [net_of [register {u_fit_sequencer.context_entry0[0]}] QN]
-set guessed1_n [net_of [register {u_fit_sequencer.context_entry1[0]}] QN]
-puts "eco: read pointer [$pointer getName], inverted [$pointer_n getName]"
-puts "eco: guessed flags inverted [$guessed0_n getName] [$guessed1_n getName]"
-
-# Find the comparator's cut pins
-set cut_pins {}
-foreach net $cut_nets {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            if {![dict exists $cone [[$iterm getInst] getName]]} {
-                fail "[$net getName] also feeds [[$iterm getInst] getName], outside the verdict cone"
-            }
-            lappend pins $iterm
+    foreach iterm [[net_of $select Y] getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $cone [[$iterm getInst] getName]]} {
+            fail "cut bit $bit also feeds [[$iterm getInst] getName], outside the verdict cone"
         }
     }
-    lappend cut_pins $pins
+    foreach entry {0 1} {
+        foreach iterm [$select getITerms] {
+            if {[$iterm getNet] eq [lindex $entry_nets $entry]} {
+                dict set entry_pins $entry,$bit $iterm
+            }
+        }
+    }
+    lappend cut_selects $select
+    puts "eco: cut\[$bit\] selected by [$select getName] from [join [lmap net $entry_nets {$net getName}] { and }]"
 }
 
-# Rank the spare clusters by distance from the comparator
+# Rank the spare clusters by distance from the cut selects
 set xs {}
 set ys {}
-foreach pins $cut_pins {
-    foreach iterm $pins {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
+foreach select $cut_selects {
+    lassign [$select getLocation] x y
+    lappend xs $x
+    lappend ys $y
 }
 set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
@@ -165,7 +138,7 @@ set clusters [lsort -command {apply {{a b} {
     expr {[dict get $distance $a] < [dict get $distance $b] ? -1 : [dict get $distance $a] > [dict get $distance $b]}
 }}} [dict keys $distance]]
 set dbu [$block getDbUnitsPerMicron]
-puts "eco: comparator at ([expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]), spare clusters by distance: [join [lmap cluster $clusters {format {%s %.1f um} $cluster [expr {[dict get $distance $cluster] / double($dbu)}]}] {, }]"
+puts "eco: cut selects at ([expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]), spare clusters by distance: [join [lmap cluster $clusters {format {%s %.1f um} $cluster [expr {[dict get $distance $cluster] / double($dbu)}]}] {, }]"
 
 # Find the nearest cluster that has all the kinds asked for, and take them from it
 proc nearest {kinds} {
@@ -239,60 +212,87 @@ proc new_net {name} {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Build the guessed flag and its complement
-# The flag is the context head's bit 0, selected from the entries' inverted outputs by the read
-# pointer: AOI22 gives !((pointer & !entry1) | (!pointer & !entry0)).
-set guessed [new_net eco_guessed]
-set guessed_n [new_net eco_guessed_n]
-wire_spare [take AOI22x1] [list A1 $pointer A2 $guessed1_n B1 $pointer_n B2 $guessed0_n Y $guessed]
-wire_spare [take INVx1] [list A $guessed Y $guessed_n]
-
-# Build the effective cut
-# Bit i takes cut bit i+1 for a guessed fit and bit i otherwise, from an AO22 or an AOI22 and
-# inverter, whichever the nearer cluster has; bit 9 is cut bit 9 of a fit that is not guessed.
-set effective {}
+# Build each entry's effective cut in front of the cut selects
+# Entry e's effective cut bit k is its cut bit k+1 when its guessed flag is set and bit k otherwise;
+# bit 9 is cut bit 9 of an entry that is not guessed. The selects take the inverted entry outputs, so
+# each mux is built on those and gives the inverted effective bit. The read pointer's path through
+# the selects stays as it was: a mux behind the selects put the guessed flag and long wires on that
+# path and missed setup at SS, while the entry outputs change only when a fit starts.
+set mux_kinds {AO22x1 {AOI22x1 INVx1} {NAND2x1 NAND3x1 OAI21x1}}
 set report {}
-for {set bit 0} {$bit < 9} {incr bit} {
-    set net [new_net eco_cut_$bit]
-    set low [lindex $cut_nets $bit]
-    set high [lindex $cut_nets [expr {$bit + 1}]]
-    set single [nearest AO22x1]
-    set pair [nearest {AOI22x1 INVx1}]
-    if {$single eq "" && $pair eq ""} {
-        fail "no spare gates left for effective cut bit $bit"
-    }
-    if {$pair eq "" || ($single ne "" && [dict get $distance $single] <= [dict get $distance $pair])} {
-        set gate [take AO22x1]
-        wire_spare $gate [list A1 $guessed_n A2 $low B1 $guessed B2 $high Y $net]
-        lappend report "eco: effective cut\[$bit\] from [$gate getName]"
-    } else {
-        lassign [take {AOI22x1 INVx1}] gate inverter
-        set inverted [new_net eco_cut_${bit}_n]
-        wire_spare $gate [list A1 $guessed_n A2 $low B1 $guessed B2 $high Y $inverted]
-        wire_spare $inverter [list A $inverted Y $net]
-        lappend report "eco: effective cut\[$bit\] from [$gate getName] and [$inverter getName]"
-    }
-    lappend effective $net
-}
-set net [new_net eco_cut_9]
-set inverted [new_net eco_cut_9_n]
-lassign [take {NAND2x1 INVx1}] gate inverter
-wire_spare $gate [list A $guessed_n B [lindex $cut_nets 9] Y $inverted]
-wire_spare $inverter [list A $inverted Y $net]
-lappend report "eco: effective cut\[9\] from [$gate getName] and [$inverter getName]"
-lappend effective $net
-puts [join $report \n]
+set flags [dict create]
 
-# Move the comparator's cut pins onto the effective cut
-set moved 0
-for {set bit 0} {$bit < 10} {incr bit} {
-    foreach iterm [lindex $cut_pins $bit] {
-        $iterm disconnect
-        $iterm connect [lindex $effective $bit]
-        incr moved
+# Drive each entry's guessed flag in both polarities
+# An inverter and a buffer take the flag's two polarities to the muxes, so that the flop's own output
+# drives two loads more and not twenty; straight from the flop, the flag missed setup at SS.
+foreach entry {0 1} {
+    set output [net_of [register "u_fit_sequencer.context_entry${entry}\[0\]"] QN]
+    set flag [new_net eco_entry${entry}_guessed]
+    set flag_n [new_net eco_entry${entry}_guessed_n]
+    lassign [take {INVx1 BUFx2}] inverter buffer
+    wire_spare $inverter [list A $output Y $flag]
+    wire_spare $buffer [list A $output Y $flag_n]
+    dict set flags $entry [list $flag $flag_n]
+    lappend report "eco: entry $entry guessed flag from [$inverter getName], its complement from [$buffer getName]"
+}
+
+# Build the muxes of bits 0 to 8, the deepest comparator bits first
+for {set bit 0} {$bit < 9} {incr bit} {
+    foreach entry {0 1} {
+        lassign [dict get $flags $entry] flag flag_n
+        set low [net_of [register "u_fit_sequencer.context_entry${entry}\[[expr {21 + $bit}]\]"] QN]
+        set high [net_of [register "u_fit_sequencer.context_entry${entry}\[[expr {22 + $bit}]\]"] QN]
+        set net [new_net eco_entry${entry}_cut_${bit}_n]
+        set best {}
+        foreach kinds $mux_kinds {
+            set cluster [nearest $kinds]
+            if {$cluster ne "" && ($best eq "" || [dict get $distance $cluster] < [dict get $distance [lindex $best 1]])} {
+                set best [list $kinds $cluster]
+            }
+        }
+        if {$best eq ""} {
+            fail "no spare gates left for entry $entry cut bit $bit"
+        }
+        set gates [take [lindex $best 0]]
+        switch [llength $gates] {
+            1 {
+                wire_spare [lindex $gates 0] [list A1 $flag A2 $high B1 $flag_n B2 $low Y $net]
+            }
+            2 {
+                set inverted [new_net eco_entry${entry}_cut_${bit}]
+                wire_spare [lindex $gates 0] [list A1 $flag A2 $high B1 $flag_n B2 $low Y $inverted]
+                wire_spare [lindex $gates 1] [list A $inverted Y $net]
+            }
+            3 {
+                # NAND3 and OAI21 serve as two-input NANDs, with two inputs on one net.
+                set upper [new_net eco_entry${entry}_cut_${bit}_high]
+                set lower [new_net eco_entry${entry}_cut_${bit}_low]
+                wire_spare [lindex $gates 0] [list A $flag B $high Y $upper]
+                wire_spare [lindex $gates 1] [list A $flag_n B $low C $low Y $lower]
+                wire_spare [lindex $gates 2] [list A1 $upper A2 $upper B $lower Y $net]
+            }
+        }
+        lappend report "eco: entry $entry effective cut\[$bit\] from [join [lmap gate $gates {$gate getName}] {, }]"
+        [dict get $entry_pins $entry,$bit] disconnect
+        [dict get $entry_pins $entry,$bit] connect $net
     }
 }
-puts "eco: $moved comparator pins moved, [llength $used] spare gates used"
+
+# Build bit 9, which feeds the comparator's last stage
+foreach entry {0 1} {
+    lassign [dict get $flags $entry] flag flag_n
+    set top [net_of [register "u_fit_sequencer.context_entry${entry}\[30\]"] QN]
+    set net [new_net eco_entry${entry}_cut_9_n]
+    set plain [new_net eco_entry${entry}_cut_9]
+    lassign [take {NOR2x1 INVx1}] gate inverter
+    wire_spare $gate [list A $flag B $top Y $plain]
+    wire_spare $inverter [list A $plain Y $net]
+    lappend report "eco: entry $entry effective cut\[9\] from [$gate getName], [$inverter getName]"
+    [dict get $entry_pins $entry,9] disconnect
+    [dict get $entry_pins $entry,9] connect $net
+}
+puts [join $report \n]
+puts "eco: 20 select pins moved, [llength $used] spare gates used"
 
 # Remove the wires of every net whose pins changed
 set destroyed 0

@@ -13,7 +13,7 @@ read_db $::env(TIMING_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extract the routed wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(ENGINE_SDC)
