@@ -35,10 +35,12 @@ CI_ENGINE_DEF = $(subst $(abspath $(BUILD_DIR)),$(abspath $(CI_WORK)),$(ENGINE_R
 CI_TOP_NETLIST := $(CI_TOP)/tf_top/synth/netlist.v
 
 # Cores
-# The two function checks run side by side with half of the cores each. Every flow and synthesis
-# step takes one core, so that its results do not depend on the machine; these steps are short and
-# mostly run while the function checks compile their benches.
-CI_FUNCTION_JOBS ?= $(shell cores=$$(nproc); echo $$(( cores / 2 > 1 ? cores / 2 : 1 )))
+# The top's function check is the longest step (its mutants), so it gets a job for every core and
+# the engine's check half as many. Every flow and synthesis step takes one core, so that its results
+# do not depend on the machine. While all of them overlap the machine holds about twice as many
+# jobs as cores, as one function check with eight jobs on four cores did.
+CI_FUNCTION_JOBS_tf_top ?= $(shell nproc)
+CI_FUNCTION_JOBS_tf_engine ?= $(shell cores=$$(nproc); echo $$(( cores / 2 > 1 ? cores / 2 : 1 )))
 CI_FLOW_CORES ?= 1
 CI_ENGINE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(CI_WORK) NUM_CORES=$(CI_FLOW_CORES)
 CI_TOP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(CI_TOP) NUM_CORES=$(CI_FLOW_CORES)
@@ -46,7 +48,7 @@ CI_TOP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(CI_TOP) NUM_CORES=$(CI_FL
 # Steps
 # The engine is judged early on its placed DEF, the top on a netlist synthesized with the engine
 # as a box.
-ci_function = signoff run signoff/$(1).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) \
+ci_function = signoff run signoff/$(1).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS_$(1)) \
 	--out $(CI_OUT)/function_$(1)
 CI_EARLY_ENGINE = signoff run signoff/tf_engine.toml --early $(CI_ENGINE_DEF) --out $(CI_OUT)/early_tf_engine
 CI_TOP_SYNTH = $(CI_TOP_MAKE) ENGINE_LIB_SLOW= ENGINE_LEF= MACRO_LIBS_tf_top= MACRO_LEFS_tf_top= $(CI_TOP_NETLIST)
@@ -67,9 +69,9 @@ CI_STEP = step() { \
 # constraints alongside its checks.
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); $(CI_STEP); start=$$(date +%s); \
-	echo "ci: $(CI_FUNCTION_JOBS) jobs for each function check, $(CI_FLOW_CORES) core for each flow step, logs in $(CI_LOGS)"; \
-	step function_tf_engine $(call ci_function,tf_engine) & pids=$$!; \
-	step function_tf_top $(call ci_function,tf_top) & pids="$$pids $$!"; \
+	echo "ci: function checks on $(CI_FUNCTION_JOBS_tf_top) and $(CI_FUNCTION_JOBS_tf_engine) jobs, flow steps on $(CI_FLOW_CORES) core, logs in $(CI_LOGS)"; \
+	step function_tf_top $(call ci_function,tf_top) & pids=$$!; \
+	step function_tf_engine $(call ci_function,tf_engine) & pids="$$pids $$!"; \
 	{ step engine_synth $(CI_ENGINE_MAKE) engine-synth && \
 	  step engine_place $(CI_ENGINE_MAKE) engine-place $(CI_ENGINE_DEF) && \
 	  { step early_tf_engine $(CI_EARLY_ENGINE) & early=$$!; \
