@@ -6,7 +6,8 @@ The late change makes a guessed fit pass only when chi2 is at most half the prog
 with spare gates and new metal only: no cell was added or moved. The script is
 ``flow/tf_engine_eco/eco.tcl`` and the make targets are in ``tools/eco_layout.mk``.
 
-The figures below come from one run from an empty ``build/eco_flow`` at commit a5e3241::
+The figures below come from one run from an empty ``build/eco_flow`` at commit 2de6da8 (the ECO
+files as of fe95a8d)::
 
     make eco-engine eco-engine-views eco-engine-timing eco-engine-eqcheck eco-engine-eqcheck-frozen
 
@@ -15,99 +16,110 @@ Where the change goes
 
 The verdict register ``u_chi2_unit.pass`` was traced back to the registers that feed it. Its cone
 holds 33 gates: a ripple comparator that reads the saturated chi2 from the ``chi2_full`` registers
-and each cut bit from one OAI22, which selects between ``context_entry0`` and ``context_entry1``
-with the read pointer. The cut nets feed nothing outside the comparator. The guessed flag has no
-net of its own in the routed netlist: synthesis merged the head's bit 0 into the result queue's
-data select (an OA332 that also takes the reply data). It is therefore built again from both
-entries' bit 0 and the read pointer, which the OAI22 of cut bit 9 gives in both polarities.
+and each cut bit from one OAI22 select, which picks ``context_entry0`` or ``context_entry1`` by the
+read pointer. The selects take the entries' inverted outputs and feed nothing but the comparator.
+The guessed flag has no net of its own in the routed netlist, because synthesis merged the head's
+bit 0 into the result queue's data select.
 
-The effective cut is ``guessed ? cut[i+1] : cut[i]`` for bits 0 to 8 and ``~guessed & cut[9]`` for
-bit 9. Its ten nets take over the comparator's 26 cut pins, so the comparator itself is unchanged.
+The change is built in front of the selects, once for each entry. Entry e's effective cut bit k is
+its cut bit k+1 when its guessed flag is set and bit k otherwise, and bit 9 is cut bit 9 of an
+entry that is not guessed. Each mux works on the inverted entry outputs and gives the inverted
+effective bit, and the select's entry pins (20 in all) move onto these. The read pointer, the
+selects and the comparator keep their frozen wiring, and the head then carries
+``guessed ? cut >> 1 : cut`` of the entry it selects. The registers keep their contents, so the
+change leaves every register-by-register comparison as it was.
+
 The script finds every object by tracing from the named registers and fails if the structure
-differs from the one above (a cut bit without exactly one select, a cut net with a load outside the
+differs from the one above (a cut bit without exactly one select, a select output that leaves the
 cone, a spare kind that has run out).
+
+Why not behind the selects
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version muxed the ten cut nets behind the selects with ``guessed`` rebuilt from the read
+pointer and both entries, as 17 spare gates. It missed setup at SS by 22.5 ps on the verdict path:
+the rebuilt flag and its inverter each drove ten loads across five clusters, all behind the read
+pointer, which is the latest input of the comparator. Building the flag's complement beside it
+left -11.6 ps, now with the selects' OAI22xp33 outputs driving wires of 20 um to the far clusters.
+In front of the selects the muxes sit on the entry outputs, which had 367 to 560 ps of slack.
+Taken straight from the entry flop, the guessed flag drove 13 loads and missed by 13.0 ps; each
+flag is therefore driven by a spare inverter and a spare buffer, and the flop drives only those
+two beyond its frozen loads.
 
 Spare gates used
 ----------------
 
-Each cluster holds one AO22, one AOI22 and two inverters, so one cluster gives one mux bit as an
-AO22 and a second as an AOI22 and an inverter. The script takes gates from the nearest cluster
-first, an AO22 before an AOI22 pair at the same distance, and gives the low cut bits, which run
-through the longest part of the comparator, the nearest gates. Five of the eight clusters were used,
-the farthest 35.8 um from the comparator. Taking one AO22 from each of the eight clusters would
-have saved three gates but reached 51.5 um, with the guessed flag's two nets spread over all
-eight clusters.
+Among its gates each cluster holds one AO22, one AOI22, two inverters, a NAND2, a NAND3 and an OAI21, so one
+cluster gives three muxes: an AO22, an AOI22 with an inverter, and a NAND2 with a NAND3 and an
+OAI21, the last two used as two-input NANDs with two pins on one net. The script takes the nearest
+cluster that has a whole mux, the smaller mux first at equal distance, and builds the low bits
+first, since they run through the longest part of the comparator. Six of the eight clusters were
+used, the farthest 38.3 um from the selects; 44 spare gates in all.
 
-==========  ==================  ========================  ============================================
-cluster     distance            gates                     function
-==========  ==================  ========================  ============================================
-7           7.4 um              AOI22, INV                guessed flag (``eco_guessed``), complement
-7           7.4 um              AO22                      effective cut bit 0
-7           7.4 um              NAND2, INV                effective cut bit 9
-6           20.4 um             AO22; AOI22, INV          bits 1; 2
-4           23.0 um             AO22; AOI22, INV          bits 3; 4
-5           31.2 um             AO22; AOI22, INV          bits 5; 6
-3           35.8 um             AO22; AOI22, INV          bits 7; 8
-==========  ==================  ========================  ============================================
+=======  ==========  ==============================================================================
+cluster  distance    gates and function
+=======  ==========  ==============================================================================
+7        7.1 um      INV and BUFx2: entry 0 guessed flag and complement; AO22: entry 0 bit 0;
+                     AOI22 and INV: entry 1 bit 0; NAND2, NAND3, OAI21: entry 0 bit 1
+6        20.1 um     INV and BUFx2: entry 1 guessed flag and complement; AO22: entry 1 bit 1;
+                     AOI22 and INV: entry 0 bit 2; NAND2, NAND3, OAI21: entry 1 bit 2
+4        22.7 um     entry 0 bits 3 and 4, entry 1 bit 3; NOR2 and INV: entry 0 bit 9
+5        30.7 um     entry 1 bits 4 and 5, entry 0 bit 5; NOR2 and INV: entry 1 bit 9
+3        35.5 um     entry 0 bits 6 and 7, entry 1 bit 6
+1        38.3 um     entry 1 bits 7 and 8, entry 0 bit 8
+=======  ==========  ==============================================================================
 
-That is 17 spare gates. Their inputs left the clusters' tie nets, and dont_touch was lifted for the
-edit and set again. The full list with every pin is written to
-``reports/asap7/tf_engine/eco/eco_changes.txt``.
+The inputs of each used gate left its cluster's tie net, and dont_touch was lifted for the edit and
+set again. Every gate with its pins is listed in ``reports/asap7/tf_engine/eco/eco_changes.txt``.
 
 Nets and routing
 ----------------
 
-36 nets were touched: 17 new ones (``eco_guessed``, ``eco_guessed_n``, ``eco_cut_0`` to
-``eco_cut_9`` and the inverted ``eco_cut_2_n``, ``_4_n``, ``_6_n``, ``_8_n``, ``_9_n``), the ten
-cut nets, both entries' inverted bit 0 (``_00293_``, ``_00262_``), the read pointer in both
-polarities (``_05313_``, ``_06556_``) and the tie nets ``spare_3_low`` to ``spare_7_low``. The 19
-existing ones lost their wires before an incremental global route, and the router routed them and
-the new nets. No filler had to be removed, since no cell was added.
+72 nets were touched: 44 new ones (``eco_entry0_*`` and ``eco_entry1_*``), the inverted outputs of
+both entries' bits 0 and 21 to 30 (22 nets, ``_00262_`` to ``_00293_`` and ``_00314_`` to
+``_00323_``), and the tie nets of clusters 1, 3, 4, 5, 6 and 7. The 28 existing ones lost their
+wires before an incremental global route, and the router routed them and the new nets. No filler
+had to be removed, since no cell was added.
 
-The script compares every net's wiring with the frozen database afterwards. 38 nets changed: the
-36 touched ones and two neighbours, ``_06276_`` beside cluster 7 and ``_18403_`` beside cluster 4,
-each moved over a few segments to make way for a new via (the router moves neighbours it needs to,
-and holding them dont_touch changed nothing). Their pins and all other wiring are the frozen ones.
+The script compares every net's wiring with the frozen database afterwards. 80 nets changed: the
+72 touched ones and eight neighbours (``_06276_``, ``_18291_``, ``_18327_``, ``_21573_``,
+``_23130_``, ``net2848``, ``net3381``, ``net3519``), which the router moved over a few segments to
+make way for the new vias. A neighbour held dont_touch is moved all the same, and other router
+seeds moved the same nets. All other wiring is the frozen one.
 
 ::
 
-    eco: 38 nets rerouted (2 of them untouched), 0 cells added, 0 moved
+    eco: 80 nets rerouted (8 of them untouched), 0 cells added, 0 moved
     eco: 0 DRC violations, 0 wiring faults, 0 antenna violations
 
 Timing
 ------
 
-Each database was timed in its own session per corner and mode, with parasitics extracted and the
-frozen constraints (``make eco-engine-timing``). Every endpoint's slack is compared between the two
-databases, and the target fails on a changed endpoint below zero or any endpoint below the frozen
-worst.
+Each database was timed in its own session per corner and mode, with the frozen constraints and
+extracted parasitics (``make eco-engine-timing``), and every endpoint's slack was compared.
 
 =================================  ==========  ==========  ==========  ==========
 slack (ps)                         SS before   SS after    FF before   FF after
 =================================  ==========  ==========  ==========  ==========
-func, worst setup                  50.1        50.1        266.1       266.1
-func, verdict setup                298.6       208.7       586.7       536.2
-func, verdict hold                 103.4       110.1       47.0        47.0
-shift, worst setup                 6689.4      6689.4      6827.2      6827.2
-shift, verdict setup               9409.7      9319.8      9697.8      9647.3
-shift, verdict hold                103.4       110.1       47.0        47.0
+func, worst setup                  19.3        19.4        214.0       213.6
+func, worst hold                   22.5        22.3        10.5        10.2
+func, verdict setup                201.6       106.2       537.5       490.8
+func, verdict hold                 118.5       128.0       54.8        55.0
+shift, worst setup                 6600.0      6599.6      6775.1      6774.7
+shift, worst hold                  22.5        22.3        10.5        10.2
 =================================  ==========  ==========  ==========  ==========
 
-The verdict path lost 90 ps at SS through the AO22 and the longer cut wires. 46 setup endpoints
-changed in all, the rest being the result queue's data registers behind the read pointer, which
-lost about 20 ps and keep at least 411 ps at SS. Five hold endpoints changed, all for the better;
-the lowest is 13.6 ps at FF (``u_chi2_unit.squares[84]`` scan input, 10.5 ps before).
+The verdict path now starts at ``context_entry1[0]`` and runs through its guessed flag, a NAND mux
+and the select. Beside it, the scan inputs behind the entry flops lost up to 117 ps of their
+580 ps and more, because the entry outputs now reach the far clusters. The worst setup and hold
+endpoints are the frozen ones (an accumulator row, and the combination inputs), which moved by
+less than half a picosecond with the extraction::
 
-::
+    compare_timing: slow_func  setup worst 19.4 ps at u_accumulator_bank.rows[6].value[15]$_DFF_P_/D; 925 endpoints moved by over 1 ps, largest loss -116.7 ps at u_fit_sequencer.context_entry0[24]$_DFF_P_/SI
+    compare_timing: fast_func  hold  worst 10.2 ps at u_item_queue.entry1[88]$_DFF_P_/D; 177 endpoints moved by over 1 ps, largest loss -4.0 ps at scan_out[2]
 
-    compare_timing: slow_func  setup: 46 endpoints changed, lowest 208.70 ps; hold: 5 endpoints changed, lowest 39.31 ps
-    compare_timing: fast_func  setup: 46 endpoints changed, lowest 536.19 ps; hold: 4 endpoints changed, lowest 13.61 ps
-
-Note that this plain session reads hold below zero on paths that the change does not reach, equally
-on both databases: -19.8 ps (SS) and -16.1 ps (FF) from the scan and data inputs, whose budgets
-count from the mean clock arrival, and -5.4 ps and -11.1 ps at a scan input and an SRAM data pin.
-The sign-off run of the frozen engine read +11.7 ps of hold on the same layout, with its own
-parasitics and cell views. Those figures are therefore compared, not judged alone here.
+The engine's abstract is unchanged, and its Liberty views differ from the frozen ones by under a
+picosecond (minimum period 869.55 against 869.60 ps at SS).
 
 Equivalence
 -----------
@@ -115,9 +127,8 @@ Equivalence
 The patched RTL from ``make eco-src`` was synthesized with the frozen engine's script and
 constraints. The equivalence checker proved the changed layout's netlist equal to that netlist, and
 then to the patched RTL itself with the synthesis stages as hints, in both cases with scan held off
-and the scan outputs taken off both sides (``make eco-engine-eqcheck``, 29 s for both, at commit
-41bed51). The same check on the frozen engine finds the difference at ``res_valid``
-(``make eco-engine-eqcheck-frozen``)::
+and the scan outputs taken off both sides (``make eco-engine-eqcheck``). The same check on the
+frozen engine finds the difference at ``res_valid`` (``make eco-engine-eqcheck-frozen``)::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free ...
     Verdict: NOT-EQUIVALENT (exit 1)
@@ -138,16 +149,18 @@ the patched netlist changes in content.
 =============================================  ========
 step                                           wall
 =============================================  ========
-``eco-engine`` in all                          50 s
+``eco-engine`` in all                          54 s
 of it, the change with incremental routing     8 s
 of it, fill, final database and GDS            21 s
-``eco-engine-views``                           37 s
-``eco-engine-timing``, both databases          44 s
-``eco-engine-eqcheck`` (netlist only)          18 s
+``eco-engine-views``                           29 s
+``eco-engine-timing``, both databases          48 s
+``eco-engine-eqcheck``, both proofs            35 s
 =============================================  ========
 
 The rest of ``eco-engine`` is the synthesis of the patched RTL. All steps ran with 8 threads.
 
 Not yet run: the sign-off command's frozen, routing, DRC and electrical checks on the changed
 layout. The router's own rule check found no violation, but the KLayout deck has not been run on
-the new GDS.
+the new GDS. The timing comparison has not been seen to fail on a kept bad input: it failed on the
+two earlier versions of the change (verdict setup at -22.5 and -13.0 ps at SS), whose databases
+were not kept.
