@@ -49,9 +49,9 @@ two beyond its frozen loads.
 Spare gates used
 ----------------
 
-Among its gates each cluster holds one AO22, one AOI22, two inverters, a NAND2, a NAND3 and an OAI21, so one
-cluster gives three muxes: an AO22, an AOI22 with an inverter, and a NAND2 with a NAND3 and an
-OAI21, the last two used as two-input NANDs with two pins on one net. The script takes the nearest
+Among its gates each cluster holds one AO22, one AOI22, two inverters, a NAND2, a NAND3 and an
+OAI21, so one cluster gives three muxes: an AO22, an AOI22 with an inverter, and a NAND2 with a
+NAND3 and an OAI21, the last two used as two-input NANDs with two pins on one net. The script takes the nearest
 cluster that has a whole mux, the smaller mux first at equal distance, and builds the low bits
 first, since they run through the longest part of the comparator. Six of the eight clusters were
 used, the farthest 38.3 um from the selects; 44 spare gates in all.
