@@ -120,6 +120,32 @@ eco-engine-timing: $(ECO_RESULTS)/6_final.odb
 	tclsh flow/tf_engine_eco/compare_timing.tcl $(foreach case,$(ECO_TIMING_CASES),\
 	  $(ECO_REPORTS)/endpoints_frozen_$(case).txt $(ECO_REPORTS)/endpoints_eco_$(case).txt)
 
+# Show the comparison failing on the first version of the change, which missed setup at SS
+# That version muxed the cut behind the context head's selects and is kept in the repository's
+# history; it is applied to its own copy of the frozen database.
+ECO_REJECTED_REVISION := 41bed51
+ECO_REJECTED := $(ECO_WORK)/results/asap7/tf_engine/eco_rejected
+ECO_REJECTED_FLOW = $(subst FLOW_VARIANT=eco,FLOW_VARIANT=eco_rejected,$(ECO_FLOW))
+.PHONY: eco-engine-timing-rejected
+eco-engine-timing-rejected: $$(ECO_FROZEN_DB)
+	@mkdir -p $(ECO_REJECTED) $(ECO_WORK)/logs/asap7/tf_engine/eco_rejected $(ECO_WORK)/reports/asap7/tf_engine/eco_rejected
+	git show $(ECO_REJECTED_REVISION):$(ECO_SCRIPT) > $(ECO_REJECTED)/eco.tcl
+	cp $(ECO_FROZEN_DB) $(ECO_REJECTED)/frozen.odb
+	cp $(ECO_FROZEN_SDC) $(ECO_REJECTED)/frozen.sdc
+	@$(ECO_REJECTED_FLOW) run RUN_SCRIPT=$(ECO_REJECTED)/eco.tcl RUN_LOG_NAME_STEM=5_eco > /dev/null 2>&1 || \
+	  { echo "eco: the first version of the change did not run"; exit 1; }
+	@for run in frozen:$(ECO_FROZEN_DB) rejected:$(ECO_REJECTED)/5_route.odb; do \
+	  label=$${run%%:*}; \
+	  $(ECO_REJECTED_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine_eco/report_timing.tcl) TIMING_DB=$${run#*:} \
+	    TIMING_CORNER=slow TIMING_MODE=func TIMING_LABEL=$$label TIMING_REPORT=$(ECO_REJECTED)/timing_$$label.txt \
+	    TIMING_ENDPOINTS=$(ECO_REJECTED)/endpoints_$${label}_slow_func.txt RUN_LOG_NAME_STEM=timing_$$label > /dev/null 2>&1 || \
+	    { echo "eco_timing: the $$label database could not be timed"; exit 1; }; \
+	done
+	@if tclsh flow/tf_engine_eco/compare_timing.tcl $(ECO_REJECTED)/endpoints_frozen_slow_func.txt \
+	    $(ECO_REJECTED)/endpoints_rejected_slow_func.txt; then \
+	  echo "eco_timing: the comparison passed the first version of the change"; exit 1; \
+	else echo "eco_timing: the comparison fails on the first version of the change, as it must"; fi
+
 # Prove the ECO engine equal to the patched RTL's netlist, then to the patched RTL itself
 # Both sides lose their scan outputs, which the RTL ties low and the layout drives from the chains,
 # and scan is held off by scan_en. The second proof uses the patched synthesis's stages as hints, as
