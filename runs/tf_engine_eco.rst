@@ -161,6 +161,7 @@ The rest of ``eco-engine`` is the synthesis of the patched RTL. All steps ran wi
 
 Not yet run: the sign-off command's frozen, routing, DRC and electrical checks on the changed
 layout. The router's own rule check found no violation, but the KLayout deck has not been run on
-the new GDS. The timing comparison has not been seen to fail on a kept bad input: it failed on the
-two earlier versions of the change (verdict setup at -22.5 and -13.0 ps at SS), whose databases
-were not kept.
+the new GDS. The timing comparison is seen to fail on the first version of the
+change, which the repository keeps at commit 41bed51 (``make eco-engine-timing-rejected``)::
+
+    compare_timing: FAIL endpoints_rejected_slow_func max u_chi2_unit.pass$_DFF_P_/D at -22.53 ps
