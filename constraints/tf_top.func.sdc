@@ -83,6 +83,16 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
     set_max_delay -ignore_clock_latency [expr {888.9 + 355}] -from [get_ports rst_n] -to [get_ports hit_ready]
     set_max_delay -ignore_clock_latency [expr {888.9 + 400}] -from [get_ports rst_n] -to [get_ports trk_valid]
     set_max_delay -ignore_clock_latency [expr {888.9 + 10000}] -from [get_ports reg_rst_n] -to [get_ports reg_ack]
+
+    # Let the layout's timer trace the clears too, so that repair sees these three paths. A reset's
+    # assertion then also reaches every register and engine behind a synchronizer through its clear;
+    # it is held for more cycles than those registers need to take it, so those paths are not timed.
+    set ::sta_preset_clear_arcs_enabled 1
+    set reset_outputs [get_pins -quiet -of_objects [get_cells -quiet {u_*_reset.sync_stage2*}] -filter "direction == output"]
+    if {[llength $reset_outputs]} {
+        set_false_path -setup -from [get_ports {rst_n reg_rst_n}] -through $reset_outputs -to [all_registers -data_pins]
+        set_false_path -setup -from [get_ports {rst_n reg_rst_n}] -through $reset_outputs -to [get_pins -quiet u_engine_*/rst_n]
+    }
 }
 
 # The register-port handshake crosses both ways through two-stage synchronizers, and

@@ -127,6 +127,9 @@ proc constraint_objects {kind args} {
   }
   lmap name [lindex $args 0] {string cat $kind : $name}
 }
+proc constraint_query {kind args} {
+  list "$kind:$args"
+}
 set constraint_records {}
 set reader [interp create]
 foreach command {create_clock set_clock_uncertainty set_clock_latency set_clock_transition set_clock_groups
@@ -140,6 +143,9 @@ $reader alias get_clocks constraint_objects clock
 $reader alias all_clocks constraint_objects clock *
 $reader alias all_inputs constraint_objects all inputs
 $reader alias all_outputs constraint_objects all outputs
+foreach command {get_cells get_pins all_registers} {
+  $reader alias $command constraint_query $command
+}
 set signoff_mode $::env(SIGNOFF_MODE)
 unset ::env(SIGNOFF_MODE)
 set read_error [catch {$reader eval [list source $reset_sdc]} message]

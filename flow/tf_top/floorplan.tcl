@@ -65,6 +65,18 @@ foreach register [all_registers -clock reg_clk -cells] {
   add_cone [sta::sta_to_db_inst $register] north_cells
 }
 
+# Add the logic in front of the register port's outputs, which leave at the north edge
+# reg_ack is closed by the register-side reset; left out of the band, its gate was placed in the south
+# band and the reset path crossed the die twice.
+foreach term [$block getBTerms] {
+  if {![regexp {^reg_} [$term getName]] || [$term getIoType] ne "OUTPUT"} continue
+  foreach iterm [[$term getNet] getITerms] {
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      add_cone [$iterm getInst] north_cells
+    }
+  }
+}
+
 # Leave a shared gate with the south band, where its other loads are, unless every one of its inputs
 # comes from the north band or a north edge pin
 # The register port's reset enters at the north edge; a gate on it that also feeds the south band
