@@ -76,8 +76,11 @@ engine-grt: engine-cts
 engine-route: engine-cts
 	$(ENGINE_FLOW) route
 
+# Stream the GDS only when the routed database is newer
+# The flow's finish target streams it again on every call, and a GDS carries the time it was written.
 engine-gds: engine-route
-	$(ENGINE_FLOW) finish
+	@if [ -f $(ENGINE_RESULTS)/6_final.gds ] && [ $(ENGINE_RESULTS)/6_final.gds -nt $(ENGINE_RESULTS)/5_route.odb ]; then \
+	  echo "flow: tf_engine final database and GDS are up to date"; else $(ENGINE_FLOW) finish; fi
 
 # Route the engine when its final database is missing
 $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.def:

@@ -89,8 +89,12 @@ top-grt: top-cts
 top-route: top-cts
 	$(TOP_FLOW) route
 
+# Stream the GDS only when the routed database or the engine's GDS is newer
+# The flow's finish target streams it again on every call, and a GDS carries the time it was written.
 top-gds: top-route
-	$(TOP_FLOW) finish
+	@if [ -f $(TOP_RESULTS)/6_final.gds ] && [ $(TOP_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/5_route.odb ] && \
+	  [ $(TOP_RESULTS)/6_final.gds -nt $(ENGINE_GDS) ]; then \
+	  echo "flow: tf_top final database and GDS are up to date"; else $(TOP_FLOW) finish; fi
 
 # Report a stage's timing in one mode, at the slow and the fast corner, with each engine's clock pin
 # against the top's registers
