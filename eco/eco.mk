@@ -51,7 +51,7 @@ PATCHED_SIMULATE = $(subst {top},tf_top_tb,$(subst {files},$(abspath $(1)/../fil
 eco-bench: eco-src
 	$(call patched_bench_list,$(PATCHED_SRC))
 	$(call PATCHED_SIMULATE,$(PATCHED_SRC)) > $(PATCHED_BUILD)/eco_cut.log 2>&1 || true
-	@grep -E '^(run|cut|estimates) ' $(PATCHED_BUILD)/eco_cut.log
+	@grep -E '^(run|cut|estimates|large) ' $(PATCHED_BUILD)/eco_cut.log
 	@test "$$(grep -E '^BENCH (PASS|FAIL)' $(PATCHED_BUILD)/eco_cut.log | tail -1)" = "BENCH PASS" || \
 	  { grep -m 5 'ERROR' $(PATCHED_BUILD)/eco_cut.log; echo "eco-bench: the cut run failed on the ECO build"; exit 1; }
 	@echo "eco-bench: the cut run passed on the ECO build"

@@ -8,7 +8,7 @@
      track_spacing = cycle - last_track_cycle;
      last_track_cycle = cycle;
      found = -1;
-@@ -1729,6 +1730,312 @@
+@@ -1729,6 +1730,381 @@
      check_counters("readback");
    endtask
  
@@ -232,6 +232,70 @@
 +             cut_model, checked, chi2_low, chi2_high);
 +  endtask
 +
++  // Large estimates whose missing columns cancel the constraint terms
++  // With every coordinate sent as 0, rows 0 and 1 start at -4096, and an estimate row M[L][r] of
++  // -target in row r alone gives the target exactly. The missing column's coefficient in row r (in
++  // both rows for a strip layer) is 2^24 / target, rounded, so the completed terms return within a
++  // few units of 0 and chi2 to 0.
++  int large_targets [11] = '{32767, 30000, 28671, 24576, 16384, 8192, 4096, -4096, -8192, -24577, -32767};
++
++  function automatic void large_estimate_sector(int sector, int shift);
++    int target;
++    longint magnitude;
++    longint coefficient;
++    clear_sector(sector);
++    image[sector][constraint_offset_place(0)] = -16'sd4096;
++    image[sector][constraint_offset_place(1)] = -16'sd4096;
++    /* verilator unroll_disable */
++    for (int j = 0; j < COORDINATES; j++)
++      image[sector][parameter_place(j % 5, j)] = 16'd4096;
++    /* verilator unroll_disable */
++    for (int layer = 0; layer < LAYERS; layer++) begin
++      for (int r = 0; r < layer_width(layer); r++) begin
++        target = large_targets[(estimate_slot(layer, r) + shift) % 11];
++        magnitude = (target < 0) ? -longint'(target) : longint'(target);
++        coefficient = (longint'(1) << 24) / magnitude + ((((longint'(1) << 24) % magnitude) * 2 >= magnitude) ? 1 : 0);
++        image[sector][estimate_place(layer, r, r)] = 16'(-target);
++        image[sector][constraint_place(r, layer_coordinate(layer, r))] = 16'((target < 0) ? -coefficient : coefficient);
++        if (layer >= 3)
++          image[sector][constraint_place(1, layer_coordinate(layer, r))] = 16'((target < 0) ? -coefficient : coefficient);
++      end
++    end
++  endfunction
++
++  task automatic run_large_estimates(int shift, logic [9:0] cut);
++    logic [159:0] hit;
++    fit_t result;
++    int checked;
++    int sent;
++    large_estimate_sector(23, shift);
++    load_sector(23, 1'b1);
++    cut_write({22'h0, cut});
++    checked = 0;
++    sent = 0;
++    /* verilator unroll_disable */
++    for (int kind = 0; kind <= 8; kind++) begin
++      for (int copy = 0; copy < ((kind == 0) ? 1 : 8); copy++) begin
++        hit = hit_word(15'(take_tag()), 5'd23, mask_of_kind(kind), 132'd0);
++        result = fit_with(23, hit, cut_model, 1'b0);
++        for (int r = 0; kind > 0 && r < layer_width(kind - 1); r++)
++          if (int'($signed(result.estimates[16 * r +: 16])) != large_targets[(estimate_slot(kind - 1, r) + shift) % 11])
++            fail($sformatf("bench: layer %0d estimate %0d is %0d", kind - 1, r, $signed(result.estimates[16 * r +: 16])));
++        if (kind > 0 && result.chi2 != 10'd0)
++          fail($sformatf("bench: large estimates leave chi2 %0d", result.chi2));
++        if (result.passed != cut_rule_passes(kind > 0, int'(result.chi2), cut_model))
++          cut_fail($sformatf("cut rule: the model differs from the rule on a fit with chi2 %0d at cut %0d",
++                             result.chi2, cut_model));
++        sent += result.passed;
++        queue_hit(hit, random_range(0, 1));
++        checked++;
++      end
++    end
++    drain(5000);
++    $display("large estimates, rotation %0d, cut %0d: %0d fits checked, %0d send tracks", shift, cut_model,
++             checked, sent);
++  endtask
++
 +  // Run: the halved cut of guessed fits against all-layer fits
 +  task automatic run_eco_cut();
 +    int cuts [10] = '{0, 1, 6, 7, 2, 600, 701, 511, 1022, 1023};
@@ -315,13 +379,18 @@
 +    run_estimate_cut(0, 10'd1023, 1'b1);
 +    run_estimate_cut(6, 10'd396, 1'b0);
 +    run_estimate_cut(3, 10'd397, 1'b0);
++
++    // Large estimates in guessed fits whose chi2 returns to 0
++    run_large_estimates(0, 10'd0);
++    run_large_estimates(4, 10'd7);
++    run_large_estimates(7, 10'd1023);
 +    check_counters("eco_cut");
 +  endtask
 +
    // Watchdog
    initial begin
      longint limit_ns;
-@@ -1810,7 +2117,7 @@
+@@ -1810,7 +2186,7 @@
    function automatic logic known_run(string name);
      return name == "workload" || name == "latency" || name == "guessed" || name == "backpressure"
          || name == "duplicates" || name == "writes" || name == "core_reset" || name == "reg_reset"
@@ -330,7 +399,7 @@
    endfunction
  
    task automatic finish_run();
-@@ -1911,5 +2218,13 @@
+@@ -1911,5 +2287,13 @@
        finish_run();
      end
    end
