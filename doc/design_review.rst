@@ -141,3 +141,62 @@ every one named here passes.
      - medium
      - A replacement enters the buffer as the newest entry.
      - bench run duplicates
+
+Late change
+-----------
+
+The plan of the late change (a guessed fit must also pass a chi2 cut at half the programmed value)
+was reviewed before its patch was written, by a reviewer who had no part in it, with the
+requirements, the plan, the frozen RTL and the frozen engine's routed netlist. The plan then put the
+halved cut in front of the comparator, from spare gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-18
+     - The plan taps the context head's guessed flag, but synthesis folded that select into the
+       result queue's data select, so the routed netlist has no such net to connect a spare gate to.
+     - medium
+     - The change script builds each context entry's effective cut from that entry's own cut and
+       guessed registers, found by name, and stops when one is missing.
+     - equivalence of the changed engine with the patched RTL's netlist (make eco-engine-eqcheck,
+       and the equiv and rtl checks of signoff/tf_engine_eco.toml)
+   * - DR-19
+     - Spare x1 gates 35 um from the comparator, wired in front of it, take the verdict register's
+       setup slack at SS from +197.5 ps to -120.7 ps (placement parasitics, what-if wiring).
+     - high
+     - The effective cut is formed per context entry, ahead of the read pointer's selects, where
+       the entry registers hold still for the whole fit, so the read pointer's path keeps its frozen
+       timing. A version with the select ahead of the halving still missed by 22.5 ps and was
+       dropped (runs/tf_engine_eco.rst).
+     - make eco-engine-timing (every endpoint against the frozen engine, SS and FF, both modes), and
+       the slack check of signoff/tf_engine_eco.toml
+   * - DR-20
+     - The specification still says that a fit passes when chi2 <= CHI2_CUT, and the bench's latency
+       and guessed runs feed guessed fits at the default cut of 1023: in the ECO build those with
+       chi2 from 512 to 1023 send no track, and the runs' counts fail.
+     - medium
+     - The specification and doc/interface.rst give the ECO build's rule beside the frozen one's; the
+       patched bench sets its expectations from the patched model and adds the cut run.
+     - patched bench runs eco_cut, latency and guessed (make eco-bench; function checks of
+       signoff/tf_engine_eco.toml and signoff/tf_top_eco.toml)
+   * - DR-21
+     - The top's sign-off would judge the frozen engine: designs/tf_top.json lists the frozen RTL,
+       and the top's GDS merges the frozen engine's layout; nothing times the ECO build flat.
+     - high
+     - designs/tf_top_eco.json takes every source from the patched copy, make eco-top merges the top's
+       GDS again with the changed engine, and flat timing runs on the ECO build.
+     - signoff/tf_top_eco.toml (levels, drc, lvs) and flat timing of the ECO build
+   * - DR-22
+     - The fallback of new cells beside the chi2 logic would remove fill cells, which the frozen
+       placement and base layers forbid, and break the goal of no added cell.
+     - medium
+     - None needed: the spare gates serve, so the change is metal-only; a fallback would need its
+       own keep list and goals.
+     - frozen check and goals of signoff/tf_engine_eco.toml
