@@ -1,0 +1,82 @@
+Test command time
+=================
+
+The test command (``make ci``, which ``.ci/run`` calls) ran its steps one after the other: the
+function checks of the engine, then of the top, then the engine's flow through placement with its
+checks and equivalence, the early constraint runs of both levels, and the reset and scan
+simulations. In a fresh clone on four cores it took 30 minutes, against an aim of about 20.
+
+Cause
+-----
+
+The function checks are most of the work, and the top's mutants are the longest single step. The
+flow steps, the early runs and the simulations use about one core each, so while they ran one after
+the other three of the four cores were mostly idle. None of these steps needs another's results
+except along the engine's own chain (synthesis, placement, then the checks on the placed design).
+
+Fix
+---
+
+``make ci`` now starts four streams side by side and waits for each of them:
+
+* the top's function check, with a job for every core;
+* the engine's function check, with half as many jobs;
+* the engine's synthesis and placement, then its constraint checks, equivalence, floorplan check
+  and scan flush one after the other, with the early run on the placed DEF alongside them;
+* the top's synthesis with the engine as a box, its early run and the reset check.
+
+Flow and synthesis steps run on one core (``NUM_CORES=1``), so that their results do not depend on
+the machine. Each step writes its output to a log of its own in ``build/ci/logs/`` and prints one
+line when it starts and one with its wall time when it ends. After the last stream ends, the command
+prints the total, then the log of every step that failed, and fails if any step or stream failed.
+Streams never share a build folder, because each make call refreshes its folder's content copy.
+The old groups stay as ``make ci-function``, ``ci-early`` and ``ci-verif``, which run their steps
+one after the other.
+
+Result
+------
+
+Both runs were made in a fresh clone with its own build folder and the locked limits beside it,
+restricted to cores 0 to 3 with ``taskset -c 0-3``:
+
+* before: ``taskset -c 0-3 make ci`` at commit 88b198d, with the limits files of b679765, which the
+  lock check needs;
+* after: ``taskset -c 0-3 bash .ci/run`` with an empty HOME at commit 2de6da8 (4 jobs for the top's
+  function check, 2 for the engine's).
+
+The machine was busy with other builds during both runs (load average 22 to 34 on 15 cores before,
+12 to 23 after), so the figures vary by some minutes from run to run. Step times are wall times.
+The before column is read from the timestamps of the serial log.
+
+=====================================  ==========  ==========
+step                                   before (s)  after (s)
+=====================================  ==========  ==========
+function checks, tf_engine             297         1,260
+function checks, tf_top                1,129       1,571
+engine synthesis                       32          66
+engine placement and DEF               93          200
+engine constraint checks               9           23
+engine equivalence                     18          48
+engine floorplan and SLVT check        9           35
+early run, tf_engine                   142         372
+top synthesis, engine as a box         9           14
+early run, tf_top                      69          166
+reset check                            1           1
+scan flush                             5           21
+total                                  1,817       1,572
+=====================================  ==========  ==========
+
+The after run used 5,536 s of user and 236 s of system time, 3.7 cores on average over its
+1,576 s. The test command therefore needs about 5,800 core-seconds, which is at least 24 minutes on
+four cores whatever the order of its steps. The aim of 20 minutes needs five cores or more. The job
+counts follow ``nproc``, so on a machine with more cores the function checks get more jobs, and the
+flow steps keep their one core.
+
+What changed besides time
+-------------------------
+
+Every check passed in both runs, with the same four surviving mutants at each level. In the
+parallel run 14 mutants (11 in the engine's check, 3 in the top's) that had made a run fail before
+made it run past its time limit instead (``caught`` became ``hung`` in ``mutants.csv``). Both count
+as caught, but it shows that the benches' time limits are within reach when the machine carries
+about twice as many jobs as cores, which it does while all four streams run.
