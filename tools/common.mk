@@ -46,9 +46,8 @@ FLOW_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 SRC_COPY := $(BUILD_DIR)/src
 SRC_COPY_PATHS := rtl constraints flow tools/synth.tcl
 $(shell mkdir -p $(SRC_COPY)/settings && rsync -rR --checksum --delete $(SRC_COPY_PATHS) $(SRC_COPY)/)
-write_setting = $(shell printf '%s\n' '$(2)' > $(SRC_COPY)/settings/$(1).new; \
-	if cmp -s $(SRC_COPY)/settings/$(1).new $(SRC_COPY)/settings/$(1); then rm $(SRC_COPY)/settings/$(1).new; \
-	else mv $(SRC_COPY)/settings/$(1).new $(SRC_COPY)/settings/$(1); fi)
+write_setting = $(shell new=$$(mktemp $(SRC_COPY)/settings/$(1).XXXXXX); printf '%s\n' '$(2)' > $$new; \
+	if cmp -s $$new $(SRC_COPY)/settings/$(1); then rm $$new; else mv $$new $(SRC_COPY)/settings/$(1); fi)
 src_copy = $(addprefix $(SRC_COPY)/,$(1))
 
 # Synthesis of one level: make LEVEL's netlist from RTL_LEVEL and SDC_LEVEL
