@@ -121,15 +121,14 @@ eco-engine-timing: $(ECO_RESULTS)/6_final.odb
 	  $(ECO_REPORTS)/endpoints_frozen_$(case).txt $(ECO_REPORTS)/endpoints_eco_$(case).txt)
 
 # Show the comparison failing on the first version of the change, which missed setup at SS
-# That version muxed the cut behind the context head's selects and is kept in the repository's
-# history; it is applied to its own copy of the frozen database.
-ECO_REJECTED_REVISION := 41bed51
+# That version muxed the cut behind the context head's selects; tests/cases holds its script, and it
+# is applied to its own copy of the frozen database.
 ECO_REJECTED := $(ECO_WORK)/results/asap7/tf_engine/eco_rejected
 ECO_REJECTED_FLOW = $(subst FLOW_VARIANT=eco,FLOW_VARIANT=eco_rejected,$(ECO_FLOW))
 .PHONY: eco-engine-timing-rejected
 eco-engine-timing-rejected: $$(ECO_FROZEN_DB)
 	@mkdir -p $(ECO_REJECTED) $(ECO_WORK)/logs/asap7/tf_engine/eco_rejected $(ECO_WORK)/reports/asap7/tf_engine/eco_rejected
-	git show $(ECO_REJECTED_REVISION):$(ECO_SCRIPT) > $(ECO_REJECTED)/eco.tcl
+	cp tests/cases/eco_rejected_after_selects.tcl $(ECO_REJECTED)/eco.tcl
 	cp $(ECO_FROZEN_DB) $(ECO_REJECTED)/frozen.odb
 	cp $(ECO_FROZEN_SDC) $(ECO_REJECTED)/frozen.sdc
 	@$(ECO_REJECTED_FLOW) run RUN_SCRIPT=$(ECO_REJECTED)/eco.tcl RUN_LOG_NAME_STEM=5_eco > /dev/null 2>&1 || \
