@@ -1,0 +1,35 @@
+# Top with the changed engine
+# The frozen top database is used as it is: its final files are copied into the flow's eco variant,
+# and only the GDS is merged again, with the changed engine's layout in all eight placements.
+
+ECO_TOP_RESULTS := $(TOP_WORK)/results/asap7/tf_top/eco
+ECO_TOP_LOGS := $(TOP_WORK)/logs/asap7/tf_top/eco
+ECO_ENGINE_VIEWS := $(abspath $(ECO_RESULTS))
+ECO_TOP_COPIED := $(addprefix $(ECO_TOP_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef)
+
+# Run the top's flow on its eco variant with the changed engine's views
+ECO_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(SRC_COPY)/flow/tf_top/config.mk) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco \
+	OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1 \
+	ENGINE_LEF=$(ECO_ENGINE_VIEWS)/tf_engine.lef ENGINE_LIB_SLOW=$(ECO_ENGINE_VIEWS)/tf_engine_slow.lib \
+	ENGINE_LIB_FAST=$(ECO_ENGINE_VIEWS)/tf_engine_fast.lib ENGINE_GDS=$(ECO_ENGINE_VIEWS)/6_final.gds
+
+# Copy the frozen top's final files
+# The changed engine must keep the frozen abstract, since the top is not placed or routed again.
+$(ECO_TOP_COPIED) &: $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) \
+		$(ECO_RESULTS)/tf_engine.lef $(ENGINE_LEF)
+	@cmp -s $(ECO_RESULTS)/tf_engine.lef $(ENGINE_LEF) || \
+	  { echo "eco-top: the changed engine's abstract differs from the frozen one"; exit 1; }
+	@mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS)
+	for file in $(notdir $(ECO_TOP_COPIED)); do cp $(TOP_RESULTS)/$$file $(ECO_TOP_RESULTS)/$$file; done
+
+# Merge the GDS with the changed engine
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_COPIED) $(ECO_RESULTS)/6_final.gds
+	@start=$$(date +%s); \
+	$(ECO_TOP_FLOW) do-gds > $(ECO_TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(ECO_TOP_LOGS)/6_gds.log; exit 1; }; \
+	echo "eco-top: GDS merged with the changed engine in $$(( $$(date +%s) - start )) s"
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP_RESULTS)/6_final.gds
+	@echo "eco-top: results in $(ECO_TOP_RESULTS)"
