@@ -1,7 +1,39 @@
 include = "signoff/tf_engine.limits.toml"
 design = "designs/tf_engine_eco.json"
 
-# layout part: files, frozen, goals
+# The patched RTL's netlist, and the frozen engine's routed database after the change
+[files]
+synth = "build/eco_flow/synth/netlist.v"
+def = "build/eco_flow/results/asap7/tf_engine/eco/6_final.def"
+gds = "build/eco_flow/results/asap7/tf_engine/eco/6_final.gds"
+
+# The change only rewires spare gates, so every cell, pin and the clock tree stay where they are
+[frozen]
+start = "build/tf_engine/flow/results/asap7/tf_engine/base/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+reason = "a metal-only change on the spare gates placed over the chi2 and result logic"
+
+# The change script's plan: no cell added, moved, removed or resized; 72 nets touched, and the
+# router reroutes 8 neighbours over a few segments
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80
 
 # One constraint file; it reads the mode from SIGNOFF_MODE
 [[mode]]
