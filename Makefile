@@ -114,8 +114,10 @@ slvt-design:
 # Each sign-off run may end OPEN while misses stand in signoff/pending; FAIL stops here. Each step
 # prints its wall time.
 SIGNOFF_STEPS := engine-gds engine-views top-gds signoff-engine signoff-top top-flat scan-flush-final \
-	top-reset-x slvt-design engine-check top-check
-.PHONY: signoff signoff-engine signoff-top scan-flush-final
+	top-reset-x slvt-design engine-check top-check \
+	eco-engine eco-engine-views eco-top signoff-engine-eco signoff-top-eco top-flat-eco eco-scan-flush \
+	eco-reset-x eco-slvt-design
+.PHONY: signoff signoff-engine signoff-top signoff-engine-eco signoff-top-eco scan-flush-final
 signoff:
 	@start=$$(date +%s); for step in $(SIGNOFF_STEPS); do \
 	  begin=$$(date +%s); echo "signoff-step: $$step started $$(date -u +%H:%M:%S)"; \
@@ -130,12 +132,21 @@ SIGNOFF_STAMPS := $(BUILD_DIR)/signoff_stamps
 SIGNOFF_EXTRA = signoff/$(1).toml $(wildcard tb/*.sv tb/models/*.v) $(SIGNOFF_EXTRA_$(1))
 SIGNOFF_EXTRA_tf_engine = signoff/tf_engine.limits.toml
 SIGNOFF_EXTRA_tf_top = signoff/tf_top.limits.toml signoff/tf_top.power.toml $(BUILD_DIR)/signoff/tf_engine/report.json
+SIGNOFF_EXTRA_tf_engine_eco = $(SIGNOFF_EXTRA_tf_engine) $(wildcard eco/*.patch)
+SIGNOFF_EXTRA_tf_top_eco = signoff/tf_top.limits.toml signoff/tf_top.power.toml \
+	$(BUILD_DIR)/signoff/tf_engine_eco/report.json $(wildcard eco/*.patch)
+
+# The ECO build's configurations run as a release, and record their figures, which no earlier run
+# has given
+SIGNOFF_ECO_ARGS ?= --release --record
+SIGNOFF_ARGS_tf_engine_eco = $(SIGNOFF_ECO_ARGS)
+SIGNOFF_ARGS_tf_top_eco = $(SIGNOFF_ECO_ARGS)
 signoff_level = mkdir -p $(SIGNOFF_STAMPS); \
 	if scripts/signoff_current check $(BUILD_DIR)/signoff/$(1)/report.json $(SIGNOFF_STAMPS)/$(1) $(call SIGNOFF_EXTRA,$(1)); then \
 	  echo "signoff: $(1) not run again"; \
 	else \
 	  rm -f $(SIGNOFF_STAMPS)/$(1); \
-	  signoff run signoff/$(1).toml -j $(CI_CORES) $(SIGNOFF_ARGS) && \
+	  signoff run signoff/$(1).toml -j $(CI_CORES) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(1)) && \
 	  scripts/signoff_current write - $(SIGNOFF_STAMPS)/$(1) $(call SIGNOFF_EXTRA,$(1)); \
 	fi
 
@@ -144,6 +155,12 @@ signoff-engine:
 
 signoff-top:
 	@$(call signoff_level,tf_top)
+
+signoff-engine-eco:
+	@$(call signoff_level,tf_engine_eco)
+
+signoff-top-eco:
+	@$(call signoff_level,tf_top_eco)
 
 scan-flush-final:
 	$(MAKE) --no-print-directory SCAN_STAGE=6_final scan-flush
