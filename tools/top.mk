@@ -130,13 +130,14 @@ FLAT_SPEF_slow ?= SS
 FLAT_SPEF_fast ?= FF
 FLAT_LIBS_slow = $(SS_LIBS) $(SRAM_LIB)
 FLAT_LIBS_fast = $(subst _SS_,_FF_,$(SS_LIBS)) $(SRAM_LIB)
+FLAT_REPORTS ?= $(TOP_BUILD)/flat
 top-flat:
-	@mkdir -p $(TOP_BUILD)/flat
+	@mkdir -p $(FLAT_REPORTS)
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(FLAT_LIBS_slow)"; spef=$(FLAT_SPEF_slow); \
 	  else libs="$(FLAT_LIBS_fast)"; spef=$(FLAT_SPEF_fast); fi; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/tf_top.$$mode.sdc FLAT_LIBS="$$libs" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$$spef.spef \
 	  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE)/layout/final.v FLAT_ENGINE_SPEF=$(FLAT_ENGINE)/parasitics/$$spef.spef \
-	  FLAT_REPORT=$(TOP_BUILD)/flat/$$mode.$$corner.txt \
+	  FLAT_REPORT=$(FLAT_REPORTS)/$$mode.$$corner.txt \
 	  $(LAYPNR) -exit scripts/flat_timing.tcl || status=1; done; done; exit $$status

@@ -33,3 +33,32 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_COPIED) $(ECO_RESULTS)/6_final.gds
 .PHONY: eco-top
 eco-top: $(ECO_TOP_RESULTS)/6_final.gds
 	@echo "eco-top: results in $(ECO_TOP_RESULTS)"
+
+# Flat timing of the ECO build, from the two ECO sign-off runs
+.PHONY: top-flat-eco
+top-flat-eco:
+	$(MAKE) --no-print-directory top-flat FLAT_TOP=$(BUILD_DIR)/signoff/tf_top_eco \
+	  FLAT_ENGINE=$(BUILD_DIR)/signoff/tf_engine_eco FLAT_REPORTS=$(TOP_BUILD)/flat_eco
+
+# Shift every chain of the changed engine, then of the top with it in each placement
+$(VERIF_BUILD)/tf_engine_eco/%.v: $(ECO_RESULTS)/%.odb
+	$(write_stage_netlist)
+
+$(VERIF_BUILD)/tf_top_eco/%.v: $(ECO_TOP_RESULTS)/%.odb
+	$(write_stage_netlist)
+
+.PHONY: eco-scan-flush eco-reset-x eco-slvt-design
+eco-scan-flush: $(VERIF_BUILD)/tf_engine_eco/6_final.v $(VERIF_BUILD)/tf_top_eco/6_final.v
+	$(VERIF_ENV) tclsh scripts/scan_flush $(VERIF_BUILD)/scan/tf_engine_eco $(VERIF_BUILD)/tf_engine_eco/6_final.v
+	$(VERIF_ENV) tclsh scripts/scan_flush $(VERIF_BUILD)/scan/tf_top_eco $(VERIF_BUILD)/tf_top_eco/6_final.v \
+	  $(VERIF_BUILD)/tf_engine_eco/6_final.v
+
+# Look for unknown control outputs after reset in the patched RTL
+eco-reset-x:
+	$(MAKE) --no-print-directory eco-src
+	$(VERIF_ENV) tclsh scripts/reset_x $(VERIF_BUILD)/reset_x_eco \
+	  $(sort $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_tf_top) $(RTL_tf_engine)))
+
+# SLVT share over the whole ECO build
+eco-slvt-design:
+	scripts/slvt_share $(ECO_TOP_RESULTS)/6_final.def "$(ECO_RESULTS)/6_final.def*8"
