@@ -849,3 +849,27 @@ as in the frozen build. A track's fields, the fit schedule, latency and throughp
 
 In the RTL the change is one statement in the verdict register of ``tf_chi2_unit``, which compares
 the saturated chi2 with the cut and, for a guessed fit, with the cut shifted right by one.
+
+The testbench's cut run (``+test=eco_cut +seed=11``, in the bench list of the ECO build) checks the
+rule. It programs the cuts 0, 1, 2, 6, 7, 511, 600, 701, 1022 and 1023 and sends all-layer and
+guessed fits at chi2 0, at CHI2_CUT >> 1 and one either side of it, at CHI2_CUT and one either side
+of it, and at 1023, which is also reached from a saturated term and from a saturated sum. Two
+constraint terms equal two chosen coordinates a and b, so (a² + b²) >> 8 sets chi2, and the fits
+cycle through every missing layer. The run then writes the cut from 300 to 101 and back while 16
+guessed fits are in flight. Last come guessed fits whose estimates lie between -4000 and 4319 at
+cuts 1023, 396 and 397 (chi2 185 to 198), and guessed fits with estimates from -32767 to 32767 at
+cuts 0, 7 and 1023, whose missing columns cancel the constraint terms so that chi2 returns to 0.
+Every fit is checked against the table above by its tag and against the model. ``make eco-bench``
+runs it in the simulator, and ``make eco-bench-frozen`` runs it on the frozen RTL and model with
+only the testbench patched. That target passes only when the run fails there with the rule's
+mismatch, the first being a guessed fit with chi2 1 at cut 1 that sends a track.
+
+In the ECO build with the patches of commit cbb6900, ``signoff run signoff/tf_top_eco.toml --only
+lock,design,bench,coverage,mutants -j 4`` measured 571.4 combinations per 1,000 cycles in bench run
+workload and 30 and 35 cycles in bench run latency, the same as in the frozen build and within the
+limits of 560, 40 and 60.
+
+Most guessed fits of the guessed run (``+test=guessed +seed=3``) have chi2 above 511, so in the ECO
+build that run sends 141 tracks for its 1,308 combinations, against 1,308 in the frozen build. In
+the ECO build the estimates are therefore seen in tracks mainly through the cut run's estimate fits,
+which reach -32767 and 32767 but never an estimate that saturates.
