@@ -870,6 +870,7 @@ workload and 30 and 35 cycles in bench run latency, the same as in the frozen bu
 limits of 560, 40 and 60.
 
 Most guessed fits of the guessed run (``+test=guessed +seed=3``) have chi2 above 511, so in the ECO
-build that run sends 141 tracks for its 1,308 combinations, against 1,308 in the frozen build. In
-the ECO build the estimates are therefore seen in tracks mainly through the cut run's estimate fits,
-which reach -32767 and 32767 but never an estimate that saturates.
+build that run sends 140 tracks for its 1,308 combinations in the sign-off run above, while in the
+frozen build every one of them sends a track. In the ECO build the estimates are therefore seen in
+tracks mainly through the cut run's estimate fits, which reach -32767 and 32767 but never an
+estimate that saturates.
