@@ -5,7 +5,31 @@ design = "designs/tf_top_eco.json"
 # The top simulates eight engines in RTL, so its runs need more time than a block's
 patience = 2
 
-# layout part: files, frozen, goals
+# The frozen top's netlist and database, with its GDS merged again from the changed engine
+[files]
+synth = "build/tf_top/synth/netlist.v"
+def = "build/top_flow/results/asap7/tf_top/eco/6_final.def"
+gds = "build/top_flow/results/asap7/tf_top/eco/6_final.gds"
+
+# The top itself does not change
+# Its final database is a byte copy of the frozen one, which the frozen check does not compare with
+# itself, so the start is the frozen top after detailed routing and before its filler cells.
+[frozen]
+start = "build/top_flow/results/asap7/tf_top/base/5_2_route.def"
+keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "only the engine changes, in its own database; the top's database is the frozen one"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
 
 [[mode]]
 name = "func"
@@ -15,7 +39,17 @@ sdc = ["constraints/tf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/tf_top.shift.sdc"]
 
-# layout part: the ECO engine's views
+[vars]
+engine_views = "build/eco_flow/results/asap7/tf_engine/eco"
+
+# The changed engine, placed eight times, with the views that its change script writes and its own
+# passing run
+[[macro]]
+name = "tf_engine"
+lef = "$engine_views/tf_engine.lef"
+gds = "$engine_views/6_final.gds"
+lib = { slow = "$engine_views/tf_engine_slow.lib", typical = "$engine_views/tf_engine_typical.lib", fast = "$engine_views/tf_engine_fast.lib" }
+report = "build/signoff/tf_engine_eco/report.json"
 
 # Constant memory: the kit's SRAM, simulated by the project's model, which writes plainly
 [[macro]]
