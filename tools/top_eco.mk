@@ -30,8 +30,9 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_COPIED) $(ECO_RESULTS)/6_final.gds
 	$(ECO_TOP_FLOW) do-gds > $(ECO_TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(ECO_TOP_LOGS)/6_gds.log; exit 1; }; \
 	echo "eco-top: GDS merged with the changed engine in $$(( $$(date +%s) - start )) s"
 
+# The ECO top's frozen check starts from the frozen top before its filler cells
 .PHONY: eco-top
-eco-top: $(ECO_TOP_RESULTS)/6_final.gds
+eco-top: $(ECO_TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/5_2_route.def
 	@echo "eco-top: results in $(ECO_TOP_RESULTS)"
 
 # Flat timing of the ECO build, from the two ECO sign-off runs
