@@ -64,6 +64,29 @@ set top_ends [all_outputs]
 foreach pin [all_registers -data_pins] {
   if {[string match u_engine_* [get_full_name $pin]]} { lappend engine_ends $pin } else { lappend top_ends $pin }
 }
+
+# Add the clock gates' enables and the SRAMs' inputs, which end paths as registers do
+set gated_ends 0
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ni {ENA SE}} continue
+    if {[string match u_engine_* [get_full_name $pin]]} { lappend engine_ends $pin } else { lappend top_ends $pin }
+    incr gated_ends
+  }
+}
+set macro_ends 0
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name == fakeram_256x128"] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "clk"} continue
+    if {[string match u_engine_* [get_full_name $pin]]} { lappend engine_ends $pin } else { lappend top_ends $pin }
+    incr macro_ends
+  }
+}
+if {!$gated_ends || !$macro_ends} {
+  puts "flat_timing: FAIL, found $gated_ends clock-gate enables and $macro_ends SRAM inputs"
+  exit 1
+}
+puts "flat_timing: $gated_ends clock-gate enables and $macro_ends SRAM inputs end paths too"
 puts "flat_timing: [llength $engine_starts] engine and [llength $top_starts] top start points"
 
 # Return the worst slack of a class, its start and end, in ps
