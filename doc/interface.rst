@@ -577,6 +577,12 @@ No port accepts a transfer while the logic behind it is in reset. Each reset's e
 registers and buffers, and the clock edges at which each domain enters and leaves reset, are given
 in the specification.
 
+Hold rst_n low for at least four clk cycles and reg_rst_n for at least two reg_clk cycles. A reset's
+assertion reaches the registers behind each synchronizer through its asynchronous clear on a path
+that is not timed, so a register can take it one edge late. The paths that must act at once, from
+rst_n to hit_ready and trk_valid and from reg_rst_n to reg_ack, are timed in the flat timing against
+their port budget plus one clk period.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 66

@@ -637,7 +637,13 @@ then the pins of scan chain 39 beside the spine, and scan_en and test_mode east 
 on the south and north edges are on M5, and the scan pins on the west and east edges on M4.
 
 clk enters at the south centre and runs up the spine as a trunk, with its buffers in the channel.
-The top's tree is balanced against the engines' own insertion delay, and flat timing confirms it.
+The top's tree is balanced against the engines' own insertion delay, within a skew bound of 40 ps,
+and flat timing confirms it. Each engine's clock pin is then driven through two more tree buffers
+beside it, about 35 ps at SS. The spine's control paths into the farthest engines (cmb_valid and
+res_ready) cross most of the die through four repeaters, while every path out of an engine has over
+100 ps of setup slack, so the engines take their clock that much later. The register port's output
+gates (reg_ack is closed by the register-side reset) stand in the north band with the reg_clk
+flops, so that their reset path does not cross the die.
 
 
 Port timing
