@@ -110,6 +110,15 @@ ci-verif:
 slvt-design:
 	scripts/slvt_share $(TOP_RESULTS)/6_final.def "$(ENGINE_RESULTS)/6_final.def*8"
 
+# Frozen databases of both levels
+# The engine's and the top's routed databases and GDS, and the engine's views, rebuilt from the
+# frozen RTL, constraints and flow scripts.
+.PHONY: frozen
+frozen:
+	$(MAKE) --no-print-directory engine-gds
+	$(MAKE) --no-print-directory engine-views
+	$(MAKE) --no-print-directory top-gds
+
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own scripts
 # Each sign-off run may end OPEN while misses stand in signoff/pending; FAIL stops here. Each step
 # prints its wall time.
