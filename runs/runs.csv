@@ -24,3 +24,9 @@ top-flat-1,tf_top and tf_engine,86d2d62 and 50044d7,flat timing of both routed l
 top-flat-2,tf_top and tf_engine,14905f8 and 2e0bdb8,flat timing of both signed-off layouts (both modes; SS and FF),9,,,,,24.0,0.0,8.8,,,3.3,signoff_first_pass.rst
 engine-signoff-2,tf_engine,2e0bdb8,whole sign-off (SIGNOFF PASS),9,34361,,5413,5160.5,24.2,0.0,11.7,,0,3.0,signoff_first_pass.rst
 top-signoff-1,tf_top,14905f8,whole sign-off (SIGNOFF PASS),9,25509,12086,4096,3959.8,9.4,0.0,8.7,,0,4.3,signoff_first_pass.rst
+clean-1,tf_engine,16925c0,make signoff in a fresh clone (stopped: the new flat reset check failed on the signed-off top),9,,,5413,,,,,,,,clean_signoff.rst
+top-reset-fix,tf_top,c22741e,GDS on the flow's extraction (reg_ack gate in the north band; clear arcs in the layout timer),9,,,4096,,,,,,,,clean_signoff.rst
+clean-2,tf_engine,c22741e,make signoff in a fresh clone (SIGNOFF PASS with --record; stopped to run without it),9,34361,,5413,5160.5,24.2,0.0,11.7,,0,,clean_signoff.rst
+clean-3,tf_engine,f692df3,make signoff in a fresh clone (SIGNOFF PASS),9,34361,,5413,5160.5,24.2,0.0,11.7,,0,,clean_signoff.rst
+clean-3,tf_top,f692df3,make signoff in a fresh clone (slack FAIL: -21.0 ps into engine 7's res_ready),9,,12119,4096,,-21.0,-23.6,,,,,clean_signoff.rst
+top-engine-clock,tf_top,e0ff769,GDS (two tree buffers at each engine's clock pin; sign-off slack only),9,,12119,4096,,25.3,0.0,8.4,,,,clean_signoff.rst
