@@ -145,9 +145,8 @@ SIGNOFF_EXTRA_tf_engine_eco = $(SIGNOFF_EXTRA_tf_engine) $(wildcard eco/*.patch)
 SIGNOFF_EXTRA_tf_top_eco = signoff/tf_top.limits.toml signoff/tf_top.power.toml \
 	$(BUILD_DIR)/signoff/tf_engine_eco/report.json $(wildcard eco/*.patch)
 
-# The ECO build's configurations run as a release, and record their figures, which no earlier run
-# has given
-SIGNOFF_ECO_ARGS ?= --release --record
+# The ECO build's configurations run as a release, which compares their figures with the record
+SIGNOFF_ECO_ARGS ?= --release
 SIGNOFF_ARGS_tf_engine_eco = $(SIGNOFF_ECO_ARGS)
 SIGNOFF_ARGS_tf_top_eco = $(SIGNOFF_ECO_ARGS)
 signoff_level = mkdir -p $(SIGNOFF_STAMPS); \
