@@ -201,8 +201,11 @@ the outline by ``make top-bumps``. If your package's pads differ, the drop below
 
 The specification allows a static drop of 3% of the supply on each rail, shared as 0.5% inside
 the engine, from its M6 supply pins, and 2.5% in the top's grid, from the feed points to the
-engines' pins. It gives the whole 3% to the core, so none of it is budgeted for the package or the chip above the bumps, and the drop there must
-come out of your own budget. The signed-off layouts use less than their shares.
+engines' pins. It gives the whole 3% to the core, so none of it is budgeted for the package or the
+chip above the bumps, and the drop there must come out of your own budget. The signed-off layouts
+use less than their shares. The figures come from the clean sign-off run at commit e0ff769
+(``make signoff NUM_CORES=4 CI_CORES=8`` in a fresh clone, runs/clean_signoff.rst), each from its
+level's report.
 
 .. list-table::
    :header-rows: 1
@@ -215,11 +218,11 @@ come out of your own budget. The signed-off layouts use less than their shares.
    * - engine, inside
      - 0.5%
      - 0.33% (2.3 mV)
-     - engine sign-off, commit 2e0bdb8
+     - engine sign-off, clean run
    * - top grid, feed points to the engines' pins
      - 2.5%
      - 1.83% (12.8 mV)
-     - top sign-off, commit 14905f8
+     - top sign-off, clean run
    * - together
      - 3.0%
      - 2.16%
@@ -251,11 +254,21 @@ Clocks
      - 10 ns
      - north edge, west end
 
-The constraints take 27 ps of setup and 8 ps of hold uncertainty on both clocks. Every clk register,
-the engines' included, is balanced against the engines' own insertion delay. The timing models carry
-the insertion delay from the clock pin to the registers as clock tree arcs, early and late with the
-constraints' 5% derates. The table gives them at a clock pin slew of 0, from ``tf_top_slow.lib``
-and ``tf_top_fast.lib`` (``make top-views``, flow/tf_top/write_views.tcl at commit ec04973):
+The constraints take 27 ps of setup and 8 ps of hold uncertainty on both clocks. clk runs up the
+spine as a trunk, with its buffers in the channel, and the top's tree is balanced against the
+engines' own insertion delay. Each engine's clock pin is then driven through two more tree buffers
+beside it, so the engines take the clock about 35 ps later than the top's registers at SS (34.0 ps
+through the two buffers of u_engine_5 in the setup paths of the comparison below). The later clock
+gives the spine's paths into the farthest engines (cmb_valid and res_ready) their setup margin, and
+is paid for by the paths out of the engines, which keep about 100 ps.
+
+The timing models carry the insertion delay from the clock pin to the registers as clock tree arcs,
+early and late with the constraints' 5% derates. The table gives them at a clock pin slew of 0, from
+``tf_top_slow.lib`` and ``tf_top_fast.lib`` (``make top-views``, flow/tf_top/write_views.tcl at
+commit ec04973). Those views were written from the layout before the engines' later clock, and the
+clean run writes no views of the top, so the table is not measured on the signed-off layout. Take
+the arcs from the Liberty files of your hand-off folder, which ``make handoff`` writes from that
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +295,8 @@ and ``tf_top_fast.lib`` (``make top-views``, flow/tf_top/write_views.tcl at comm
      - 55
      - 61
 
-Balance your clock to the core against these figures. The port budgets below already count from
-the mean arrival at the core's port registers, so the insertion delay is not part of them.
+Balance your clock to the core against the arcs. The port budgets below already count from the mean
+arrival at the core's port registers, so the insertion delay is not part of them.
 
 
 Resets
@@ -297,8 +310,38 @@ clock. hit_ready, trk_valid and reg_ack fall as soon as their reset pin falls. T
 (Resets) gives what each reset clears and keeps.
 
 The constraints bound the path from each reset pin to its synchronizers to one clk period and check
-no hold on it. In shift mode test_mode bypasses every synchronizer, and the tester must hold both
-resets high while it shifts.
+no hold on it. The paths that must act at once, through the synchronizers' asynchronous clears to
+the gates of the three outputs, are bounded to the output's budget plus one clk period and timed by
+the project's flat timing (``make top-flat``, a step of the clean run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - from
+     - to
+     - bound (ns)
+     - slack at SS (ps)
+     - slack at FF (ps)
+   * - rst_n
+     - hit_ready
+     - 1.2439
+     - 35.9
+     - 388.2
+   * - rst_n
+     - trk_valid
+     - 1.2889
+     - 151.0
+     - 451.0
+   * - reg_rst_n
+     - reg_ack
+     - 10.8889
+     - 408.7
+     - 623.5
+
+The gate that closes reg_ack stands in the north band with the reg_clk flops, so this path stays
+near the north edge. In shift mode test_mode bypasses every synchronizer, and the tester must hold
+both resets high while it shifts.
 
 
 Scan and test pins
@@ -309,8 +352,7 @@ scan_en and test_mode are high and every clock runs at 10 ns. scan_en also opens
 and test_mode selects the reset bypass. Both must be low in functional mode. Every scan flop drives
 the chain from its inverting output, so a chain inverts once for each flop and inverter on it. Take
 each chain's polarity from the netlist. The chain lengths are those that the scan stitch step of
-each level's layout flow reported for the signed-off layouts (engine at commit 2e0bdb8, top at
-14905f8).
+each level's layout flow reported in the clean run at commit e0ff769.
 
 .. list-table::
    :header-rows: 1
@@ -400,11 +442,15 @@ What the models leave out
 * The Liberty models hold functional mode only. Time scan shift with the netlist, parasitics and
   shift constraints.
 * The models carry timing only, no power. Their area attribute is the cell area (89,274 um² for the
-  top), not the outline: take the outline from the LEF.
+  top in the views of commit ec04973), not the outline: take the outline from the LEF.
 * The SRAM has a typical view only. Its delays are derated by 10% each way inside the engine's
   models, and its power is the specification's 2.5 mW, so every SRAM figure is an estimate.
 * Path exceptions with -through or -to are left out of the models, so the core's clk to reg_clk
   bounds are missing from them. No such path reaches a port.
+* The models have no arc from a reset pin through the synchronizers' clears to hit_ready, trk_valid
+  or reg_ack, because the views are written in sign-off mode, in which the timer does not trace the
+  clears and the constraints leave those bounds out. The bounds and their slack are given under
+  Resets.
 * ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same extraction.
   No crosstalk is analysed.
 * A model holds the level's wires as the layout flow extracted them, which gives the engine 63.6 pF
