@@ -466,9 +466,10 @@ trusted, every engine pin of every placement was timed twice on the signed-off l
 sign-off, with the engine's model (``tf_engine_slow.lib`` or ``_fast.lib``), and once flat, with the
 engine's routed netlist and its sign-off parasitics in each placement. Both use the top's sign-off
 netlist and parasitics, setup at SS and hold at FF, in functional mode. The figures come from
-``make handoff-boundary BOUNDARY_MODES="func shift"`` at commit 1e5f1aa
-(build/handoff_work/boundary/comparison.txt). A difference is the model's slack less the flat slack
-on the same pin, so a positive one means the model is optimistic.
+``make handoff-boundary BOUNDARY_MODES="func shift" NUM_CORES=4
+BOUNDARY_OUT=build/handoff_work/boundary_frozen``, run on the results of the clean sign-off run at
+commit e0ff769 (comparison.txt in that folder). A difference is the model's slack less the flat
+slack on the same pin, so a positive one means the model is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -484,49 +485,55 @@ on the same pin, so a positive one means the model is optimistic.
    * - top to engine
      - setup
      - 1,320
-     - 9.4
-     - 10.1
-     - -11.0 to +8.7
-     - 79
+     - 25.4
+     - 27.6
+     - -10.8 to +8.9
+     - 82
    * - engine to top
      - setup
      - 920
-     - 111.2
-     - 115.0
-     - -8.4 to -2.1
+     - 101.0
+     - 105.1
+     - -8.3 to -2.3
      - 0
    * - top to engine
      - hold
      - 1,320
-     - 106.7
-     - 105.1
-     - -9.0 to +5.0
-     - 806
+     - 95.6
+     - 95.0
+     - -8.9 to +4.6
+     - 774
    * - engine to top
      - hold
      - 920
-     - 83.2
-     - 82.0
-     - -0.5 to +3.2
-     - 812
+     - 106.7
+     - 105.6
+     - -0.2 to +3.2
+     - 888
 
-The worst path of each class is the same in both views and its slack differs by at most 3.8 ps.
-The top-to-engine setup worst (res_ready of u_engine_7 into the result queue's clock gate) is the
-top's signed-off +9.4 ps. The model is optimistic in setup by up to 8.7 ps (cmb_data[56] of
-u_engine_3), and in hold by up to 5.0 ps into the engines and 3.2 ps out of them, on most pins by
-about 1.5 ps. It is limited mainly by its wires: its internal delays come from the layout flow's
-extraction, about 8% more capacitance than sign-off's, which makes it pessimistic in setup and
-optimistic in hold. Keep at least 10 ps of setup and 5 ps of hold margin on paths into and out of
-the engines when you time with the model.
+The worst path of each class is the same in both views and its slack differs by at most 4.0 ps.
+The top-to-engine setup worst (cmb_valid of u_engine_7 into its item queue's clock gate) is the
+path that the top's sign-off reports as its worst setup, at +25.3 ps there. The model is optimistic
+in setup by up to 8.9 ps (cmb_data[56] of u_engine_3), and in hold by up to 4.6 ps into the engines
+(cmb_data[39] of u_engine_2) and 3.2 ps out of them, on most pins by about 1.5 ps. It is limited
+mainly by its wires: its internal delays come from the layout flow's extraction, about 8% more
+capacitance than sign-off's, which makes it pessimistic in setup and optimistic in hold. Keep at
+least 10 ps of setup and 5 ps of hold margin on paths into and out of the engines when you time
+with the model.
 
 The 32 engine scan pins that reach a top scan port are left out of the table. On those the two
-views differ by up to 25.7 ps for another reason: the port budgets count from the mean arrival over
-the top's registers, and flat timing counts the engines' registers into that mean, which moves it
-about 20 ps earlier at SS and 8 ps at FF. The worst of them has 44.8 ps of hold and 103.1 ps of
-setup slack flat. The same run in shift mode gives the same differences on every class.
+views differ by up to 32.7 ps for another reason: the port budgets count from the mean arrival over
+the top's registers, and flat timing counts the engines' registers into that mean. Because the
+engines take their clock later, this moves the reference later in the flat view, by 13.5 ps at SS
+and 7.5 ps at FF in the full paths (written by the same target with BOUNDARY_DETAIL, see
+runs/handoff.rst). The model is therefore optimistic on the scan inputs in setup (by 9.4 to
+15.8 ps) and pessimistic on them in hold, and pessimistic on the scan outputs in setup (by 9.1 to
+32.7 ps). The worst of these pins has 47.6 ps of hold and 119.0 ps of setup slack flat. The same run
+in shift mode gives the same differences on every class, within 0.1 ps.
 
-The flat script of the project (``make top-flat``) times only register data pins as ends, so its
-top-to-engine class reads +72.7 ps of setup where the clock-gate enable behind res_ready has 10.1 ps.
+The project's flat timing (``make top-flat``) ends paths at the clock gates' enables and the SRAMs'
+inputs as well as at register data pins, and in the clean run it reads the same worst top-to-engine
+setup path at +27.6 ps.
 
 
 ECO build

@@ -80,6 +80,58 @@ flat timing counts the engines' registers into it. In the full paths the referen
 19.6 ps earlier at SS and 7.7 ps earlier at FF in the flat view. Neither finding changes a verdict:
 both views pass every class.
 
+Engine model against flat timing on the clean run
+-------------------------------------------------
+
+The comparison was repeated on the layouts of the clean sign-off run at commit e0ff769
+(runs/clean_signoff.rst, run 4), whose top has the register port's output gates in the north band,
+the reset clears traced by the layout's timer and two tree buffers in front of each engine's clock
+pin. The engine's final DEF and its views there have the same sha256 as before, so every change
+below comes from the top. Once that run's top sign-off had passed (SIGNOFF PASS tf_top, 30 passed),
+the target ran in its clone on the sign-off results and the frozen engine's views::
+
+  make handoff-boundary BOUNDARY_MODES="func shift" NUM_CORES=4 \
+    BOUNDARY_OUT=build/handoff_work/boundary_frozen
+
+The eight timing sessions took 2 minutes. Each timed 2,304 engine pins in func and 2,296 in shift,
+with 16 and 24 pins that have no path in either view, as before. From the log and comparison.txt
+(mode, check, class, pins, worst model, worst flat, their difference)::
+
+  boundary_timing: 2304 engine pins timed, 16 without a path, written to build/handoff_work/boundary_frozen/func.setup.flat.tsv
+  func  setup  top to engine, registers  1320  25.4 (u_engine_7/cmb_valid)  27.6 (u_engine_7/cmb_valid)  -2.2
+  func  hold  engine to top, registers  920  106.7 (u_engine_0/res_data[83])  105.6 (u_engine_0/res_data[83])  +1.1
+
+=============  =====  =======  ===========  ==========  ==============  =============
+class          check  layout   worst model  worst flat  range on a pin  optimistic >1
+=============  =====  =======  ===========  ==========  ==============  =============
+top to engine  setup  1e5f1aa  9.4          10.1        -11.0 to +8.7   79
+top to engine  setup  e0ff769  25.4         27.6        -10.8 to +8.9   82
+engine to top  setup  1e5f1aa  111.2        115.0       -8.4 to -2.1    0
+engine to top  setup  e0ff769  101.0        105.1       -8.3 to -2.3    0
+top to engine  hold   1e5f1aa  106.7        105.1       -9.0 to +5.0    806
+top to engine  hold   e0ff769  95.6         95.0        -8.9 to +4.6    774
+engine to top  hold   1e5f1aa  83.2         82.0        -0.5 to +3.2    812
+engine to top  hold   e0ff769  106.7        105.6       -0.2 to +3.2    888
+=============  =====  =======  ===========  ==========  ==============  =============
+
+The later engine clock moved the worst top-to-engine setup from res_ready of u_engine_7 at 9.4 ps to
+cmb_valid of u_engine_7 at 25.4 ps, the path that the top's sign-off reports as its worst (+25.3 ps
+there), and it took 10 ps of setup from the worst path out of the engines. In hold at FF the paths
+into the engines lost about 10 ps and the paths out of them gained about 24 ps. The differences
+between the two views moved by at most 0.4 ps at either end of a range, because the engine and its
+model are the same, so the advice of the integration notes (10 ps of setup and 5 ps of hold margin
+with the model) stands.
+
+On the 32 engine scan pins that reach top scan ports the difference changed sign. A second run with
+``BOUNDARY_MODES=func`` and BOUNDARY_DETAIL into build/handoff_work/boundary_frozen_detail gave the
+same table and the full paths through nine pins, among them cmb_valid of u_engine_7 and scan_in[1]
+of u_engine_5. In them the register that the port budgets count from arrives 13.5 ps later at SS and
+7.5 ps later at FF in the flat view, where before it arrived 19.6 and 7.7 ps earlier, because the
+engines' registers, which the flat view counts into the mean arrival, now take the clock about 35 ps
+later. The model now reads the scan inputs 9.4 to 15.8 ps optimistic in setup and the scan outputs
+9.1 to 32.7 ps pessimistic. Both views pass every class, and the worst scan pin has 47.6 ps of hold
+and 119.0 ps of setup slack flat.
+
 What was not run
 ----------------
 
