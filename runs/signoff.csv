@@ -16,21 +16,55 @@ tf_engine,setup_slack_ns,0.02415
 tf_engine,synth_cells,27754
 tf_engine,timed_endpoints,23048
 tf_engine,wire_length_um,328418
+tf_engine_eco,bench_combinations_per_kcycle,571.4
+tf_engine_eco,bench_latency_all_layer_cycles,30
+tf_engine_eco,bench_latency_guessed_cycles,35
+tf_engine_eco,bench_workload_end_ns,12243
+tf_engine_eco,bench_workload_start_ns,9446
+tf_engine_eco,cell_area_um2,5160.49
+tf_engine_eco,core_area_um2,18298
+tf_engine_eco,die_area_um2,18887
+tf_engine_eco,excepted_endpoints,0
+tf_engine_eco,exceptions,4
+tf_engine_eco,hold_slack_ns,0.011195
+tf_engine_eco,period_ns,0.8889
+tf_engine_eco,power_mw,39.8726
+tf_engine_eco,setup_slack_ns,0.024185
+tf_engine_eco,synth_cells,27799
+tf_engine_eco,timed_endpoints,23048
+tf_engine_eco,wire_length_um,329909
 tf_top,bench_combinations_per_kcycle,571.4
 tf_top,bench_latency_all_layer_cycles,30
 tf_top,bench_latency_guessed_cycles,35
 tf_top,bench_workload_end_ns,12243
 tf_top,bench_workload_start_ns,9446
-tf_top,cell_area_um2,3959.77
+tf_top,cell_area_um2,3941.63
 tf_top,core_area_um2,181139
 tf_top,die_area_um2,181139
 tf_top,excepted_endpoints,376
 tf_top,exceptions,16
-tf_top,hold_slack_ns,0.008744
+tf_top,hold_slack_ns,0.008447
 tf_top,max_delays_ns,0.8889
 tf_top,period_ns,0.8889
-tf_top,power_mw,332.287
-tf_top,setup_slack_ns,0.009426
-tf_top,synth_cells,12086
+tf_top,power_mw,332.361
+tf_top,setup_slack_ns,0.025272
+tf_top,synth_cells,12129
 tf_top,timed_endpoints,19496
-tf_top,wire_length_um,801421
+tf_top,wire_length_um,805712
+tf_top_eco,bench_combinations_per_kcycle,571.4
+tf_top_eco,bench_latency_all_layer_cycles,30
+tf_top_eco,bench_latency_guessed_cycles,35
+tf_top_eco,bench_workload_end_ns,12243
+tf_top_eco,bench_workload_start_ns,9446
+tf_top_eco,cell_area_um2,3941.63
+tf_top_eco,core_area_um2,181139
+tf_top_eco,die_area_um2,181139
+tf_top_eco,excepted_endpoints,376
+tf_top_eco,exceptions,16
+tf_top_eco,hold_slack_ns,0.008447
+tf_top_eco,max_delays_ns,0.8889
+tf_top_eco,period_ns,0.8889
+tf_top_eco,setup_slack_ns,0.025013
+tf_top_eco,synth_cells,12129
+tf_top_eco,timed_endpoints,19496
+tf_top_eco,wire_length_um,805712
