@@ -454,8 +454,9 @@ What the models leave out
 * ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same extraction.
   No crosstalk is analysed.
 * A model holds the level's wires as the layout flow extracted them, which gives the engine 63.6 pF
-  of wire capacitance against the 59.0 pF of the sign-off extraction. The next section shows what
-  this costs.
+  of wire capacitance (63.9 pF in the ECO build) against the 59.0 pF (59.4 pF) of the sign-off
+  extraction, in the clean run's views and sign-off reports. The next section shows what this
+  costs.
 
 
 Engine model against flat timing
@@ -465,15 +466,26 @@ The top was signed off with the engines as Liberty models. To see how far that m
 trusted, every engine pin of every placement was timed twice on the signed-off layouts: once as at
 sign-off, with the engine's model (``tf_engine_slow.lib`` or ``_fast.lib``), and once flat, with the
 engine's routed netlist and its sign-off parasitics in each placement. Both use the top's sign-off
-netlist and parasitics, setup at SS and hold at FF, in functional mode. The figures come from
-``make handoff-boundary BOUNDARY_MODES="func shift" NUM_CORES=4
-BOUNDARY_OUT=build/handoff_work/boundary_frozen``, run on the results of the clean sign-off run at
-commit e0ff769 (comparison.txt in that folder). A difference is the model's slack less the flat
-slack on the same pin, so a positive one means the model is optimistic.
+netlist and parasitics, setup at SS and hold at FF, in functional mode. A difference is the model's
+slack less the flat slack on the same pin, so a positive one means the model is optimistic.
+
+Both builds were compared on the results of the clean sign-off run, in its clone (comparison.txt in
+each output folder). The ECO build takes the changed engine's sign-off results and views with the
+frozen top's, because its top is the frozen top's database::
+
+  make handoff-boundary BOUNDARY_MODES="func shift" NUM_CORES=4 \
+    FLAT_ENGINE=build/signoff/tf_engine_eco ENGINE_VIEWS=build/eco_flow/results/asap7/tf_engine/eco \
+    BOUNDARY_OUT=build/handoff_work/boundary_eco
+
+The frozen build ran the same target with the default engine and BOUNDARY_OUT set to
+build/handoff_work/boundary_frozen. The ECO build's run was made at commit 8e3220f, after its
+engine's release sign-off had passed, and the frozen build's at e0ff769, which holds the same
+design. The table gives the ECO build, with the frozen build's figure in parentheses where it
+differs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 8 14 14 16 16
+   :widths: 20 8 8 14 14 20 16
 
    * - class
      - check
@@ -485,15 +497,15 @@ slack on the same pin, so a positive one means the model is optimistic.
    * - top to engine
      - setup
      - 1,320
-     - 25.4
-     - 27.6
+     - 25.1 (25.4)
+     - 27.3 (27.6)
      - -10.8 to +8.9
      - 82
    * - engine to top
      - setup
      - 920
-     - 101.0
-     - 105.1
+     - 100.3 (101.0)
+     - 104.4 (105.1)
      - -8.3 to -2.3
      - 0
    * - top to engine
@@ -509,31 +521,39 @@ slack on the same pin, so a positive one means the model is optimistic.
      - 106.7
      - 105.6
      - -0.2 to +3.2
-     - 888
+     - 895 (888)
 
-The worst path of each class is the same in both views and its slack differs by at most 4.0 ps.
+The worst path of each class is the same in both views and both builds, and its slack differs
+between the views by at most 4.1 ps. The late change moves the worst slack of each class by at most
+0.7 ps, and the model's slack on any pin by at most 1.1 ps.
 The top-to-engine setup worst (cmb_valid of u_engine_7 into its item queue's clock gate) is the
-path that the top's sign-off reports as its worst setup, at +25.3 ps there. The model is optimistic
-in setup by up to 8.9 ps (cmb_data[56] of u_engine_3), and in hold by up to 4.6 ps into the engines
-(cmb_data[39] of u_engine_2) and 3.2 ps out of them, on most pins by about 1.5 ps. It is limited
-mainly by its wires: its internal delays come from the layout flow's extraction, about 8% more
-capacitance than sign-off's, which makes it pessimistic in setup and optimistic in hold. Keep at
-least 10 ps of setup and 5 ps of hold margin on paths into and out of the engines when you time
-with the model.
+path that the frozen top's sign-off reports as its worst setup, at +25.3 ps there. The model is
+optimistic in setup by up to 8.9 ps (cmb_data[56] of u_engine_3), and in hold by up to 4.6 ps into
+the engines (cmb_data[39] of u_engine_3, of u_engine_2 in the frozen build) and 3.2 ps out of them,
+on most pins by about 1.5 ps. It is limited mainly by its wires: its internal delays come from the
+layout flow's extraction, about 8% more capacitance than sign-off's, which makes it pessimistic in
+setup and optimistic in hold. Keep at least 10 ps of setup and 5 ps of hold margin on paths into and
+out of the engines when you time with the model.
 
-The 32 engine scan pins that reach a top scan port are left out of the table. On those the two
-views differ by up to 32.7 ps for another reason: the port budgets count from the mean arrival over
-the top's registers, and flat timing counts the engines' registers into that mean. Because the
-engines take their clock later, this moves the reference later in the flat view, by 13.5 ps at SS
-and 7.5 ps at FF in the full paths (written by the same target with BOUNDARY_DETAIL, see
-runs/handoff.rst). The model is therefore optimistic on the scan inputs in setup (by 9.4 to
-15.8 ps) and pessimistic on them in hold, and pessimistic on the scan outputs in setup (by 9.1 to
-32.7 ps). The worst of these pins has 47.6 ps of hold and 119.0 ps of setup slack flat. The same run
-in shift mode gives the same differences on every class, within 0.1 ps.
+The 32 engine scan pins that reach a top scan port are left out of the table. On those the two views
+differ by up to 32.8 ps (32.7 ps) for another reason. The port budgets count from the clock at the
+register that stands for the mean arrival over the registers, and the flat view counts the engines'
+registers into that mean. It therefore picks a register inside an engine, whose clock arrives
+13.5 ps later at SS and 7.5 ps later at FF than that of the model view's register in the south band
+(full paths written by the same target with BOUNDARY_DETAIL, see runs/handoff.rst). The timer also
+credits the clock path that this register shares with the path's own register, and that depends on
+the engine in which it stands. The flat view of the ECO build picks a register in u_engine_5 where
+the frozen build's is in u_engine_1, and flat slack on these pins moves by up to 25 ps between the
+builds although their paths are the same.
+
+The model is optimistic on the scan inputs in setup (by 9.4 to 15.9 ps) and pessimistic on them in
+hold, and pessimistic on the scan outputs in setup (by 9.0 to 32.8 ps). The worst of these pins has
+47.1 ps (47.6 ps) of hold and 118.9 ps (119.0 ps) of setup slack flat. In shift mode the same runs
+give the same differences on every class, within 0.1 ps.
 
 The project's flat timing (``make top-flat``) ends paths at the clock gates' enables and the SRAMs'
-inputs as well as at register data pins, and in the clean run it reads the same worst top-to-engine
-setup path at +27.6 ps.
+inputs as well as at register data pins, and in the clean run it reads the frozen build's worst
+top-to-engine setup path at +27.6 ps, as here.
 
 
 ECO build
@@ -544,3 +564,8 @@ outline, every pin and the limits. Its top is the frozen top's layout with the E
 so its abstract, netlist, parasitics and constraints are the frozen top's, and its Liberty models
 differ only where the engine's do. Use the ``eco`` files of one build together, and never mix an
 ``eco`` engine with a ``frozen`` top.
+
+In the clean run the changed engine passed its own sign-off as a release, at commit 8e3220f, with
++24.2 ps of setup at SS and +11.2 ps of hold at FF (+24.2 and +11.7 ps in the frozen engine) and the
+same drop of 0.33%. Its boundary timing in the top differs from the frozen engine's by at most
+0.7 ps in the worst slack of each class (Engine model against flat timing).

@@ -101,17 +101,24 @@ with 16 and 24 pins that have no path in either view, as before. From the log an
   func  setup  top to engine, registers  1320  25.4 (u_engine_7/cmb_valid)  27.6 (u_engine_7/cmb_valid)  -2.2
   func  hold  engine to top, registers  920  106.7 (u_engine_0/res_data[83])  105.6 (u_engine_0/res_data[83])  +1.1
 
+The table puts the first comparison (1e5f1aa) beside the clean run's frozen build and its ECO build,
+which follows below.
+
 =============  =====  =======  ===========  ==========  ==============  =============
-class          check  layout   worst model  worst flat  range on a pin  optimistic >1
+class          check  run      worst model  worst flat  range on a pin  optimistic >1
 =============  =====  =======  ===========  ==========  ==============  =============
 top to engine  setup  1e5f1aa  9.4          10.1        -11.0 to +8.7   79
-top to engine  setup  e0ff769  25.4         27.6        -10.8 to +8.9   82
+top to engine  setup  frozen   25.4         27.6        -10.8 to +8.9   82
+top to engine  setup  ECO      25.1         27.3        -10.8 to +8.9   82
 engine to top  setup  1e5f1aa  111.2        115.0       -8.4 to -2.1    0
-engine to top  setup  e0ff769  101.0        105.1       -8.3 to -2.3    0
+engine to top  setup  frozen   101.0        105.1       -8.3 to -2.3    0
+engine to top  setup  ECO      100.3        104.4       -8.3 to -2.3    0
 top to engine  hold   1e5f1aa  106.7        105.1       -9.0 to +5.0    806
-top to engine  hold   e0ff769  95.6         95.0        -8.9 to +4.6    774
+top to engine  hold   frozen   95.6         95.0        -8.9 to +4.6    774
+top to engine  hold   ECO      95.6         95.0        -8.9 to +4.6    774
 engine to top  hold   1e5f1aa  83.2         82.0        -0.5 to +3.2    812
-engine to top  hold   e0ff769  106.7        105.6       -0.2 to +3.2    888
+engine to top  hold   frozen   106.7        105.6       -0.2 to +3.2    888
+engine to top  hold   ECO      106.7        105.6       -0.2 to +3.2    895
 =============  =====  =======  ===========  ==========  ==============  =============
 
 The later engine clock moved the worst top-to-engine setup from res_ready of u_engine_7 at 9.4 ps to
@@ -132,9 +139,45 @@ later. The model now reads the scan inputs 9.4 to 15.8 ps optimistic in setup an
 9.1 to 32.7 ps pessimistic. Both views pass every class, and the worst scan pin has 47.6 ps of hold
 and 119.0 ps of setup slack flat.
 
+The ECO build was compared in the same clone at commit 8e3220f, which changes no file of the design
+or of the comparison, once the changed engine's release sign-off had passed (SIGNOFF PASS
+tf_engine_eco). Its top is the frozen top's database, so the top's sign-off results stay those of
+the frozen top::
+
+  make handoff-boundary BOUNDARY_MODES="func shift" NUM_CORES=4 \
+    FLAT_TOP=build/signoff/tf_top FLAT_ENGINE=build/signoff/tf_engine_eco \
+    ENGINE_VIEWS=build/eco_flow/results/asap7/tf_engine/eco BOUNDARY_OUT=build/handoff_work/boundary_eco
+
+It timed the same pins (rows ECO in the table above). The worst slack of each class moved by at most
+0.7 ps against the frozen build, the model's slack on any pin by at most 1.1 ps (res_data[95] of
+u_engine_1 in setup), and every range by at most 0.1 ps, so the late change leaves the model's
+accuracy at the boundary as it was. The flat slack of the scan pins that reach top ports moved by
+up to 25 ps with unchanged paths. A detail run into build/handoff_work/boundary_eco_detail showed
+why: the register that stands for the mean arrival in the flat view is now row_sum[24] of
+u_engine_5's accumulator bank, where it was row_sum[19] of u_engine_1's, with the same arrival in
+both paths, and the timer's credit for the clock path shared with the launching register of
+scan_out[2] of u_engine_1 fell from 46.7 to 30.7 ps::
+
+  boundary_frozen_detail/func.setup.flat.paths.txt
+                  46.7 1334.6   clock reconvergence pessimism
+                        181.9   slack (MET)
+  boundary_eco_detail/func.setup.flat.paths.txt
+                  30.7 1318.6   clock reconvergence pessimism
+                        165.9   slack (MET)
+
+A partner outside the core shares none of that clock path, so the port figures of both views carry
+such a credit (25.3 ps in the model view's path of the same pin) and are only as good as the choice
+of that register. Both views pass every scan pin in both builds, with at least 41.0 ps of hold.
+
 What was not run
 ----------------
 
-The ECO top's database, DEF and merged GDS do not exist yet, so no hand-off of the ECO build has
-been written. The rebuild of the engine's views that make would start in this tree was not run. The
-views were read back by OpenROAD only, not by another tool.
+At the first runs the ECO top's database, DEF and merged GDS did not exist, so no hand-off of the
+ECO build was written. The rebuild of the engine's views that make would start in this tree was not
+run. The views were read back by OpenROAD only, not by another tool.
+
+In the clean run's clone only the comparisons were run. ``make handoff`` was not, so no views of the
+top were written from its layout, and the clock arcs and the model's area in the integration notes
+are still those of the views at ec04973. The ECO comparison takes the frozen top's sign-off
+results, whose database the ECO top copies byte for byte. The ECO top's own sign-off (tf_top_eco)
+had not run when it was made.
