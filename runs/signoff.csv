@@ -64,6 +64,7 @@ tf_top_eco,exceptions,16
 tf_top_eco,hold_slack_ns,0.008447
 tf_top_eco,max_delays_ns,0.8889
 tf_top_eco,period_ns,0.8889
+tf_top_eco,power_mw,332.386
 tf_top_eco,setup_slack_ns,0.025013
 tf_top_eco,synth_cells,12129
 tf_top_eco,timed_endpoints,19496
