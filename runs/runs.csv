@@ -30,3 +30,9 @@ clean-2,tf_engine,c22741e,make signoff in a fresh clone (SIGNOFF PASS with --rec
 clean-3,tf_engine,f692df3,make signoff in a fresh clone (SIGNOFF PASS),9,34361,,5413,5160.5,24.2,0.0,11.7,,0,,clean_signoff.rst
 clean-3,tf_top,f692df3,make signoff in a fresh clone (slack FAIL: -21.0 ps into engine 7's res_ready),9,,12119,4096,,-21.0,-23.6,,,,,clean_signoff.rst
 top-engine-clock,tf_top,e0ff769,GDS (two tree buffers at each engine's clock pin; sign-off slack only),9,,12119,4096,,25.3,0.0,8.4,,,,clean_signoff.rst
+clean-4,tf_engine,e0ff769,make signoff in a fresh clone (SIGNOFF PASS),9,34361,27748,5413,5160.5,24.2,0.0,11.7,,0,3.0,clean_signoff.rst
+clean-4,tf_top,e0ff769,make signoff in a fresh clone (SIGNOFF PASS; levels included),9,25746,12119,4096,3941.6,25.3,0.0,8.4,,0,6.6,clean_signoff.rst
+clean-4-flat,tf_top and tf_engine,e0ff769,flat timing of both levels (both modes; SS and FF; reset paths),9,,,,,24.0,0.0,8.5,,,3.3,clean_signoff.rst
+eco-engine-1,tf_engine,a48ba60,ECO (cut muxed behind the context selects; timed without parasitics at first),9,34361,,5413,,-22.5,,,,0,,tf_engine_eco.rst
+eco-engine-2,tf_engine,c1d6f67,ECO (per-entry effective cut in front of the selects; 44 spares; 80 nets rerouted),9,34361,,5413,5160.5,19.4,0.0,10.2,,0,,tf_engine_eco.rst
+clean-4-eco,tf_engine_eco,8e3220f,ECO engine release run on the clean run's databases (SIGNOFF PASS),9,34361,27793,5413,5160.5,24.2,0.0,11.2,,0,,clean_signoff.rst
