@@ -568,4 +568,6 @@ differ only where the engine's do. Use the ``eco`` files of one build together, 
 In the clean run the changed engine passed its own sign-off as a release, at commit 8e3220f, with
 +24.2 ps of setup at SS and +11.2 ps of hold at FF (+24.2 and +11.7 ps in the frozen engine) and the
 same drop of 0.33%. Its boundary timing in the top differs from the frozen engine's by at most
-0.7 ps in the worst slack of each class (Engine model against flat timing).
+0.7 ps in the worst slack of each class (Engine model against flat timing). The ECO top then passed
+its own release sign-off with +25.0 ps of setup at SS (on the same path into u_engine_7 as the
+frozen top's +25.3 ps), +8.4 ps of hold at FF and the same drop of 1.83% in the top's grid.

@@ -180,4 +180,4 @@ In the clean run's clone only the comparisons were run. ``make handoff`` was not
 top were written from its layout, and the clock arcs and the model's area in the integration notes
 are still those of the views at ec04973. The ECO comparison takes the frozen top's sign-off
 results, whose database the ECO top copies byte for byte. The ECO top's own sign-off (tf_top_eco)
-had not run when it was made.
+had not run when it was made, and passed later in the same clone.
