@@ -151,3 +151,56 @@ c22741e beside a copy of run 2's build folder (dates kept):
 ``make signoff`` also reuses a configuration's passing run while every input that its report lists,
 its configuration files and the benches keep their content (``scripts/signoff_current``, which asks
 for a run again when a recorded input changed, as it did on a report with one checksum altered).
+
+ECO build
+---------
+
+The ECO build was made in the same clone and build folder, on the frozen databases of run 4, with
+the steps that ``make signoff`` now adds after the frozen ones: ``eco-engine`` (50 s: the patched
+RTL's synthesis, the change script on a copy of the frozen engine's routed database, fill and GDS;
+80 nets rerouted, no cell added or moved, 0 router violations), ``eco-engine-views`` (31 s) and
+``eco-top`` (26 s: the frozen top's final files and the GDS merged again with the changed engine,
+whose abstract is byte-identical to the frozen one).
+
+The first ECO sign-off step stopped at once: the configurations were run as ``--release --record``,
+and a release compares its figures with the record and cannot write it. The ECO figures were then
+recorded from runs of the figure checks alone with ``--record`` on the same build folder (the top's
+power once the changed engine's own run existed, since the top counts each engine with its run's
+power), and ``make signoff`` runs the ECO configurations as ``--release`` only.
+
+``signoff run signoff/tf_engine_eco.toml -j 8 --release`` (``make signoff-engine-eco``, commit
+8e3220f, 20 minutes) gave SIGNOFF PASS tf_engine_eco: 30 checks passed, frozen (pins, pin order,
+outline, placement, clock tree and base layers kept), goals (0 cells added, moved, removed or
+resized; 80 nets rerouted) and record among them; setup +24.2 ps at SS, hold +11.2 ps at FF, drop
+0.33%, 39.9 mW. Its verdict lines are in ``runs/signoff/tf_engine_eco.txt``.
+
+The top's ECO configuration then ran as a release in the next call of ``make signoff`` (commit
+b216d49), which reused every frozen step and the changed engine's run by content:
+``signoff run signoff/tf_top_eco.toml -j 8 --release`` gave SIGNOFF PASS tf_top_eco in 3,065 s, 31
+checks passed, with frozen (netlist, placement, pins, pin order, outline and clock tree kept
+against the frozen top after detailed routing), goals (no cell added or moved, no net rerouted),
+levels (the changed engine's release run) and record among them: setup +25.0 ps at SS, hold +8.4 ps
+at FF, drop 1.83%, 332.4 mW, DRC clean on the GDS merged with the changed engine. Verdict lines:
+``runs/signoff/tf_top_eco.txt``.
+
+Flat timing on the ECO build, with the changed engine's netlist and parasitics in all eight
+placements (``make top-flat-eco``), passes in both modes at SS and FF. In func mode, against the
+frozen build of the same run:
+
+============================  ===================  ===================
+class (setup SS / hold FF)    frozen build         ECO build
+============================  ===================  ===================
+inside the engines            +24.0 / +12.3 ps     +24.1 / +12.3 ps
+engine to top                 +105.1 / +93.5 ps    +104.4 / +95.9 ps
+top to engine                 +27.6 / +47.6 ps     +27.3 / +47.1 ps
+inside the top                +24.3 / +8.5 ps      +24.2 / +8.5 ps
+reset pins (SS)               +35.9 ps             +35.8 ps
+============================  ===================  ===================
+
+The step that shifts the ECO build's chains stopped once on a make fault: its netlists were named
+with a variable that is set only after its make include is read, so they were written outside the
+build folder (fixed in the commit before a9906b0). The last call of ``make signoff`` at a9906b0 reused
+every sign-off run and ran the scripts on both builds: flat timing passed again on both builds
+(func and shift at SS and FF), the 4 chains of the changed engine and the 40 of the top with it
+shift intact, the reset check on the patched RTL finds no control output unknown, and the ECO build
+has 10,057 of 300,634 cells SLVT (3.3%). All steps done in 416 s (``signoff-step: all steps done``).
