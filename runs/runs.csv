@@ -36,3 +36,5 @@ clean-4-flat,tf_top and tf_engine,e0ff769,flat timing of both levels (both modes
 eco-engine-1,tf_engine,a48ba60,ECO (cut muxed behind the context selects; timed without parasitics at first),9,34361,,5413,,-22.5,,,,0,,tf_engine_eco.rst
 eco-engine-2,tf_engine,c1d6f67,ECO (per-entry effective cut in front of the selects; 44 spares; 80 nets rerouted),9,34361,,5413,5160.5,19.4,0.0,10.2,,0,,tf_engine_eco.rst
 clean-4-eco,tf_engine_eco,8e3220f,ECO engine release run on the clean run's databases (SIGNOFF PASS),9,34361,27793,5413,5160.5,24.2,0.0,11.2,,0,,clean_signoff.rst
+clean-4-eco,tf_top_eco,b216d49,ECO top release run on the clean run's databases with the changed engine (SIGNOFF PASS; levels included),9,25746,12119,4096,3941.6,25.0,0.0,8.4,,0,6.6,clean_signoff.rst
+clean-4-eco-flat,tf_top_eco and tf_engine_eco,a9906b0,flat timing of the ECO build (both modes; SS and FF; reset paths),9,,,,,24.1,0.0,8.5,,,3.3,clean_signoff.rst
