@@ -114,15 +114,14 @@ slvt-design:
 # The engine's and the top's routed databases and GDS, and the engine's views, rebuilt from the
 # frozen RTL, constraints and flow scripts.
 .PHONY: frozen
+FROZEN_STEPS := engine-gds engine-views top-gds
 frozen:
-	$(MAKE) --no-print-directory engine-gds
-	$(MAKE) --no-print-directory engine-views
-	$(MAKE) --no-print-directory top-gds
+	@for step in $(FROZEN_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
 
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own scripts
 # Each sign-off run may end OPEN while misses stand in signoff/pending; FAIL stops here. Each step
 # prints its wall time.
-SIGNOFF_STEPS := engine-gds engine-views top-gds signoff-engine signoff-top top-flat scan-flush-final \
+SIGNOFF_STEPS := $(FROZEN_STEPS) signoff-engine signoff-top top-flat scan-flush-final \
 	top-reset-x slvt-design engine-check top-check \
 	eco-engine eco-engine-views eco-top signoff-engine-eco signoff-top-eco top-flat-eco eco-scan-flush \
 	eco-reset-x eco-slvt-design
