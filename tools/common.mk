@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 BUILD_DIR ?= build
+VERIF_BUILD := $(BUILD_DIR)/verif
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -42,14 +42,14 @@ top-flat-eco:
 	  FLAT_ENGINE=$(BUILD_DIR)/signoff/tf_engine_eco FLAT_REPORTS=$(TOP_BUILD)/flat_eco
 
 # Shift every chain of the changed engine, then of the top with it in each placement
-$(BUILD_DIR)/verif/tf_engine_eco/%.v: $(ECO_RESULTS)/%.odb
+$(VERIF_BUILD)/tf_engine_eco/%.v: $(ECO_RESULTS)/%.odb
 	$(write_stage_netlist)
 
-$(BUILD_DIR)/verif/tf_top_eco/%.v: $(ECO_TOP_RESULTS)/%.odb
+$(VERIF_BUILD)/tf_top_eco/%.v: $(ECO_TOP_RESULTS)/%.odb
 	$(write_stage_netlist)
 
 .PHONY: eco-scan-flush eco-reset-x eco-slvt-design
-eco-scan-flush: $(BUILD_DIR)/verif/tf_engine_eco/6_final.v $(BUILD_DIR)/verif/tf_top_eco/6_final.v
+eco-scan-flush: $(VERIF_BUILD)/tf_engine_eco/6_final.v $(VERIF_BUILD)/tf_top_eco/6_final.v
 	$(VERIF_ENV) tclsh scripts/scan_flush $(VERIF_BUILD)/scan/tf_engine_eco $(VERIF_BUILD)/tf_engine_eco/6_final.v
 	$(VERIF_ENV) tclsh scripts/scan_flush $(VERIF_BUILD)/scan/tf_top_eco $(VERIF_BUILD)/tf_top_eco/6_final.v \
 	  $(VERIF_BUILD)/tf_engine_eco/6_final.v

@@ -1,7 +1,6 @@
 # Verification scripts: scan shift through every chain, unknown control outputs after reset
 
 POPPY ?= poppy
-VERIF_BUILD := $(BUILD_DIR)/verif
 
 # Simulator command for the scripts: {top} is the testbench, {files} its file list
 VERIF_SIMULATE = $(POPPY) sim --seed 1 --threads 1 -nospecify --top {top} -f {files}
