@@ -168,8 +168,8 @@ eco_eq_job = { echo "input_paths:"; \
 	  echo "threads: $(ECO_CORES)"; \
 	  echo "report_json: 'report_$(3).json'"; \
 	  echo "log_file: 'eqcheck_$(3).log'"; } > $(ECO_EQ)/job_$(3).yaml
-.PHONY: eco-engine-eqcheck
-eco-engine-eqcheck: $(ECO_NETLIST) $(ECO_EQ_CANDIDATE)
+.PHONY: eco-engine-equivalence
+eco-engine-equivalence: $(ECO_NETLIST) $(ECO_EQ_CANDIDATE)
 	rm -rf $(ECO_EQ)
 	mkdir -p $(ECO_EQ)/golden $(ECO_EQ)/net $(ECO_EQ)/ref
 	LAYOUT_DB=$(abspath $(ECO_EQ_CANDIDATE)) EQ_NETLIST=$(ECO_EQ)/net/netlist.v $(LAYPNR) -exit tools/eqcheck_netlist.tcl \
@@ -188,9 +188,9 @@ eco-engine-eqcheck: $(ECO_NETLIST) $(ECO_EQ_CANDIDATE)
 
 # Show that the check fails on the frozen engine, which lacks the change
 # Only a proven difference counts; no answer or a refused input fails this target too.
-.PHONY: eco-engine-eqcheck-frozen
-eco-engine-eqcheck-frozen:
-	@$(MAKE) --no-print-directory ECO_EQ_CANDIDATE=$(ECO_FROZEN_DB) ECO_EQ_NAME=eqcheck_frozen eco-engine-eqcheck \
+.PHONY: eco-engine-equivalence-frozen
+eco-engine-equivalence-frozen:
+	@$(MAKE) --no-print-directory ECO_EQ_CANDIDATE=$(ECO_FROZEN_DB) ECO_EQ_NAME=eqcheck_frozen eco-engine-equivalence \
 	  > $(ECO_BUILD)/eqcheck_frozen.log 2>&1; status=$$?; \
 	grep "Found difference\|Verdict" $(ECO_BUILD)/eqcheck_frozen/eqcheck_netlist.log; \
 	if [ $$status -ne 0 ] && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(ECO_BUILD)/eqcheck_frozen/eqcheck_netlist.log; then \

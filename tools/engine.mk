@@ -158,8 +158,8 @@ engine-ir: $(ENGINE_RESULTS)/6_final.odb
 ENGINE_EQ_STAGE ?= 3_place
 ENGINE_EQ = $(shell readlink -f $(BUILD_DIR))/tf_engine/eqcheck
 ENGINE_EQ_WALL ?= 1800
-.PHONY: engine-eqcheck
-engine-eqcheck: $(ENGINE_RESULTS)/$(ENGINE_EQ_STAGE).odb
+.PHONY: engine-equivalence
+engine-equivalence: $(ENGINE_RESULTS)/$(ENGINE_EQ_STAGE).odb
 	rm -rf $(ENGINE_EQ)
 	mkdir -p $(ENGINE_EQ)/ref $(ENGINE_EQ)/net
 	$(GATESYN) ref --top tf_engine --lib "$(SS_LIBS) $(SRAM_LIB)" --remove-port scan_out \
@@ -205,5 +205,5 @@ engine-ci:
 	$(MAKE) --no-print-directory engine-synth
 	$(MAKE) --no-print-directory engine-place
 	$(MAKE) --no-print-directory engine-layout-checks
-	$(MAKE) --no-print-directory engine-eqcheck
+	$(MAKE) --no-print-directory engine-equivalence
 	$(MAKE) --no-print-directory engine-check
