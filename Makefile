@@ -76,7 +76,7 @@ ci:
 	  step engine_place $(CI_ENGINE_MAKE) engine-place $(CI_ENGINE_DEF) && \
 	  { step early_tf_engine $(CI_EARLY_ENGINE) & early=$$!; \
 	    step engine_layout_checks $(CI_ENGINE_MAKE) engine-layout-checks && \
-	    step engine_eqcheck $(CI_ENGINE_MAKE) engine-eqcheck && \
+	    step engine_equivalence $(CI_ENGINE_MAKE) engine-equivalence && \
 	    step engine_check $(CI_ENGINE_MAKE) engine-check && \
 	    step engine_scan_flush $(CI_ENGINE_MAKE) engine-scan-flush; checks=$$?; \
 	    wait $$early && [ $$checks -eq 0 ]; }; } & pids="$$pids $$!"; \

@@ -165,7 +165,7 @@ halved cut in front of the comparator, from spare gates.
      - medium
      - The change script builds each context entry's effective cut from that entry's own cut and
        guessed registers, found by name, and stops when one is missing.
-     - equivalence of the changed engine with the patched RTL's netlist (make eco-engine-eqcheck,
+     - equivalence of the changed engine with the patched RTL's netlist (make eco-engine-equivalence,
        and the equiv and rtl checks of signoff/tf_engine_eco.toml)
    * - DR-19
      - Spare x1 gates 35 um from the comparator, wired in front of it, take the verdict register's

@@ -9,7 +9,7 @@ with spare gates and new metal only: no cell was added or moved. The script is
 The figures below come from one run from an empty ``build/eco_flow`` at commit 2de6da8 (the ECO
 files as of fe95a8d)::
 
-    make eco-engine eco-engine-views eco-engine-timing eco-engine-eqcheck eco-engine-eqcheck-frozen
+    make eco-engine eco-engine-views eco-engine-timing eco-engine-equivalence eco-engine-equivalence-frozen
 
 Where the change goes
 ---------------------
@@ -127,8 +127,8 @@ Equivalence
 The patched RTL from ``make eco-src`` was synthesized with the frozen engine's script and
 constraints. The equivalence checker proved the changed layout's netlist equal to that netlist, and
 then to the patched RTL itself with the synthesis stages as hints, in both cases with scan held off
-and the scan outputs taken off both sides (``make eco-engine-eqcheck``). The same check on the
-frozen engine finds the difference at ``res_valid`` (``make eco-engine-eqcheck-frozen``)::
+and the scan outputs taken off both sides (``make eco-engine-equivalence``). The same check on the
+frozen engine finds the difference at ``res_valid`` (``make eco-engine-equivalence-frozen``)::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free ...
     Verdict: NOT-EQUIVALENT (exit 1)
@@ -154,7 +154,7 @@ of it, the change with incremental routing     8 s
 of it, fill, final database and GDS            21 s
 ``eco-engine-views``                           29 s
 ``eco-engine-timing``, both databases          48 s
-``eco-engine-eqcheck``, both proofs            35 s
+``eco-engine-equivalence``, both proofs            35 s
 =============================================  ========
 
 The rest of ``eco-engine`` is the synthesis of the patched RTL. All steps ran with 8 threads.
