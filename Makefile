@@ -110,6 +110,22 @@ ci-verif:
 slvt-design:
 	scripts/slvt_share $(TOP_RESULTS)/6_final.def "$(ENGINE_RESULTS)/6_final.def*8"
 
+# Hold buffers of both final layouts, classed by the pins that they drive
+# The layouts are read as they stand, never rebuilt first.
+HOLD_CELLS_TSV ?= $(BUILD_DIR)/hold_cells.tsv
+.PHONY: hold-cells hold-cells-fault
+hold-cells:
+	scripts/hold_cells --lef $(ENGINE_LEF) --tsv $(HOLD_CELLS_TSV) $(ENGINE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+
+# Show that the count fails on a cut-off layout and on a hold net that it cannot class
+hold_cells_fault = out=$$(scripts/hold_cells tests/cases/hold_cells_$(1).def 2>&1); status=$$?; echo "$$out" | tail -1; \
+	if [ $$status -ne 1 ] || ! echo "$$out" | grep -q "^hold_cells: FAIL, .*$(2)"; then \
+	  echo "hold-cells-fault: FAIL, tests/cases/hold_cells_$(1).def did not fail with '$(2)'"; exit 1; fi
+hold-cells-fault:
+	@$(call hold_cells_fault,truncated,ends inside its NETS section)
+	@$(call hold_cells_fault,undecided,so its class is undecided)
+	@echo "hold-cells-fault: PASS, both faulty layouts failed the count"
+
 # Frozen databases of both levels
 # The engine's and the top's routed databases and GDS, and the engine's views, rebuilt from the
 # frozen RTL, constraints and flow scripts.
