@@ -159,9 +159,46 @@ of it, fill, final database and GDS            21 s
 
 The rest of ``eco-engine`` is the synthesis of the patched RTL. All steps ran with 8 threads.
 
-Not yet run: the sign-off command's frozen, routing, DRC and electrical checks on the changed
-layout. The router's own rule check found no violation, but the KLayout deck has not been run on
-the new GDS. The timing comparison is seen to fail on the first version of the
-change, which the repository keeps at commit 41bed51 (``make eco-engine-timing-rejected``)::
+The timing comparison is seen to fail on the first version of the change, which the repository
+keeps at commit 41bed51 (``make eco-engine-timing-rejected``)::
 
     compare_timing: FAIL endpoints_rejected_slow_func max u_chi2_unit.pass$_DFF_P_/D at -22.53 ps
+
+Sign-off of the changed layout
+------------------------------
+
+The sign-off command's checks on the changed layout, which this run left open, ran later in the
+clean-checkout clone (``runs/clean_signoff.rst``, section ECO build). There ``make signoff`` built
+the change again on the frozen databases of its run of record at e0ff769 (80 nets rerouted, no cell
+added or moved, no router violation) and then ran these steps on it:
+
+===========================================  =======  ========================================
+step                                         commit   result
+===========================================  =======  ========================================
+``make signoff-engine-eco`` (``--release``)  8e3220f  SIGNOFF PASS tf_engine_eco, 30 passed
+top with the changed engine (``--release``)  b216d49  SIGNOFF PASS tf_top_eco, 31 passed
+flat timing, changed engine in all eight     a9906b0  pass, func and shift at SS and FF,
+placements (``make top-flat-eco``)                    reset paths included
+scan flush of the ECO build                  a9906b0  4 engine chains and 40 top chains intact
+reset check on the patched RTL               a9906b0  no control output unknown
+SLVT share of the ECO build                  a9906b0  10,057 of 300,634 cells (3.3%)
+===========================================  =======  ========================================
+
+The engine's release run passed the checks that were open here: frozen (pins, pin order, outline,
+placement, clock tree and base layers kept), routing, drc and electrical. Its goals check counts 0
+cells added, moved, removed or resized and 80 nets rerouted, and its record check passed on all 19
+figures, which a release compares with the record. The sign-off command's timing reads +24.2 ps
+setup at SS and +11.2 ps hold at FF, against +24.2 and +11.7 ps for the frozen engine in the same
+clone, with a drop of 0.33% and 39.9 mW. From ``runs/signoff/tf_engine_eco.txt``::
+
+    PASS  frozen       6 of 6 items passed, 130 s
+    PASS  electrical   13 of 13 items passed, 142 s
+    PASS  routing      6 of 6 items passed, 357 s
+    PASS  drc          3 of 3 items passed, 890 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS tf_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The top's release run holds the changed engine's run in its levels check, and its DRC is clean on
+the GDS merged with the changed engine. Its verdict lines are in ``runs/signoff/tf_top_eco.txt``.
+The flat timing classes of both builds stand side by side in ``runs/clean_signoff.rst``, and
+``runs/runs.csv`` has the rows clean-4-eco and clean-4-eco-flat.
