@@ -75,6 +75,35 @@ HANDOFF_FILES = \
 	tf_engine.port_budgets.txt=$(HANDOFF_CHECKS)/tf_engine.frozen.port_budgets.txt \
 	tf_top.port_budgets.txt=$(HANDOFF_CHECKS)/tf_top.frozen.port_budgets.txt
 
+# Committed inputs that decide the content of each hand-off file
+# The manifest gives every file the last commit that changed one of its inputs, with +dirty where the
+# checkout differs in them. A make include counts as a whole. This file is no input: its rules only
+# pass paths and step names to the view scripts, which are listed.
+HANDOFF_INPUTS_ENGINE = $(RTL_tf_engine) $(SDC_tf_engine) flow/tf_engine flow/common tools/synth.tcl \
+	tools/common.mk tools/engine.mk tools/write_def.tcl
+HANDOFF_INPUTS_ENGINE_ECO = $(HANDOFF_INPUTS_ENGINE) eco flow/tf_engine_eco tools/eco_layout.mk
+HANDOFF_INPUTS_TOP = $(HANDOFF_INPUTS_ENGINE) $(RTL_tf_top) constraints/tf_top.func.sdc \
+	constraints/tf_top.shift.sdc flow/tf_top tools/top.mk
+HANDOFF_INPUTS_TOP_ECO = $(HANDOFF_INPUTS_TOP) $(HANDOFF_INPUTS_ENGINE_ECO) tools/top_eco.mk
+HANDOFF_INPUT_LISTS = \
+	--inputs 'tf_engine_frozen*=$(HANDOFF_INPUTS_ENGINE)' \
+	--inputs 'tf_engine_eco*=$(HANDOFF_INPUTS_ENGINE_ECO)' \
+	--inputs 'tf_top_frozen*=$(HANDOFF_INPUTS_TOP)' \
+	--inputs 'tf_top_eco*=$(HANDOFF_INPUTS_TOP_ECO)' \
+	--inputs 'tf_engine.pin_order.txt=$(HANDOFF_INPUTS_ENGINE) $(ENGINE_PIN_ORDER) scripts/placed_pin_order.tcl' \
+	--inputs 'tf_top.pin_order.txt=$(HANDOFF_INPUTS_TOP) scripts/top_pin_order.tcl' \
+	--inputs 'tf_engine.port_budgets.txt=$(HANDOFF_INPUTS_ENGINE) scripts/port_budgets signoff/tf_engine.toml \
+	  signoff/tf_engine.limits.toml' \
+	--inputs 'tf_top.port_budgets.txt=$(HANDOFF_INPUTS_TOP) scripts/port_budgets signoff/tf_top.toml \
+	  signoff/tf_top.limits.toml'
+HANDOFF_REPOSITORY ?= .
+
+# Print each hand-off file's commit without building or copying anything
+.PHONY: handoff-commits
+handoff-commits:
+	@scripts/handoff_folder --commits-only --repository $(HANDOFF_REPOSITORY) $(HANDOFF_INPUT_LISTS) \
+	  $(HANDOFF_DIR) $(HANDOFF_FILES)
+
 # Port budgets of a level from its sign-off configuration and a build's views
 # Arguments: level, build, views folder.
 handoff_budgets = scripts/port_budgets $(1) signoff/$(1).toml $(3)/$(1).lef \
@@ -119,26 +148,31 @@ handoff:
 	$(call handoff_budgets,tf_top,frozen,$(abspath $(FROZEN_TOP_RESULTS)))
 	$(call handoff_budgets,tf_top,eco,$(abspath $(ECO_TOP_RESULTS)))
 	@$(call handoff_same,tf_top,port_budgets.txt)
-	scripts/handoff_folder $(HANDOFF_DIR) $(HANDOFF_FILES)
+	scripts/handoff_folder --repository $(HANDOFF_REPOSITORY) $(HANDOFF_INPUT_LISTS) $(HANDOFF_DIR) $(HANDOFF_FILES)
 
 # Boundary timing of the signed-off top with the engine's Liberty model against flat timing
 # Both views take the top's netlist and parasitics from its sign-off run; the flat view takes the
-# engine's from the engine's sign-off run, and the model view the engine's views. Setup is read at
-# the slow corner and hold at the fast one, on every engine pin of every placement.
-BOUNDARY_OUT := $(HANDOFF_WORK)/boundary
-BOUNDARY_MODES ?= func
+# engine's from the engine's sign-off run, and the model view the engine's Liberty model. Setup is
+# read at the slow corner and hold at the fast one, on every engine pin of every placement, in each
+# mode. The comparison fails when a pin reads more than 1 ps better with the model than flat.
+BOUNDARY_OUT ?= $(HANDOFF_WORK)/boundary
+BOUNDARY_MODES ?= func shift
+BOUNDARY_MODEL_DIR ?= $(ENGINE_VIEWS)
+BOUNDARY_MODEL_NAME ?= tf_engine
 BOUNDARY_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
 BOUNDARY_DETAIL ?=
-.PHONY: handoff-boundary
+.PHONY: handoff-boundary handoff-boundary-eco handoff-boundary-fault
 handoff-boundary:
 	@mkdir -p $(BOUNDARY_OUT)
+	@echo "handoff-boundary: model $(BOUNDARY_MODEL_DIR)/$(BOUNDARY_MODEL_NAME)_{slow,fast}.lib, top $(FLAT_TOP), engine $(FLAT_ENGINE)"
 	@for mode in $(BOUNDARY_MODES); do for check in setup hold; do for view in model flat; do \
 	  if [ $$check = setup ]; then corner=slow; libs="$(FLAT_LIBS_slow)"; spef=$(FLAT_SPEF_slow); \
 	  else corner=fast; libs="$(FLAT_LIBS_fast)"; spef=$(FLAT_SPEF_fast); fi; \
-	  if [ $$view = model ]; then engine=$(ENGINE_VIEWS)/tf_engine_$$corner.lib; \
+	  if [ $$view = model ]; then engine=$(BOUNDARY_MODEL_DIR)/$(BOUNDARY_MODEL_NAME)_$$corner.lib; \
 	  else engine="$(FLAT_ENGINE)/layout/final.v $(FLAT_ENGINE)/parasitics/$$spef.spef"; fi; \
 	  name=$$mode.$$check.$$view; \
 	  BOUNDARY_VIEW=$$view BOUNDARY_CHECK=$$check BOUNDARY_MODE=$$mode BOUNDARY_SDC=constraints/tf_top.$$mode.sdc \
+	  BOUNDARY_CONSTRAINTS=$(BOUNDARY_OUT)/$$mode.$$check.constraints.sdc \
 	  BOUNDARY_LIBS="$$libs" BOUNDARY_TOP_NETLIST=$(BOUNDARY_TOP_NETLIST) \
 	  BOUNDARY_TOP_SPEF=$(FLAT_TOP)/parasitics/$$spef.spef BOUNDARY_ENGINE="$$engine" \
 	  BOUNDARY_REPORT=$(BOUNDARY_OUT)/$$name.tsv BOUNDARY_DETAIL="$(BOUNDARY_DETAIL)" \
@@ -148,9 +182,35 @@ handoff-boundary:
 	done; done; done
 	scripts/model_vs_flat $(BOUNDARY_OUT) $(BOUNDARY_MODES) | tee $(BOUNDARY_OUT)/comparison.txt
 
+# The same for the ECO build, whose top is the frozen top's layout with the ECO engine inside
+handoff-boundary-eco:
+	$(MAKE) --no-print-directory handoff-boundary FLAT_TOP=$(BUILD_DIR)/signoff/tf_top_eco \
+	  FLAT_ENGINE=$(BUILD_DIR)/signoff/tf_engine_eco BOUNDARY_MODEL_DIR=$(ECO_VIEWS_DIR) \
+	  BOUNDARY_OUT=$(HANDOFF_WORK)/boundary_eco
+
+# Show that the comparison fails on a model written from the layout flow's own extraction
+# Release 1.0 wrote its model so, without a hold margin, and it read hold up to 4.6 ps better than
+# flat timing. The model is written again from the engine's final parasitics by the view script.
+BOUNDARY_FAULT ?= $(HANDOFF_WORK)/boundary_fault
+handoff-boundary-fault:
+	@rm -rf $(BOUNDARY_FAULT); mkdir -p $(BOUNDARY_FAULT)/parasitics
+	@for corner in SS TT FF; do ln -s $(abspath $(ENGINE_RESULTS))/6_final.spef $(BOUNDARY_FAULT)/parasitics/$$corner.spef; done
+	@for step in slow fast; do \
+	  $(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/write_views.tcl) VIEW_STEP=$$step \
+	    VIEWS_DIR=$(abspath $(BOUNDARY_FAULT))/model SIGNOFF_PARASITICS=$(abspath $(BOUNDARY_FAULT))/parasitics \
+	    MODEL_HOLD_MARGIN=0 RUN_LOG_NAME_STEM=fault_views_$$step > /dev/null 2>&1 || \
+	    { tail -5 $(ENGINE_LOGS)/fault_views_$$step.log; exit 1; }; \
+	  grep "^write_views:" $(ENGINE_LOGS)/fault_views_$$step.log; \
+	done
+	@if $(MAKE) --no-print-directory handoff-boundary BOUNDARY_MODEL_DIR=$(BOUNDARY_FAULT)/model \
+	    BOUNDARY_OUT=$(BOUNDARY_FAULT)/boundary > $(BOUNDARY_FAULT)/boundary.log 2>&1; then \
+	  cat $(BOUNDARY_FAULT)/boundary.log; echo "handoff-boundary-fault: the comparison passed the flow extraction's model"; exit 1; fi
+	@grep "^model_vs_flat" $(BOUNDARY_FAULT)/boundary.log
+	@echo "handoff-boundary-fault: the comparison failed on the flow extraction's model, as it must"
+
 # Show that the hand-off's checks fail on faulty inputs
-# A missing ECO build, an empty view, a budget that the constraints do not keep and a pin off the die
-# edge must each stop their check.
+# A missing ECO build, an empty view, an input list that names a missing path, a budget that the
+# constraints do not keep and a pin off the die edge must each stop their check.
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 .PHONY: handoff-faults
 handoff-faults:
@@ -159,8 +219,11 @@ handoff-faults:
 	    > $(HANDOFF_FAULTS)/handoff.log 2>&1; then \
 	  echo "handoff-faults: the hand-off passed without the ECO build"; exit 1; fi
 	@grep "^handoff: FAIL" $(HANDOFF_FAULTS)/handoff.log
-	@if scripts/handoff_folder $(HANDOFF_FAULTS)/folder tf_engine_frozen.lef=tests/cases/handoff_empty.lef; then \
+	@if scripts/handoff_folder $(HANDOFF_INPUT_LISTS) $(HANDOFF_FAULTS)/folder tf_engine_frozen.lef=tests/cases/handoff_empty.lef; then \
 	  echo "handoff-faults: the folder took an empty view"; exit 1; fi
+	@if scripts/handoff_folder --commits-only --inputs 'tf_engine_frozen*=$(HANDOFF_INPUTS_ENGINE) rtl/tf_missing.v' \
+	    $(HANDOFF_FAULTS)/folder tf_engine_frozen.lef=tests/cases/handoff_empty.lef; then \
+	  echo "handoff-faults: the manifest took an input list with a missing path"; exit 1; fi
 	@sed -f tests/cases/port_budget_fault.sed $(ENGINE_RESULTS)/tf_engine.func.sdc > $(HANDOFF_FAULTS)/tf_engine.func.sdc
 	@if scripts/port_budgets tf_engine signoff/tf_engine.toml $(ENGINE_RESULTS)/tf_engine.lef \
 	    $(HANDOFF_FAULTS)/tf_engine.port_budgets.txt --sdc func=$(HANDOFF_FAULTS)/tf_engine.func.sdc \
