@@ -50,6 +50,47 @@ top's, so its folder (build/handoff_work/trial_handoff) is no hand-off.
   port_budgets: func cmb_valid: constraints 0.0..0.4 ns, budget 0..0.45 ns
   top_pin_order: FAIL, pins off the die edges: 1, such as trk_valid
 
+Commit of each file
+-------------------
+
+The manifest's commit column first named the checkout that wrote the folder, so the release's
+hand-off, written at b216d49, gave b216d49 for every file, although the frozen databases were built
+at e0ff769. Since commit beebd4f each file gets the last commit that changed one of the committed
+inputs of its content, with ``+dirty`` where the checkout differs from that commit in them
+(untracked files included). The lists are kept in ``tools/handoff.mk`` by file name. The frozen
+engine's files take the engine's RTL and constraints, ``flow/tf_engine``, ``flow/common``, the
+synthesis script, the DEF writer and the shared and engine make includes. The ECO engine's add
+``eco``, ``flow/tf_engine_eco`` and its make include. The top's take the top's RTL, constraints,
+``flow/tf_top`` and make include with all of the engine's, and the ECO top's add the ECO engine's
+and ``tools/top_eco.mk``. The pin orders and budgets take their level's list with their script and
+sign-off configuration. The folder script fails when a listed path does not exist (the new case of
+``make handoff-faults``), and when a file matches no list or more than one.
+
+``make handoff-commits`` prints the column without building or copying. Run at beebd4f with
+``HANDOFF_REPOSITORY`` set to the release clone (at a9906b0, clean), it gave:
+
+=========================================================  ========
+files                                                      commit
+=========================================================  ========
+``tf_engine_frozen.*``, engine pin order and budgets       0ead604
+``tf_engine_eco.*``                                        87e0cd1
+``tf_top_frozen.*``, top pin order and budgets             e0ff769
+``tf_top_eco.*``                                           86353bc
+=========================================================  ========
+
+A make include counts as a whole, so a change to any of its rules moves the commit, even one that
+leaves the file alone. The column can then name a commit later than the one that built the file:
+86353bc changed only the ECO build's scan-flush rules in ``tools/top_eco.mk``, after the ECO top's
+files had been written. In this working tree at beebd4f every file read ``e1218ac...+dirty``,
+because e1218ac renamed targets in the engine's make includes, and the flow scripts of both levels,
+``flow/common`` and the engine's and top's make includes held changes not yet committed.
+
+The writer itself ran on six small files of the release clone's build (both engines' abstracts, the
+frozen top's abstract, the ECO top's func constraints, the engine's pin order and the top's
+budgets), copied into a scratch folder, and its manifest gave each the commit above. ``make
+handoff`` was not run with the new column, since it writes the top's views and the folder into the
+build folder.
+
 Engine model against flat timing
 --------------------------------
 
