@@ -115,10 +115,12 @@ slvt-design:
 HOLD_CELLS_TSV ?= $(BUILD_DIR)/hold_cells.tsv
 .PHONY: hold-cells hold-cells-fault
 hold-cells:
-	scripts/hold_cells --lef $(ENGINE_LEF) --tsv $(HOLD_CELLS_TSV) $(ENGINE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) scripts/hold_cells --lef $(ENGINE_LEF) --tsv $(HOLD_CELLS_TSV) \
+	  $(ENGINE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 
 # Show that the count fails on a cut-off layout and on a hold net that it cannot class
-hold_cells_fault = out=$$(scripts/hold_cells tests/cases/hold_cells_$(1).def 2>&1); status=$$?; echo "$$out" | tail -1; \
+hold_cells_fault = out=$$(PLATFORM_DIR=$(PLATFORM_DIR) scripts/hold_cells tests/cases/hold_cells_$(1).def 2>&1); \
+	status=$$?; echo "$$out" | tail -1; \
 	if [ $$status -ne 1 ] || ! echo "$$out" | grep -q "^hold_cells: FAIL, .*$(2)"; then \
 	  echo "hold-cells-fault: FAIL, tests/cases/hold_cells_$(1).def did not fail with '$(2)'"; exit 1; fi
 hold-cells-fault:
