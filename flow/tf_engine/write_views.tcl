@@ -12,20 +12,65 @@ foreach library [concat $::env([dict get $libraries $corner]) $::env(ADDITIONAL_
     read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
-# Extract the parasitics
-# The constraints are read after them, so the port budgets count from the routed tree's mean arrival.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $views/tf_engine_$corner.spef
-write_spef $spef
+# Read the sign-off extraction of this corner
+# The views take the wires as the sign-off command extracted them from this layout, which the top's
+# flat timing reads too. The layout flow's own extraction holds about 8% more wire capacitance.
+foreach name {SIGNOFF_PARASITICS MODEL_HOLD_MARGINS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "write_views: FAIL, $name is not set"
+        exit 1
+    }
+}
+set extraction [dict get {slow SS typical TT fast FF} $corner]
+set spef $::env(SIGNOFF_PARASITICS)/$extraction.spef
+if {![file exists $spef]} {
+    puts "write_views: FAIL, $spef is missing; run the engine's sign-off first"
+    exit 1
+}
 read_spef $spef
+
+# Check that every loaded net took its wires from the file
+# Drivers without parasitics are accepted only where no pin loads their net, such as unused outputs
+# of half adders, so a file of another layout stops here.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set drivers {}
+foreach line [split [sta::redirect_string_end] "\n"] {
+    set name [string trim $line]
+    if {$name ne "" && ![regexp {^Found \d+ (partially )?unannotated drivers\.$} $name]} {
+        lappend drivers $name
+    }
+}
+set loaded {}
+foreach name $drivers {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+        puts "write_views: FAIL, driver $name without parasitics is not in the design"
+        exit 1
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+        [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+        lappend loaded $name
+    }
+}
+if {[llength $loaded]} {
+    puts "write_views: FAIL, [llength $loaded] loaded drivers have no parasitics in $spef, such as [lindex $loaded 0]"
+    exit 1
+}
+puts "write_views: parasitics from $spef, [llength $drivers] drivers without them, none loaded"
 set ::clock_tree_built 1
 
 if {$step in {func shift}} {
     # Write the mode's constraints
+    # The constraints are read after the parasitics, so the port budgets count from the routed tree's
+    # mean arrival.
     set ::env(SIGNOFF_MODE) $step
     read_sdc $::env(ENGINE_SDC)
     set_propagated_clock [all_clocks]
@@ -39,6 +84,10 @@ if {$step in {func shift}} {
         puts "write_views: $views/tf_engine.lef, $views/tf_engine.v"
     }
 } else {
+    # Hand the extraction over as the corner's parasitics
+    file copy -force $spef $views/tf_engine_$corner.spef
+    puts "write_views: $views/tf_engine_$corner.spef"
+
     # Read the functional constraints without port drivers
     # A driving cell on the clock port is counted into every arc of the model, so the model is
     # written without one; the top's own drivers stand in front of the engine's pins.
@@ -46,11 +95,63 @@ if {$step in {func shift}} {
     set ::env(PORT_DRIVER) none
     read_sdc $::env(ENGINE_SDC)
     set_propagated_clock [all_clocks]
-    puts "write_views: $spef"
 
     # Write the timing model
     # The source latency is left out, so the model's arcs hold the engine's own tree.
     set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name tf_engine_$corner -cell_name tf_engine $views/tf_engine_$corner.lib
-    puts "write_views: $views/tf_engine_$corner.lib"
+    set model $views/tf_engine_$corner.lib
+    write_timing_model -library_name tf_engine_$corner -cell_name tf_engine $model
+
+    # Add the hold margin to the model
+    # A pin's wire inside the engine stands in the model as a lumped pin load, which the top's driver
+    # sees unshielded, so the model reads an input's arrival late and an output's early arcs long.
+    # Every hold check at an input is made longer, and every early clock-to-output arc shorter, by
+    # the margin; the model marks its early arcs with an sdf_cond.
+    set margin [dict get $::env(MODEL_HOLD_MARGINS) $corner]
+    set file [open $model]
+    set lines [split [read $file] "\n"]
+    close $file
+    set type ""
+    set early 0
+    set shift 0
+    set tables [dict create hold 0 early 0]
+    set edited {}
+    foreach line $lines {
+        if {[regexp {^(\s*comment : )"";$} $line -> head]} {
+            set line "$head\"hold checks and early clock-to-output arcs include a margin of $margin ps\";"
+        }
+        if {[regexp {^\s*timing\(\) \{} $line]} {
+            set type ""
+            set early 0
+        }
+        regexp {timing_type : (\w+);} $line -> type
+        if {[regexp {^\s*sdf_cond :} $line]} {
+            set early 1
+        }
+        if {[regexp {^\s*(\w+)\(\w+\) \{} $line -> table]} {
+            if {$type eq "hold_rising" && $table in {rise_constraint fall_constraint}} {
+                set shift $margin
+                dict incr tables hold
+            } elseif {$type eq "rising_edge" && $early && $table in {cell_rise cell_fall}} {
+                set shift [expr {-$margin}]
+                dict incr tables early
+            } else {
+                set shift 0
+            }
+        } elseif {[regexp {^\s*\}} $line]} {
+            set shift 0
+        } elseif {$shift != 0 && [regexp {^([^"]*")([^"]*)(".*)$} $line -> head values tail]} {
+            set values [join [lmap value [split $values ,] {format %.2f [expr {$value + $shift}]}] ,]
+            set line $head$values$tail
+        }
+        lappend edited $line
+    }
+    if {[dict get $tables hold] == 0 || [dict get $tables early] == 0} {
+        puts "write_views: FAIL, $model has [dict get $tables hold] hold tables and [dict get $tables early] early output tables"
+        exit 1
+    }
+    set file [open $model w]
+    puts -nonewline $file [join $edited "\n"]
+    close $file
+    puts "write_views: $model, hold margin $margin ps on [dict get $tables hold] hold tables and [dict get $tables early] early output tables"
 }
