@@ -88,14 +88,23 @@ eco-engine: $(ECO_FINAL)
 
 # Write the ECO engine's hand-off views
 # As for the frozen engine: abstract, netlist and each mode's constraints from one session, each
-# corner's Liberty model and parasitics from a session of its own.
-ECO_VIEW_FILES := $(addprefix $(ECO_RESULTS)/,tf_engine.lef tf_engine.v tf_engine.func.sdc tf_engine.shift.sdc \
+# corner's Liberty model from a session of its own, all from the ECO engine's sign-off extraction.
+ECO_VIEWS_DIR := $(ECO_RESULTS)
+ECO_SIGNOFF := $(BUILD_DIR)/signoff/tf_engine_eco
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS_DIR)/,tf_engine.lef tf_engine.v tf_engine.func.sdc tf_engine.shift.sdc \
 	$(foreach corner,slow typical fast,tf_engine_$(corner).lib tf_engine_$(corner).spef))
-$(ECO_VIEW_FILES) &: $(ECO_RESULTS)/6_final.odb flow/tf_engine/write_views.tcl $$(SDC_tf_engine)
+$(addprefix $(ECO_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef):
+	@echo "eco-engine-views: FAIL, $@ is missing; run the ECO engine's sign-off (make signoff-engine-eco) before its views"; exit 1
+
+$(ECO_VIEW_FILES) &: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def \
+		$(addprefix $(ECO_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef) flow/tf_engine/write_views.tcl $$(SDC_tf_engine) \
+		$(SRC_COPY)/settings/engine_model
+	@$(call engine_views_check,$(ECO_SIGNOFF),$(ECO_RESULTS)/6_final.def)
 	@for step in $(ENGINE_VIEW_STEPS); do \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/write_views.tcl) VIEW_STEP=$$step \
-	    VIEWS_DIR=$(ECO_RESULTS) RUN_LOG_NAME_STEM=views_$$step > /dev/null 2>&1 || \
-	    { tail -5 $(ECO_LOGS)/views_$$step.log; exit 1; }; \
+	    VIEWS_DIR=$(abspath $(ECO_VIEWS_DIR)) SIGNOFF_PARASITICS=$(abspath $(ECO_SIGNOFF))/parasitics \
+	    MODEL_HOLD_MARGINS="$(ENGINE_MODEL_HOLD_MARGINS)" RUN_LOG_NAME_STEM=views_$$step > /dev/null 2>&1 || \
+	    { grep "^write_views:" $(ECO_LOGS)/views_$$step.log; tail -5 $(ECO_LOGS)/views_$$step.log; exit 1; }; \
 	  grep "^write_views:" $(ECO_LOGS)/views_$$step.log; \
 	done
 

@@ -87,17 +87,44 @@ $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.def:
 	$(MAKE) --no-print-directory engine-gds
 
 # Write the hand-off views of the routed engine
-# The abstract, the netlist and each mode's constraints come from one session, the Liberty model and
-# parasitics of each corner from a session of their own.
+# The abstract, the netlist and each mode's constraints come from one session, the Liberty model of
+# each corner from a session of its own. Every view takes its wires from the engine's sign-off
+# extraction, so the engine's sign-off must have run on this layout first.
 ENGINE_VIEWS_DIR := $(ENGINE_RESULTS)
+ENGINE_SIGNOFF := $(BUILD_DIR)/signoff/tf_engine
+
+# Hold margins of the Liberty model in ps, by corner
+# The model against flat timing (make handoff-boundary) sets them. Without them the model read hold
+# up to 11.8, 9.2 and 6.1 ps better than flat timing at the slow, typical and fast corner.
+ENGINE_MODEL_HOLD_MARGINS ?= slow 12 typical 10 fast 7
+$(call write_setting,engine_model,$(ENGINE_MODEL_HOLD_MARGINS))
 ENGINE_VIEW_STEPS := func shift slow typical fast
 ENGINE_VIEW_FILES := $(addprefix $(ENGINE_VIEWS_DIR)/,tf_engine.lef tf_engine.v tf_engine.func.sdc tf_engine.shift.sdc \
 	$(foreach corner,slow typical fast,tf_engine_$(corner).lib tf_engine_$(corner).spef))
-$(ENGINE_VIEW_FILES) &: $(ENGINE_RESULTS)/6_final.odb $(call src_copy,flow/tf_engine/write_views.tcl $(SDC_tf_engine))
+signoff_extraction = $(addprefix $(1)/parasitics/,SS.spef TT.spef FF.spef)
+
+# Stop when the sign-off extraction is missing or comes from another layout
+# Arguments: sign-off folder, the layout's DEF. The sign-off report lists every file that the run
+# read with its path in the build folder and its digest, so the DEF must stand in it with both. The
+# ECO's report lists the frozen layout as well; its extraction is then stopped by the view script,
+# which finds nets of the frozen layout without wires.
+engine_views_check = for spef in $(call signoff_extraction,$(1)); do \
+	  test -s $$spef || { echo "engine-views: FAIL, $$spef is missing; run the engine's sign-off on this layout first"; exit 1; }; \
+	done; \
+	grep -qF "/$(patsubst $(abspath $(BUILD_DIR))/%,%,$(abspath $(2)))\": \"$$(sha256sum $(2) | cut -d' ' -f1)\"" $(1)/report.json || \
+	  { echo "engine-views: FAIL, the sign-off in $(1) did not read $(2); run the engine's sign-off on this layout first"; exit 1; }
+
+$(call signoff_extraction,$(ENGINE_SIGNOFF)):
+	@echo "engine-views: FAIL, $@ is missing; run the engine's sign-off (make signoff-engine) before its views"; exit 1
+
+$(ENGINE_VIEW_FILES) &: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.def $(call signoff_extraction,$(ENGINE_SIGNOFF)) \
+		$(call src_copy,flow/tf_engine/write_views.tcl $(SDC_tf_engine)) $(SRC_COPY)/settings/engine_model
+	@$(call engine_views_check,$(ENGINE_SIGNOFF),$(ENGINE_RESULTS)/6_final.def)
 	@for step in $(ENGINE_VIEW_STEPS); do \
 	  $(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/write_views.tcl) VIEW_STEP=$$step \
-	    VIEWS_DIR=$(ENGINE_VIEWS_DIR) RUN_LOG_NAME_STEM=views_$$step > /dev/null 2>&1 || \
-	    { tail -5 $(ENGINE_LOGS)/views_$$step.log; exit 1; }; \
+	    VIEWS_DIR=$(abspath $(ENGINE_VIEWS_DIR)) SIGNOFF_PARASITICS=$(abspath $(ENGINE_SIGNOFF))/parasitics \
+	    MODEL_HOLD_MARGINS="$(ENGINE_MODEL_HOLD_MARGINS)" RUN_LOG_NAME_STEM=views_$$step > /dev/null 2>&1 || \
+	    { grep "^write_views:" $(ENGINE_LOGS)/views_$$step.log; tail -5 $(ENGINE_LOGS)/views_$$step.log; exit 1; }; \
 	  grep "^write_views:" $(ENGINE_LOGS)/views_$$step.log; \
 	done
 
