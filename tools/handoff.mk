@@ -152,11 +152,13 @@ handoff:
 
 # Boundary timing of the signed-off top with the engine's Liberty model against flat timing
 # Both views take the top's netlist and parasitics from its sign-off run; the flat view takes the
-# engine's from the engine's sign-off run, and the model view the engine's Liberty model. Setup is
-# read at the slow corner and hold at the fast one, on every engine pin of every placement, in each
-# mode. The comparison fails when a pin reads more than 1 ps better with the model than flat.
+# engine's from the engine's sign-off run, and the model view the engine's Liberty model. Setup and
+# hold are read at each corner of the hand-off, on every engine pin of every placement, in each mode.
+# The comparison fails when a pin reads more than 1 ps better with the model than flat.
 BOUNDARY_OUT ?= $(HANDOFF_WORK)/boundary
 BOUNDARY_MODES ?= func shift
+BOUNDARY_CORNERS ?= slow typical fast
+BOUNDARY_LIBS_typical = $(subst _SS_,_TT_,$(SS_LIBS)) $(SRAM_LIB)
 BOUNDARY_MODEL_DIR ?= $(ENGINE_VIEWS)
 BOUNDARY_MODEL_NAME ?= tf_engine
 BOUNDARY_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
@@ -164,23 +166,25 @@ BOUNDARY_DETAIL ?=
 .PHONY: handoff-boundary handoff-boundary-eco handoff-boundary-fault
 handoff-boundary:
 	@mkdir -p $(BOUNDARY_OUT)
-	@echo "handoff-boundary: model $(BOUNDARY_MODEL_DIR)/$(BOUNDARY_MODEL_NAME)_{slow,fast}.lib, top $(FLAT_TOP), engine $(FLAT_ENGINE)"
-	@for mode in $(BOUNDARY_MODES); do for check in setup hold; do for view in model flat; do \
-	  if [ $$check = setup ]; then corner=slow; libs="$(FLAT_LIBS_slow)"; spef=$(FLAT_SPEF_slow); \
-	  else corner=fast; libs="$(FLAT_LIBS_fast)"; spef=$(FLAT_SPEF_fast); fi; \
+	@echo "handoff-boundary: model $(BOUNDARY_MODEL_DIR)/$(BOUNDARY_MODEL_NAME)_CORNER.lib, top $(FLAT_TOP), engine $(FLAT_ENGINE)"
+	@for mode in $(BOUNDARY_MODES); do for corner in $(BOUNDARY_CORNERS); do for check in setup hold; do \
+	  for view in model flat; do \
+	  case $$corner in slow) libs="$(FLAT_LIBS_slow)"; spef=$(FLAT_SPEF_slow);; \
+	    typical) libs="$(BOUNDARY_LIBS_typical)"; spef=TT;; fast) libs="$(FLAT_LIBS_fast)"; spef=$(FLAT_SPEF_fast);; \
+	    *) echo "handoff-boundary: FAIL, corner $$corner unknown"; exit 1;; esac; \
 	  if [ $$view = model ]; then engine=$(BOUNDARY_MODEL_DIR)/$(BOUNDARY_MODEL_NAME)_$$corner.lib; \
 	  else engine="$(FLAT_ENGINE)/layout/final.v $(FLAT_ENGINE)/parasitics/$$spef.spef"; fi; \
-	  name=$$mode.$$check.$$view; \
+	  name=$$mode.$$corner.$$check.$$view; \
 	  BOUNDARY_VIEW=$$view BOUNDARY_CHECK=$$check BOUNDARY_MODE=$$mode BOUNDARY_SDC=constraints/tf_top.$$mode.sdc \
-	  BOUNDARY_CONSTRAINTS=$(BOUNDARY_OUT)/$$mode.$$check.constraints.sdc \
+	  BOUNDARY_CONSTRAINTS=$(BOUNDARY_OUT)/$$mode.$$corner.$$check.constraints.sdc \
 	  BOUNDARY_LIBS="$$libs" BOUNDARY_TOP_NETLIST=$(BOUNDARY_TOP_NETLIST) \
 	  BOUNDARY_TOP_SPEF=$(FLAT_TOP)/parasitics/$$spef.spef BOUNDARY_ENGINE="$$engine" \
 	  BOUNDARY_REPORT=$(BOUNDARY_OUT)/$$name.tsv BOUNDARY_DETAIL="$(BOUNDARY_DETAIL)" \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit scripts/boundary_timing.tcl > $(BOUNDARY_OUT)/$$name.log 2>&1 || \
 	    { tail -5 $(BOUNDARY_OUT)/$$name.log; exit 1; }; \
 	  grep "^boundary_timing:" $(BOUNDARY_OUT)/$$name.log; \
-	done; done; done
-	scripts/model_vs_flat $(BOUNDARY_OUT) $(BOUNDARY_MODES) | tee $(BOUNDARY_OUT)/comparison.txt
+	done; done; done; done
+	scripts/model_vs_flat $(BOUNDARY_OUT) --corners "$(BOUNDARY_CORNERS)" $(BOUNDARY_MODES) | tee $(BOUNDARY_OUT)/comparison.txt
 
 # The same for the ECO build, whose top is the frozen top's layout with the ECO engine inside
 handoff-boundary-eco:
@@ -195,17 +199,19 @@ BOUNDARY_FAULT ?= $(HANDOFF_WORK)/boundary_fault
 handoff-boundary-fault:
 	@rm -rf $(BOUNDARY_FAULT); mkdir -p $(BOUNDARY_FAULT)/parasitics
 	@for corner in SS TT FF; do ln -s $(abspath $(ENGINE_RESULTS))/6_final.spef $(BOUNDARY_FAULT)/parasitics/$$corner.spef; done
-	@for step in slow fast; do \
+	@for step in $(BOUNDARY_CORNERS); do \
 	  $(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/write_views.tcl) VIEW_STEP=$$step \
 	    VIEWS_DIR=$(abspath $(BOUNDARY_FAULT))/model SIGNOFF_PARASITICS=$(abspath $(BOUNDARY_FAULT))/parasitics \
-	    MODEL_HOLD_MARGIN=0 RUN_LOG_NAME_STEM=fault_views_$$step > /dev/null 2>&1 || \
+	    MODEL_HOLD_MARGINS="slow 0 typical 0 fast 0" RUN_LOG_NAME_STEM=fault_views_$$step > /dev/null 2>&1 || \
 	    { tail -5 $(ENGINE_LOGS)/fault_views_$$step.log; exit 1; }; \
 	  grep "^write_views:" $(ENGINE_LOGS)/fault_views_$$step.log; \
 	done
 	@if $(MAKE) --no-print-directory handoff-boundary BOUNDARY_MODEL_DIR=$(BOUNDARY_FAULT)/model \
 	    BOUNDARY_OUT=$(BOUNDARY_FAULT)/boundary > $(BOUNDARY_FAULT)/boundary.log 2>&1; then \
 	  cat $(BOUNDARY_FAULT)/boundary.log; echo "handoff-boundary-fault: the comparison passed the flow extraction's model"; exit 1; fi
-	@grep "^model_vs_flat" $(BOUNDARY_FAULT)/boundary.log
+	@grep "^model_vs_flat: FAIL, .* better with the model than flat" $(BOUNDARY_FAULT)/boundary.log || \
+	  { tail -5 $(BOUNDARY_FAULT)/boundary.log; echo "handoff-boundary-fault: the comparison stopped for another reason"; exit 1; }
+	@grep -P "\t[1-9][0-9]*\t[0-9]+$$" $(BOUNDARY_FAULT)/boundary/comparison.txt | cut -f1-4,8-9
 	@echo "handoff-boundary-fault: the comparison failed on the flow extraction's model, as it must"
 
 # Show that the hand-off's checks fail on faulty inputs
