@@ -45,7 +45,8 @@ ENGINE_HOOKS_2_4_floorplan_pdn := flow/tf_engine/pdn.tcl flow/tf_engine/check_gr
 ENGINE_HOOKS_3_3_place_gp := flow/tf_engine/post_global_place.tcl flow/tf_engine/scan_stitch.tcl \
 	flow/tf_engine/spares.tcl
 ENGINE_HOOKS_3_5_place_dp := flow/tf_engine/post_detail_place.tcl
-ENGINE_HOOKS_4_1_cts := flow/tf_engine/pre_cts.tcl flow/tf_engine/post_cts.tcl
+ENGINE_HOOKS_4_1_cts := flow/tf_engine/pre_cts.tcl flow/tf_engine/post_cts.tcl flow/common/scan_order.tcl \
+	flow/common/port_delay.tcl
 ENGINE_HOOKS_5_1_grt := flow/tf_engine/post_global_route.tcl
 ENGINE_HOOKS_5_3_fillcell := flow/tf_engine/pre_fill.tcl flow/tf_engine/post_fill.tcl
 engine_restart = if [ -f $(ENGINE_RESULTS)/$(1).odb ] && \

@@ -58,7 +58,8 @@ TOP_HOOKS_2_4_floorplan_pdn := flow/tf_top/pdn.tcl flow/tf_top/bumps.tcl
 TOP_HOOKS_3_3_place_gp := flow/tf_top/repeaters.tcl flow/tf_top/post_global_place.tcl flow/tf_top/band_fence.tcl \
 	flow/tf_top/scan_stitch.tcl
 TOP_HOOKS_3_5_place_dp := flow/tf_top/post_detail_place.tcl
-TOP_HOOKS_4_1_cts := flow/tf_top/pre_cts.tcl flow/tf_top/post_cts.tcl
+TOP_HOOKS_4_1_cts := flow/tf_top/pre_cts.tcl flow/tf_top/post_cts.tcl flow/common/scan_order.tcl \
+	flow/common/port_delay.tcl
 TOP_HOOKS_5_1_grt := flow/tf_top/spine_report.tcl
 TOP_HOOKS_5_2_route := $(wildcard flow/tf_top/pre_detail_route.tcl flow/tf_top/post_detail_route.tcl)
 TOP_HOOKS_5_3_fillcell := $(wildcard flow/tf_top/pre_fill.tcl flow/tf_top/post_fill.tcl)
