@@ -69,6 +69,10 @@ export SPARE_CLUSTERS = 8
 # Clock tree
 export PRE_CTS_TCL = $(ENGINE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/post_cts.tcl
+export SCAN_ORDER_TCL = $(ENGINE_ROOT)/flow/common/scan_order.tcl
+export SCAN_ORDER_TOLERANCE = 3
+export PORT_DELAY_TCL = $(ENGINE_ROOT)/flow/common/port_delay.tcl
+export PORT_DELAY_CELL = HB4xp67_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 

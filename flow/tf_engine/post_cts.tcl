@@ -82,6 +82,25 @@ source $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Give the combination input's bits delay cells as port buffers
+source $::env(PORT_DELAY_TCL)
+port_delay_buffers {cmb_data[*] cmb_kind[*]} $::env(PORT_DELAY_CELL)
+detailed_placement
+estimate_parasitics -placement
+
+# Order the scan chains by clock arrival
+# Stitched by place before the tree stood, neighbours in a chain could sit on far branches of the tree,
+# and hold repair put most of its buffers on scan inputs.
+source $::env(SCAN_ORDER_TCL)
+set chains {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} { lappend chains $chain }
+set flops {}
+foreach chain $chains { lappend flops {*}[lindex [scan_chain_trace $chain] 1] }
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+scan_order_chains $chains [scan_units $flops] clk $::env(SCAN_ORDER_TOLERANCE) $report
+close $report
+estimate_parasitics -placement
+
 # Repair setup and hold
 repair_timing_helper
 detailed_placement

@@ -63,6 +63,10 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # every path into them paid for.
 export CTS_ARGS = -buf_list $(CTS_BUF_LIST) -max_skew 40
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SCAN_ORDER_TCL = $(PROJECT_DIR)/flow/common/scan_order.tcl
+export SCAN_ORDER_TOLERANCE = 3
+export PORT_DELAY_TCL = $(PROJECT_DIR)/flow/common/port_delay.tcl
+export PORT_DELAY_CELL = HB4xp67_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
 
 # Repair setup to a margin over the flow's own estimate

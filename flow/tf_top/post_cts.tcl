@@ -28,6 +28,28 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+estimate_parasitics -placement
+
+# Give the hit input's bits delay cells as port buffers
+source $::env(PORT_DELAY_TCL)
+port_delay_buffers {hit_data[*]} $::env(PORT_DELAY_CELL)
+detailed_placement
+estimate_parasitics -placement
+
+# Order the top's scan chains by clock arrival
+# Stitched by place before the tree stood, neighbours in a chain could sit on far branches of the tree,
+# and hold repair put most of its buffers on scan inputs. Each side's chains are ordered together, and
+# the reg_clk chain alone.
+source $::env(SCAN_ORDER_TCL)
+source [file join [file dirname [info script]] outline.tcl]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+foreach chains [list [top_chains west] [top_chains east] 39] {
+  set flops {}
+  foreach chain $chains { lappend flops {*}[lindex [scan_chain_trace $chain] 1] }
+  scan_order_chains $chains [scan_units $flops] [expr {$chains eq "39" ? "reg_clk" : "clk"}] $::env(SCAN_ORDER_TOLERANCE) $report
+}
+close $report
+estimate_parasitics -placement
 
 # Repair setup and hold
 repair_timing_helper
