@@ -28,11 +28,12 @@ is the signed-off design and ``eco`` the same layout with the late change in eve
    * - ``LEVEL_BUILD.lef``
      - abstract: outline, pins, supply pins and blockages
    * - ``LEVEL_BUILD_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - Liberty timing model of the whole level, one per corner, functional mode
+     - Liberty timing model of the whole level, one per corner, functional mode; the engine's with a
+       hold margin
    * - ``LEVEL_BUILD.v``
      - netlist, without fill, tap and decap cells
    * - ``LEVEL_BUILD_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - parasitics of the level's own wires
+     - parasitics of the level's own wires; the engine's are its sign-off extraction
    * - ``LEVEL_BUILD.func.sdc``, ``LEVEL_BUILD.shift.sdc``
      - constraints of each mode, as read against the routed clock tree
    * - ``LEVEL_BUILD.odb``, ``LEVEL_BUILD.def``
@@ -263,12 +264,11 @@ gives the spine's paths into the farthest engines (cmb_valid and res_ready) thei
 is paid for by the paths out of the engines, which keep about 100 ps.
 
 The timing models carry the insertion delay from the clock pin to the registers as clock tree arcs,
-early and late with the constraints' 5% derates. The table gives them at a clock pin slew of 0, from
-``tf_top_slow.lib`` and ``tf_top_fast.lib`` (``make top-views``, flow/tf_top/write_views.tcl at
-commit ec04973). Those views were written from the layout before the engines' later clock, and the
-clean run writes no views of the top, so the table is not measured on the signed-off layout. Take
-the arcs from the Liberty files of your hand-off folder, which ``make handoff`` writes from that
-layout.
+early and late with the constraints' 5% derates. The table gives the rising arcs at a clock pin slew
+of 0 from ``tf_top_frozen_slow.lib`` and ``tf_top_frozen_fast.lib`` of the release's hand-off folder,
+which ``make handoff`` wrote from the signed-off layout at commit b216d49. The ECO build's
+``tf_top_eco`` files carry the same arcs. At a slew of 160 ps the arcs are about 20 ps longer at SS,
+so take them at your own slew from the files.
 
 .. list-table::
    :header-rows: 1
@@ -280,20 +280,20 @@ layout.
      - late (ps)
    * - clk
      - SS
-     - 361
-     - 435
+     - 383
+     - 453
    * - clk
      - FF
-     - 225
-     - 278
+     - 238
+     - 287
    * - reg_clk
      - SS
-     - 82
-     - 90
+     - 75
+     - 83
    * - reg_clk
      - FF
-     - 55
-     - 61
+     - 49
+     - 54
 
 Balance your clock to the core against the arcs. The port budgets below already count from the mean
 arrival at the core's port registers, so the insertion delay is not part of them.
@@ -441,8 +441,8 @@ What the models leave out
 
 * The Liberty models hold functional mode only. Time scan shift with the netlist, parasitics and
   shift constraints.
-* The models carry timing only, no power. Their area attribute is the cell area (89,274 um² for the
-  top in the views of commit ec04973), not the outline: take the outline from the LEF.
+* The models carry timing only, no power. Their area attribute is the cell area (89,256 um² for the
+  top in the release's views), not the outline: take the outline from the LEF.
 * The SRAM has a typical view only. Its delays are derated by 10% each way inside the engine's
   models, and its power is the specification's 2.5 mW, so every SRAM figure is an estimate.
 * Path exceptions with -through or -to are left out of the models, so the core's clk to reg_clk
@@ -453,107 +453,164 @@ What the models leave out
   Resets.
 * ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same extraction.
   No crosstalk is analysed.
-* A model holds the level's wires as the layout flow extracted them, which gives the engine 63.6 pF
-  of wire capacitance (63.9 pF in the ECO build) against the 59.0 pF (59.4 pF) of the sign-off
-  extraction, in the clean run's views and sign-off reports. The next section shows what this
-  costs.
+* The engine's models and parasitics hold the engine's wires as its sign-off extraction gives them
+  (59.0 pF of wire capacitance, 59.4 pF in the ECO build), the same files that flat timing reads.
+  The top's models hold the top's wires as the layout flow extracted them.
+* A model holds the wire between a pin and the first cell behind it as a lumped pin capacitance,
+  which your driver sees without the wire's resistance. The engine's inputs have long such wires, so
+  its models carry a hold margin (next section).
 
 
 Engine model against flat timing
 --------------------------------
 
-The top was signed off with the engines as Liberty models. To see how far that model can be
-trusted, every engine pin of every placement was timed twice on the signed-off layouts: once as at
-sign-off, with the engine's model (``tf_engine_slow.lib`` or ``_fast.lib``), and once flat, with the
-engine's routed netlist and its sign-off parasitics in each placement. Both use the top's sign-off
-netlist and parasitics, setup at SS and hold at FF, in functional mode. A difference is the model's
-slack less the flat slack on the same pin, so a positive one means the model is optimistic.
+The top was signed off with the engines as Liberty models, and you can time it the same way. The
+engine's models are written from its routed database with the wires of its sign-off extraction, one
+corner in each session, from the functional constraints without port drivers. Each model carries a
+hold margin of 12 ps at the slow, 10 ps at the typical and 7 ps at the fast corner: every hold check
+at an input is longer, and every early clock-to-output arc shorter, by the margin. The margin stands
+for the wires between the engine's input pins and its port buffers. Most of these buffers stand next
+to the registers that they feed, a median of 65 um and up to 106 um from their pins in the released
+layout, and 125 of the 171 inputs have more than 1 kΩ of wire behind the pin in its sign-off
+extraction. The model shows such a wire to your driver as a lumped load of up to 23 fF, which the
+driver takes longer to charge than the real, resistive wire. Without the margin the model read hold
+up to 11.8 ps better than flat timing at SS, 9.2 ps at the typical corner and 6.1 ps at FF.
 
-Both builds were compared on the results of the clean sign-off run, in its clone (comparison.txt in
-each output folder). The ECO build takes the changed engine's sign-off results and views with the
-frozen top's, because its top is the frozen top's database::
+``make handoff-boundary`` checks the models against flat timing on the signed-off layouts, and fails
+when any engine pin reads more than 1 ps better with the model. Every engine pin of every placement is
+timed twice through the top's sign-off netlist and parasitics: with the engine's model, and flat with
+the engine's sign-off netlist and parasitics in each placement. Setup and hold are read at each of
+the three corners in both modes. Both views read the top's constraints as the model view reads them,
+because the port budgets count from the register whose clock arrives nearest the mean arrival. Read
+with the engines flat, that mean takes in the engines' registers and picks a register inside an
+engine, which is no property of the model. A pin's class follows its function and what its worst flat
+path reaches across the boundary. scan_en and test_mode have no path in either view, because both
+modes hold them constant, and rst_n has none in shift mode.
 
-  make handoff-boundary BOUNDARY_MODES="func shift" NUM_CORES=4 \
-    FLAT_ENGINE=build/signoff/tf_engine_eco ENGINE_VIEWS=build/eco_flow/results/asap7/tf_engine/eco \
-    BOUNDARY_OUT=build/handoff_work/boundary_eco
-
-The frozen build ran the same target with the default engine and BOUNDARY_OUT set to
-build/handoff_work/boundary_frozen. The ECO build's run was made at commit 8e3220f, after its
-engine's release sign-off had passed, and the frozen build's at e0ff769, which holds the same
-design. The table gives the ECO build, with the frozen build's figure in parentheses where it
-differs.
+The table gives the ECO build's run (``make handoff-boundary-eco`` at commit d275947, on the layouts
+and sign-off results of release 1.0, runs/engine_model.rst). The worst slack is at the corner that
+sign-off judges (setup at SS, hold at FF, functional mode), and the range is over all three corners
+and both modes. The frozen build's run (``make handoff-boundary``) moves no worst slack by more than
+0.7 ps and no range by more than 0.1 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 8 8 14 14 20 16
+   :widths: 30 8 8 13 13 18 10
 
    * - class
      - check
      - pins
      - worst model (ps)
      - worst flat (ps)
-     - difference on a pin, range (ps)
-     - pins optimistic by over 1 ps
-   * - top to engine
+     - model less flat, range (ps)
+     - over 1 ps
+   * - top to engine, registers
      - setup
-     - 1,320
-     - 25.1 (25.4)
-     - 27.3 (27.6)
-     - -10.8 to +8.9
-     - 82
-   * - engine to top
-     - setup
-     - 920
-     - 100.3 (101.0)
-     - 104.4 (105.1)
-     - -8.3 to -2.3
+     - 1,296
+     - 79.7
+     - 86.5
+     - -15.9 to +0.8
      - 0
-   * - top to engine
+   * - top to engine, clock gate enables
+     - setup
+     - 16
+     - 24.8
+     - 27.3
+     - -3.4 to -1.0
+     - 0
+   * - reset, registers
+     - setup
+     - 8
+     - 90.4
+     - 89.9
+     - +0.5 to +0.6
+     - 0
+   * - scan in, top ports
+     - setup
+     - 32
+     - 157.9
+     - 157.2
+     - +0.6 to +0.8
+     - 0
+   * - engine to top, registers
+     - setup
+     - 917
+     - 125.7
+     - 127.1
+     - -2.5 to -1.0
+     - 0
+   * - engine to top, clock gate enables
+     - setup
+     - 3
+     - 102.9
+     - 104.4
+     - -1.5 to -1.2
+     - 0
+   * - scan out, top ports
+     - setup
+     - 32
+     - 110.1
+     - 111.7
+     - -1.6 to -1.1
+     - 0
+   * - top to engine, registers
      - hold
-     - 1,320
-     - 95.6
+     - 1,312
+     - 87.5
      - 95.0
-     - -8.9 to +4.6
-     - 774
-   * - engine to top
+     - -17.1 to -0.2
+     - 0
+   * - reset, registers
      - hold
-     - 920
-     - 106.7
+     - 8
+     - 125.0
+     - 132.8
+     - -12.9 to -7.8
+     - 0
+   * - scan in, top ports
+     - hold
+     - 32
+     - 32.2
+     - 40.1
+     - -13.1 to -7.9
+     - 0
+   * - engine to top, registers
+     - hold
+     - 919
+     - 99.7
      - 105.6
-     - -0.2 to +3.2
-     - 895 (888)
+     - -10.9 to -5.0
+     - 0
+   * - engine to top, clock gate enables
+     - hold
+     - 1
+     - 228.0
+     - 233.9
+     - -10.9 to -6.0
+     - 0
+   * - scan out, top ports
+     - hold
+     - 32
+     - 98.3
+     - 104.2
+     - -11.1 to -5.8
+     - 0
 
-The worst path of each class is the same in both views and both builds, and its slack differs
-between the views by at most 4.1 ps. The late change moves the worst slack of each class by at most
-0.7 ps, and the model's slack on any pin by at most 1.1 ps.
-The top-to-engine setup worst (cmb_valid of u_engine_7 into its item queue's clock gate) is the
-path that the frozen top's sign-off reports as its worst setup, at +25.3 ps there. The model is
-optimistic in setup by up to 8.9 ps (cmb_data[56] of u_engine_3), and in hold by up to 4.6 ps into
-the engines (cmb_data[39] of u_engine_3, of u_engine_2 in the frozen build) and 3.2 ps out of them,
-on most pins by about 1.5 ps. It is limited mainly by its wires: its internal delays come from the
-layout flow's extraction, about 8% more capacitance than sign-off's, which makes it pessimistic in
-setup and optimistic in hold. Keep at least 10 ps of setup and 5 ps of hold margin on paths into and
-out of the engines when you time with the model.
+The model reads no pin more than 0.8 ps better than flat timing. That residue is in setup on the pins
+with short wires, and comes from the engine's clock pin, whose own wire the model also holds as a
+lumped load, so the model takes the clock about 1 ps late. On inputs with long wires the model is
+pessimistic in setup by up to 15.9 ps, for the same reason that it needs the hold margin. Time with
+the model as it is: you need no further margin on paths into and out of the engines.
 
-The 32 engine scan pins that reach a top scan port are left out of the table. On those the two views
-differ by up to 32.8 ps (32.7 ps) for another reason. The port budgets count from the clock at the
-register that stands for the mean arrival over the registers, and the flat view counts the engines'
-registers into that mean. It therefore picks a register inside an engine, whose clock arrives
-13.5 ps later at SS and 7.5 ps later at FF than that of the model view's register in the south band
-(full paths written by the same target with BOUNDARY_DETAIL, see runs/handoff.rst). The timer also
-credits the clock path that this register shares with the path's own register, and that depends on
-the engine in which it stands. The flat view of the ECO build picks a register in u_engine_5 where
-the frozen build's is in u_engine_1, and flat slack on these pins moves by up to 25 ps between the
-builds although their paths are the same.
-
-The model is optimistic on the scan inputs in setup (by 9.4 to 15.9 ps) and pessimistic on them in
-hold, and pessimistic on the scan outputs in setup (by 9.0 to 32.8 ps). The worst of these pins has
-47.1 ps (47.6 ps) of hold and 118.9 ps (119.0 ps) of setup slack flat. In shift mode the same runs
-give the same differences on every class, within 0.1 ps.
+The models of release 1.0 were written from the layout flow's own extraction (63.6 pF of wire
+capacitance against the sign-off extraction's 59.0 pF) and had no margin. The same comparison reads
+the frozen build's up to 11.4 ps optimistic in setup on 228 pins and up to 8.0 ps in hold on 1,899
+of the 2,304 timed pins, and the ECO build's alike (runs/engine_model.rst). Replace any engine model
+from release 1.0 with the current one.
 
 The project's flat timing (``make top-flat``) ends paths at the clock gates' enables and the SRAMs'
 inputs as well as at register data pins, and in the clean run it reads the frozen build's worst
-top-to-engine setup path at +27.6 ps, as here.
+top-to-engine setup path at +27.6 ps, as the frozen build's comparison does.
 
 
 ECO build
