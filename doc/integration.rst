@@ -259,7 +259,7 @@ The constraints take 27 ps of setup and 8 ps of hold uncertainty on both clocks.
 spine as a trunk, with its buffers in the channel, and the top's tree is balanced against the
 engines' own insertion delay. Each engine's clock pin is then driven through two more tree buffers
 beside it, so the engines take the clock about 35 ps later than the top's registers at SS (34.0 ps
-through the two buffers of u_engine_5 in the setup paths of the comparison below). The later clock
+through the two buffers of u_engine_5 in the full paths of runs/handoff.rst). The later clock
 gives the spine's paths into the farthest engines (cmb_valid and res_ready) their setup margin, and
 is paid for by the paths out of the engines, which keep about 100 ps.
 
