@@ -481,9 +481,9 @@ when any engine pin reads more than 1 ps better with the model. Every engine pin
 timed twice through the top's sign-off netlist and parasitics: with the engine's model, and flat with
 the engine's sign-off netlist and parasitics in each placement. Setup and hold are read at each of
 the three corners in both modes. Both views read the top's constraints as the model view reads them,
-because the port budgets count from the register whose clock arrives nearest the mean arrival. Read
-with the engines flat, that mean takes in the engines' registers and picks a register inside an
-engine, which is no property of the model. A pin's class follows its function and what its worst flat
+because the port budgets count from a register that stands for the mean clock arrival over the
+registers. Read with the engines flat, that mean takes in the engines' registers and picks a
+register inside an engine, which is no property of the model. A pin's class follows its function and what its worst flat
 path reaches across the boundary. scan_en and test_mode have no path in either view, because both
 modes hold them constant, and rst_n has none in shift mode.
 
