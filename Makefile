@@ -130,19 +130,20 @@ hold-cells-fault:
 
 # Frozen databases of both levels
 # The engine's and the top's routed databases and GDS, and the engine's views, rebuilt from the
-# frozen RTL, constraints and flow scripts.
+# frozen RTL, constraints and flow scripts. The views take the engine's sign-off extraction, so the
+# engine's sign-off runs before them.
 .PHONY: frozen
-FROZEN_STEPS := engine-gds engine-views top-gds
+FROZEN_STEPS := engine-gds signoff-engine engine-views top-gds
 frozen:
 	@for step in $(FROZEN_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
 
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own scripts
 # Each sign-off run may end OPEN while misses stand in signoff/pending; FAIL stops here. Each step
 # prints its wall time.
-SIGNOFF_STEPS := $(FROZEN_STEPS) signoff-engine signoff-top top-flat scan-flush-final \
-	top-reset-x slvt-design engine-check top-check \
-	eco-engine eco-engine-views eco-top signoff-engine-eco signoff-top-eco top-flat-eco eco-scan-flush \
-	eco-reset-x eco-slvt-design
+SIGNOFF_STEPS := $(FROZEN_STEPS) signoff-top top-flat scan-flush-final \
+	top-reset-x slvt-design engine-check top-check hold-cells handoff-boundary \
+	eco-engine signoff-engine-eco eco-engine-views eco-top signoff-top-eco top-flat-eco eco-scan-flush \
+	eco-reset-x eco-slvt-design handoff-boundary-eco
 .PHONY: signoff signoff-engine signoff-top signoff-engine-eco signoff-top-eco scan-flush-final
 signoff:
 	@start=$$(date +%s); for step in $(SIGNOFF_STEPS); do \

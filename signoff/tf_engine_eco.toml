@@ -14,7 +14,7 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"
 reason = "a metal-only change on the spare gates placed over the chi2 and result logic"
 
 # The change script's plan: no cell added, moved, removed or resized; 72 nets touched, and the
-# router reroutes 8 neighbours over a few segments
+# router reroutes 6 neighbours over a few segments
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -33,7 +33,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 78
 
 # One constraint file; it reads the mode from SIGNOFF_MODE
 [[mode]]
