@@ -7,22 +7,22 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock each engine two buffers later
+# Clock each engine three buffers later
 # Within the skew bound the tree reaches the engines' clock pins early, so paths from the spine's
 # registers into the farthest engines (res_ready and cmb_valid) missed setup by up to 21 ps at
 # sign-off, while every path out of the engines keeps over 100 ps. One tree buffer beside each
-# engine's clock pin gained 14 ps, which left cmb_valid of engine 3 8 ps short; two move capture
-# later by about 35 ps.
+# engine's clock pin gained 14 ps and two about 35 ps; with the scan chains ordered after the tree,
+# cmb_valid of engine 3 still read +13.9 ps with two, so a third stands beside them.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
-  set index [string range $name 9 end]
+  if {![regexp {^u_engine_(\d+)$} $name -> index]} { error "unexpected block $name" }
   lassign [[$inst findITerm clk] getAvgXY] found x y
   if {!$found} { error "no clock pin location on $name" }
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  foreach stage {0 1} {
+  foreach stage {0 1 2} {
     insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins [get_pins $name/clk] -location $location \
       -buffer_name engine_clock_delay_${index}_$stage -net_name engine_clock_delay_${index}_$stage
   }
