@@ -4,35 +4,35 @@ tf_engine,bench_latency_all_layer_cycles,30
 tf_engine,bench_latency_guessed_cycles,35
 tf_engine,bench_workload_end_ns,12243
 tf_engine,bench_workload_start_ns,9446
-tf_engine,cell_area_um2,5160.49
+tf_engine,cell_area_um2,4971.09
 tf_engine,core_area_um2,18298
 tf_engine,die_area_um2,18887
 tf_engine,excepted_endpoints,0
 tf_engine,exceptions,4
-tf_engine,hold_slack_ns,0.011699
+tf_engine,hold_slack_ns,0.013811
 tf_engine,period_ns,0.8889
-tf_engine,power_mw,39.8694
-tf_engine,setup_slack_ns,0.02415
+tf_engine,power_mw,39.3901
+tf_engine,setup_slack_ns,0.029347
 tf_engine,synth_cells,27754
 tf_engine,timed_endpoints,23048
-tf_engine,wire_length_um,328418
+tf_engine,wire_length_um,315714
 tf_engine_eco,bench_combinations_per_kcycle,571.4
 tf_engine_eco,bench_latency_all_layer_cycles,30
 tf_engine_eco,bench_latency_guessed_cycles,35
 tf_engine_eco,bench_workload_end_ns,12243
 tf_engine_eco,bench_workload_start_ns,9446
-tf_engine_eco,cell_area_um2,5160.49
+tf_engine_eco,cell_area_um2,4971.09
 tf_engine_eco,core_area_um2,18298
 tf_engine_eco,die_area_um2,18887
 tf_engine_eco,excepted_endpoints,0
 tf_engine_eco,exceptions,4
-tf_engine_eco,hold_slack_ns,0.011195
+tf_engine_eco,hold_slack_ns,0.013811
 tf_engine_eco,period_ns,0.8889
-tf_engine_eco,power_mw,39.8726
-tf_engine_eco,setup_slack_ns,0.024185
+tf_engine_eco,power_mw,39.393
+tf_engine_eco,setup_slack_ns,0.029189
 tf_engine_eco,synth_cells,27799
 tf_engine_eco,timed_endpoints,23048
-tf_engine_eco,wire_length_um,329909
+tf_engine_eco,wire_length_um,317193
 tf_top,bench_combinations_per_kcycle,571.4
 tf_top,bench_latency_all_layer_cycles,30
 tf_top,bench_latency_guessed_cycles,35
