@@ -28,6 +28,29 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# Clock the spine's control registers one tree stage earlier
+# The tree clocks the top's registers level with the engines' own registers, so the dispatcher's valid
+# and the merge's ready registers in the south band launch late into the farthest engines, 560 ps of
+# repeated wire away. Taking their clock from the input of their leaf buffer starts those paths a
+# tree stage sooner; the logic in front of them is local to the band.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(dispatcher\.valid|spine_merge\.ready)\\\[\d+\\\]} [$inst getName]]} continue
+  set clock [$inst findITerm CLK]
+  set leaf [$clock getNet]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "no leaf buffer in front of [$inst getName]"
+  }
+  $clock disconnect
+  $clock connect [[$driver findITerm A] getNet]
+  incr moved
+}
+puts "post_cts: $moved spine control registers clocked one tree stage earlier"
 estimate_parasitics -placement
 
 # Give the hit input's bits delay cells as port buffers
