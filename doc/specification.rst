@@ -528,12 +528,20 @@ at least two ``clk`` cycles through its synchronizer.
        synchronizer bypassed so that rst_n and reg_rst_n act directly
 
 The design has full scan. No ASAP7 scan flop has an asynchronous reset, which is why every flop
-outside the synchronizers resets synchronously. Scan flops are swapped in and stitched by location
-in the layout flow, and the RTL ties scan_out low. No chain mixes clocks, so no lockup latch is
+outside the synchronizers resets synchronously. Scan flops are swapped in after the floorplan and
+stitched by location after global placement, and the RTL ties scan_out low. Once the clock tree
+stands, each level's chains are traced and stitched again in the order of a walk of the tree from
+its root (flow/common/scan_order.tcl). The flops on one tree net follow each other nearest first, and
+at each branch point the branches go from the latest arrival down, the nearest first among those
+within 3 ps of the latest still open. Neighbours in a chain then share most of their clock path,
+which the timer's reconvergence credit covers, and a flop captures its scan input no later than the
+flop that launches it, beyond a branch's own spread, so a shift path needs no hold delay. The walk
+keeps the chain count, the ports and lengths within one flop of each other. Each part of the walk
+goes to the chain whose ports lie nearest its ends. No chain mixes clocks, so no lockup latch is
 needed.
 
-Every scan port has a budget of 30% of its clock's period in func as well, so each chain's scan_in
-and scan_out pins stand beside the chain's ends.
+Every scan port has a budget of 30% of its clock's period in func as well. Since the order follows
+the tree, a chain's ends need not stand beside its pins, and the budget covers the wire between.
 
 .. list-table:: Scan chains at the top
    :header-rows: 1
@@ -550,12 +558,12 @@ and scan_out pins stand beside the chain's ends.
        above the engine, next to the north end of its port edge where its scan pins stand
    * - 32 to 35
      - clk
-     - the top's own clk flops, each chain in a stripe of the south band
-     - west die edge, beside the chain's stripe
+     - the top's own clk flops of the west share, in the order of the tree walk
+     - west die edge
    * - 36 to 38
      - clk
-     - as chains 32 to 35
-     - east die edge, beside the chain's stripe
+     - the top's own clk flops of the east share, in the order of the tree walk
+     - east die edge
    * - 39
      - reg_clk
      - the top's reg_clk flops in the north band
@@ -586,7 +594,8 @@ margins.
 Each SRAM is 16.72 x 84 um, with every signal pin on M4 along one long edge, and blocks M1 to M4.
 The four stand side by side against the west edge, each mirrored so that its pin edge faces east,
 with a channel of about 8 um in front of each pin edge. The channel holds the SRAM-side registers
-and the hold buffers that the SRAM's 50 ps hold time needs. The block measures about 99 x 84 um and
+and the hold buffers in front of the SRAM inputs, which the SRAM's 50 ps hold time needs (see Hold
+buffers for the engine's others). The block measures about 99 x 84 um and
 is centred on the west edge, each SRAM moved the least distance that puts its pins on the M4 tracks.
 The channels are held to half density, which keeps room for the wires of their registers. The
 signals of the three western SRAMs (267 each) cross the SRAMs east of them on M6, while M5 runs
@@ -638,10 +647,12 @@ on the south and north edges are on M5, and the scan pins on the west and east e
 
 clk enters at the south centre and runs up the spine as a trunk, with its buffers in the channel.
 The top's tree is balanced against the engines' own insertion delay, within a skew bound of 40 ps,
-and flat timing confirms it. Each engine's clock pin is then driven through two more tree buffers
-beside it, about 35 ps at SS. The spine's control paths into the farthest engines (cmb_valid and
+and flat timing confirms it. Each engine's clock pin is then driven through three more tree buffers
+beside it, about 50 ps at SS. The spine's control paths into the farthest engines (cmb_valid and
 res_ready) cross most of the die through four repeaters, while every path out of an engine has over
-100 ps of setup slack, so the engines take their clock that much later. The register port's output
+100 ps of setup slack, so the engines take their clock that much later. The 16 registers that launch
+those paths (the dispatcher's valid and the merge's ready, one per engine) take their clock from the
+input of their leaf buffer, one tree stage earlier than the rest. The register port's output
 gates (reg_ack is closed by the register-side reset) stand in the north band with the reg_clk
 flops, so that their reset path does not cross the die.
 
@@ -654,7 +665,12 @@ therefore taken as clocked with the same insertion delay as the port registers, 
 insertion delay is not charged to the budget. The port registers are held within sign-off's clocks
 window of their mean arrival. Every port is registered next to its pin at both levels, and every
 engine input reaches a register through at most the enable and count logic of its queue. The minimum
-delay of every port is 0, so the hit inputs need no hold padding for the tree's insertion delay.
+delay of every port is 0 from a register near the mean arrival. Hold compares that register's early
+arrival with the capturing register's late arrival, and with 5% derates on insertion delays of about
+130 ps in the engine and 270 ps at the top (FF) the port paths need hold delay even where the two
+registers are clocked alike. The data bits of the combination input (cmb_data, cmb_kind) and of the
+hit input (hit_data) therefore have an HB4xp67 delay cell as their port buffer, which serves every
+register that the bit reaches. The port paths keep hundreds of ps of setup slack.
 
 .. list-table::
    :header-rows: 1
@@ -690,6 +706,50 @@ port's outside share is set to the worst placed path between the top's spine reg
 over all eight placements and both corners, and the engine is closed against it. The inside share is
 the period less the outside share and the setup uncertainty.
 
+
+Hold buffers
+------------
+
+Hold repair adds delay cells (named hold*) only where a path cannot be made safe at its cause. The
+scan chains follow the clock tree (Clocks, modes and scan) and the data inputs have their port delay
+cells (Port timing), so the cells that remain serve short functional paths whose capturing register
+is clocked later than the launching one, and the SRAMs. ``make hold-cells`` classes them by the pins
+that each one drives (runs/hold_cells.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 62
+
+   * - drives
+     - tf_engine
+     - tf_top
+     - cause
+   * - SI pins
+     - 116
+     - 16
+     - hops of the tree walk from a branch to a later one, where a chain leaves a gated branch of the
+       accumulator bank or the lanes; at the top, the hops into the engines' scan inputs
+   * - another hold cell
+     - 20
+     - 102
+     - strings of delay cells on one path, mostly the top's hit input registers
+   * - D pins
+     - 187
+     - 612
+     - engine: short paths of the fit sequencer, the accumulators, the chi-square unit and the item
+       queue's entries onto later branches; top: the hit input's skid and main registers (the
+       port's minimum delay against a 270 ps tree at FF), the duplicate filter's storage shift and the
+       spine merge's track registers
+   * - SRAM inputs
+     - 51
+     - \-
+     - the SRAM's 50 ps hold time at every corner
+   * - other
+     - 65
+     - 80
+     - logic inputs, scan enables, engine pins and nets that drive more than one kind
+
+The counts are those of the final layouts of the release run (runs/release_1_1.rst).
 
 Power and IR drop
 -----------------
