@@ -5,6 +5,19 @@
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# Close the link ports against the whole design's mean arrival
+# Flat timing of the top with its engines counts the port budgets from a register at the mean arrival
+# of every clk register, the engines' own included, which stands about 35 ps later than the top's
+# mean: trk_ready's paths read +42.2 ps at the top and +7.5 ps flat at SS. The flow therefore times
+# the link ports' maximum delays that much longer, so that repair keeps their margin in both views.
+# The sign-off constraints are not changed.
+set flat_offset 35
+set reference [at_mean_arrival clk]
+set_input_delay {*}$reference -max [expr {355 + $flat_offset}] [get_ports {hit_valid hit_data[*]}]
+set_output_delay {*}$reference -max [expr {355 + $flat_offset}] [get_ports hit_ready]
+set_input_delay {*}$reference -max [expr {400 + $flat_offset}] [get_ports trk_ready]
+set_output_delay {*}$reference -max [expr {400 + $flat_offset}] [get_ports {trk_valid trk_data[*]}]
 estimate_parasitics -placement
 
 # Clock each engine three buffers later
