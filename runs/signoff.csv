@@ -38,19 +38,19 @@ tf_top,bench_latency_all_layer_cycles,30
 tf_top,bench_latency_guessed_cycles,35
 tf_top,bench_workload_end_ns,12243
 tf_top,bench_workload_start_ns,9446
-tf_top,cell_area_um2,3760.3
+tf_top,cell_area_um2,3747.41
 tf_top,core_area_um2,181139
 tf_top,die_area_um2,181139
 tf_top,excepted_endpoints,376
 tf_top,exceptions,16
-tf_top,hold_slack_ns,0.012223
+tf_top,hold_slack_ns,0.012503
 tf_top,max_delays_ns,0.8889
 tf_top,period_ns,0.8889
-tf_top,power_mw,328.208
-tf_top,setup_slack_ns,0.029612
+tf_top,power_mw,328.14
+tf_top,setup_slack_ns,0.055693
 tf_top,synth_cells,12105
 tf_top,timed_endpoints,19496
-tf_top,wire_length_um,801827
+tf_top,wire_length_um,798894
 tf_top_eco,bench_combinations_per_kcycle,571.4
 tf_top_eco,bench_latency_all_layer_cycles,30
 tf_top_eco,bench_latency_guessed_cycles,35
