@@ -96,8 +96,10 @@ ENGINE_SIGNOFF := $(BUILD_DIR)/signoff/tf_engine
 
 # Hold margins of the Liberty model in ps, by corner
 # The model against flat timing (make handoff-boundary) sets them. Without them the model read hold
-# up to 11.8, 9.2 and 6.1 ps better than flat timing at the slow, typical and fast corner.
-ENGINE_MODEL_HOLD_MARGINS ?= slow 12 typical 10 fast 7
+# up to 11.8, 9.2 and 6.1 ps better than flat timing at the slow, typical and fast corner on the
+# layouts of release 1.0, and up to 16.4, 10.5 and 6.5 ps on those of release 1.1, whose data inputs
+# have a delay cell as port buffer (cmb_data of the farthest engine, the most at the slow corner).
+ENGINE_MODEL_HOLD_MARGINS ?= slow 17 typical 11 fast 7
 $(call write_setting,engine_model,$(ENGINE_MODEL_HOLD_MARGINS))
 ENGINE_VIEW_STEPS := func shift slow typical fast
 ENGINE_VIEW_FILES := $(addprefix $(ENGINE_VIEWS_DIR)/,tf_engine.lef tf_engine.v tf_engine.func.sdc tf_engine.shift.sdc \
