@@ -56,16 +56,16 @@ tf_top_eco,bench_latency_all_layer_cycles,30
 tf_top_eco,bench_latency_guessed_cycles,35
 tf_top_eco,bench_workload_end_ns,12243
 tf_top_eco,bench_workload_start_ns,9446
-tf_top_eco,cell_area_um2,3941.63
+tf_top_eco,cell_area_um2,3747.41
 tf_top_eco,core_area_um2,181139
 tf_top_eco,die_area_um2,181139
 tf_top_eco,excepted_endpoints,376
 tf_top_eco,exceptions,16
-tf_top_eco,hold_slack_ns,0.008447
+tf_top_eco,hold_slack_ns,0.012503
 tf_top_eco,max_delays_ns,0.8889
 tf_top_eco,period_ns,0.8889
-tf_top_eco,power_mw,332.386
-tf_top_eco,setup_slack_ns,0.025013
-tf_top_eco,synth_cells,12129
+tf_top_eco,power_mw,328.163
+tf_top_eco,setup_slack_ns,0.055297
+tf_top_eco,synth_cells,12105
 tf_top_eco,timed_endpoints,19496
-tf_top_eco,wire_length_um,805712
+tf_top_eco,wire_length_um,798894
