@@ -670,7 +670,11 @@ arrival with the capturing register's late arrival, and with 5% derates on inser
 130 ps in the engine and 270 ps at the top (FF) the port paths need hold delay even where the two
 registers are clocked alike. The data bits of the combination input (cmb_data, cmb_kind) and of the
 hit input (hit_data) therefore have an HB4xp67 delay cell as their port buffer, which serves every
-register that the bit reaches. The port paths keep hundreds of ps of setup slack.
+register that the bit reaches. Flat timing of the top with its engines counts the budgets from a
+register at the mean arrival of every clk register, the engines' own included, which stands about
+35 ps later than the top's own mean. The top's layout flow therefore times the link ports' maximum
+delays 35 ps longer than the constraints give (flow/tf_top/post_cts.tcl), so that their paths keep
+their margin in both views; the sign-off constraints are those above.
 
 .. list-table::
    :header-rows: 1
@@ -726,27 +730,28 @@ that each one drives (runs/hold_cells.rst):
      - cause
    * - SI pins
      - 116
-     - 16
+     - 17
      - hops of the tree walk from a branch to a later one, where a chain leaves a gated branch of the
        accumulator bank or the lanes; at the top, the hops into the engines' scan inputs
    * - another hold cell
      - 20
-     - 102
+     - 88
      - strings of delay cells on one path, mostly the top's hit input registers
    * - D pins
      - 187
-     - 612
-     - engine: short paths of the fit sequencer, the accumulators, the chi-square unit and the item
-       queue's entries onto later branches; top: the hit input's skid and main registers (the
-       port's minimum delay against a 270 ps tree at FF), the duplicate filter's storage shift and the
-       spine merge's track registers
+     - 575
+     - engine: short register-to-register paths onto later branches, into the fit sequencer (91),
+       the item queue's entries (46), the accumulator rows (26) and the chi-square unit (16); top:
+       the duplicate filter's storage shift (214), the hit input's skid and main registers (229, the
+       port's minimum delay against a 270 ps tree at FF), the spine merge's track registers (60) and
+       the track output (55)
    * - SRAM inputs
      - 51
      - \-
      - the SRAM's 50 ps hold time at every corner
    * - other
      - 65
-     - 80
+     - 55
      - logic inputs, scan enables, engine pins and nets that drive more than one kind
 
 The counts are those of the final layouts of the release run (runs/release_1_1.rst).

@@ -84,4 +84,54 @@ With the second driver taken out of the second case, the count passes and the ta
 Release 1.1
 -----------
 
-The figures after the re-layout of both levels are added here by the revision's runs.
+The count ran on the re-laid-out levels of release 1.1, built from an empty folder with ``make
+engine-gds``, ``make signoff-engine``, ``make engine-views`` (commit 23cca04) and ``make top-gds``
+(commit 0aa05cf), all with NUM_CORES=4, then ``make hold-cells``. The engine's DEF has sha256
+``f0b8e4d2a1168fbb...`` and the top's ``43e68809d2bde48f...``::
+
+  hold_cells: tf_engine: 79,106 components, 31,950 placed cells, 439 hold cells, 35,234 nets
+  hold_cells: tf_top: 127,659 components, 23,392 placed cells, 735 hold cells, 24,602 nets
+
+=========  =======  ============  ==========  =========  ===============  ========  ===========  =====
+level      release  placed cells  hold cells  to an SI   to another hold  to a D    SRAM inputs  other
+                                              pin        cell             pin
+=========  =======  ============  ==========  =========  ===============  ========  ===========  =====
+tf_engine  1.0      34,361        2,380       1,472      433              285       46           144
+tf_engine  1.1      31,950        439         116        20               187       51           65
+tf_top     1.0      25,746        2,905       1,143      1,043            510       ``-``        209
+tf_top     1.1      23,392        735         17         88               575       ``-``        55
+=========  =======  ============  ==========  =========  ===============  ========  ===========  =====
+
+Over the whole design (the top and eight engines) the hold cells fall from 21,945 to 4,247 and the
+placed cells from 300,634 to 278,992. The targets were at most 900 hold cells in the engine and
+1,200 in the top.
+
+What changed, and the cause of what remains:
+
+- SI pins. The chains are stitched again after the clock tree, in the order of a walk of the tree
+  from its root (``flow/common/scan_order.tcl``, described in the specification under Clocks, modes
+  and scan), so that a flop captures its scan input no later than the flop that launches it. The
+  engine's 116 and the top's 16 that remain are hops where the walk must leave a branch for one
+  whose arrival is later by more than the tolerance of 3 ps, mostly between the accumulator bank's
+  rows and the lanes behind different clock gates, and at the top the hops into the engines' scan
+  inputs. A first order by a sliding window over the arrivals left 702 tree-stage hold buffers in the
+  engine at the clock tree stage; the tree walk was kept.
+- D pins, sorted by the register that each one feeds (a one-off reading of the same DEFs' nets, not
+  one of the project's scripts). In the engine: the fit sequencer's issue_place (59), fit_coordinates (29) and issue_valid (3), the
+  item queue's two entries (46), the accumulator rows (26), the chi-square unit's squares (16) and
+  the result queue (6), all short register-to-register paths whose capturing register lies on a
+  later branch. At the top: the duplicate filter's storage shift (214), the hit input's skid (160)
+  and main (69) registers, the spine merge's track registers (60) and the track output (55). The hit
+  input's port minimum delay of 0 counts from a register at the mean arrival, and with 5% derates
+  on the top's tree of about 270 ps at FF the early and late arrivals part by more than the port
+  delay cell covers. A trial that clocked the engine's port registers one tree stage earlier raised
+  the engine's hold cells from 556 to 983 (D from 224 to 468) on an intermediate layout, and was
+  dropped.
+- Another hold cell. Strings of delay cells where one is not enough, most of the top's on the hit
+  input.
+- SRAM inputs. The SRAM's 50 ps hold time at every corner: 51, against 46 in release 1.0.
+- Other. Logic inputs, scan enables, engine pins and nets that drive more than one kind.
+
+The data inputs with a zero minimum delay (the engine's cmb_data and cmb_kind, the top's hit_data)
+have an HB4xp67 delay cell as their port buffer (``flow/common/port_delay.tcl``), which serves every
+register that the bit reaches, in place of one hold buffer per register.

@@ -202,3 +202,34 @@ The top's release run holds the changed engine's run in its levels check, and it
 the GDS merged with the changed engine. Its verdict lines are in ``runs/signoff/tf_top_eco.txt``.
 The flat timing classes of both builds stand side by side in ``runs/clean_signoff.rst``, and
 ``runs/runs.csv`` has the rows clean-4-eco and clean-4-eco-flat.
+
+Release 1.1: the change on the re-laid-out engine
+-------------------------------------------------
+
+Release 1.1 lays the engine out again with its scan chains ordered along the clock tree (engine DEF
+sha256 ``f0b8e4d2a1168fbb...``, ``runs/hold_cells.rst``). The same script, unchanged, made the change
+on that frozen database from an empty build folder at commit 23cca04 (``make eco-engine
+NUM_CORES=4``), and its plan follows the new base::
+
+    eco: 20 select pins moved, 44 spare gates used
+    eco: 72 nets touched, 28 of them unwired
+    eco: 78 nets rerouted (6 of them untouched), 0 cells added, 0 moved
+    eco: 0 DRC violations, 0 wiring faults, 0 antenna violations
+
+The [frozen] goal of ``signoff/tf_engine_eco.toml`` is therefore at most 78 rerouted nets (80 on
+release 1.0's base). The other runs on the same build:
+
+- ``make eco-engine-equivalence``: the changed netlist is equivalent to the patched RTL's synthesis
+  (Verdict: EQUIVALENT, with scan_en held at 0).
+- ``make eco-engine-timing``: no negative slack on either database; the worst endpoints are the frozen
+  ones, and the verdict path reads +101.2 ps setup at SS (from ``context_entry1[0]``)::
+
+    compare_timing: slow_func  setup worst 25.0 ps at u_chi2_unit.squares[107]$_DFF_P_/D; 567 endpoints moved by over 1 ps, largest loss -116.3 ps at u_chi2_unit.pass$_DFF_P_/D
+    compare_timing: fast_func  hold  worst 14.6 ps at u_result_queue.res_data[49]$_DFF_P_/SI; 186 endpoints moved by over 1 ps, largest loss -0.3 ps at u_fit_sequencer.fit_coordinates[19]$_DFF_P_/D
+
+- ``make signoff-engine-eco`` (``--release``): SIGNOFF PASS tf_engine_eco, 30 passed (frozen, goals
+  and record among them; not applicable: antenna, rebuilt, levels, faults), with +29.2 ps setup at SS,
+  +13.8 ps hold at FF and 39.39 mW, against +29.3 ps, +13.8 ps and 39.39 mW for the frozen engine of
+  the same build.
+
+The release run in a fresh clone repeats these steps (``runs/release_1_1.rst``).
