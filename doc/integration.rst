@@ -257,16 +257,19 @@ Clocks
 
 The constraints take 27 ps of setup and 8 ps of hold uncertainty on both clocks. clk runs up the
 spine as a trunk, with its buffers in the channel, and the top's tree is balanced against the
-engines' own insertion delay. Each engine's clock pin is then driven through two more tree buffers
-beside it, so the engines take the clock about 35 ps later than the top's registers at SS (34.0 ps
-through the two buffers of u_engine_5 in the full paths of runs/handoff.rst). The later clock
+engines' own insertion delay. Each engine's clock pin is then driven through three more tree
+buffers beside it, so the engines take the clock about 50 ps later than the top's registers at SS
+(49.7 ps through the three buffers of u_engine_5, timed with the top's sign-off extraction of
+release 1.1), and the 16 registers that launch the spine's control paths into the engines (the
+dispatcher's valid and the merge's ready) take theirs one tree stage earlier than the rest. This
 gives the spine's paths into the farthest engines (cmb_valid and res_ready) their setup margin, and
-is paid for by the paths out of the engines, which keep about 100 ps.
+is paid for by the paths out of the engines, which keep about 55 ps.
 
 The timing models carry the insertion delay from the clock pin to the registers as clock tree arcs,
 early and late with the constraints' 5% derates. The table gives the rising arcs at a clock pin slew
-of 0 from ``tf_top_frozen_slow.lib`` and ``tf_top_frozen_fast.lib`` of the release's hand-off folder,
-which ``make handoff`` wrote from the signed-off layout at commit b216d49. The ECO build's
+of 0 from ``tf_top_frozen_slow.lib`` and ``tf_top_frozen_fast.lib`` of release 1.1's hand-off folder,
+which ``make handoff`` wrote from the layouts of its stage-by-stage build (checkout fdb7889, design
+freeze c7f5ba9). The ECO build's
 ``tf_top_eco`` files carry the same arcs. At a slew of 160 ps the arcs are about 20 ps longer at SS,
 so take them at your own slew from the files.
 
@@ -280,20 +283,20 @@ so take them at your own slew from the files.
      - late (ps)
    * - clk
      - SS
-     - 383
-     - 453
+     - 366
+     - 478
    * - clk
      - FF
-     - 238
-     - 287
+     - 234
+     - 307
    * - reg_clk
      - SS
-     - 75
-     - 83
+     - 77
+     - 86
    * - reg_clk
      - FF
-     - 49
-     - 54
+     - 51
+     - 57
 
 Balance your clock to the core against the arcs. The port budgets below already count from the mean
 arrival at the core's port registers, so the insertion delay is not part of them.
@@ -467,14 +470,17 @@ Engine model against flat timing
 The top was signed off with the engines as Liberty models, and you can time it the same way. The
 engine's models are written from its routed database with the wires of its sign-off extraction, one
 corner in each session, from the functional constraints without port drivers. Each model carries a
-hold margin of 12 ps at the slow, 10 ps at the typical and 7 ps at the fast corner: every hold check
+hold margin of 17 ps at the slow, 11 ps at the typical and 7 ps at the fast corner: every hold check
 at an input is longer, and every early clock-to-output arc shorter, by the margin. The margin stands
-for the wires between the engine's input pins and its port buffers. Most of these buffers stand next
-to the registers that they feed, a median of 65 um and up to 106 um from their pins in the released
-layout, and 125 of the 171 inputs have more than 1 kΩ of wire behind the pin in its sign-off
+for the wires between the engine's input pins and its port buffers. In release 1.0's layout most of
+these buffers stood next to the registers that they feed, a median of 65 um and up to 106 um from
+their pins, and 125 of the 171 inputs had more than 1 kΩ of wire behind the pin in its sign-off
 extraction. The model shows such a wire to your driver as a lumped load of up to 23 fF, which the
-driver takes longer to charge than the real, resistive wire. Without the margin the model read hold
-up to 11.8 ps better than flat timing at SS, 9.2 ps at the typical corner and 6.1 ps at FF.
+driver takes longer to charge than the real, resistive wire. In release 1.1 the data inputs cmb_data
+and cmb_kind have a delay cell as port buffer, whose delay follows the slew that the wire gives it,
+so the difference is largest at the slow corner. Without the margin the model read hold up to 16.4 ps
+better than flat timing at SS, 10.5 ps at the typical corner and 6.5 ps at FF on the layouts of
+release 1.1 (11.8, 9.2 and 6.1 ps on release 1.0's).
 
 ``make handoff-boundary`` checks the models against flat timing on the signed-off layouts, and fails
 when any engine pin reads more than 1 ps better with the model. Every engine pin of every placement is
@@ -487,11 +493,11 @@ register inside an engine, which is no property of the model. A pin's class foll
 path reaches across the boundary. scan_en and test_mode have no path in either view, because both
 modes hold them constant, and rst_n has none in shift mode.
 
-The table gives the ECO build's run (``make handoff-boundary-eco`` at commit d275947, on the layouts
-and sign-off results of release 1.0, runs/engine_model.rst). The worst slack is at the corner that
-sign-off judges (setup at SS, hold at FF, functional mode), and the range is over all three corners
-and both modes. The frozen build's run (``make handoff-boundary``) moves no worst slack by more than
-0.7 ps and no range by more than 0.1 ps.
+The table gives the ECO build's run on the layouts of release 1.1 (``make handoff-boundary-eco``
+on the stage-by-stage build, design freeze c7f5ba9, runs/engine_model.rst). The worst slack is at
+the corner that sign-off judges (setup at SS, hold at FF, functional mode), and the range is over all
+three corners and both modes. The frozen build's run (``make handoff-boundary``) moves no worst slack
+by more than 0.4 ps and no range at all.
 
 .. list-table::
    :header-rows: 1
@@ -507,99 +513,100 @@ and both modes. The frozen build's run (``make handoff-boundary``) moves no wors
    * - top to engine, registers
      - setup
      - 1,296
-     - 79.7
-     - 86.5
-     - -15.9 to +0.8
+     - 111.8
+     - 122.6
+     - -19.1 to +0.8
      - 0
    * - top to engine, clock gate enables
      - setup
      - 16
-     - 24.8
-     - 27.3
-     - -3.4 to -1.0
+     - 58.1
+     - 60.1
+     - -2.4 to -0.9
      - 0
    * - reset, registers
      - setup
      - 8
-     - 90.4
-     - 89.9
+     - 131.6
+     - 131.1
      - +0.5 to +0.6
      - 0
    * - scan in, top ports
      - setup
      - 32
-     - 157.9
-     - 157.2
-     - +0.6 to +0.8
+     - 159.6
+     - 159.0
+     - -1.8 to +0.8
      - 0
    * - engine to top, registers
      - setup
      - 917
-     - 125.7
-     - 127.1
-     - -2.5 to -1.0
+     - 55.1
+     - 56.6
+     - -3.0 to -1.0
      - 0
    * - engine to top, clock gate enables
      - setup
      - 3
-     - 102.9
-     - 104.4
+     - 69.0
+     - 70.5
      - -1.5 to -1.2
      - 0
    * - scan out, top ports
      - setup
      - 32
-     - 110.1
-     - 111.7
-     - -1.6 to -1.1
+     - 102.3
+     - 103.8
+     - -2.4 to -1.1
      - 0
    * - top to engine, registers
      - hold
      - 1,312
+     - 79.6
      - 87.5
-     - 95.0
-     - -17.1 to -0.2
+     - -23.8 to -0.5
      - 0
    * - reset, registers
      - hold
      - 8
-     - 125.0
-     - 132.8
-     - -12.9 to -7.8
+     - 111.7
+     - 119.5
+     - -17.9 to -7.8
      - 0
    * - scan in, top ports
      - hold
      - 32
-     - 32.2
-     - 40.1
-     - -13.1 to -7.9
+     - 12.9
+     - 18.7
+     - -18.1 to -5.8
      - 0
    * - engine to top, registers
      - hold
      - 919
-     - 99.7
-     - 105.6
-     - -10.9 to -5.0
+     - 95.4
+     - 101.3
+     - -15.6 to -4.5
      - 0
    * - engine to top, clock gate enables
      - hold
      - 1
-     - 228.0
-     - 233.9
-     - -10.9 to -6.0
+     - 233.8
+     - 239.8
+     - -15.5 to -6.0
      - 0
    * - scan out, top ports
      - hold
      - 32
-     - 98.3
-     - 104.2
-     - -11.1 to -5.8
+     - 131.9
+     - 137.8
+     - -16.0 to -5.7
      - 0
 
 The model reads no pin more than 0.8 ps better than flat timing. That residue is in setup on the pins
 with short wires, and comes from the engine's clock pin, whose own wire the model also holds as a
 lumped load, so the model takes the clock about 1 ps late. On inputs with long wires the model is
-pessimistic in setup by up to 15.9 ps, for the same reason that it needs the hold margin. Time with
+pessimistic in setup by up to 19.1 ps, for the same reason that it needs the hold margin, and the
+margin makes it pessimistic in hold by up to 23.8 ps. Time with
 the model as it is: you need no further margin on paths into and out of the engines.
 
 The models of release 1.0 were written from the layout flow's own extraction (63.6 pF of wire
@@ -609,8 +616,8 @@ of the 2,304 timed pins, and the ECO build's alike (runs/engine_model.rst). Repl
 from release 1.0 with the current one.
 
 The project's flat timing (``make top-flat``) ends paths at the clock gates' enables and the SRAMs'
-inputs as well as at register data pins, and in the clean run it reads the frozen build's worst
-top-to-engine setup path at +27.6 ps, as the frozen build's comparison does.
+inputs as well as at register data pins, and on release 1.1's layouts it reads the frozen build's
+worst top-to-engine setup path at +60.3 ps, as the frozen build's comparison does.
 
 
 ECO build

@@ -182,3 +182,59 @@ its figures stand for the new models. The top's own views are still written from
 extraction, and no flat reference exists to compare them with. Hold at the typical corner is compared
 although sign-off does not judge it. The engine layout was not changed, so the margin stays, and
 the comparison has not yet run on the layouts of the next revision.
+
+Release 1.1
+-----------
+
+Release 1.1 lays both levels out again (``runs/hold_cells.rst``), and its engine's data inputs
+cmb_data and cmb_kind take a delay cell as port buffer. The comparison ran on the stage-by-stage
+build of release 1.1 in the working tree's build folder, with NUM_CORES=4: the engine's and the
+top's layouts (engine DEF sha256 ``f0b8e4d2a1168fbb...``, top ``43e68809d2bde48f...``), their
+sign-off extraction from ``make signoff-engine`` and the top's figure checks, and the ECO build's
+alike::
+
+  make handoff-boundary                    # views with 12, 10 and 7 ps, at commit f5bb617: FAIL
+  make engine-views handoff-boundary       # views with 17, 11 and 7 ps, at commit c7f5ba9: PASS
+  make eco-engine-views eco-top top-flat-eco handoff-boundary-eco   # at c7f5ba9: PASS
+
+With the margins of the first model (12, 10 and 7 ps) the comparison failed on 34 cmb_data pins at
+the slow corner in each mode, up to 4.4 ps optimistic in hold (u_engine_7/cmb_data[56], the farthest
+engine)::
+
+  model_vs_flat: FAIL, 68 pin checks read more than 1 ps better with the model than flat, 0 have a path in the flat view only
+
+Without a margin these pins read 16.4 ps better than flat timing at SS, 10.5 ps at the typical
+corner and 6.5 ps at FF: the delay cell's delay follows the slew that the long input wire gives it,
+and the model shows that wire to the driver as a lumped load. The views rule now adds 17, 11 and 7 ps
+(``ENGINE_MODEL_HOLD_MARGINS`` in ``tools/engine.mk``). The top's synthesized netlist and its layout
+were rebuilt with the new views and came out byte for byte the same (top DEF sha256 unchanged), since
+the margins change only hold checks and early arcs. Both builds then pass::
+
+  model_vs_flat: PASS, no pin reads more than 1 ps better with the model than flat
+
+Ranges of model less flat slack per pin, over both modes and all three corners, in ps, and the pins
+more than 1 ps optimistic in any run:
+
+=================================  =====  =====  ==============  =====  ==============  =====  ==============  =====
+class                              check  pins   12, 10, 7 ps    >1 ps  frozen, now     >1 ps  ECO, now        >1 ps
+=================================  =====  =====  ==============  =====  ==============  =====  ==============  =====
+top to engine, registers           setup  1,296  -19.1 to +0.8   0      -19.1 to +0.8   0      -19.1 to +0.8   0
+top to engine, clock gate enables  setup  16     -2.4 to -0.9    0      -2.4 to -0.9    0      -2.4 to -0.9    0
+reset, registers                   setup  8      +0.5 to +0.6    0      +0.5 to +0.6    0      +0.5 to +0.6    0
+scan in, top ports                 setup  32     -1.8 to +0.8    0      -1.8 to +0.8    0      -1.8 to +0.8    0
+engine to top, registers           setup  917    -3.0 to -1.0    0      -3.0 to -1.0    0      -3.0 to -1.0    0
+engine to top, clock gate enables  setup  3      -1.5 to -1.2    0      -1.5 to -1.2    0      -1.5 to -1.2    0
+scan out, top ports                setup  32     -2.4 to -1.1    0      -2.4 to -1.1    0      -2.4 to -1.1    0
+top to engine, registers           hold   1,312  -18.8 to +4.4   34     -23.8 to -0.5   0      -23.8 to -0.5   0
+reset, registers                   hold   8      -12.9 to -7.8   0      -17.9 to -7.8   0      -17.9 to -7.8   0
+scan in, top ports                 hold   32     -13.1 to -5.8   0      -18.1 to -5.8   0      -18.1 to -5.8   0
+engine to top, registers           hold   919    -10.9 to -4.5   0      -15.6 to -4.5   0      -15.6 to -4.5   0
+engine to top, clock gate enables  hold   1      -10.8 to -6.0   0      -15.5 to -6.0   0      -15.5 to -6.0   0
+scan out, top ports                hold   32     -11.2 to -5.7   0      -16.0 to -5.7   0      -16.0 to -5.7   0
+=================================  =====  =====  ==============  =====  ==============  =====  ==============  =====
+
+The worst slack of each class, at SS for setup and FF for hold in functional mode, in the frozen
+build (model, flat): top to engine registers setup 111.8, 122.7 ps; top to engine clock gate enables
+setup 58.5, 60.3 ps; engine to top registers setup 55.5, 57.0 ps; top to engine registers hold 79.6,
+87.5 ps; scan inputs from top ports hold 12.9, 18.7 ps; engine to top registers hold 95.3, 101.2 ps.
+The ECO build's differ by at most 0.4 ps.
