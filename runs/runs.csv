@@ -38,3 +38,8 @@ eco-engine-2,tf_engine,c1d6f67,ECO (per-entry effective cut in front of the sele
 clean-4-eco,tf_engine_eco,8e3220f,ECO engine release run on the clean run's databases (SIGNOFF PASS),9,34361,27793,5413,5160.5,24.2,0.0,11.2,,0,,clean_signoff.rst
 clean-4-eco,tf_top_eco,b216d49,ECO top release run on the clean run's databases with the changed engine (SIGNOFF PASS; levels included),9,25746,12119,4096,3941.6,25.0,0.0,8.4,,0,6.6,clean_signoff.rst
 clean-4-eco-flat,tf_top_eco and tf_engine_eco,a9906b0,flat timing of the ECO build (both modes; SS and FF; reset paths),9,,,,,24.1,0.0,8.5,,,3.3,clean_signoff.rst
+r11-stage-engine,tf_engine,23cca04,final layout with the scan chains ordered along the clock tree and delay cells as data port buffers (SIGNOFF PASS),9,31950,27754,5413,4971.1,29.3,0.0,13.8,,0,2.3,hold_cells.rst
+r11-stage-eco-engine,tf_engine_eco,c7f5ba9,ECO on the re-laid-out engine (44 spares; 78 nets rerouted; SIGNOFF PASS as a release),9,31950,27799,5413,4971.1,29.2,0.0,13.8,,0,2.3,tf_engine_eco.rst
+r11-stage-top-1,tf_top,1615392,final layout with the scan chains along the tree and three engine clock buffers (figure checks; flat inside the top +7.5 ps),9,23551,12105,4096,3760.3,29.6,0.0,12.2,,,6.6,hold_cells.rst
+r11-stage-top-2,tf_top,0aa05cf,final layout with the link ports closed against the whole design's mean arrival (figure checks),9,23392,12105,4096,3747.4,55.7,0.0,12.5,,,5.6,hold_cells.rst
+r11-stage-flat,tf_top and tf_engine,c7f5ba9,flat timing of the stage-by-stage build (both modes; SS and FF; reset paths),9,,,,,32.3,0.0,12.5,,,2.5,engine_model.rst
