@@ -204,9 +204,9 @@ The specification allows a static drop of 3% of the supply on each rail, shared 
 the engine, from its M6 supply pins, and 2.5% in the top's grid, from the feed points to the
 engines' pins. It gives the whole 3% to the core, so none of it is budgeted for the package or the
 chip above the bumps, and the drop there must come out of your own budget. The signed-off layouts
-use less than their shares. The figures come from the clean sign-off run at commit e0ff769
-(``make signoff NUM_CORES=4 CI_CORES=8`` in a fresh clone, runs/clean_signoff.rst), each from its
-level's report.
+use less than their shares. The figures come from the release run of release 1.1 at commit 65b9997
+(``make signoff NUM_CORES=4 CI_CORES=11`` in a fresh clone, runs/release_1_1.rst), each the worse
+rail of its level's report.
 
 .. list-table::
    :header-rows: 1
@@ -218,18 +218,18 @@ level's report.
      - run
    * - engine, inside
      - 0.5%
-     - 0.33% (2.3 mV)
-     - engine sign-off, clean run
+     - 0.30% (2.1 mV)
+     - engine sign-off, release run
    * - top grid, feed points to the engines' pins
      - 2.5%
-     - 1.83% (12.8 mV)
-     - top sign-off, clean run
+     - 1.81% (12.7 mV)
+     - top sign-off, release run
    * - together
      - 3.0%
-     - 2.16%
+     - 2.11%
      -
 
-The 0.84% between the measured 2.16% and the 3% (about 5.9 mV) is margin of the core, not an
+The 0.89% between the measured 2.11% and the 3% (about 6.2 mV) is margin of the core, not an
 allowance. If you need part of it for the package, the sign-off command's drop check must be run
 again with your pads as feed points. Each SRAM is counted at the specification's 2.5 mW, because
 the SRAM has a typical view only, so the drop figures are estimates.
@@ -315,7 +315,7 @@ reg_rst_n for at least two reg_clk cycles (doc/interface.rst, Resets). hit_ready
 The constraints bound the path from each reset pin to its synchronizers to one clk period and check
 no hold on it. The paths that must act at once, through the synchronizers' asynchronous clears to
 the gates of the three outputs, are bounded to the output's budget plus one clk period and timed by
-the project's flat timing (``make top-flat``, a step of the clean run):
+the project's flat timing (``make top-flat``, a step of the release run):
 
 .. list-table::
    :header-rows: 1
@@ -329,18 +329,18 @@ the project's flat timing (``make top-flat``, a step of the clean run):
    * - rst_n
      - hit_ready
      - 1.2439
-     - 35.9
-     - 388.2
+     - 97.7
+     - 418.1
    * - rst_n
      - trk_valid
      - 1.2889
-     - 151.0
-     - 451.0
+     - 105.6
+     - 423.8
    * - reg_rst_n
      - reg_ack
      - 10.8889
-     - 408.7
-     - 623.5
+     - 397.0
+     - 620.7
 
 The gate that closes reg_ack stands in the north band with the reg_clk flops, so this path stays
 near the north edge. In shift mode test_mode bypasses every synchronizer, and the tester must hold
@@ -355,7 +355,8 @@ scan_en and test_mode are high and every clock runs at 10 ns. scan_en also opens
 and test_mode selects the reset bypass. Both must be low in functional mode. Every scan flop drives
 the chain from its inverting output, so a chain inverts once for each flop and inverter on it. Take
 each chain's polarity from the netlist. The chain lengths are those that the scan stitch step of
-each level's layout flow reported in the clean run at commit e0ff769.
+each level's layout flow reported in the release run of release 1.1, the same as in release 1.0:
+the chains are stitched again along the clock tree after it is built, with their lengths kept.
 
 .. list-table::
    :header-rows: 1
@@ -629,9 +630,9 @@ so its abstract, netlist, parasitics and constraints are the frozen top's, and i
 differ only where the engine's do. Use the ``eco`` files of one build together, and never mix an
 ``eco`` engine with a ``frozen`` top.
 
-In the clean run the changed engine passed its own sign-off as a release, at commit 8e3220f, with
-+24.2 ps of setup at SS and +11.2 ps of hold at FF (+24.2 and +11.7 ps in the frozen engine) and the
-same drop of 0.33%. Its boundary timing in the top differs from the frozen engine's by at most
-0.7 ps in the worst slack of each class (Engine model against flat timing). The ECO top then passed
-its own release sign-off with +25.0 ps of setup at SS (on the same path into u_engine_7 as the
-frozen top's +25.3 ps), +8.4 ps of hold at FF and the same drop of 1.83% in the top's grid.
+In the release run of release 1.1 the changed engine passed its own sign-off as a release, with
++29.2 ps of setup at SS and +13.8 ps of hold at FF (+29.3 and +13.8 ps in the frozen engine) and the
+same drop of 0.30%. Its boundary timing in the top differs from the frozen engine's by at most
+0.4 ps in the worst slack of each class (Engine model against flat timing). The ECO top then passed
+its own release sign-off with +55.3 ps of setup at SS (+55.7 ps in the frozen top), +12.5 ps of hold
+at FF and the same drop of 1.81% (12.7 mV) in the top's grid.
