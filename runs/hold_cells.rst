@@ -87,7 +87,9 @@ Release 1.1
 The count ran on the re-laid-out levels of release 1.1, built from an empty folder with ``make
 engine-gds``, ``make signoff-engine``, ``make engine-views`` (commit 23cca04) and ``make top-gds``
 (commit 0aa05cf), all with NUM_CORES=4, then ``make hold-cells``. The engine's DEF has sha256
-``f0b8e4d2a1168fbb...`` and the top's ``43e68809d2bde48f...``::
+``f0b8e4d2a1168fbb...`` and the top's ``43e68809d2bde48f...``. The release run in a fresh clone
+(``runs/release_1_1.rst``) built both again byte for byte, and its hold-cells step gave the same
+table::
 
   hold_cells: tf_engine: 79,106 components, 31,950 placed cells, 439 hold cells, 35,234 nets
   hold_cells: tf_top: 127,659 components, 23,392 placed cells, 735 hold cells, 24,602 nets

@@ -232,4 +232,6 @@ release 1.0's base). The other runs on the same build:
   +13.8 ps hold at FF and 39.39 mW, against +29.3 ps, +13.8 ps and 39.39 mW for the frozen engine of
   the same build.
 
-The release run in a fresh clone repeats these steps (``runs/release_1_1.rst``).
+The release run in a fresh clone made the change again with the same plan and figures, and its
+``signoff-engine-eco`` gave SIGNOFF PASS tf_engine_eco as a release, 30 passed, with the same
++29.2 ps, +13.8 ps, 39.39 mW and 78 nets rerouted (``runs/release_1_1.rst``).
