@@ -43,3 +43,9 @@ r11-stage-eco-engine,tf_engine_eco,c7f5ba9,ECO on the re-laid-out engine (44 spa
 r11-stage-top-1,tf_top,1615392,final layout with the scan chains along the tree and three engine clock buffers (figure checks; flat inside the top +7.5 ps),9,23551,12105,4096,3760.3,29.6,0.0,12.2,,,6.6,hold_cells.rst
 r11-stage-top-2,tf_top,0aa05cf,final layout with the link ports closed against the whole design's mean arrival (figure checks),9,23392,12105,4096,3747.4,55.7,0.0,12.5,,,5.6,hold_cells.rst
 r11-stage-flat,tf_top and tf_engine,c7f5ba9,flat timing of the stage-by-stage build (both modes; SS and FF; reset paths),9,,,,,32.3,0.0,12.5,,,2.5,engine_model.rst
+release-1-1,tf_engine,65b9997,release run in a fresh clone (SIGNOFF PASS; lock not applicable in that clone),9,31950,27754,5413,4971.1,29.3,0.0,13.8,,0,2.3,release_1_1.rst
+release-1-1,tf_top,65b9997,release run in a fresh clone (SIGNOFF PASS; levels and record included),9,23392,12105,4096,3747.4,55.7,0.0,12.5,,0,5.6,release_1_1.rst
+release-1-1-eco,tf_engine_eco,65b9997,ECO engine in the release run (SIGNOFF PASS as a release; 78 nets rerouted),9,31950,27799,5413,4971.1,29.2,0.0,13.8,,0,2.3,release_1_1.rst
+release-1-1-eco,tf_top_eco,65b9997,ECO top in the release run (SIGNOFF PASS as a release; levels included),9,23392,12105,4096,3747.4,55.3,0.0,12.5,,0,5.6,release_1_1.rst
+release-1-1-flat,tf_top and tf_engine,65b9997,flat timing of the frozen build in the release run (both modes; SS and FF; reset paths),9,,,,,32.3,0.0,12.5,,,2.5,release_1_1.rst
+release-1-1-eco-flat,tf_top_eco and tf_engine_eco,65b9997,flat timing of the ECO build in the release run,9,,,,,32.1,0.0,12.5,,,2.5,release_1_1.rst
