@@ -14,7 +14,7 @@ an empty folder of its own, in one call, started at 10:40:27 UTC on a 15-core ho
 ran in that clone or build folder. The clone stood outside the workspace that holds the locked
 files, so the sign-off command's lock check was not applicable in the engine's run; a link to them
 was made beside the clone before the top's run, and the three later runs compared the lock and
-passed it. ``signoff lock`` passed on the same commit in the working tree as well.
+passed it. ``signoff lock`` run in the clone at 65b9997 with the link in place passed as well.
 
 Each step's wall time, as the signoff target prints it:
 
