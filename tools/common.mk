@@ -3,8 +3,29 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+# Speed grade
+# With GRADE unset the released 1.125 GHz build runs as it always has. GRADE=1250mhz builds the
+# 1.25 GHz grade in a build folder of its own, from the RTL, model and testbench with the late change
+# applied, with the grade's define set and the constraints at its period.
+GRADE ?=
+ifeq ($(GRADE),)
 BUILD_DIR ?= build
+GRADE_SUFFIX :=
+GRADE_DEFINES :=
+unexport TF_SPEED_GRADE
+else ifeq ($(GRADE),1250mhz)
+BUILD_DIR ?= build/1250mhz
+GRADE_SUFFIX := _1250mhz
+GRADE_DEFINES := TF_GRADE_1250MHZ
+export TF_SPEED_GRADE := 1250mhz
+else
+$(error unknown GRADE '$(GRADE)': leave it unset for the 1.125 GHz build, or give 1250mhz)
+endif
 VERIF_BUILD := $(BUILD_DIR)/verif
+
+# Sign-off runs
+# The sign-off command writes each configuration's run under build/signoff, whatever BUILD_DIR is.
+SIGNOFF_RUNS := build/signoff
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -37,7 +58,13 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Cells kept out of layout repair
 # Repair adds no SLVT cell, so the SLVT share stays at what synthesis chose (at most 28% of cells).
+# The 1.25 GHz grade lets repair take SLVT on its slow paths, and its share is counted over the
+# whole design after layout.
+ifeq ($(GRADE),)
 FLOW_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+else
+FLOW_DONT_USE := $(DONT_USE)
+endif
 
 # Content copy of the sources
 # Synthesis and the flow take their dates from a copy under the build folder in which a file is
@@ -46,22 +73,44 @@ FLOW_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 # there the same way.
 SRC_COPY := $(BUILD_DIR)/src
 SRC_COPY_PATHS := rtl constraints flow tools/synth.tcl
+ifeq ($(GRADE),)
 $(shell mkdir -p $(SRC_COPY)/settings && rsync -rR --checksum --delete $(SRC_COPY_PATHS) $(SRC_COPY)/)
+else
+
+# Patch the grade's copy
+# The RTL, model and testbench are patched in a stage folder and moved over by checksum, so that only
+# files whose patched content changed get a new date. The grade synthesizes and signs off this copy.
+# Each make call patches in a stage folder of its own, so that calls side by side do not meet there.
+GRADE_PATCHED := rtl model tb
+GRADE_COPY := $(shell mkdir -p $(SRC_COPY)/settings && \
+	rsync -rR --checksum --delete $(filter-out rtl,$(SRC_COPY_PATHS)) $(SRC_COPY)/ && \
+	stage=$$(mktemp -d $(BUILD_DIR)/src_stage.XXXXXX) && cp -r $(GRADE_PATCHED) $$stage/ && \
+	for patch in $(sort $(wildcard eco/*.patch)); do \
+	  patch -p1 -d $$stage --batch --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done && \
+	rsync -r --checksum --delete $(addprefix $$stage/,$(GRADE_PATCHED)) $(SRC_COPY)/ && \
+	rm -rf $$stage && echo copied)
+ifneq ($(GRADE_COPY),copied)
+$(error the grade's patched copy in $(SRC_COPY) could not be made: $(GRADE_COPY))
+endif
+endif
 write_setting = $(shell new=$$(mktemp $(SRC_COPY)/settings/$(1).XXXXXX); printf '%s\n' '$(2)' > $$new; \
 	if cmp -s $$new $(SRC_COPY)/settings/$(1); then rm $$new; else mv $$new $(SRC_COPY)/settings/$(1); fi)
 src_copy = $(addprefix $(SRC_COPY)/,$(1))
 
 # Synthesis of one level: make LEVEL's netlist from RTL_LEVEL and SDC_LEVEL
-$(call write_setting,synth,$(SS_LIBS) $(DONT_USE) $(NUM_CORES))
+$(call write_setting,synth,$(SS_LIBS) $(DONT_USE) $(NUM_CORES)$(if $(GRADE_DEFINES), $(GRADE_DEFINES)))
+synth_sources = $(if $(GRADE),$(call src_copy,$(1)),$(1))
 .SECONDEXPANSION:
 $(BUILD_DIR)/%/synth/netlist.v: $$(call src_copy,$$(RTL_$$*) $$(SDC_$$*)) $(SRC_COPY)/tools/synth.tcl \
 		$(SRC_COPY)/settings/synth
 	@test -n "$(strip $(RTL_$*))" || { echo "synthesis: no RTL files for $*"; exit 1; }
 	@mkdir -p $(@D)
 	@echo "synthesis: $* from $(words $(RTL_$*)) files, log in $(@D)/synth.log"
-	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_RTL="$(RTL_$*)" SYNTH_SDC=$(SDC_$*) \
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_RTL="$(call synth_sources,$(RTL_$*))" SYNTH_SDC=$(SDC_$*) \
 	SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS_$*)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_THREADS=$(NUM_CORES) \
+	$(if $(GRADE_DEFINES),SYNTH_DEFINES="$(GRADE_DEFINES)") \
 	$(GATESYN) --run-record $(@D)/run.json tools/synth.tcl 2> $(@D)/synth.log || \
 	  { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log || true

@@ -20,7 +20,13 @@ if {[info exists ::env(SYNTH_BLACKBOXES)] && $::env(SYNTH_BLACKBOXES) ne ""} {
         read_rtl -blackbox $box
     }
 }
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_RTL)
 
 # Keep the registers of the RTL
 # Constant and equal registers stay and hold the RTL's polarity, so that register-by-register

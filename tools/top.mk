@@ -23,6 +23,15 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/tf_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/tf_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/tf_top/base
 
+# Engine clock figures for the grade's link-port offset
+# The grade's top flow derives the offset from the engine's sign-off run: the mean clock arrival of the
+# engine's registers behind its clock pin at the slow corner, and their number. A missing figure stops
+# the flow at the clock tree.
+engine_figure = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
+	$(ENGINE_SIGNOFF)/report.json $(1) 2> /dev/null)
+TOP_ENGINE_CLOCK = $(if $(GRADE),ENGINE_CLOCK_ARRIVAL="$(call engine_figure,clock_arrival_clk_func_SS_ns)" \
+	ENGINE_REGISTERS="$(call engine_figure,registers)")
+
 # Run the layout flow to one of its stages
 # The netlist and constraints are handed over as the flow's synthesis results, and -o keeps the flow
 # from synthesizing again.
@@ -31,7 +40,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1 \
 	ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) ENGINE_LIB_FAST=$(ENGINE_LIB_FAST) \
-	ENGINE_GDS=$(ENGINE_GDS) \
+	ENGINE_GDS=$(ENGINE_GDS) $(TOP_ENGINE_CLOCK) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Synthesize with the engine as a macro; without a sign-off mode the test pins stay free
@@ -125,8 +134,8 @@ top-bumps: $(ENGINE_LEF)
 
 # Flat timing across both levels, each mode at the slow and the fast corner
 # Each level's final netlist and extracted parasitics come from its sign-off run.
-FLAT_TOP := $(BUILD_DIR)/signoff/tf_top
-FLAT_ENGINE := $(BUILD_DIR)/signoff/tf_engine
+FLAT_TOP := $(SIGNOFF_RUNS)/tf_top$(GRADE_SUFFIX)
+FLAT_ENGINE := $(SIGNOFF_RUNS)/tf_engine$(GRADE_SUFFIX)
 FLAT_SPEF_slow ?= SS
 FLAT_SPEF_fast ?= FF
 FLAT_LIBS_slow = $(SS_LIBS) $(SRAM_LIB)

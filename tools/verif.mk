@@ -3,7 +3,7 @@
 POPPY ?= poppy
 
 # Simulator command for the scripts: {top} is the testbench, {files} its file list
-VERIF_SIMULATE = $(POPPY) sim --seed 1 --threads 1 -nospecify --top {top} -f {files}
+VERIF_SIMULATE = $(POPPY) sim --seed 1 --threads 1 -nospecify $(addprefix -D ,$(GRADE_DEFINES)) --top {top} -f {files}
 VERIF_ENV = SIMULATE="$(VERIF_SIMULATE)" CELL_MODELS=$(PLATFORM_DIR)/verilog/stdcell \
 	MEMORY_MODELS=$(abspath tb/models/fakeram_256x128.v)
 
@@ -38,7 +38,7 @@ scan-flush: engine-scan-flush top-scan-flush
 # Look for unknown control outputs after reset in the RTL
 .PHONY: top-reset-x
 top-reset-x:
-	$(VERIF_ENV) tclsh scripts/reset_x $(VERIF_BUILD)/reset_x $(sort $(RTL_tf_top) $(RTL_tf_engine))
+	$(VERIF_ENV) tclsh scripts/reset_x $(VERIF_BUILD)/reset_x $(call synth_sources,$(sort $(RTL_tf_top) $(RTL_tf_engine)))
 
 # Show that both scripts fail on faulty inputs
 # Each faulty copy must make its script exit non-zero.
