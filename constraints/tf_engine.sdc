@@ -16,10 +16,15 @@ if {$mode ni {func shift layout}} {
 puts "tf_engine.sdc: mode $mode"
 
 # Clock clk
+# The 1.125 GHz build sets no grade; the 1.25 GHz grade's build and sign-off set TF_SPEED_GRADE.
 if {$mode eq "shift"} {
     set period 10000.0
-} else {
+} elseif {![info exists ::env(TF_SPEED_GRADE)]} {
     set period 888.9
+} elseif {$::env(TF_SPEED_GRADE) eq "1250mhz"} {
+    set period 800.0
+} else {
+    error "tf_engine.sdc: unknown speed grade $::env(TF_SPEED_GRADE)"
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]

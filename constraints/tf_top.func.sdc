@@ -1,8 +1,20 @@
 # Track-fit top, functional mode
 source /opt/signoff/sdc.tcl
 
+# Core clock period of the speed grade
+# The 1.125 GHz build sets no grade; the 1.25 GHz grade's build and sign-off set TF_SPEED_GRADE.
+if {![info exists ::env(TF_SPEED_GRADE)]} {
+    set core_period 888.9
+    set core_test_budget 266.7
+} elseif {$::env(TF_SPEED_GRADE) eq "1250mhz"} {
+    set core_period 800.0
+    set core_test_budget 240.0
+} else {
+    error "tf_top.func.sdc: unknown speed grade $::env(TF_SPEED_GRADE)"
+}
+
 # Clocks
-create_clock -name clk -period 888.9 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 20000 [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -56,9 +68,9 @@ for {set chain 0} {$chain < 39} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 266.7 [get_ports [concat scan_en test_mode $core_scan_in]]
+set_input_delay {*}$core -max $core_test_budget [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay {*}$core -min 0 [get_ports [concat scan_en test_mode $core_scan_in]]
-set_output_delay {*}$core -max 266.7 [get_ports $core_scan_out]
+set_output_delay {*}$core -max $core_test_budget [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$register -max 6000 [get_ports {scan_in[39]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[39]}]
@@ -72,7 +84,7 @@ set_input_delay {*}$register 0 [get_ports reg_rst_n]
 # Both resets enter their synchronizers, which clear at the pin and release through two stages. The
 # bound keeps each reset's paths within one core period, and an asynchronous edge has no hold
 # requirement.
-set_max_delay -ignore_clock_latency 888.9 -from [get_ports {rst_n reg_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Each reset pin also closes its links' handshakes at once, through a gate after the reset
@@ -80,9 +92,9 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # port's own budget outside it. Synthesis times the clear-to-output arc and needs these bounds; the
 # sign-off timer traces no path through it, so there they would match nothing and are left out.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_max_delay -ignore_clock_latency [expr {888.9 + 355}] -from [get_ports rst_n] -to [get_ports hit_ready]
-    set_max_delay -ignore_clock_latency [expr {888.9 + 400}] -from [get_ports rst_n] -to [get_ports trk_valid]
-    set_max_delay -ignore_clock_latency [expr {888.9 + 10000}] -from [get_ports reg_rst_n] -to [get_ports reg_ack]
+    set_max_delay -ignore_clock_latency [expr {$core_period + 355}] -from [get_ports rst_n] -to [get_ports hit_ready]
+    set_max_delay -ignore_clock_latency [expr {$core_period + 400}] -from [get_ports rst_n] -to [get_ports trk_valid]
+    set_max_delay -ignore_clock_latency [expr {$core_period + 10000}] -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 
     # Let the layout's timer trace the clears too, so that repair sees these three paths. A reset's
     # assertion then also reaches every register and engine behind a synchronizer through its clear;
@@ -98,7 +110,7 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # The register-port handshake crosses both ways through two-stage synchronizers, and
 # the captured address, data and read data stay stable until the synchronised level
 # has been seen, two destination cycles later. One core period bounds every such path.
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,6 +1,16 @@
 # Track-fit top, scan shift mode
 source /opt/signoff/sdc.tcl
 
+# Core clock period of the speed grade
+# The 1.125 GHz build sets no grade; the 1.25 GHz grade's build and sign-off set TF_SPEED_GRADE.
+if {![info exists ::env(TF_SPEED_GRADE)]} {
+    set core_period 888.9
+} elseif {$::env(TF_SPEED_GRADE) eq "1250mhz"} {
+    set core_period 800.0
+} else {
+    error "tf_top.shift.sdc: unknown speed grade $::env(TF_SPEED_GRADE)"
+}
+
 # Clocks from the tester
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
@@ -51,7 +61,7 @@ set_output_delay {*}$register -min 0 $register_outputs
 # The register-port handshake crosses both ways through two-stage synchronizers, and
 # the captured address, data and read data stay stable until the synchronized level
 # has been seen, two destination cycles later. One core period bounds every such path.
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -6,6 +6,17 @@ proc scan_is_buffer {inst} {
   expr {[string match BUF* $master] || [string match HB* $master]}
 }
 
+# Pass an inverter that repair put on a chain
+# Repair may rebuffer a scan path with inverters. A trace passes them and notes each one, so that an
+# inverter left idle by the new order is removed with the idle buffers; spare inverters stay.
+set ::scan_path_inverters {}
+proc scan_passes {inst} {
+  if {[scan_is_buffer $inst]} { return 1 }
+  if {![string match INV* [[$inst getMaster] getName]]} { return 0 }
+  dict set ::scan_path_inverters [$inst getName] 1
+  return 1
+}
+
 # Find the scan input that a net drives, through the buffers that placement repair put on it
 proc scan_next_input {net} {
   set found {}
@@ -19,7 +30,7 @@ proc scan_next_input {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
         lappend found $iterm
-      } elseif {[scan_is_buffer $inst]} {
+      } elseif {[scan_passes $inst]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -37,7 +48,7 @@ proc scan_tail {net out_port} {
     if {[lsearch -exact [$net getBTerms] $out_port] >= 0} { return $out_port }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![scan_is_buffer $inst]} continue
+      if {![$iterm isInputSignal] || ![scan_passes $inst]} continue
       set output [[$inst findITerm Y] getNet]
       if {[lsearch -exact [$output getBTerms] $out_port] >= 0} { return $iterm }
       lappend nets $output
@@ -54,7 +65,7 @@ proc scan_remove_idle_buffers {} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![scan_is_buffer $inst]} continue
+      if {![scan_is_buffer $inst] && ![dict exists $::scan_path_inverters [$inst getName]]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL" || [llength [$output getBTerms]]} continue
       set loads 0

@@ -8,17 +8,26 @@ set_propagated_clock [all_clocks]
 
 # Close the link ports against the whole design's mean arrival
 # Flat timing of the top with its engines counts the port budgets from a register at the mean arrival
-# of every clk register, the engines' own included, which stands about 35 ps later than the top's
-# mean: trk_ready's paths read +42.2 ps at the top and +7.5 ps flat at SS. The flow therefore times
-# the link ports' maximum delays that much longer, so that repair keeps their margin in both views.
-# The sign-off constraints are not changed.
-set flat_offset 35
-set reference [at_mean_arrival clk]
-set_input_delay {*}$reference -max [expr {355 + $flat_offset}] [get_ports {hit_valid hit_data[*]}]
-set_output_delay {*}$reference -max [expr {355 + $flat_offset}] [get_ports hit_ready]
-set_input_delay {*}$reference -max [expr {400 + $flat_offset}] [get_ports trk_ready]
-set_output_delay {*}$reference -max [expr {400 + $flat_offset}] [get_ports {trk_valid trk_data[*]}]
-estimate_parasitics -placement
+# of every clk register, the engines' own included, which stands later than the top's own mean. The
+# flow therefore times the link ports' maximum delays that much longer, so that repair keeps their
+# margin in both views. The sign-off constraints are not changed.
+proc close_link_ports {flat_offset} {
+  set reference [at_mean_arrival clk]
+  set_input_delay {*}$reference -max [expr {355 + $flat_offset}] [get_ports {hit_valid hit_data[*]}]
+  set_output_delay {*}$reference -max [expr {355 + $flat_offset}] [get_ports hit_ready]
+  set_input_delay {*}$reference -max [expr {400 + $flat_offset}] [get_ports trk_ready]
+  set_output_delay {*}$reference -max [expr {400 + $flat_offset}] [get_ports {trk_valid trk_data[*]}]
+  estimate_parasitics -placement
+}
+
+# Keep the 1.125 GHz build's measured offset
+# On that build's layout the whole design's mean stood 35 ps after the top's: trk_ready's paths read
+# +42.2 ps at the top and +7.5 ps flat at SS. Other builds derive the offset below, once the engines'
+# clock delay stands.
+set derive_offset [info exists ::env(ENGINE_CLOCK_ARRIVAL)]
+if {!$derive_offset} {
+  close_link_ports 35
+}
 
 # Clock each engine three buffers later
 # Within the skew bound the tree reaches the engines' clock pins early, so paths from the spine's
@@ -65,6 +74,40 @@ foreach inst [$block getInsts] {
 }
 puts "post_cts: $moved spine control registers clocked one tree stage earlier"
 estimate_parasitics -placement
+
+# Derive the offset from the whole design's mean arrival
+# Each engine adds its registers at its clock pin's arrival plus their own mean arrival behind the pin,
+# both taken from the engine's sign-off run at the slow corner (ENGINE_CLOCK_ARRIVAL in ns and
+# ENGINE_REGISTERS). Arrivals are midway between early and late, as the port budgets count them.
+if {$derive_offset} {
+  set top_arrivals [dict get [::clock_arrival::sinks clk] slow]
+  set top_count [dict size $top_arrivals]
+  set top_mean [::clock_arrival::mean $top_arrivals]
+  set engine_inside [expr {1000.0 * $::env(ENGINE_CLOCK_ARRIVAL)}]
+  set engine_count $::env(ENGINE_REGISTERS)
+  set sum [expr {$top_mean * $top_count}]
+  set count $top_count
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [get_pins [$inst getName]/clk]
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "post_cts: no rising clk arrival at [$inst getName]/clk"
+    }
+    set at_pin [expr {($early + $late) / 2}]
+    set sum [expr {$sum + $engine_count * ($at_pin + $engine_inside)}]
+    incr count $engine_count
+    puts [format "post_cts: %s clock pin at %.1f ps, its registers at %.1f ps" [$inst getName] $at_pin [expr {$at_pin + $engine_inside}]]
+  }
+  set flat_offset [expr {$sum / $count - $top_mean}]
+  puts [format "post_cts: link port offset %.1f ps: whole design's mean %.1f ps over %d clk registers, the top's own %.1f ps over %d" \
+    $flat_offset [expr {$sum / $count}] $count $top_mean $top_count]
+  set offset_file [open $::env(REPORTS_DIR)/link_port_offset.txt w]
+  puts $offset_file [format "link port offset %.1f ps, whole design %.1f ps over %d registers, top %.1f ps over %d, engine inside %.1f ps over %d each" \
+    $flat_offset [expr {$sum / $count}] $count $top_mean $top_count $engine_inside $engine_count]
+  close $offset_file
+  close_link_ports $flat_offset
+}
 
 # Give the hit input's bits delay cells as port buffers
 source $::env(PORT_DELAY_TCL)
