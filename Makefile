@@ -45,6 +45,28 @@ CI_FLOW_CORES ?= 1
 CI_ENGINE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(CI_WORK) NUM_CORES=$(CI_FLOW_CORES)
 CI_TOP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(CI_TOP) NUM_CORES=$(CI_FLOW_CORES)
 
+# The 1.25 GHz grade in continuous integration
+# Its benches at both levels with the late change and the grade's define, its design checks, and its
+# early constraint checks on each level's synthesized netlist, the top's with the engine as a box. The
+# grade builds in its own folder, whose patched copy the sign-off configurations read.
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1250mhz NUM_CORES=$(CI_FLOW_CORES)
+GRADE_BUILD := build/1250mhz
+GRADE_CHECKS ?= lock,design,bench
+grade_function = signoff run signoff/$(1)_1250mhz.toml --only $(GRADE_CHECKS) -j $(CI_FUNCTION_JOBS_$(1)) \
+	--out $(CI_OUT)/function_$(1)_1250mhz
+GRADE_ENGINE_NETLIST := $(GRADE_BUILD)/tf_engine/synth/netlist.v
+GRADE_TOP_NETLIST := $(CI_OUT)/grade_top/tf_top/synth/netlist.v
+GRADE_TOP_SYNTH = $(GRADE_MAKE) BUILD_DIR=$(CI_OUT)/grade_top ENGINE_LIB_SLOW= ENGINE_LEF= MACRO_LIBS_tf_top= \
+	MACRO_LEFS_tf_top= $(GRADE_TOP_NETLIST)
+GRADE_EARLY_ENGINE = signoff run signoff/tf_engine_1250mhz.toml --early $(GRADE_ENGINE_NETLIST) \
+	--out $(CI_OUT)/early_tf_engine_1250mhz
+GRADE_EARLY_TOP = signoff run signoff/tf_top_1250mhz.toml --early $(GRADE_TOP_NETLIST) --out $(CI_OUT)/early_tf_top_1250mhz
+
+# Make the content copy, and a grade's patched copy
+.PHONY: src-copy
+src-copy:
+	@echo "src-copy: $(SRC_COPY) is current"
+
 # Steps
 # The engine is judged early on its placed DEF, the top on a netlist synthesized with the engine
 # as a box.
@@ -82,6 +104,12 @@ ci:
 	    wait $$early && [ $$checks -eq 0 ]; }; } & pids="$$pids $$!"; \
 	{ step top_synth $(CI_TOP_SYNTH) && step early_tf_top $(CI_EARLY_TOP) && \
 	  step top_reset_x $(CI_TOP_MAKE) top-reset-x; } & pids="$$pids $$!"; \
+	{ step grade_copy $(GRADE_MAKE) src-copy && \
+	  step grade_function_tf_engine $(call grade_function,tf_engine) && \
+	  step grade_function_tf_top $(call grade_function,tf_top); } & pids="$$pids $$!"; \
+	{ step grade_engine_synth $(GRADE_MAKE) $(GRADE_ENGINE_NETLIST) && \
+	  step grade_early_tf_engine $(GRADE_EARLY_ENGINE) && \
+	  step grade_top_synth $(GRADE_TOP_SYNTH) && step grade_early_tf_top $(GRADE_EARLY_TOP); } & pids="$$pids $$!"; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	echo "ci: total $$(( $$(date +%s) - start )) s"; \
 	for name in $$(cat $(CI_LOGS)/failed.txt 2> /dev/null); do \
@@ -152,23 +180,35 @@ signoff:
 	  echo "signoff-step: $$step done in $$(( $$(date +%s) - begin )) s"; \
 	done; echo "signoff-step: all steps done in $$(( $$(date +%s) - start )) s"
 
+# The 1.25 GHz grade from a clean checkout
+# Both levels to GDS, their sign-off, flat timing, the project's own scripts and the engine model's
+# comparison, in the grade's own build folder. The 1.125 GHz build is not touched.
+GRADE_SIGNOFF_STEPS := engine-gds signoff-engine engine-views top-gds signoff-top top-flat scan-flush-final \
+	top-reset-x slvt-design engine-check top-check hold-cells handoff-boundary
+.PHONY: signoff-1250mhz
+signoff-1250mhz:
+	@$(MAKE) --no-print-directory GRADE=1250mhz SIGNOFF_STEPS="$(GRADE_SIGNOFF_STEPS)" signoff
+
 # Run one configuration, unless its last run passed on inputs of the same content
 # The report lists every input that the run read; the configurations, benches and the engine's own
 # report for the top's levels check are compared through a stamp beside it.
 SIGNOFF_STAMPS := $(BUILD_DIR)/signoff_stamps
 SIGNOFF_EXTRA = signoff/$(1).toml $(wildcard tb/*.sv tb/models/*.v) $(SIGNOFF_EXTRA_$(1))
 SIGNOFF_EXTRA_tf_engine = signoff/tf_engine.limits.toml
-SIGNOFF_EXTRA_tf_top = signoff/tf_top.limits.toml signoff/tf_top.power.toml $(BUILD_DIR)/signoff/tf_engine/report.json
+SIGNOFF_EXTRA_tf_top = signoff/tf_top.limits.toml signoff/tf_top.power.toml $(SIGNOFF_RUNS)/tf_engine/report.json
 SIGNOFF_EXTRA_tf_engine_eco = $(SIGNOFF_EXTRA_tf_engine) $(wildcard eco/*.patch)
 SIGNOFF_EXTRA_tf_top_eco = signoff/tf_top.limits.toml signoff/tf_top.power.toml \
-	$(BUILD_DIR)/signoff/tf_engine_eco/report.json $(wildcard eco/*.patch)
+	$(SIGNOFF_RUNS)/tf_engine_eco/report.json $(wildcard eco/*.patch)
+SIGNOFF_EXTRA_tf_engine_1250mhz = signoff/tf_engine_1250mhz.limits.toml $(wildcard eco/*.patch)
+SIGNOFF_EXTRA_tf_top_1250mhz = signoff/tf_top_1250mhz.limits.toml signoff/tf_top.power.toml \
+	$(SIGNOFF_RUNS)/tf_engine_1250mhz/report.json $(wildcard eco/*.patch)
 
 # The ECO build's configurations run as a release, which compares their figures with the record
 SIGNOFF_ECO_ARGS ?= --release
 SIGNOFF_ARGS_tf_engine_eco = $(SIGNOFF_ECO_ARGS)
 SIGNOFF_ARGS_tf_top_eco = $(SIGNOFF_ECO_ARGS)
 signoff_level = mkdir -p $(SIGNOFF_STAMPS); \
-	if scripts/signoff_current check $(BUILD_DIR)/signoff/$(1)/report.json $(SIGNOFF_STAMPS)/$(1) $(call SIGNOFF_EXTRA,$(1)); then \
+	if scripts/signoff_current check $(SIGNOFF_RUNS)/$(1)/report.json $(SIGNOFF_STAMPS)/$(1) $(call SIGNOFF_EXTRA,$(1)); then \
 	  echo "signoff: $(1) not run again"; \
 	else \
 	  rm -f $(SIGNOFF_STAMPS)/$(1); \
@@ -177,10 +217,10 @@ signoff_level = mkdir -p $(SIGNOFF_STAMPS); \
 	fi
 
 signoff-engine:
-	@$(call signoff_level,tf_engine)
+	@$(call signoff_level,tf_engine$(GRADE_SUFFIX))
 
 signoff-top:
-	@$(call signoff_level,tf_top)
+	@$(call signoff_level,tf_top$(GRADE_SUFFIX))
 
 signoff-engine-eco:
 	@$(call signoff_level,tf_engine_eco)
@@ -200,3 +240,4 @@ pictures:
 	  PICTURE_PNG=$(abspath runs/tf_top_layout.png) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 
 include eco/eco.mk
+include scripts/scan_chains.mk
