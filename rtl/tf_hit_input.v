@@ -32,8 +32,10 @@ module tf_hit_input (
     wire push = hit_valid & ready;
     wire pop = main_valid & (main_reject | combination_take);
     wire main_free = pop | ~main_valid;
+`ifndef TF_GRADE_1250MHZ
     wire load_main = main_free & (skid_valid | push);
     wire load_skid = push & ~main_free;
+`endif
 
     // Update the entry states
     wire main_valid_next = main_free ? (skid_valid | push) : 1'b1;
@@ -54,12 +56,24 @@ module tf_hit_input (
     // Load the main entry
     wire main_clock;
 
+`ifdef TF_GRADE_1250MHZ
+    // At the faster clock the main entry loads whenever it is free, so hit_valid from the pin ends
+    // at the valid flags' D pins and never at a clock gate's enable. A load without a push is
+    // marked invalid by main_valid.
+    tf_clock_gate u_main_gate (
+        .clk         (clk),
+        .enable      (main_free),
+        .test_enable (scan_en),
+        .gated_clk   (main_clock)
+    );
+`else
     tf_clock_gate u_main_gate (
         .clk         (clk),
         .enable      (load_main),
         .test_enable (scan_en),
         .gated_clk   (main_clock)
     );
+`endif
 
     always @(posedge main_clock) begin
         main_reject <= skid_valid ? skid_reject : input_reject;
@@ -69,12 +83,23 @@ module tf_hit_input (
     // Load the skid entry
     wire skid_clock;
 
+`ifdef TF_GRADE_1250MHZ
+    // At the faster clock the skid entry follows the input while it is empty, so its gate's enable
+    // comes straight from the ready register.
+    tf_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (ready),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clock)
+    );
+`else
     tf_clock_gate u_skid_gate (
         .clk         (clk),
         .enable      (load_skid),
         .test_enable (scan_en),
         .gated_clk   (skid_clock)
     );
+`endif
 
     always @(posedge skid_clock) begin
         skid_reject <= input_reject;

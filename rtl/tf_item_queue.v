@@ -31,6 +31,24 @@ module tf_item_queue (
     wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
 
     // Capture the port into the free entry
+`ifdef TF_GRADE_1250MHZ
+    // At the faster clock the entry under the write pointer follows the port while the queue has
+    // room, so cmb_valid from the spine ends at the pointers' and the count's D pins and never at a
+    // clock gate's enable. A push moves the pointer, which keeps the pushed item.
+    tf_clock_gate u_entry0_gate (
+        .clk         (clk),
+        .enable      (cmb_ready & ~write_pointer),
+        .test_enable (scan_en),
+        .gated_clk   (entry0_clk)
+    );
+
+    tf_clock_gate u_entry1_gate (
+        .clk         (clk),
+        .enable      (cmb_ready & write_pointer),
+        .test_enable (scan_en),
+        .gated_clk   (entry1_clk)
+    );
+`else
     tf_clock_gate u_entry0_gate (
         .clk         (clk),
         .enable      (push & ~write_pointer),
@@ -44,6 +62,7 @@ module tf_item_queue (
         .test_enable (scan_en),
         .gated_clk   (entry1_clk)
     );
+`endif
 
     always @(posedge entry0_clk) begin
         entry0 <= {cmb_kind, cmb_data};

@@ -22,6 +22,11 @@ module tf_spine_merge (
 
     reg [7:0]   full;
     reg [7:0]   ready;
+`ifdef TF_GRADE_1250MHZ
+    reg [1:0]   count [0:7];
+    reg [7:0]   read_select;
+    reg [7:0]   write_select;
+`endif
     reg [7:0]   above_last;
     reg         track_held;
     reg [111:2] track;
@@ -38,6 +43,49 @@ module tf_spine_merge (
 
     genvar e;
     generate
+`ifdef TF_GRADE_1250MHZ
+        // Hold two results for each engine at the faster clock
+        // Each engine's ready is then decided without its res_valid of the same cycle, and the
+        // entry under the write select follows res_data while it is free, so the spine's res_valid
+        // ends at D pins and never at a clock gate's enable.
+        for (e = 0; e < 8; e = e + 1) begin : g_input
+            wire        entry_0_clock;
+            wire        entry_1_clock;
+            reg         entry_0_kind;
+            reg [111:0] entry_0_data;
+            reg         entry_1_kind;
+            reg [111:0] entry_1_data;
+
+            wire room = (count[e] != 2'd2);
+
+            tf_clock_gate u_entry_0_gate (
+                .clk         (clk),
+                .enable      (room & ~write_select[e]),
+                .test_enable (scan_en),
+                .gated_clk   (entry_0_clock)
+            );
+
+            tf_clock_gate u_entry_1_gate (
+                .clk         (clk),
+                .enable      (room & write_select[e]),
+                .test_enable (scan_en),
+                .gated_clk   (entry_1_clock)
+            );
+
+            always @(posedge entry_0_clock) begin
+                entry_0_kind <= res_kind[e];
+                entry_0_data <= res_data[112*e +: 112];
+            end
+
+            always @(posedge entry_1_clock) begin
+                entry_1_kind <= res_kind[e];
+                entry_1_data <= res_data[112*e +: 112];
+            end
+
+            assign held_kind[e] = read_select[e] ? entry_1_kind : entry_0_kind;
+            assign held_data[112*e +: 112] = read_select[e] ? entry_1_data : entry_0_data;
+        end
+`else
         for (e = 0; e < 8; e = e + 1) begin : g_input
             wire        input_clock;
             reg         kind;
@@ -58,6 +106,7 @@ module tf_spine_merge (
             assign held_kind[e] = kind;
             assign held_data[112*e +: 112] = data;
         end
+`endif
     endgenerate
 
     // Let replies pass a waiting track
@@ -87,7 +136,39 @@ module tf_spine_merge (
     end
 
     // Mark the full input registers
+`ifdef TF_GRADE_1250MHZ
+    // Count each engine's held results at the faster clock
+    // Ready stays high only where the entries have room for a result in this cycle and another in
+    // the next, so it never needs the spine's res_valid of the same cycle.
+    reg [1:0] count_next [0:7];
+    reg [7:0] full_next;
+    reg [7:0] ready_next;
+    integer   engine;
+
+    always @(*) begin
+        for (engine = 0; engine < 8; engine = engine + 1) begin
+            count_next[engine] = count[engine] - {1'b0, grant[engine]} + {1'b0, accept[engine]};
+            full_next[engine] = (count_next[engine] != 2'd0);
+            ready_next[engine] = ({1'b0, count[engine]} + {2'b0, ready[engine]} <= 3'd1 + {2'b0, grant[engine]});
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            for (engine = 0; engine < 8; engine = engine + 1)
+                count[engine] <= 2'd0;
+            read_select <= 8'd0;
+            write_select <= 8'd0;
+        end else begin
+            for (engine = 0; engine < 8; engine = engine + 1)
+                count[engine] <= count_next[engine];
+            read_select <= read_select ^ grant;
+            write_select <= write_select ^ accept;
+        end
+    end
+`else
     wire [7:0] full_next = (full & ~grant) | accept;
+`endif
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -98,7 +179,11 @@ module tf_spine_merge (
             reply_held <= 1'b0;
         end else begin
             full <= full_next;
+`ifdef TF_GRADE_1250MHZ
+            ready <= ready_next;
+`else
             ready <= ~full_next;
+`endif
             if (|candidate)
                 above_last <= ~(grant | (grant - 8'd1));
             track_held <= grant_track | (track_held & ~track_take);

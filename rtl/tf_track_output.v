@@ -16,9 +16,19 @@ module tf_track_output (
 
     reg         ready;
     reg         main_valid;
+`ifdef TF_GRADE_1250MHZ
+    // Hold the two entries behind a read select at the faster clock, so that trk_ready from the pin
+    // reaches only the select and valid registers and never a data enable.
+    reg         skid_valid;
+    reg         read_select;
+    reg         write_select;
+    reg [111:0] entry_0_data;
+    reg [111:0] entry_1_data;
+`else
     reg [111:0] main_data;
     reg         skid_valid;
     reg [111:0] skid_data;
+`endif
 
     // Move entries on the handshakes
     wire push = track_valid & ready;
@@ -41,6 +51,47 @@ module tf_track_output (
         end
     end
 
+`ifdef TF_GRADE_1250MHZ
+    // Move the selects on the handshakes
+    // At the faster clock a pop moves only the read select, and no data moves between the entries.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_select <= 1'b0;
+            write_select <= 1'b0;
+        end else begin
+            read_select <= read_select ^ pop;
+            write_select <= write_select ^ push;
+        end
+    end
+
+    // Load the write entry while the buffer has room
+    // The entry follows the input until a push moves the write select, so both gate enables come
+    // from registers and the filter's late decision stays off them.
+    wire entry_0_clock;
+    wire entry_1_clock;
+
+    tf_clock_gate u_entry_0_gate (
+        .clk         (clk),
+        .enable      (ready & ~write_select),
+        .test_enable (scan_en),
+        .gated_clk   (entry_0_clock)
+    );
+
+    tf_clock_gate u_entry_1_gate (
+        .clk         (clk),
+        .enable      (ready & write_select),
+        .test_enable (scan_en),
+        .gated_clk   (entry_1_clock)
+    );
+
+    always @(posedge entry_0_clock) begin
+        entry_0_data <= track_data;
+    end
+
+    always @(posedge entry_1_clock) begin
+        entry_1_data <= track_data;
+    end
+`else
     // Load the main entry whenever it is free
     // Loading without waiting for a push keeps the filter's late decision off the 112 selects, and
     // trk_data carries no meaning while trk_valid is low.
@@ -64,10 +115,17 @@ module tf_track_output (
     always @(posedge skid_clock) begin
         skid_data <= track_data;
     end
+`endif
 
     // Drive the outputs
     assign track_ready = ready;
     assign trk_valid = main_valid;
+`ifdef TF_GRADE_1250MHZ
+    // Send the head entry through a 2:1 mux on the read select, which leaves the pin one register
+    // and one mux away at the faster clock.
+    assign trk_data = read_select ? entry_1_data : entry_0_data;
+`else
     assign trk_data = main_data;
+`endif
 
 endmodule
