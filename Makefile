@@ -140,10 +140,12 @@ slvt-design:
 
 # Hold buffers of both final layouts, classed by the pins that they drive
 # The layouts are read as they stand, never rebuilt first.
+# The 1.25 GHz grade holds each level to its limit of hold cells.
 HOLD_CELLS_TSV ?= $(BUILD_DIR)/hold_cells.tsv
+HOLD_CELLS_LIMITS := $(if $(GRADE),--max tf_engine=550 --max tf_top=920)
 .PHONY: hold-cells hold-cells-fault
 hold-cells:
-	PLATFORM_DIR=$(PLATFORM_DIR) scripts/hold_cells --lef $(ENGINE_LEF) --tsv $(HOLD_CELLS_TSV) \
+	PLATFORM_DIR=$(PLATFORM_DIR) scripts/hold_cells --lef $(ENGINE_LEF) --tsv $(HOLD_CELLS_TSV) $(HOLD_CELLS_LIMITS) \
 	  $(ENGINE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 
 # Show that the count fails on a cut-off layout and on a hold net that it cannot class
@@ -154,7 +156,11 @@ hold_cells_fault = out=$$(PLATFORM_DIR=$(PLATFORM_DIR) scripts/hold_cells tests/
 hold-cells-fault:
 	@$(call hold_cells_fault,truncated,ends inside its NETS section)
 	@$(call hold_cells_fault,undecided,so its class is undecided)
-	@echo "hold-cells-fault: PASS, both faulty layouts failed the count"
+	@out=$$(PLATFORM_DIR=$(PLATFORM_DIR) scripts/hold_cells --max tf_engine=1 $(ENGINE_RESULTS)/6_final.def 2>&1); \
+	status=$$?; echo "$$out" | tail -1; \
+	if [ $$status -ne 1 ] || ! echo "$$out" | grep -q "^hold_cells: FAIL, tf_engine has .* above its limit of 1"; then \
+	  echo "hold-cells-fault: FAIL, a limit of one hold cell did not fail the engine's layout"; exit 1; fi
+	@echo "hold-cells-fault: PASS, both faulty layouts and a limit below the count failed the count"
 
 # Frozen databases of both levels
 # The engine's and the top's routed databases and GDS, and the engine's views, rebuilt from the
