@@ -200,3 +200,134 @@ halved cut in front of the comparator, from spare gates.
      - None needed: the spare gates serve, so the change is metal-only; a fallback would need its
        own keep list and goals.
      - frozen check and goals of signoff/tf_engine_eco.toml
+
+Review of the 1.25 GHz speed grade
+----------------------------------
+
+The grade's plan was reviewed against the requirements and the 1.125 GHz build's measured figures
+(DR-G1 to DR-G3). Its specification section (Speed grade at 1.25 GHz) was then reviewed on its own,
+before the grade's RTL changes, by working cases through it against that build's timing reports and
+the RTL (DR-G4 to DR-G15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-G1
+     - A trk_ready that is registered and acted on a cycle later loses a track when ready falls as
+       valid rises (ready 1 and valid 0 at cycle 9, valid 1 and ready 0 at cycle 10, the stage pops
+       on the registered 1), or sends one twice.
+     - high
+     - Every link and spine interface keeps its protocol; the grade changes structure instead
+       (specification, The grade's RTL changes): no spine or link path ends at a clock gate's
+       enable, an incoming ready reaches only select and valid registers, and the merge decides
+       ready without the same cycle's res_valid.
+     - the top and engine benches of signoff/tf_top_1250mhz.toml and signoff/tf_engine_1250mhz.toml
+       (random trk_ready and res_ready, every transfer checked); flat timing of the grade
+   * - DR-G2
+     - The merge's ready register and an engine's registers meet on two paths, one each way, whose
+       slacks add to a fixed sum that is 177.8 ps short at 0.8 ns, so clock skew cannot close both.
+       Delaying the engines by 28.6 ps also moves the whole design's mean arrival by about 26 ps,
+       which sends trk_ready to -62.6 ps and rst_n to hit_ready from +8.8 to -17.4 ps.
+     - medium
+     - Clock arrivals are not a lever on the spine; the engines keep the 1.125 GHz build's clock
+       delay; the grade's top flow derives its link-port offset from the whole design's mean
+       arrival and prints it; the reset-to-output table is part of flat timing.
+     - flat timing of the grade with its reset table; the offset printed by the top flow
+       (link_port_offset.txt)
+   * - DR-G3
+     - Five registers added inside the engine would fail the engine bench, which bounds the engine
+       at 28 and 46 cycles (24 and 29 measured), while the top still met its rule.
+     - low
+     - At most four registers on the engine's path and five on the whole path, counted from the
+       measured 30 and 35 cycles top to top and 24 and 29 at the engine's pins.
+     - latency goals of 35 and 40 cycles in signoff/tf_top_1250mhz.toml; engine bench run timing
+   * - DR-G4
+     - The item queue was left out: the dispatcher's valid reaches an engine's entry clock gates
+       through cmb_valid (+60.8 ps flat at 0.8889 ns, so -28.1 ps at 0.8 ns).
+     - high
+     - The grade's item queue loads the entry under the write pointer while cmb_ready is high, so
+       cmb_valid ends at D pins.
+     - engine bench with the define; flat timing, top-to-engine class
+   * - DR-G5
+     - The hit input was left out: hit_valid reaches the main entry's clock gate, and the layer
+       mask's decode into main_reject behind the port delay cell was about -32 ps at 0.8 ns.
+     - high
+     - The grade's hit input loads its entries while free, so hit_valid ends at D pins; the layer
+       mask bits take a shorter delay cell as port buffer in the grade's top flow.
+     - top bench with the define; flat timing, inside-the-top class
+   * - DR-G6
+     - A merge that keeps ready high in the cycle after a transfer, without looking at res_valid,
+       loses a result from any sender that raises res_valid again at once, which the interface
+       allows (first version of the grade's merge, which relied on the engine holding res_valid
+       low).
+     - high
+     - The grade's merge holds two results an engine and raises ready only where both a result in
+       this cycle and one in the next fit, so any sender that keeps the protocol is served; the
+       engine's res_valid is the 1.125 GHz build's.
+     - top bench with the define (backpressure, writes, workload); specification, The grade's RTL
+       changes
+   * - DR-G7
+     - The specification's first wording, "each input register is loaded whenever its ready
+       register is high", overwrites a held result with the next one on res_data.
+     - medium
+     - The wording now follows the RTL: the entry under the write select loads while the count is
+       below two.
+     - top bench with the define
+   * - DR-G8
+     - The reset-to-output margin (+8.8 ps at 0.8 ns) rests on the whole design's mean clock
+       arrival, which the top flow does not see: its bound ignores clock latency, so repair never
+       acts on the path.
+     - medium
+     - The grade's top flow bounds rst_n to hit_ready and trk_valid by the reset bound less the
+       output budget and the derived mean arrival.
+     - flat timing's reset table of the grade
+   * - DR-G9
+     - The engine's port budgets of 0.45 ns are kept from the 1.125 GHz build without being derived
+       again: res_valid uses about 592 ps outside at the top, cmb_valid about 455 ps.
+     - medium
+     - None in the budgets, which the grade keeps as released; flat timing across both levels is
+       the check for every boundary path, and the engine model is compared with it on every pin.
+     - flat timing of the grade, all classes; make handoff-boundary on the grade
+   * - DR-G10
+     - Other paths below 88.9 ps of slack at 0.8889 ns have no lever named: cmb_ready into the
+       dispatcher over the spine (-22.6 ps at 0.8 ns), the merge's track register (-24.3 ps), the
+       filter into the track output (-23.7 ps).
+     - medium
+     - SLVT in repair and the flow's margins; the levers-only layout of the grade closed the top's
+       own view with the worst path at -3.5 ps in the filter (runs/grade_1250mhz.rst).
+     - flat timing of the grade, every class
+   * - DR-G11
+     - The hold-cell limits of 550 and 920 were checked nowhere.
+     - low
+     - scripts/hold_cells takes a limit for each level, which the grade's hold-cells step passes;
+       make hold-cells-fault shows a limit below the count failing.
+     - make GRADE=1250mhz hold-cells
+   * - DR-G12
+     - The grade's latency goals of 35 and 40 cycles were not checked: the locked limits hold 40 and
+       60.
+     - low
+     - signoff/tf_top_1250mhz.toml adds goals of 35 and 40 cycles.
+     - goals check of the grade's top
+   * - DR-G13
+     - The power estimate of about 365 mW leaves out SLVT leakage (about 5 mW more at 28% SLVT).
+     - low
+     - None in the design; the grade's power is measured at the workload and set against release
+       1.1 by component.
+     - power check of the grade
+   * - DR-G14
+     - The flow adds the link-port offset to output delays too, so trk_data gets about 337 ps in the
+       flow where flat timing gives about 410.
+     - low
+     - None: the flow's view is the stricter one, which costs only repair effort.
+     - flat timing of the grade, inside-the-top class
+   * - DR-G15
+     - The engine's constraints did not stop on an unknown speed grade in shift mode.
+     - low
+     - The grade is read before the mode's period is chosen, in every constraint file.
+     - constraints/tf_engine.sdc

@@ -244,6 +244,12 @@ hit_ready, trk_valid and trk_data come straight from registers, and so do the en
 res_valid, res_kind and res_data. trk_data has no meaning while trk_valid is low, and it can change
 then.
 
+In the 1.25 GHz grade the protocol is the same. trk_data, res_kind and res_data there leave through
+a 2:1 multiplexer on a select register (the same register and one multiplexer), and res_kind and
+res_data too have no meaning while res_valid is low and can change then. The grade's merge accepts a
+result from an engine in any cycle in which it shows res_ready, whatever the engine sent in the cycle
+before.
+
 Tracks leave in the order in which the duplicate filter resolves them. That order is free with
 respect to the order of the hits, because the engines finish out of order and the merge serves them
 round-robin. The results of one engine leave it in the order of its items.

@@ -945,3 +945,188 @@ build that run sends 140 tracks for its 1,308 combinations in the sign-off run a
 frozen build every one of them sends a track. In the ECO build the estimates are therefore seen in
 tracks mainly through the cut run's estimate fits, which reach -32767 and 32767 but never an
 estimate that saturates.
+
+
+Speed grade at 1.25 GHz
+-----------------------
+
+The 1.25 GHz grade is the same design for a board that runs the fitter faster. Its function is the
+released one with the late change (a guessed fit must also meet half the cut), and it keeps the
+outline, the pins and their order at both levels, the floorplan, the power grid, the macro placement
+and the scan structure, with eight identical engine placements. It is implemented again from RTL at
+a clk period of 0.8 ns, in a build of its own (``make GRADE=1250mhz ...``, build folder
+``build/1250mhz``) with the sign-off configurations ``signoff/tf_engine_1250mhz.toml`` and
+``signoff/tf_top_1250mhz.toml``. The 1.125 GHz build and its late change are not moved by it: every
+file that they read is either unchanged or changed so that their netlists and layouts stay as
+released, which the DEF digests of ``make frozen`` and ``make eco-engine`` show.
+
+What the grade changes
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - 1.125 GHz build
+     - 1.25 GHz grade
+   * - clk period in func
+     - 0.8889 ns
+     - 0.8 ns
+   * - reg_clk, shift clocks, uncertainty
+     - 20 ns, 10 ns, 27 / 8 ps
+     - same
+   * - hit, trk and register-port delays outside
+     - 0.355, 0.4 and 10 ns
+     - same, so the top's own share of each link path is 88.9 ps shorter
+   * - scan pins in func
+     - 30% of the period (266.7 ps)
+     - 30% of the period (240 ps)
+   * - engine port budgets
+     - 0.45 ns outside
+     - 0.45 ns outside, so the inside share is 0.323 ns
+   * - SRAM power for drop and power
+     - 2.5 mW each
+     - 2.78 mW each, scaled with the access rate
+   * - SLVT in layout repair
+     - none, synthesis alone chooses it
+     - allowed; at most 28% of the cells of the whole design
+   * - RTL
+     - late change patched in
+     - late change patched in, with the define ``TF_GRADE_1250MHZ``
+   * - latency bound, rate goal
+     - 40 / 60 cycles, 560 per 1,000 cycles
+     - same in cycles, so 32 / 48 ns and 11% more combinations a second
+
+The constraint files read the grade from the environment variable ``TF_SPEED_GRADE``, which the
+grade's build and sign-off configurations set to ``1250mhz``. Without it they give the 1.125 GHz
+figures, and any other value stops them.
+
+Timing classes
+~~~~~~~~~~~~~~
+
+At 0.8 ns every flat class of the 1.125 GHz layout loses 88.9 ps. From that build's worst flat
+paths (SS) the grade needs the following, and the design takes the levers in the order given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 44 22
+
+   * - class
+     - slack at 0.8889 ns
+     - worst path
+     - short at 0.8 ns
+   * - inside the engines
+     - +32.3 ps
+     - chi² magnitude register into the squarer's result register
+     - 56.6 ps
+   * - engine to top
+     - +57.0 ps
+     - res_valid over the spine into the merge's ready register
+     - 31.9 ps
+   * - top to engine
+     - +60.3 ps
+     - the merge's ready over the spine into the result queue's clock-gate enable
+     - 28.6 ps
+   * - inside the top
+     - +52.5 ps
+     - trk_ready from its pin into the enables of 112 track-output data registers
+     - 36.4 ps
+   * - reset pins to outputs
+     - +97.7 ps
+     - rst_n through the link reset synchronizer's clear into hit_ready (bound of one period plus
+       0.355 ns)
+     - none: +8.8 ps, since the bound shrinks with the period
+
+The levers, in order:
+
+1. Threshold voltage. Layout repair may use SLVT cells, which synthesis already mixes in. The
+   share is counted over the whole design (the top's own cells and eight engines) by
+   ``scripts/slvt_share`` and must stay at or below 28%.
+2. The flow. The repair margins and the spine's repeaters. Clock arrivals are not used on the spine:
+   the merge's ready register and an engine's registers meet on two paths, one each way (res_valid
+   into ready, ready into the engine), whose slacks add to a fixed sum that is 177.8 ps short at
+   0.8 ns, so moving either clock gives one path what it takes from the other. The engines keep the
+   1.125 GHz build's clock delay at the top (three tree buffers beside each engine's clock pin).
+3. The RTL, only where a path does not close by the first two, behind the define
+   ``TF_GRADE_1250MHZ``. Each such change names the report path that called for it in ``runs/``.
+
+The grade's RTL changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The hit, trk, cmb and res interfaces keep their protocol exactly as ``doc/interface.rst`` gives it:
+a transfer happens on each rising clk edge where valid and ready are both high, whatever the sender
+did in the cycle before. A ready that is only registered and acted on a cycle later would lose or
+repeat a transfer, so the structure changes instead. Under the define ``TF_GRADE_1250MHZ`` no path
+that crosses the spine or starts at a link pin ends at a clock gate's enable, and an incoming ready
+reaches only select and valid registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - grade structure
+   * - ``tf_track_output``
+     - Two entries behind a read select. The entry under the write select follows the filter's
+       track while the stage has room (its gate's enable is the ready register), a push moves the
+       write select and a pop the read select. trk_ready reaches only the read select, the two
+       valid flags and the ready register. trk_data leaves through a 2:1 multiplexer on the read
+       select, which leaves it 800 - 400 - 27 = 373 ps from a south-band register to the pin.
+   * - ``tf_spine_merge``
+     - Two entries for each engine, with a count, a read select and a write select. The entry under
+       the write select follows res_data while the count is below two, and res_valid ends at the
+       count's and the selects' D pins. An engine's ready for the next cycle is high only where its
+       entries have room for a result in this cycle and another in the next (count - grant + ready
+       at most one), so it is computed without that engine's res_valid of the same cycle and keeps
+       the protocol for any sender. An idle engine sees ready high, so neither the latency nor the
+       rate changes.
+   * - ``tf_result_queue``
+     - Two entries behind a read select, as in the track output. res_ready reaches only the read
+       select and the valid flags, and res_kind and res_data leave through a 2:1 multiplexer.
+   * - ``tf_item_queue``
+     - The entry under the write pointer follows cmb_data while cmb_ready is high, so cmb_valid ends
+       at the pointers' and the count's D pins. A push moves the pointer, which keeps the item.
+   * - ``tf_hit_input``
+     - The main entry loads whenever it is free and the skid entry whenever it is empty (its gate's
+       enable is the ready register), so hit_valid ends at the valid flags' D pins.
+
+A load that no push follows leaves its entry marked invalid, so the data registers may take
+meaningless values while their valid flag is low, and the outputs trk_data, res_data and res_kind
+may change while their valid is low. Without the define every unit is the 1.125 GHz build's, and both
+levels synthesize to its netlists.
+
+Latency counts from the 1.125 GHz build's measured 30 and 35 cycles top to top and 24 and 29 cycles
+at the engine's pins. The engine bench fails an engine above 28 and 46 cycles, so at most four
+registers may be added on the engine's path, and at most five on the whole path, which keeps 35 and
+40 cycles at the top. The grade's goals are at most 35 and 40 cycles at the top and 28 and 46 at
+the engine, and at least 560 combinations per 1,000 cycles.
+
+Link ports in the top's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing counts the link ports' budgets from the whole design's mean clock arrival, which the
+engines' registers dominate (about 43,300 of the 47,300 clk registers). The grade's top flow derives
+the offset between that mean and the top's own after its clock tree, from the arrival at each
+engine's clock pin, the engine's own mean arrival behind its pin and its register count (both from
+the engine's sign-off run at the slow corner), and the top's registers. It prints the offset and
+writes it to ``link_port_offset.txt`` among the flow's reports, and times the link ports' maximum
+delays that much longer. It also bounds rst_n's paths to hit_ready and trk_valid by the reset bound
+less the output budget and that mean arrival, because flat timing starts rst_n at the mean arrival
+while the constraints' bound ignores it. The 1.125 GHz build keeps its measured 35 ps.
+
+The layer mask bits of hit_data (132 to 139), which the reject decode reads, take an HB1xp67 delay
+cell as port buffer in the grade's top flow instead of the HB4xp67 of the other bits: behind the
+HB4xp67's 142 ps at SS the decode to main_reject missed the 0.8 ns period in the levers-only layout
+(runs/grade_1250mhz.rst), and hold repair covers what the shorter cell leaves.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Power rises with the clock and the SLVT share, by about 11% in switching and internal power, to
+about 365 mW for the whole design against 328 mW. Static drop is expected near 0.34% in the engine
+and 2.0% in the top, inside their shares of 0.5% and 2.5%. An engine may grow by a few per cent in
+repair and pipeline registers, inside the bar of 48,000 cells. Hold cells are held to at most 550 in
+the engine and 920 in the top (1.125 GHz build: 439 and 735), classed by ``scripts/hold_cells``. The
+engine's timing model is written at 0.8 ns and compared with flat timing on every boundary pin, in
+both modes and at three corners, and may read no pin more than 1 ps better than flat timing.
