@@ -15,16 +15,21 @@ if {$mode ni {func shift layout}} {
 }
 puts "tf_engine.sdc: mode $mode"
 
-# Clock clk
+# Core clock period of the speed grade
 # The 1.125 GHz build sets no grade; the 1.25 GHz grade's build and sign-off set TF_SPEED_GRADE.
-if {$mode eq "shift"} {
-    set period 10000.0
-} elseif {![info exists ::env(TF_SPEED_GRADE)]} {
-    set period 888.9
+if {![info exists ::env(TF_SPEED_GRADE)]} {
+    set core_period 888.9
 } elseif {$::env(TF_SPEED_GRADE) eq "1250mhz"} {
-    set period 800.0
+    set core_period 800.0
 } else {
     error "tf_engine.sdc: unknown speed grade $::env(TF_SPEED_GRADE)"
+}
+
+# Clock clk
+if {$mode eq "shift"} {
+    set period 10000.0
+} else {
+    set period $core_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]

@@ -67,3 +67,13 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset enters its own tf_reset_sync in every clock domain that it resets"
+
+# Latency of the grade: release 1.1 measured 30 and 35 cycles, and the grade may add at most five
+# registers on the whole path
+[[goal]]
+figure = "bench_latency_all_layer_cycles"
+max = 35
+
+[[goal]]
+figure = "bench_latency_guessed_cycles"
+max = 40

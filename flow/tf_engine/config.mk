@@ -84,5 +84,10 @@ export PRE_FILLCELL_TCL = $(ENGINE_FLOW_DIR)/pre_fill.tcl
 export POST_FILLCELL_TCL = $(ENGINE_FLOW_DIR)/post_fill.tcl
 
 # Repair
+# The 1.25 GHz grade repairs setup to 10 ps: with none, its engine signed off at +4.4 ps at SS.
 export HOLD_SLACK_MARGIN = 15
+ifeq ($(TF_SPEED_GRADE),1250mhz)
+export SETUP_SLACK_MARGIN = 10
+else
 export SETUP_SLACK_MARGIN = 0
+endif

@@ -67,6 +67,9 @@ export SCAN_ORDER_TCL = $(PROJECT_DIR)/flow/common/scan_order.tcl
 export SCAN_ORDER_TOLERANCE = 3
 export PORT_DELAY_TCL = $(PROJECT_DIR)/flow/common/port_delay.tcl
 export PORT_DELAY_CELL = HB4xp67_ASAP7_75t_R
+ifeq ($(TF_SPEED_GRADE),1250mhz)
+export PORT_DELAY_MASK_CELL = HB1xp67_ASAP7_75t_R
+endif
 export HOLD_SLACK_MARGIN = 10
 
 # Repair setup to a margin over the flow's own estimate

@@ -107,11 +107,37 @@ if {$derive_offset} {
     $flat_offset [expr {$sum / $count}] $count $top_mean $top_count $engine_inside $engine_count]
   close $offset_file
   close_link_ports $flat_offset
+
+  # Bound the reset pin's paths to the link outputs as flat timing counts them
+  # Flat timing starts rst_n at the whole design's mean arrival, so the path itself may take only the
+  # bound less the output budget and that arrival, which the flow's bound from the constraints hides.
+  set flat_mean [expr {$sum / $count}]
+  set_max_delay -ignore_clock_latency [expr {$core_period + 355 - $flat_mean}] -from [get_ports rst_n] -to [get_ports hit_ready]
+  set_max_delay -ignore_clock_latency [expr {$core_period + 400 - $flat_mean}] -from [get_ports rst_n] -to [get_ports trk_valid]
+  puts [format "post_cts: rst_n to hit_ready and trk_valid bounded to %.1f and %.1f ps" \
+    [expr {$core_period + 355 - $flat_mean}] [expr {$core_period + 400 - $flat_mean}]]
 }
 
 # Give the hit input's bits delay cells as port buffers
+# At the 1.25 GHz grade the layer mask bits, which the reject decode reads, take a shorter delay cell
+# (PORT_DELAY_MASK_CELL): behind the 142 ps of HB4xp67 at SS the decode missed the 0.8 ns period by
+# 7 ps in flat timing, and hold repair covers what the shorter cell leaves.
 source $::env(PORT_DELAY_TCL)
-port_delay_buffers {hit_data[*]} $::env(PORT_DELAY_CELL)
+if {[info exists ::env(PORT_DELAY_MASK_CELL)]} {
+  set mask_bits {}
+  set other_bits {}
+  for {set bit 0} {$bit < 160} {incr bit} {
+    if {$bit >= 132 && $bit <= 139} {
+      lappend mask_bits "hit_data\[$bit\]"
+    } else {
+      lappend other_bits "hit_data\[$bit\]"
+    }
+  }
+  port_delay_buffers $other_bits $::env(PORT_DELAY_CELL)
+  port_delay_buffers $mask_bits $::env(PORT_DELAY_MASK_CELL)
+} else {
+  port_delay_buffers {hit_data[*]} $::env(PORT_DELAY_CELL)
+}
 detailed_placement
 estimate_parasitics -placement
 
