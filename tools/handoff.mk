@@ -73,7 +73,9 @@ HANDOFF_FILES = \
 	$(call handoff_files,tf_top,eco,$(abspath $(ECO_TOP_RESULTS)),$(abspath $(ECO_TOP_DB)),$(abspath $(ECO_TOP_DEF)),$(abspath $(ECO_TOP_GDS))) \
 	tf_engine.pin_order.txt=$(ENGINE_PIN_ORDER) tf_top.pin_order.txt=$(HANDOFF_CHECKS)/tf_top.frozen.pin_order.txt \
 	tf_engine.port_budgets.txt=$(HANDOFF_CHECKS)/tf_engine.frozen.port_budgets.txt \
-	tf_top.port_budgets.txt=$(HANDOFF_CHECKS)/tf_top.frozen.port_budgets.txt
+	tf_top.port_budgets.txt=$(HANDOFF_CHECKS)/tf_top.frozen.port_budgets.txt \
+	tf_engine.scan_chains.txt=$(HANDOFF_CHECKS)/tf_engine.eco.scan_chains.txt \
+	tf_top.scan_chains.txt=$(HANDOFF_CHECKS)/tf_top.eco.scan_chains.txt
 
 # Committed inputs that decide the content of each hand-off file
 # The manifest gives every file the last commit that changed one of its inputs, with +dirty where the
@@ -95,7 +97,9 @@ HANDOFF_INPUT_LISTS = \
 	--inputs 'tf_engine.port_budgets.txt=$(HANDOFF_INPUTS_ENGINE) scripts/port_budgets signoff/tf_engine.toml \
 	  signoff/tf_engine.limits.toml' \
 	--inputs 'tf_top.port_budgets.txt=$(HANDOFF_INPUTS_TOP) scripts/port_budgets signoff/tf_top.toml \
-	  signoff/tf_top.limits.toml'
+	  signoff/tf_top.limits.toml' \
+	--inputs 'tf_engine.scan_chains.txt=$(HANDOFF_INPUTS_ENGINE_ECO) scripts/scan_chains' \
+	--inputs 'tf_top.scan_chains.txt=$(HANDOFF_INPUTS_TOP_ECO) scripts/scan_chains'
 HANDOFF_REPOSITORY ?= .
 
 # Print each hand-off file's commit without building or copying anything
@@ -106,7 +110,7 @@ handoff-commits:
 
 # Port budgets of a level from its sign-off configuration and a build's views
 # Arguments: level, build, views folder.
-handoff_budgets = scripts/port_budgets $(1) signoff/$(1).toml $(3)/$(1).lef \
+handoff_budgets = scripts/port_budgets $(1) signoff/$(1)$(GRADE_SUFFIX).toml $(3)/$(1).lef \
 	$(HANDOFF_CHECKS)/$(1).$(2).port_budgets.txt --sdc func=$(3)/$(1).func.sdc --sdc shift=$(3)/$(1).shift.sdc
 
 # Fail when the ECO build's file differs from the frozen build's
@@ -114,18 +118,49 @@ handoff_same = cmp -s $(HANDOFF_CHECKS)/$(1).frozen.$(2) $(HANDOFF_CHECKS)/$(1).
 	{ echo "handoff: FAIL, the ECO build's $(1) $(2) differs from the frozen build's"; \
 	  diff $(HANDOFF_CHECKS)/$(1).frozen.$(2) $(HANDOFF_CHECKS)/$(1).eco.$(2) | head -5; exit 1; }
 
+# Describe a level's scan chains from its final layouts and check them against its netlist views
+# Arguments: level, build, final DEFs and netlist views, each the top's first.
+handoff_scan_chains = $(SCAN_CHAINS) write $(HANDOFF_CHECKS)/$(1).$(2).scan_chains.txt $(3) && \
+	$(SCAN_CHAINS) check $(HANDOFF_CHECKS)/$(1).$(2).scan_chains.txt $(4)
+
+# Fail when the ECO build's scan chains differ from the frozen build's
+# Only the lines that name the layouts and their digests may differ. Arguments: folder, level.
+handoff_same_chains = for build in frozen eco; do \
+	  grep -v '^\# layout' $(1)/$(2).$$build.scan_chains.txt > $(1)/$(2).$$build.scan_chains.compared || exit 1; \
+	done; \
+	cmp -s $(1)/$(2).frozen.scan_chains.compared $(1)/$(2).eco.scan_chains.compared || \
+	{ echo "handoff: FAIL, the ECO build's $(2) scan chains differ from the frozen build's"; \
+	  diff $(1)/$(2).frozen.scan_chains.compared $(1)/$(2).eco.scan_chains.compared | head -5; exit 1; }
+
+# Fail when a pin order differs from its reference
+# Arguments: pin order, reference, level.
+handoff_same_pins = cmp -s $(1) $(2) || \
+	{ echo "handoff: FAIL, the $(3) pins in $(1) differ from $(2)"; diff $(2) $(1) | head -5; exit 1; }
+
+# Keep the layouts as they are
+# The views' rules reach back to the layouts, and the ECO engine's through its stamps to synthesis of
+# the patched RTL. The hand-off only reads the layouts, so it passes each of them as old to the
+# views' make calls: a changed input rewrites views, never a layout.
+handoff_keep = $(foreach layout,$(abspath $(1)),-o $(layout))
+
+ifeq ($(GRADE),)
+
 # Write the hand-off folder
-# Both builds' top views are written first. Pins and budgets are derived from each build and must
-# agree, because the ECO keeps the outline, every pin and the limits.
+# Both builds' top views are written first. Pins, budgets and scan chains are derived from each build
+# and must agree, because the ECO keeps the outline, every pin and the limits.
+HANDOFF_LAYOUTS = $(addprefix $(abspath $(FROZEN_ENGINE_RESULTS))/,6_final.odb 6_final.def) \
+	$(addprefix $(abspath $(FROZEN_TOP_RESULTS))/,6_final.odb 6_final.def) \
+	$(addprefix $(abspath $(ECO_ENGINE_RESULTS))/,5_route.odb 6_final.odb 6_final.def) $(ECO_TOP_DB) $(ECO_TOP_DEF)
 .PHONY: handoff
 handoff:
 	@missing=0; for file in $(abspath $(ECO_TOP_DB) $(ECO_TOP_DEF)) \
 	    $(addprefix $(abspath $(ECO_ENGINE_RESULTS))/,6_final.def tf_engine_slow.lib tf_engine_typical.lib tf_engine_fast.lib); do \
 	  test -s $$file || { echo "handoff: missing $$file"; missing=1; }; \
 	done; test $$missing = 0 || { echo "handoff: FAIL, inputs of the ECO build are missing"; exit 1; }
-	$(MAKE) --no-print-directory top-views TOP_VIEWS_DB=$(abspath $(FROZEN_TOP_RESULTS))/6_final.odb \
+	$(MAKE) --no-print-directory $(call handoff_keep,$(HANDOFF_LAYOUTS)) top-views \
+	  TOP_VIEWS_DB=$(abspath $(FROZEN_TOP_RESULTS))/6_final.odb \
 	  TOP_VIEWS_DIR=$(abspath $(FROZEN_TOP_RESULTS)) ENGINE_VIEWS=$(abspath $(FROZEN_ENGINE_RESULTS))
-	$(MAKE) --no-print-directory top-views TOP_VIEWS_DB=$(abspath $(ECO_TOP_DB)) \
+	$(MAKE) --no-print-directory $(call handoff_keep,$(HANDOFF_LAYOUTS)) top-views TOP_VIEWS_DB=$(abspath $(ECO_TOP_DB)) \
 	  TOP_VIEWS_DIR=$(abspath $(ECO_TOP_RESULTS)) ENGINE_VIEWS=$(abspath $(ECO_ENGINE_RESULTS))
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECKS)
 	mkdir -p $(HANDOFF_CHECKS)
@@ -148,7 +183,86 @@ handoff:
 	$(call handoff_budgets,tf_top,frozen,$(abspath $(FROZEN_TOP_RESULTS)))
 	$(call handoff_budgets,tf_top,eco,$(abspath $(ECO_TOP_RESULTS)))
 	@$(call handoff_same,tf_top,port_budgets.txt)
+	$(call handoff_scan_chains,tf_engine,frozen,$(abspath $(FROZEN_ENGINE_RESULTS))/6_final.def,\
+	  $(abspath $(FROZEN_ENGINE_RESULTS))/tf_engine.v)
+	$(call handoff_scan_chains,tf_engine,eco,$(abspath $(ECO_ENGINE_RESULTS))/6_final.def,\
+	  $(abspath $(ECO_ENGINE_RESULTS))/tf_engine.v)
+	@$(call handoff_same_chains,$(HANDOFF_CHECKS),tf_engine)
+	$(call handoff_scan_chains,tf_top,frozen,$(abspath $(FROZEN_TOP_RESULTS))/6_final.def $(abspath $(FROZEN_ENGINE_RESULTS))/6_final.def,\
+	  $(abspath $(FROZEN_TOP_RESULTS))/tf_top.v $(abspath $(FROZEN_ENGINE_RESULTS))/tf_engine.v)
+	$(call handoff_scan_chains,tf_top,eco,$(abspath $(ECO_TOP_DEF)) $(abspath $(ECO_ENGINE_RESULTS))/6_final.def,\
+	  $(abspath $(ECO_TOP_RESULTS))/tf_top.v $(abspath $(ECO_ENGINE_RESULTS))/tf_engine.v)
+	@$(call handoff_same_chains,$(HANDOFF_CHECKS),tf_top)
 	scripts/handoff_folder --repository $(HANDOFF_REPOSITORY) $(HANDOFF_INPUT_LISTS) $(HANDOFF_DIR) $(HANDOFF_FILES)
+
+else
+
+# Hand-off of the speed grade
+# The grade has one build, laid out from the RTL with the late change, and each of its files is
+# named after the level and the grade (tf_engine_1250mhz.gds, tf_top_1250mhz.pin_order.txt). It
+# keeps the outline and every pin of release 1.1, so both pin orders must equal release 1.1's: the
+# engine's committed one, and the top's as written from release 1.1's frozen top.
+HANDOFF_RELEASE_BUILD ?= build
+HANDOFF_RELEASE_TOP_DEF ?= $(HANDOFF_RELEASE_BUILD)/top_flow/results/asap7/tf_top/base/6_final.def
+HANDOFF_LEVEL_FILES := pin_order port_budgets scan_chains
+HANDOFF_FILES = \
+	$(call handoff_build,tf_engine,$(GRADE),$(ENGINE_RESULTS)) \
+	$(call handoff_build,tf_top,$(GRADE),$(TOP_RESULTS)) \
+	$(foreach level,tf_engine tf_top,$(foreach kind,$(HANDOFF_LEVEL_FILES),\
+	  $(level)_$(GRADE).$(kind).txt=$(HANDOFF_CHECKS)/$(level).$(GRADE).$(kind).txt))
+
+# Committed inputs of the grade's files
+# The grade synthesizes the RTL with every patch of eco/ applied and its define set in
+# tools/common.mk. A view's pattern takes every name of its level that does not end in .txt.
+HANDOFF_INPUTS_ENGINE_GRADE = $(HANDOFF_INPUTS_ENGINE) $(wildcard eco/*.patch)
+HANDOFF_INPUTS_TOP_GRADE = $(HANDOFF_INPUTS_TOP) $(wildcard eco/*.patch)
+HANDOFF_INPUT_LISTS = \
+	--inputs 'tf_engine_$(GRADE)[._]*[!t]=$(HANDOFF_INPUTS_ENGINE_GRADE)' \
+	--inputs 'tf_top_$(GRADE)[._]*[!t]=$(HANDOFF_INPUTS_TOP_GRADE)' \
+	--inputs 'tf_engine_$(GRADE).pin_order.txt=$(HANDOFF_INPUTS_ENGINE_GRADE) doc/tf_engine_pin_order.txt \
+	  scripts/placed_pin_order.tcl' \
+	--inputs 'tf_top_$(GRADE).pin_order.txt=$(HANDOFF_INPUTS_TOP_GRADE) scripts/top_pin_order.tcl' \
+	--inputs 'tf_engine_$(GRADE).port_budgets.txt=$(HANDOFF_INPUTS_ENGINE_GRADE) scripts/port_budgets \
+	  signoff/tf_engine$(GRADE_SUFFIX).toml signoff/tf_engine$(GRADE_SUFFIX).limits.toml' \
+	--inputs 'tf_top_$(GRADE).port_budgets.txt=$(HANDOFF_INPUTS_TOP_GRADE) scripts/port_budgets \
+	  signoff/tf_top$(GRADE_SUFFIX).toml signoff/tf_top$(GRADE_SUFFIX).limits.toml' \
+	--inputs 'tf_engine_$(GRADE).scan_chains.txt=$(HANDOFF_INPUTS_ENGINE_GRADE) scripts/scan_chains' \
+	--inputs 'tf_top_$(GRADE).scan_chains.txt=$(HANDOFF_INPUTS_TOP_GRADE) scripts/scan_chains'
+
+# Write the grade's hand-off folder
+# The top's views are written with the grade's engine views and constraints, since the grade's make
+# call exports its period to every script.
+HANDOFF_LAYOUTS = $(addprefix $(ENGINE_RESULTS)/,6_final.odb 6_final.def) $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.def)
+.PHONY: handoff
+handoff:
+	@missing=0; for file in $(abspath $(HANDOFF_LAYOUTS) $(ENGINE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds \
+	    $(HANDOFF_RELEASE_TOP_DEF)); do \
+	  test -s $$file || { echo "handoff: missing $$file"; missing=1; }; \
+	done; test $$missing = 0 || { echo "handoff: FAIL, layouts of the $(GRADE) grade or of release 1.1 are missing"; exit 1; }
+	$(MAKE) --no-print-directory $(call handoff_keep,$(HANDOFF_LAYOUTS)) top-views \
+	  TOP_VIEWS_DB=$(abspath $(TOP_RESULTS))/6_final.odb TOP_VIEWS_DIR=$(abspath $(TOP_RESULTS)) \
+	  ENGINE_VIEWS=$(abspath $(ENGINE_RESULTS))
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECKS)
+	mkdir -p $(HANDOFF_CHECKS)
+	tclsh scripts/placed_pin_order.tcl $(abspath $(ENGINE_RESULTS))/6_final.def flow/tf_engine/pin_order.txt \
+	  $(HANDOFF_CHECKS)/tf_engine.$(GRADE).pin_order.txt
+	@$(call handoff_same_pins,$(HANDOFF_CHECKS)/tf_engine.$(GRADE).pin_order.txt,doc/tf_engine_pin_order.txt,tf_engine)
+	tclsh scripts/top_pin_order.tcl $(abspath $(TOP_RESULTS))/6_final.def $(HANDOFF_CHECKS)/tf_top.$(GRADE).pin_order.txt
+	tclsh scripts/top_pin_order.tcl $(abspath $(HANDOFF_RELEASE_TOP_DEF)) $(HANDOFF_CHECKS)/tf_top.release.pin_order.txt
+	@$(call handoff_same_pins,$(HANDOFF_CHECKS)/tf_top.$(GRADE).pin_order.txt,$(HANDOFF_CHECKS)/tf_top.release.pin_order.txt,tf_top)
+	$(call handoff_budgets,tf_engine,$(GRADE),$(abspath $(ENGINE_RESULTS)))
+	$(call handoff_budgets,tf_top,$(GRADE),$(abspath $(TOP_RESULTS)))
+	$(call handoff_scan_chains,tf_engine,$(GRADE),$(abspath $(ENGINE_RESULTS))/6_final.def,$(abspath $(ENGINE_RESULTS))/tf_engine.v)
+	$(call handoff_scan_chains,tf_top,$(GRADE),$(abspath $(TOP_RESULTS))/6_final.def $(abspath $(ENGINE_RESULTS))/6_final.def,\
+	  $(abspath $(TOP_RESULTS))/tf_top.v $(abspath $(ENGINE_RESULTS))/tf_engine.v)
+	scripts/handoff_folder --repository $(HANDOFF_REPOSITORY) $(HANDOFF_INPUT_LISTS) $(HANDOFF_DIR) $(HANDOFF_FILES)
+
+endif
+
+# The 1.25 GHz grade's hand-off folder, in its own build folder
+.PHONY: handoff-1250mhz
+handoff-1250mhz:
+	@$(MAKE) --no-print-directory GRADE=1250mhz handoff
 
 # Boundary timing of the signed-off top with the engine's Liberty model against flat timing
 # Both views take the top's netlist and parasitics from its sign-off run; the flat view takes the
@@ -216,7 +330,8 @@ handoff-boundary-fault:
 
 # Show that the hand-off's checks fail on faulty inputs
 # A missing ECO build, an empty view, an input list that names a missing path, a budget that the
-# constraints do not keep and a pin off the die edge must each stop their check.
+# constraints do not keep, a pin off the die edge, a moved pin against release 1.1's pin order and an
+# ECO build whose chains hold two flops swapped must each stop their check.
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 .PHONY: handoff-faults
 handoff-faults:
@@ -237,4 +352,15 @@ handoff-faults:
 	  echo "handoff-faults: the budgets passed a tightened constraint"; exit 1; fi
 	@if tclsh scripts/top_pin_order.tcl tests/cases/top_pin_off_edge.def $(HANDOFF_FAULTS)/tf_top.pin_order.txt; then \
 	  echo "handoff-faults: the pin order passed a pin off the edge"; exit 1; fi
+	@tclsh scripts/top_pin_order.tcl $(TOP_RESULTS)/6_final.def $(HANDOFF_FAULTS)/tf_top.release.pin_order.txt
+	@sed -f tests/cases/top_pin_moved.sed $(HANDOFF_FAULTS)/tf_top.release.pin_order.txt > $(HANDOFF_FAULTS)/tf_top.moved.pin_order.txt
+	@if cmp -s $(HANDOFF_FAULTS)/tf_top.release.pin_order.txt $(HANDOFF_FAULTS)/tf_top.moved.pin_order.txt; then \
+	  echo "handoff-faults: tests/cases/top_pin_moved.sed changed nothing"; exit 1; fi
+	@if ($(call handoff_same_pins,$(HANDOFF_FAULTS)/tf_top.moved.pin_order.txt,$(HANDOFF_FAULTS)/tf_top.release.pin_order.txt,tf_top)); then \
+	  echo "handoff-faults: the pin order comparison passed a moved pin"; exit 1; fi
+	@$(SCAN_CHAINS) write $(HANDOFF_FAULTS)/tf_engine.frozen.scan_chains.txt $(ENGINE_RESULTS)/6_final.def | tail -1
+	@sed -f tests/cases/scan_chains_order.sed $(HANDOFF_FAULTS)/tf_engine.frozen.scan_chains.txt \
+	  > $(HANDOFF_FAULTS)/tf_engine.eco.scan_chains.txt
+	@if ($(call handoff_same_chains,$(HANDOFF_FAULTS),tf_engine)); then \
+	  echo "handoff-faults: the scan chain comparison passed two swapped flops"; exit 1; fi
 	@echo "handoff-faults: every faulty input failed its check"
