@@ -237,6 +237,13 @@ signoff-top-eco:
 scan-flush-final:
 	$(MAKE) --no-print-directory SCAN_STAGE=6_final scan-flush
 
+# Write the top's committed pin order from the released top's routed pins
+# doc/tf_top_pin_order.txt is generated so; the 1.25 GHz grade's hand-off must place its pins the same.
+.PHONY: top-pin-order
+top-pin-order:
+	@test -z "$(GRADE)" || { echo "top-pin-order: the committed pin order comes from the 1.125 GHz build"; exit 1; }
+	tclsh scripts/top_pin_order.tcl $(TOP_RESULTS)/6_final.def doc/tf_top_pin_order.txt
+
 # Layout pictures of both levels for the README and the run records
 .PHONY: pictures
 pictures:

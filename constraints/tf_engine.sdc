@@ -60,6 +60,14 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
+# Leave scan_en's setup out of the grade's layout flow
+# The flow runs without a mode, so it times scan_en at the functional period, where func holds it
+# low by case analysis and shift times it at 10 ns. At 0.8 ns its 5,400 scan and clock-gate test
+# pins took repair's effort (-23 ps) and left data paths 8.5 ps short. Hold repair still sees it.
+if {$mode eq "layout" && [info exists ::env(TF_SPEED_GRADE)]} {
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 # Drive and load the ports
 if {![info exists ::env(PORT_DRIVER)] || $::env(PORT_DRIVER) ne "none"} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
