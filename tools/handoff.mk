@@ -200,10 +200,8 @@ else
 # Hand-off of the speed grade
 # The grade has one build, laid out from the RTL with the late change, and each of its files is
 # named after the level and the grade (tf_engine_1250mhz.gds, tf_top_1250mhz.pin_order.txt). It
-# keeps the outline and every pin of release 1.1, so both pin orders must equal release 1.1's: the
-# engine's committed one, and the top's as written from release 1.1's frozen top.
-HANDOFF_RELEASE_BUILD ?= build
-HANDOFF_RELEASE_TOP_DEF ?= $(HANDOFF_RELEASE_BUILD)/top_flow/results/asap7/tf_top/base/6_final.def
+# keeps the outline and every pin of release 1.1, so both pin orders must equal release 1.1's
+# committed ones.
 HANDOFF_LEVEL_FILES := pin_order port_budgets scan_chains
 HANDOFF_FILES = \
 	$(call handoff_build,tf_engine,$(GRADE),$(ENGINE_RESULTS)) \
@@ -221,7 +219,8 @@ HANDOFF_INPUT_LISTS = \
 	--inputs 'tf_top_$(GRADE)[._]*[!t]=$(HANDOFF_INPUTS_TOP_GRADE)' \
 	--inputs 'tf_engine_$(GRADE).pin_order.txt=$(HANDOFF_INPUTS_ENGINE_GRADE) doc/tf_engine_pin_order.txt \
 	  scripts/placed_pin_order.tcl' \
-	--inputs 'tf_top_$(GRADE).pin_order.txt=$(HANDOFF_INPUTS_TOP_GRADE) scripts/top_pin_order.tcl' \
+	--inputs 'tf_top_$(GRADE).pin_order.txt=$(HANDOFF_INPUTS_TOP_GRADE) doc/tf_top_pin_order.txt \
+	  scripts/top_pin_order.tcl' \
 	--inputs 'tf_engine_$(GRADE).port_budgets.txt=$(HANDOFF_INPUTS_ENGINE_GRADE) scripts/port_budgets \
 	  signoff/tf_engine$(GRADE_SUFFIX).toml signoff/tf_engine$(GRADE_SUFFIX).limits.toml' \
 	--inputs 'tf_top_$(GRADE).port_budgets.txt=$(HANDOFF_INPUTS_TOP_GRADE) scripts/port_budgets \
@@ -235,10 +234,9 @@ HANDOFF_INPUT_LISTS = \
 HANDOFF_LAYOUTS = $(addprefix $(ENGINE_RESULTS)/,6_final.odb 6_final.def) $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.def)
 .PHONY: handoff
 handoff:
-	@missing=0; for file in $(abspath $(HANDOFF_LAYOUTS) $(ENGINE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds \
-	    $(HANDOFF_RELEASE_TOP_DEF)); do \
+	@missing=0; for file in $(abspath $(HANDOFF_LAYOUTS) $(ENGINE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds); do \
 	  test -s $$file || { echo "handoff: missing $$file"; missing=1; }; \
-	done; test $$missing = 0 || { echo "handoff: FAIL, layouts of the $(GRADE) grade or of release 1.1 are missing"; exit 1; }
+	done; test $$missing = 0 || { echo "handoff: FAIL, layouts of the $(GRADE) grade are missing"; exit 1; }
 	$(MAKE) --no-print-directory $(call handoff_keep,$(HANDOFF_LAYOUTS)) top-views \
 	  TOP_VIEWS_DB=$(abspath $(TOP_RESULTS))/6_final.odb TOP_VIEWS_DIR=$(abspath $(TOP_RESULTS)) \
 	  ENGINE_VIEWS=$(abspath $(ENGINE_RESULTS))
@@ -248,8 +246,7 @@ handoff:
 	  $(HANDOFF_CHECKS)/tf_engine.$(GRADE).pin_order.txt
 	@$(call handoff_same_pins,$(HANDOFF_CHECKS)/tf_engine.$(GRADE).pin_order.txt,doc/tf_engine_pin_order.txt,tf_engine)
 	tclsh scripts/top_pin_order.tcl $(abspath $(TOP_RESULTS))/6_final.def $(HANDOFF_CHECKS)/tf_top.$(GRADE).pin_order.txt
-	tclsh scripts/top_pin_order.tcl $(abspath $(HANDOFF_RELEASE_TOP_DEF)) $(HANDOFF_CHECKS)/tf_top.release.pin_order.txt
-	@$(call handoff_same_pins,$(HANDOFF_CHECKS)/tf_top.$(GRADE).pin_order.txt,$(HANDOFF_CHECKS)/tf_top.release.pin_order.txt,tf_top)
+	@$(call handoff_same_pins,$(HANDOFF_CHECKS)/tf_top.$(GRADE).pin_order.txt,doc/tf_top_pin_order.txt,tf_top)
 	$(call handoff_budgets,tf_engine,$(GRADE),$(abspath $(ENGINE_RESULTS)))
 	$(call handoff_budgets,tf_top,$(GRADE),$(abspath $(TOP_RESULTS)))
 	$(call handoff_scan_chains,tf_engine,$(GRADE),$(abspath $(ENGINE_RESULTS))/6_final.def,$(abspath $(ENGINE_RESULTS))/tf_engine.v)
