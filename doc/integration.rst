@@ -42,13 +42,16 @@ is the signed-off design and ``eco`` the same layout with the late change in eve
      - pins as placed, with edge, layer and place along the edge
    * - ``LEVEL.port_budgets.txt``
      - port budgets of each mode, held against the constraints when written
+   * - ``LEVEL.scan_chains.txt``
+     - every scan chain as laid out, flop by flop in shift order, with its polarity; written from
+       the ECO build's final layout and checked against its netlist when written
    * - ``MANIFEST.tsv``
      - every file with its size, sha256, the commit of the checkout that wrote the folder, and its
        source
 
 The ECO build keeps the outline, every pin and the limits, and the target checks this as it writes
-the folder: the engine's outline and pin order, the top's pin order and both levels' budgets must be
-the same in both builds, or it fails. It fails too when any input is missing or empty. The SRAM
+the folder: the engine's outline and pin order, the top's pin order, both levels' budgets and their
+scan chains must be the same in both builds, or it fails. It fails too when any input is missing or empty. The SRAM
 (``fakeram_256x128``) is the kit's macro, and its views are not copied.
 
 
@@ -353,10 +356,39 @@ Scan and test pins
 The core has full scan with 40 chains, each on one clock, with no lockup latches. In shift mode
 scan_en and test_mode are high and every clock runs at 10 ns. scan_en also opens every clock gate,
 and test_mode selects the reset bypass. Both must be low in functional mode. Every scan flop drives
-the chain from its inverting output, so a chain inverts once for each flop and inverter on it. Take
-each chain's polarity from the netlist. The chain lengths are those that the scan stitch step of
-each level's layout flow reported in the release run of release 1.1, the same as in release 1.0:
-the chains are stitched again along the clock tree after it is built, with their lengths kept.
+the chain from its inverting output, so a chain inverts once for each flop and inverter on it. The
+chain lengths are those that the scan stitch step of each level's layout flow reported in the
+release run of release 1.1, the same as in release 1.0: the chains are stitched again along the
+clock tree after it is built, with their lengths kept, so the synthesized netlist's order is stale.
+
+Take each chain's order and polarity from ``tf_engine.scan_chains.txt`` and
+``tf_top.scan_chains.txt``. ``scripts/scan_chains`` writes them from the final layouts and checks them
+against the hand-off netlists. Each file is tab-separated. Lines that begin with ``#`` give the
+level, each layout that was read with its sha256 (the top's first, then the engine's) and each
+chain's length and polarity. A header row follows, then one row for each element of each chain.
+Some engine chains pass through pairs of inverters, which cancel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - column
+     - content
+   * - chain
+     - chain number, the index of its scan_in and scan_out bit
+   * - position
+     - 0 for the scan input, 1 to N for the flops in shift order from the scan input, N + 1 for the
+       scan output
+   * - kind
+     - scan_in, flop or scan_out
+   * - name
+     - the port, or the flop's instance name as the netlist gives it, an engine's flops with the
+       placement's name in front (``u_engine_3/lanes[0].u_lane.digit_one[0]$_DFF_P_``)
+   * - to_scan_in
+     - ``same`` or ``inverted``: the bit that the flop captures at SI (or the bit at scan_out)
+       against the bit applied at scan_in; ``-`` on the scan_in row
+   * - to_previous
+     - the same against the bit held by the element before it
 
 .. list-table::
    :header-rows: 1
@@ -636,3 +668,31 @@ same drop of 0.30%. Its boundary timing in the top differs from the frozen engin
 0.4 ps in the worst slack of each class (Engine model against flat timing). The ECO top then passed
 its own release sign-off with +55.3 ps of setup at SS (+55.7 ps in the frozen top), +12.5 ps of hold
 at FF and the same drop of 1.81% (12.7 mV) in the top's grid.
+
+
+The 1.25 GHz grade
+------------------
+
+The 1.25 GHz grade is the same core clocked at 0.8 ns instead of 0.8889 ns, with the late change
+built in (specification, Speed grade at 1.25 GHz). reg_clk and scan shift keep 20 ns and 10 ns, the
+link and register-port budgets stay 0.355, 0.4 and 10 ns, and the clk scan pins get 30% of the
+shorter period (0.24 ns in func). The outline, the pins and their order, the grid, the bumps and
+the scan chain structure are release 1.1's at both levels, and the grade's hand-off fails unless
+both pin orders equal the committed ones (``doc/tf_engine_pin_order.txt``,
+``doc/tf_top_pin_order.txt``).
+
+Build it from a clean checkout with ``make signoff-1250mhz`` and write its folder with ``make
+handoff-1250mhz``. The folder is ``build/1250mhz/handoff`` and holds the same kinds of files as
+release 1.1's frozen build, named ``tf_engine_1250mhz`` and ``tf_top_1250mhz`` (for example
+``tf_top_1250mhz_slow.lib``, ``tf_top_1250mhz.func.sdc``, ``tf_engine_1250mhz.scan_chains.txt``), with
+its own ``MANIFEST.tsv``. The grade has one build, so there are no ``frozen`` or ``eco`` names.
+
+What differs for the integrator:
+
+- Take the grade's timing models, clock arcs and figures from its own views and sign-off runs, not
+  from the tables above, which are release 1.1's. Never mix grade files with release 1.1 files.
+- trk_data and the engine's res_kind and res_data leave through a 2:1 multiplexer on a select
+  register, and can change while their valid is low (doc/interface.rst, Valid/ready links).
+- The grade's top flow derives its link-port offset from the whole design's mean clock arrival and
+  writes it to ``link_port_offset.txt`` among the top flow's reports, where release 1.1 keeps a
+  measured 35 ps.

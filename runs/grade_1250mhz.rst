@@ -1,0 +1,82 @@
+The 1.25 GHz grade: levers and layouts
+======================================
+
+The grade was implemented again from RTL at 0.8 ns with the levers in the specification's order
+(Speed grade at 1.25 GHz). This record keeps the runs that decided something, with the report lines
+that called for each change. Flow figures are the layout flow's own timing at SS with its own
+extraction (``make GRADE=1250mhz engine-timing`` and ``top-timing`` at ``6_final``); sign-off figures
+name their run.
+
+First layout: SLVT in repair
+----------------------------
+
+The first grade engine (RTL of commit 8f146e5 with the late change, SLVT allowed in layout repair,
+everything else as released) routed clean at 0.8 ns in 5 minutes on four threads. Its flow timing
+read -0.5 ps at SS, and its sign-off slack (``signoff run signoff/tf_engine_1250mhz.toml --only
+parasitics,slack,clocks``) read +4.4 ps setup at SS and +14.2 ps hold at FF, with 10.6% of its 33,718
+cells SLVT. The worst paths were the accumulators' carry into ``rows[10].value[31]`` and the chi²
+sum (``chi2_full``), the class that the plan expected 56.6 ps short.
+
+The scan order stopped this run once: repair had rebuffered chain 0's scan output with a pair of SLVT
+inverters, which the trace did not pass (``scan_order: chain 0 ends at _05026_, which does not reach
+scan_out[0]``). The trace now passes inverters and removes those that the new order leaves idle; the
+released build has no inverter on a chain, and its engine DEF came out unchanged (sha256
+``f0b8e4d2...``, a fresh build folder at commit a0a0092).
+
+Levers one and two alone at the top
+-----------------------------------
+
+To see which paths the RTL still had to change, the top was laid out with the grade's flow and SLVT
+but without the grade's define (``make GRADE=1250mhz GRADE_DEFINES= BUILD_DIR=build/1250mhz_levers
+top-gds``, against the first grade engine's views). The top flow derived its link-port offset as
+33.5 ps (whole design 466.1 ps over 47,313 clk registers, the top's own 432.6 ps over 4,009), close to
+the 35 ps measured on release 1.1. Its timing at SS, in the top's own view with the engine model:
+
+::
+
+    report_timing: 6_final func slow setup -3.5 ps (total -3.5), hold 19.5 ps (total 0.0)
+    report_timing: 6_final func fast setup 203.7 ps (total 0.0), hold 4.9 ps (total 0.0)
+    probe: res_valid to merge                 39.5 ps  u_engine_7/res_valid -> u_spine_merge.g_input[7].u_input_gate.u_cell/ENA
+    probe: merge ready to engine             119.0 ps  u_spine_merge.ready[7]$_SDFF_PP0_/QN -> u_engine_7/res_ready
+    probe: dispatcher to cmb_valid            68.9 ps  u_dispatcher.valid[3]$_SDFF_PP0_/QN -> u_engine_3/cmb_valid
+    probe: hit_valid                          98.7 ps  hit_valid -> u_hit_input.u_main_gate.u_cell/ENA
+    probe: hit_data                           26.5 ps  hit_data[134] -> u_hit_input.main_reject$_DFF_P_/D
+    probe: trk_ready                          70.3 ps  trk_ready -> u_track_output.main_data[26]$_DFFE_PP_/D
+    probe: worst                              -3.5 ps  u_duplicate_filter.stage_below[11]$_DFF_P_/QN -> u_duplicate_filter.pending_shift[13]$_SDFF_PP0_/D
+
+Flat timing counts the link ports about 33.5 ps later than this view, so hit_data into main_reject
+stood near -7 ps flat. Its path spends 142.2 ps in the HB4xp67 port delay cell (``input6099/Y``)
+before the layer-mask decode; the grade's top flow therefore gives the eight mask bits an HB1xp67
+delay cell. The other spine and link paths closed with SLVT and the flow. The RTL changes under
+``TF_GRADE_1250MHZ`` were made as the design review requires (DR-G1, DR-G4 to DR-G6: no spine or link
+path ends at a clock gate's enable, ready reaches only select and valid registers, the merge's ready
+is decided without the same cycle's res_valid), not to recover slack that this layout lacked. The
+three clock-gate enables above (res_valid, cmb_valid, hit_valid) are the paths that they remove.
+
+The grade's RTL
+---------------
+
+With the define unset both levels synthesize to the released netlists byte for byte (a fresh build
+folder at commit a0a0092, the synthesized engine and top compared in full). With it, the grade's
+benches at 0.8 ns (``signoff run signoff/tf_top_1250mhz.toml --only design,bench`` and the same for
+the engine) pass every run: 571.4 combinations per 1,000 cycles, 30 and 35 cycles top to top, 24 and
+29 cycles at the engine's pins, unchanged from release 1.1.
+
+The engine with the grade's RTL
+-------------------------------
+
+The second grade engine, with the grade's RTL and a setup margin of 10 ps in repair, read -8.5 ps in
+the flow: repair stopped on scan_en (``The worst path runs from scan_en to
+lanes[6].u_lane.u_product_gate.u_cell/SE, with slack -23.354``, ``RSZ-0062 Unable to repair all
+setup violations``). The flow runs without a mode and times scan_en at the functional period, while
+func holds it low and shift times it at 10 ns; the grade's engine constraints leave its setup out of
+the layout flow, and hold repair still sees it. The third engine then read:
+
+=====================  ===============  ===============  ===============
+flow, SS               first engine     second engine    third engine
+=====================  ===============  ===============  ===============
+setup                  -0.5 ps          -8.5 ps          +20.2 ps
+hold                   +14.7 ps         +14.6 ps         +14.4 ps
+placed cells           33,718           34,224           33,431
+SLVT share             10.6%            10.2%            8.6%
+=====================  ===============  ===============  ===============
