@@ -190,10 +190,38 @@ signoff:
 # Both levels to GDS, their sign-off, flat timing, the project's own scripts and the engine model's
 # comparison, in the grade's own build folder. The 1.125 GHz build is not touched.
 GRADE_SIGNOFF_STEPS := engine-gds signoff-engine engine-views top-gds signoff-top top-flat scan-flush-final \
-	top-reset-x slvt-design engine-check top-check hold-cells handoff-boundary
+	top-reset-x slvt-design engine-check top-check hold-cells handoff-boundary scan-chains scan-chains-check \
+	handoff
 .PHONY: signoff-1250mhz
 signoff-1250mhz:
 	@$(MAKE) --no-print-directory GRADE=1250mhz SIGNOFF_STEPS="$(GRADE_SIGNOFF_STEPS)" signoff
+
+# Release 1.1 as released
+# The frozen databases and the late change rebuilt in this checkout must give release 1.1's DEFs byte
+# for byte (runs/release_1_1.sha256), which shows that the grade moved nothing of it.
+.PHONY: release-1-1-identity
+release-1-1-identity:
+	@test -z "$(GRADE)" || { echo "release-1-1-identity: run it without GRADE"; exit 1; }
+	@$(MAKE) --no-print-directory frozen
+	@$(MAKE) --no-print-directory eco-engine
+	@cd $(BUILD_DIR) && sha256sum -c $(abspath runs/release_1_1.sha256) && \
+	  echo "release-1-1-identity: PASS, the frozen engine, frozen top and ECO engine DEFs are release 1.1's" || \
+	  { echo "release-1-1-identity: FAIL, a DEF differs from release 1.1's"; exit 1; }
+
+# Show that the comparison fails on a digest that the layouts do not have
+# tests/cases/release_1_1_wrong.sha256 changes one digit of the frozen engine's digest.
+.PHONY: release-1-1-identity-fault
+release-1-1-identity-fault:
+	@if (cd $(BUILD_DIR) && sha256sum --quiet -c $(abspath tests/cases/release_1_1_wrong.sha256)); then \
+	  echo "release-1-1-identity-fault: FAIL, the comparison passed a wrong digest"; exit 1; fi
+	@echo "release-1-1-identity-fault: PASS, the comparison failed on a wrong digest, as it must"
+
+# Release 1.2: the grade from a clean checkout, then release 1.1's identity in the same checkout
+.PHONY: release-1-2
+release-1-2:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-1250mhz && $(MAKE) --no-print-directory release-1-1-identity; status=$$?; \
+	echo "release-1-2: done in $$(( $$(date +%s) - start )) s, status $$status"; exit $$status
 
 # Run one configuration, unless its last run passed on inputs of the same content
 # The report lists every input that the run read; the configurations, benches and the engine's own

@@ -84,10 +84,13 @@ export PRE_FILLCELL_TCL = $(ENGINE_FLOW_DIR)/pre_fill.tcl
 export POST_FILLCELL_TCL = $(ENGINE_FLOW_DIR)/post_fill.tcl
 
 # Repair
-# The 1.25 GHz grade repairs setup to 10 ps: with none, its engine signed off at +4.4 ps at SS.
+# The 1.25 GHz grade repairs setup to 10 ps, since with none its engine signed off at +4.4 ps at SS,
+# and slew 10% inside the limit, since a hold buffer on an SRAM write-data net left the flow at
+# 320 ps and sign-off's extraction at 323.9 ps, over the 0.32 ns limit.
 export HOLD_SLACK_MARGIN = 15
 ifeq ($(TF_SPEED_GRADE),1250mhz)
 export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 10
 else
 export SETUP_SLACK_MARGIN = 0
 endif
