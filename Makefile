@@ -179,12 +179,17 @@ SIGNOFF_STEPS := $(FROZEN_STEPS) signoff-top top-flat scan-flush-final \
 	eco-engine signoff-engine-eco eco-engine-views eco-top signoff-top-eco top-flat-eco eco-scan-flush \
 	eco-reset-x eco-slvt-design handoff-boundary-eco
 .PHONY: signoff signoff-engine signoff-top signoff-engine-eco signoff-top-eco scan-flush-final
+# With SIGNOFF_KEEP_GOING set, a failed step is listed and the later steps still run.
+SIGNOFF_KEEP_GOING ?=
 signoff:
-	@start=$$(date +%s); for step in $(SIGNOFF_STEPS); do \
+	@start=$$(date +%s); failed=""; for step in $(SIGNOFF_STEPS); do \
 	  begin=$$(date +%s); echo "signoff-step: $$step started $$(date -u +%H:%M:%S)"; \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff-step: $$step FAILED after $$(( $$(date +%s) - begin )) s"; exit 1; }; \
+	  if ! $(MAKE) --no-print-directory $$step; then \
+	    echo "signoff-step: $$step FAILED after $$(( $$(date +%s) - begin )) s"; \
+	    if [ -z "$(SIGNOFF_KEEP_GOING)" ]; then exit 1; fi; failed="$$failed $$step"; continue; fi; \
 	  echo "signoff-step: $$step done in $$(( $$(date +%s) - begin )) s"; \
-	done; echo "signoff-step: all steps done in $$(( $$(date +%s) - start )) s"
+	done; echo "signoff-step: all steps done in $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "signoff-step: FAILED steps:$$failed"; exit 1; fi
 
 # The 1.25 GHz grade from a clean checkout
 # Both levels to GDS, their sign-off, flat timing, the project's own scripts and the engine model's
@@ -218,9 +223,11 @@ release-1-1-identity-fault:
 
 # Release 1.2: the grade from a clean checkout, then release 1.1's identity in the same checkout
 .PHONY: release-1-2
+# Every step runs even where an earlier one failed, and the run fails at its end if any did.
 release-1-2:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory signoff-1250mhz && $(MAKE) --no-print-directory release-1-1-identity; status=$$?; \
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory SIGNOFF_KEEP_GOING=1 signoff-1250mhz || status=1; \
+	$(MAKE) --no-print-directory release-1-1-identity || status=1; \
 	echo "release-1-2: done in $$(( $$(date +%s) - start )) s, status $$status"; exit $$status
 
 # Run one configuration, unless its last run passed on inputs of the same content

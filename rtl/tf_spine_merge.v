@@ -24,8 +24,6 @@ module tf_spine_merge (
     reg [7:0]   ready;
 `ifdef TF_GRADE_1250MHZ
     reg [1:0]   count [0:7];
-    reg [7:0]   read_select;
-    reg [7:0]   write_select;
 `endif
     reg [7:0]   above_last;
     reg         track_held;
@@ -43,49 +41,7 @@ module tf_spine_merge (
 
     genvar e;
     generate
-`ifdef TF_GRADE_1250MHZ
-        // Hold two results for each engine at the faster clock
-        // Each engine's ready is then decided without its res_valid of the same cycle, and the
-        // entry under the write select follows res_data while it is free, so the spine's res_valid
-        // ends at D pins and never at a clock gate's enable.
-        for (e = 0; e < 8; e = e + 1) begin : g_input
-            wire        entry_0_clock;
-            wire        entry_1_clock;
-            reg         entry_0_kind;
-            reg [111:0] entry_0_data;
-            reg         entry_1_kind;
-            reg [111:0] entry_1_data;
-
-            wire room = (count[e] != 2'd2);
-
-            tf_clock_gate u_entry_0_gate (
-                .clk         (clk),
-                .enable      (room & ~write_select[e]),
-                .test_enable (scan_en),
-                .gated_clk   (entry_0_clock)
-            );
-
-            tf_clock_gate u_entry_1_gate (
-                .clk         (clk),
-                .enable      (room & write_select[e]),
-                .test_enable (scan_en),
-                .gated_clk   (entry_1_clock)
-            );
-
-            always @(posedge entry_0_clock) begin
-                entry_0_kind <= res_kind[e];
-                entry_0_data <= res_data[112*e +: 112];
-            end
-
-            always @(posedge entry_1_clock) begin
-                entry_1_kind <= res_kind[e];
-                entry_1_data <= res_data[112*e +: 112];
-            end
-
-            assign held_kind[e] = read_select[e] ? entry_1_kind : entry_0_kind;
-            assign held_data[112*e +: 112] = read_select[e] ? entry_1_data : entry_0_data;
-        end
-`else
+`ifndef TF_GRADE_1250MHZ
         for (e = 0; e < 8; e = e + 1) begin : g_input
             wire        input_clock;
             reg         kind;
@@ -120,6 +76,55 @@ module tf_spine_merge (
     wire [7:0] grant = (|candidate_above) ? first_above : first_any;
     wire       grant_track = |(grant & ~held_kind);
     wire       grant_reply = |(grant & held_kind);
+`ifdef TF_GRADE_1250MHZ
+
+    // Capture each engine's result at the faster clock
+    generate
+        // Hold two results for each engine at the faster clock
+        // Each engine's ready is then decided without its res_valid of the same cycle. The head
+        // entry follows res_data while the engine holds nothing and takes the tail or res_data when
+        // granted, and the tail follows res_data while the head alone is held, so the spine's
+        // res_valid ends at D pins and never at a clock gate's enable. The head stays a register, so
+        // the grant reads the same registers as at the slower clock.
+        for (e = 0; e < 8; e = e + 1) begin : g_input
+            wire        head_clock;
+            wire        tail_clock;
+            reg         head_kind;
+            reg [111:0] head_data;
+            reg         tail_kind;
+            reg [111:0] tail_data;
+
+            wire head_from_tail = (count[e] == 2'd2);
+
+            tf_clock_gate u_head_gate (
+                .clk         (clk),
+                .enable      ((count[e] == 2'd0) | grant[e]),
+                .test_enable (scan_en),
+                .gated_clk   (head_clock)
+            );
+
+            tf_clock_gate u_tail_gate (
+                .clk         (clk),
+                .enable      ((count[e] == 2'd1) & ~grant[e]),
+                .test_enable (scan_en),
+                .gated_clk   (tail_clock)
+            );
+
+            always @(posedge head_clock) begin
+                head_kind <= head_from_tail ? tail_kind : res_kind[e];
+                head_data <= head_from_tail ? tail_data : res_data[112*e +: 112];
+            end
+
+            always @(posedge tail_clock) begin
+                tail_kind <= res_kind[e];
+                tail_data <= res_data[112*e +: 112];
+            end
+
+            assign held_kind[e] = head_kind;
+            assign held_data[112*e +: 112] = head_data;
+        end
+    endgenerate
+`endif
 
     // Select the granted register
     reg [111:0] selected;
@@ -157,13 +162,9 @@ module tf_spine_merge (
         if (!rst_n) begin
             for (engine = 0; engine < 8; engine = engine + 1)
                 count[engine] <= 2'd0;
-            read_select <= 8'd0;
-            write_select <= 8'd0;
         end else begin
             for (engine = 0; engine < 8; engine = engine + 1)
                 count[engine] <= count_next[engine];
-            read_select <= read_select ^ grant;
-            write_select <= write_select ^ accept;
         end
     end
 `else

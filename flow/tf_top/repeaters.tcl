@@ -198,8 +198,13 @@ for {set engine 0} {$engine < 8} {incr engine} {
   set bit 0
   foreach pin $pins {
     set loads [engine_loads $engine $pin]
-    if {[llength $loads] != 1 || ![string match "u_spine_merge.g_input*" [get_full_name $loads]]} {
-      error "repeaters: u_engine_$engine/$pin does not end at one result register"
+    if {[llength $loads] < 1 || [llength $loads] > 2} {
+      error "repeaters: u_engine_$engine/$pin does not end at the merge's one or two result registers of its engine"
+    }
+    foreach load $loads {
+      if {![regexp {^u_spine_merge\.g_input\\?\[(\d+)\\?\]\.} [get_full_name $load] -> index] || $index != $engine} {
+        error "repeaters: u_engine_$engine/$pin does not end at the merge's one or two result registers of its engine"
+      }
     }
     set x [expr {$strip_x0 + 0.3 + ($bit % $per_row) * $step}]
     set chain {}
