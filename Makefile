@@ -280,12 +280,13 @@ top-pin-order:
 	tclsh scripts/top_pin_order.tcl $(TOP_RESULTS)/6_final.def doc/tf_top_pin_order.txt
 
 # Layout pictures of both levels for the README and the run records
+# A speed grade's pictures carry its name (runs/tf_top_1250mhz_layout.png).
 .PHONY: pictures
 pictures:
-	PICTURE_DEF=$(ENGINE_RESULTS)/6_final.def PICTURE_PNG=$(abspath runs/tf_engine_layout.png) \
+	PICTURE_DEF=$(ENGINE_RESULTS)/6_final.def PICTURE_PNG=$(abspath runs/tf_engine$(GRADE_SUFFIX)_layout.png) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 	PICTURE_RESOLUTION=0.5 PICTURE_LEFS=$(ENGINE_LEF) PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
-	  PICTURE_PNG=$(abspath runs/tf_top_layout.png) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
+	  PICTURE_PNG=$(abspath runs/tf_top$(GRADE_SUFFIX)_layout.png) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 
 include eco/eco.mk
 include scripts/scan_chains.mk
