@@ -103,6 +103,23 @@ proc engine_loads {engine pin} {
   return $loads
 }
 
+# Tell whether a load pin belongs to the merge's result registers of an engine
+# The 1.25 GHz grade's merge feeds its head register through a multiplexer, so a load may also be a
+# gate whose output reaches one of those registers.
+proc merge_input_load {engine load} {
+  set pattern {^u_spine_merge\.g_input\\?\[(\d+)\\?\]\.}
+  set cell [get_cells -of_objects $load]
+  if {[regexp $pattern [get_full_name $cell] -> index]} { return [expr {$index == $engine}] }
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach next [get_pins -of_objects [get_nets -of_objects $output]] {
+      if {[get_property $next direction] ne "input"} continue
+      set next_cell [get_full_name [get_cells -of_objects $next]]
+      if {[regexp $pattern $next_cell -> index] && $index == $engine} { return 1 }
+    }
+  }
+  return 0
+}
+
 # Return the row index and the spine-side x, in um, of an engine's pin, and the way to search
 # A cell beside the pin stands in the spine, on the row that starts next to the engine's halo.
 proc beside_pin {engine pin} {
@@ -198,12 +215,9 @@ for {set engine 0} {$engine < 8} {incr engine} {
   set bit 0
   foreach pin $pins {
     set loads [engine_loads $engine $pin]
-    if {[llength $loads] < 1 || [llength $loads] > 2} {
-      error "repeaters: u_engine_$engine/$pin does not end at the merge's one or two result registers of its engine"
-    }
     foreach load $loads {
-      if {![regexp {^u_spine_merge\.g_input\\?\[(\d+)\\?\]\.} [get_full_name $load] -> index] || $index != $engine} {
-        error "repeaters: u_engine_$engine/$pin does not end at the merge's one or two result registers of its engine"
+      if {![merge_input_load $engine $load]} {
+        error "repeaters: u_engine_$engine/$pin does not end at the merge's result registers of its engine"
       }
     }
     set x [expr {$strip_x0 + 0.3 + ($bit % $per_row) * $step}]
