@@ -281,11 +281,12 @@ the RTL (DR-G4 to DR-G15).
      - top bench with the define
    * - DR-G8
      - The reset-to-output margin (+8.8 ps at 0.8 ns) rests on the whole design's mean clock
-       arrival, which the top flow does not see: its bound ignores clock latency, so repair never
-       acts on the path.
+       arrival, which the top flow was said not to see, so repair would never act on the path.
      - medium
-     - The grade's top flow bounds rst_n to hit_ready and trk_valid by the reset bound less the
-       output budget and the derived mean arrival.
+     - None needed: the flow starts rst_n at the top's own mean arrival and adds the derived offset
+       to hit_ready's and trk_valid's output budget, so it reads the path as flat timing does. A
+       second bound of period plus budget less the whole mean arrival counted the arrival twice
+       (-431.9 ps in the flow) and was dropped (runs/grade_1250mhz.rst).
      - flat timing's reset table of the grade
    * - DR-G9
      - The engine's port budgets of 0.45 ns are kept from the 1.125 GHz build without being derived

@@ -1111,9 +1111,10 @@ the offset between that mean and the top's own after its clock tree, from the ar
 engine's clock pin, the engine's own mean arrival behind its pin and its register count (both from
 the engine's sign-off run at the slow corner), and the top's registers. It prints the offset and
 writes it to ``link_port_offset.txt`` among the flow's reports, and times the link ports' maximum
-delays that much longer. It also bounds rst_n's paths to hit_ready and trk_valid by the reset bound
-less the output budget and that mean arrival, because flat timing starts rst_n at the mean arrival
-while the constraints' bound ignores it. The 1.125 GHz build keeps its measured 35 ps.
+delays that much longer. The reset pins' paths to hit_ready and trk_valid follow from the same
+offset: the flow starts rst_n at the top's mean arrival and ends it at the output budget with the
+offset, so it reads them as flat timing does (bound less output budget less the whole design's mean
+arrival). The 1.125 GHz build keeps its measured 35 ps.
 
 The layer mask bits of hit_data (132 to 139), which the reject decode reads, take an HB1xp67 delay
 cell as port buffer in the grade's top flow instead of the HB4xp67 of the other bits: behind the

@@ -75,6 +75,31 @@ foreach inst [$block getInsts] {
 puts "post_cts: $moved spine control registers clocked one tree stage earlier"
 estimate_parasitics -placement
 
+# Clock the grade merge's entry gates one tree stage earlier
+# At 0.8 ns the merge's head registers sit behind their clock gates about 66 ps later than the track
+# register that the grant selects them into (-41 ps at SS), while res_data reaches them from the
+# spine with about 70 ps to spare. EARLY_GATE_PATTERN names the gates, in the grade's flow only.
+if {[info exists ::env(EARLY_GATE_PATTERN)]} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp $::env(EARLY_GATE_PATTERN) [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    set leaf [$clock getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "no leaf buffer in front of [$inst getName]"
+    }
+    $clock disconnect
+    $clock connect [[$driver findITerm A] getNet]
+    incr moved
+  }
+  puts "post_cts: $moved merge entry gates clocked one tree stage earlier"
+  estimate_parasitics -placement
+}
+
 # Derive the offset from the whole design's mean arrival
 # Each engine adds its registers at its clock pin's arrival plus their own mean arrival behind the pin,
 # both taken from the engine's sign-off run at the slow corner (ENGINE_CLOCK_ARRIVAL in ns and
@@ -107,15 +132,6 @@ if {$derive_offset} {
     $flat_offset [expr {$sum / $count}] $count $top_mean $top_count $engine_inside $engine_count]
   close $offset_file
   close_link_ports $flat_offset
-
-  # Bound the reset pin's paths to the link outputs as flat timing counts them
-  # Flat timing starts rst_n at the whole design's mean arrival, so the path itself may take only the
-  # bound less the output budget and that arrival, which the flow's bound from the constraints hides.
-  set flat_mean [expr {$sum / $count}]
-  set_max_delay -ignore_clock_latency [expr {$core_period + 355 - $flat_mean}] -from [get_ports rst_n] -to [get_ports hit_ready]
-  set_max_delay -ignore_clock_latency [expr {$core_period + 400 - $flat_mean}] -from [get_ports rst_n] -to [get_ports trk_valid]
-  puts [format "post_cts: rst_n to hit_ready and trk_valid bounded to %.1f and %.1f ps" \
-    [expr {$core_period + 355 - $flat_mean}] [expr {$core_period + 400 - $flat_mean}]]
 }
 
 # Give the hit input's bits delay cells as port buffers
