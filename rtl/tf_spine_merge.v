@@ -23,7 +23,7 @@ module tf_spine_merge (
     reg [7:0]   full;
     reg [7:0]   ready;
 `ifdef TF_GRADE_1250MHZ
-    reg [1:0]   count [0:7];
+    reg [7:0]   input_full;
 `endif
     reg [7:0]   above_last;
     reg         track_held;
@@ -76,55 +76,6 @@ module tf_spine_merge (
     wire [7:0] grant = (|candidate_above) ? first_above : first_any;
     wire       grant_track = |(grant & ~held_kind);
     wire       grant_reply = |(grant & held_kind);
-`ifdef TF_GRADE_1250MHZ
-
-    // Capture each engine's result at the faster clock
-    generate
-        // Hold two results for each engine at the faster clock
-        // Each engine's ready is then decided without its res_valid of the same cycle. The head
-        // entry follows res_data while the engine holds nothing and takes the tail or res_data when
-        // granted, and the tail follows res_data while the head alone is held, so the spine's
-        // res_valid ends at D pins and never at a clock gate's enable. The head stays a register, so
-        // the grant reads the same registers as at the slower clock.
-        for (e = 0; e < 8; e = e + 1) begin : g_input
-            wire        head_clock;
-            wire        tail_clock;
-            reg         head_kind;
-            reg [111:0] head_data;
-            reg         tail_kind;
-            reg [111:0] tail_data;
-
-            wire head_from_tail = (count[e] == 2'd2);
-
-            tf_clock_gate u_head_gate (
-                .clk         (clk),
-                .enable      ((count[e] == 2'd0) | grant[e]),
-                .test_enable (scan_en),
-                .gated_clk   (head_clock)
-            );
-
-            tf_clock_gate u_tail_gate (
-                .clk         (clk),
-                .enable      ((count[e] == 2'd1) & ~grant[e]),
-                .test_enable (scan_en),
-                .gated_clk   (tail_clock)
-            );
-
-            always @(posedge head_clock) begin
-                head_kind <= head_from_tail ? tail_kind : res_kind[e];
-                head_data <= head_from_tail ? tail_data : res_data[112*e +: 112];
-            end
-
-            always @(posedge tail_clock) begin
-                tail_kind <= res_kind[e];
-                tail_data <= res_data[112*e +: 112];
-            end
-
-            assign held_kind[e] = head_kind;
-            assign held_data[112*e +: 112] = head_data;
-        end
-    endgenerate
-`endif
 
     // Select the granted register
     reg [111:0] selected;
@@ -142,33 +93,74 @@ module tf_spine_merge (
 
     // Mark the full input registers
 `ifdef TF_GRADE_1250MHZ
-    // Count each engine's held results at the faster clock
-    // Ready stays high only where the entries have room for a result in this cycle and another in
-    // the next, so it never needs the spine's res_valid of the same cycle.
-    reg [1:0] count_next [0:7];
-    reg [7:0] full_next;
-    reg [7:0] ready_next;
-    integer   engine;
+    // Track each engine's two entries at the faster clock
+    // The input entry moves on into the head entry when the head is empty or granted, and ready
+    // stays high only where the entries have room for a result in this cycle and another in the
+    // next, so it never needs the spine's res_valid of the same cycle. full marks the head entry.
+    wire [7:0] input_move = input_full & (~full | grant);
+    wire [7:0] input_full_next = (input_full & ~input_move) | accept;
+    wire [7:0] full_next = (full & ~grant) | input_move;
+    reg  [7:0] ready_next;
+    integer    engine;
 
     always @(*) begin
-        for (engine = 0; engine < 8; engine = engine + 1) begin
-            count_next[engine] = count[engine] - {1'b0, grant[engine]} + {1'b0, accept[engine]};
-            full_next[engine] = (count_next[engine] != 2'd0);
-            ready_next[engine] = ({1'b0, count[engine]} + {2'b0, ready[engine]} <= 3'd1 + {2'b0, grant[engine]});
-        end
+        for (engine = 0; engine < 8; engine = engine + 1)
+            ready_next[engine] = ({2'b0, input_full[engine]} + {2'b0, full[engine]} + {2'b0, ready[engine]} <= 3'd1 + {2'b0, grant[engine]});
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            for (engine = 0; engine < 8; engine = engine + 1)
-                count[engine] <= 2'd0;
-        end else begin
-            for (engine = 0; engine < 8; engine = engine + 1)
-                count[engine] <= count_next[engine];
-        end
+        if (!rst_n)
+            input_full <= 8'd0;
+        else
+            input_full <= input_full_next;
     end
 `else
     wire [7:0] full_next = (full & ~grant) | accept;
+`endif
+`ifdef TF_GRADE_1250MHZ
+
+    // Hold two results for each engine at the faster clock
+    generate
+        // Each engine's ready is then decided without its res_valid of the same cycle. The input
+        // entry follows res_data while it is free or moving on, and the head entry, which the
+        // grant reads, takes only the input entry, so the spine's res_valid and res_data end at D
+        // pins and never at a clock gate's enable, and each res_data bit has one register to reach.
+        for (e = 0; e < 8; e = e + 1) begin : g_input
+            wire        input_clock;
+            wire        head_clock;
+            reg         input_kind;
+            reg [111:0] input_data;
+            reg         head_kind;
+            reg [111:0] head_data;
+
+            tf_clock_gate u_input_gate (
+                .clk         (clk),
+                .enable      (~input_full[e] | input_move[e]),
+                .test_enable (scan_en),
+                .gated_clk   (input_clock)
+            );
+
+            tf_clock_gate u_head_gate (
+                .clk         (clk),
+                .enable      (input_move[e]),
+                .test_enable (scan_en),
+                .gated_clk   (head_clock)
+            );
+
+            always @(posedge input_clock) begin
+                input_kind <= res_kind[e];
+                input_data <= res_data[112*e +: 112];
+            end
+
+            always @(posedge head_clock) begin
+                head_kind <= input_kind;
+                head_data <= input_data;
+            end
+
+            assign held_kind[e] = head_kind;
+            assign held_data[112*e +: 112] = head_data;
+        end
+    endgenerate
 `endif
 
     always @(posedge clk) begin

@@ -75,10 +75,10 @@ foreach inst [$block getInsts] {
 puts "post_cts: $moved spine control registers clocked one tree stage earlier"
 estimate_parasitics -placement
 
-# Clock the grade merge's entry gates one tree stage earlier
-# At 0.8 ns the merge's head registers sit behind their clock gates about 66 ps later than the track
-# register that the grant selects them into (-41 ps at SS), while res_data reaches them from the
-# spine with about 70 ps to spare. EARLY_GATE_PATTERN names the gates, in the grade's flow only.
+# Clock the grade merge's head gates one tree stage earlier
+# At 0.8 ns the merge's head registers sat behind their clock gates about 66 ps later than the track
+# register that the grant selects them into (-41 ps at SS); they take only the merge's own input
+# registers. EARLY_GATE_PATTERN names the gates, in the grade's flow only.
 if {[info exists ::env(EARLY_GATE_PATTERN)]} {
   set moved 0
   foreach inst [$block getInsts] {
@@ -96,7 +96,7 @@ if {[info exists ::env(EARLY_GATE_PATTERN)]} {
     $clock connect [[$driver findITerm A] getNet]
     incr moved
   }
-  puts "post_cts: $moved merge entry gates clocked one tree stage earlier"
+  puts "post_cts: $moved merge head gates clocked one tree stage earlier"
   estimate_parasitics -placement
 }
 
