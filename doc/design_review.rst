@@ -267,9 +267,10 @@ the RTL (DR-G4 to DR-G15).
        allows (first version of the grade's merge, which relied on the engine holding res_valid
        low).
      - high
-     - The grade's merge holds two results an engine and raises ready only where both a result in
-       this cycle and one in the next fit, so any sender that keeps the protocol is served; the
-       engine's res_valid is the 1.125 GHz build's.
+     - The grade's merge holds two results an engine (an input entry and a head entry) and raises
+       ready only where both a result in this cycle and one in the next fit, so any sender that
+       keeps the protocol is served; the engine's res_valid is the 1.125 GHz build's. The input
+       entry costs one cycle (31 and 36 cycles top to top).
      - top bench with the define (backpressure, writes, workload); specification, The grade's RTL
        changes
    * - DR-G7

@@ -1074,13 +1074,15 @@ reaches only select and valid registers.
        valid flags and the ready register. trk_data leaves through a 2:1 multiplexer on the read
        select, which leaves it 800 - 400 - 27 = 373 ps from a south-band register to the pin.
    * - ``tf_spine_merge``
-     - Two entries for each engine, with a count, a read select and a write select. The entry under
-       the write select follows res_data while the count is below two, and res_valid ends at the
-       count's and the selects' D pins. An engine's ready for the next cycle is high only where its
-       entries have room for a result in this cycle and another in the next (count - grant + ready
-       at most one), so it is computed without that engine's res_valid of the same cycle and keeps
-       the protocol for any sender. An idle engine sees ready high, so neither the latency nor the
-       rate changes.
+     - Two entries for each engine, an input entry and a head entry, each with its full flag. The
+       input entry follows res_data while it is free or moving on, and the head entry, which the
+       grant reads, takes only the input entry, when it is empty or granted. res_valid ends at the
+       input entry's full flag and res_data at its D pins, one register for each bit. An engine's
+       ready for the next cycle is high only where its entries have room for a result in this cycle
+       and another in the next (held results + ready - grant at most one), so it is computed
+       without that engine's res_valid of the same cycle and keeps the protocol for any sender. An
+       idle engine sees ready high, so the rate does not change, and every result spends one cycle
+       more in the merge than at 1.125 GHz.
    * - ``tf_result_queue``
      - Two entries behind a read select, as in the track output. res_ready reaches only the read
        select and the valid flags, and res_kind and res_data leave through a 2:1 multiplexer.
@@ -1097,7 +1099,8 @@ may change while their valid is low. Without the define every unit is the 1.125 
 levels synthesize to its netlists.
 
 Latency counts from the 1.125 GHz build's measured 30 and 35 cycles top to top and 24 and 29 cycles
-at the engine's pins. The engine bench fails an engine above 28 and 46 cycles, so at most four
+at the engine's pins. The grade adds the merge's input entry, one register on the whole path and
+none on the engine's, so it measures 31 and 36 cycles top to top and 24 and 29 at the engine's pins. The engine bench fails an engine above 28 and 46 cycles, so at most four
 registers may be added on the engine's path, and at most five on the whole path, which keeps 35 and
 40 cycles at the top. The grade's goals are at most 35 and 40 cycles at the top and 28 and 46 at
 the engine, and at least 560 combinations per 1,000 cycles.
