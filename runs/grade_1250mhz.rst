@@ -80,3 +80,55 @@ hold                   +14.7 ps         +14.6 ps         +14.4 ps
 placed cells           33,718           34,224           33,431
 SLVT share             10.6%            10.2%            8.6%
 =====================  ===============  ===============  ===============
+
+The engine's sign-off
+---------------------
+
+The third engine stopped sign-off once on slew (``fail slew/func/SS: 1 pins over; worst hold8440/Y
+0.3239 ns (at most 0.32)``): a BUFx2 hold buffer drives one write-data bit to all four SRAMs across
+the SRAM block, which the flow left at the limit and sign-off's extraction put 3.9 ps over. The
+grade's engine repairs slew 10% inside the limit (``SLEW_MARGIN``). The fourth engine (commit
+a33c372) then signed off whole: ``SIGNOFF PASS tf_engine_1250mhz: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`` (the record written by that run with ``--record``), with
++42.8 ps setup at SS, +14.6 ps hold at FF, 44.79 mW and 33,342 placed cells.
+
+The top and the merge
+---------------------
+
+The first layouts of the grade top with the grade's RTL showed the merge to be the class that the
+structure made harder. Each row is the layout flow's own timing at SS at ``6_final``, against the
+engine model of its run.
+
+=======  ==========================================  ============  =================================
+run      merge of the grade                          setup at SS   worst path
+=======  ==========================================  ============  =================================
+t1 grt   two entries behind read and write selects   -236.0 ps     entries through the select
+                                                                   multiplexer into
+                                                                   ``u_spine_merge.reply[15]``
+t1       head entry from the tail or res_data        -41.4 ps      ``g_input[1].head_kind`` into
+                                                                   ``track[79]``, launched 66 ps
+                                                                   after the track register
+t2       the same, head and tail gates clocked a     -63.7 ps      the filter into
+         tree stage earlier                                        ``u_track_output.skid_valid``;
+                                                                   repair stopped on rst_n to
+                                                                   hit_ready (-431.9 ps)
+t3       the same, without the flow's second reset   +16.8 ps      the filter into
+         bound                                                     ``pending_shift[15]``
+g5       the same as t3 on the final engine's views  -400.6 ps     ``full[0]`` through the grant
+                                                                   into ``track_held``
+=======  ==========================================  ============  =================================
+
+In t2 the flow had been given a second bound on rst_n to hit_ready, period plus budget less the whole
+design's mean arrival. The flow's input delay already starts rst_n at the top's own mean arrival and
+its output budget already carries the offset, so the mean was counted twice; repair chased the
+impossible path and left the filter. The bound was dropped (DR-G8).
+
+Runs t3 and g5 differ only in the engine views (those of the third and the fourth engine), yet g5's
+global routing detoured the merge's grant cone: its cells lay along 190 um of the band (``full[0]``
+at x = 70 um, the grant at x = 218 to 255 um, the select gate at 84 um, ``track_held`` at 183 um), a
+chain of ten slew buffers, and repair at global route added 20 buffers and stopped at -496 ps. The
+head-or-tail entry gave every res_data bit two loads (the tail register and the head's multiplexer
+gate), so the result buses landed on 904 more gates in the band. The merge now has an input entry,
+which alone takes res_data, and a head entry, which takes only the input entry: one register for
+every res_data bit and no multiplexer, at the cost of one cycle in the merge (31 and 36 cycles top to
+top, within the grade's goals of 35 and 40).
