@@ -69,6 +69,7 @@ export PORT_DELAY_TCL = $(PROJECT_DIR)/flow/common/port_delay.tcl
 export PORT_DELAY_CELL = HB4xp67_ASAP7_75t_R
 ifeq ($(TF_SPEED_GRADE),1250mhz)
 export PORT_DELAY_MASK_CELL = HB1xp67_ASAP7_75t_R
+export DONT_TOUCH_PORT_NETS = rst_n
 export EARLY_GATE_PATTERN = ^u_spine_merge\.g_input\\\[\d+\\\]\.u_head_gate\.
 endif
 export HOLD_SLACK_MARGIN = 10

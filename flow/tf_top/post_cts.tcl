@@ -172,6 +172,13 @@ foreach chains [list [top_chains west] [top_chains east] 39] {
 close $report
 estimate_parasitics -placement
 
+# Keep repair off the named port nets
+# In the 1.25 GHz grade, repair took rst_n's loads off its port buffer to speed the reset paths to
+# the link outputs, which leaves the pin driving logic unbuffered. DONT_TOUCH_PORT_NETS names them.
+if {[info exists ::env(DONT_TOUCH_PORT_NETS)]} {
+  set_dont_touch [get_nets $::env(DONT_TOUCH_PORT_NETS)]
+}
+
 # Repair setup and hold
 repair_timing_helper
 detailed_placement
