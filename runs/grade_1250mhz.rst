@@ -132,3 +132,25 @@ gate), so the result buses landed on 904 more gates in the band. The merge now h
 which alone takes res_data, and a head entry, which takes only the input entry: one register for
 every res_data bit and no multiplexer, at the cost of one cycle in the merge (31 and 36 cycles top to
 top, within the grade's goals of 35 and 40).
+
+With the input and head entries (g6, commit 8d46f48) the grade top routed clean and read -0.6 ps in
+the flow at SS (``u_spine_merge.reply_held``), +10.2 ps hold at FF. Sign-off's slack check passed it
+(``signoff run signoff/tf_top_1250mhz.toml --only parasitics,slack,electrical,clocks``: ``PASS slack
+39 of 39 items``), and flat timing on those extractions passed every class in both modes at SS and
+FF:
+
+::
+
+    inside the engines   setup        17.2  u_engine_2/u_chi2_unit.squares[55]$_DFF_P_/QN -> u_engine_2/u_chi2_unit.chi2_full[16]$_DFF_P_/D
+    engine to top        setup        50.4  u_engine_2/u_result_queue.entry_0_data[26]$_DFF_P_/QN -> u_spine_merge.g_input[2].input_data[26]$_DFF_P_/D
+    top to engine        setup        42.5  u_dispatcher.data[57]$_DFF_P_/QN -> u_engine_3/u_item_queue.entry1[57]$_DFF_P_/D
+    inside the top       setup         1.2  u_spine_merge.g_input[0].head_kind$_DFF_P_/QN -> u_spine_merge.reply_held$_SDFF_PP0_/D
+    rst_n      hit_ready     205.1    734.5    800.0   1155.0     65.5  met      u_link_reset.sync_stage2$_DFF_PN0_/RESETN
+
+Its electrical check failed on one item, ``fail port_buffers: 1 ports meet logic with no buffer or
+pad between: rst_n``: repair had moved the link reset synchronizer and its bypass onto the pin's own
+net (``rst_n ( PIN rst_n ) ( rebuffer6492 A ) ( u_link_reset.u_bypass.u_select A2 ) (
+u_link_reset.sync_stage2$_DFF_PN0_ RESETN )``), which is also why rst_n reached hit_ready in 205 ps
+against 289 ps in release 1.1. The grade top keeps repair off that net (``DONT_TOUCH_PORT_NETS``);
+the whole design's mean clock arrival stands at 529.4 ps at SS in flat timing, 27.5 ps later than
+release 1.1's, so the reset path has 270.6 ps for itself.
