@@ -1,14 +1,48 @@
 # After detailed routing
 
-# Swap threshold voltages on the last late paths
+# Swap cells on the last late paths to SLVT
 # Repair before routing works on global-route estimates, which read the spine's long nets late and the
 # band's short ones early, so at the 1.25 GHz grade a few band paths come out short on the extracted
-# wires. A cell swapped to another threshold voltage keeps its footprint and pins, so the routing
-# stands as it is. POST_ROUTE_VT_SWAP_MARGIN sets the setup slack to aim at, in the grade's flow only.
-if {[info exists ::env(POST_ROUTE_VT_SWAP_MARGIN)]} {
+# wires. A cell swapped to its SLVT twin keeps its footprint and pins, so the routing stands as it is.
+# Each round swaps every logic cell of the paths under POST_ROUTE_SLVT_MARGIN (ps, the grade's flow
+# only) and times them again, until none is left or no cell can change. Registers and clock gates
+# keep their flavour, because a faster clock-to-output would take hold slack from every path they
+# launch.
+proc slvt_twin {master} {
+  if {[$master isSequential] || [regexp {^ICG} [$master getName]]} { return "" }
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem flavour]} { return "" }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  if {$twin eq "NULL"} { return "" }
+  return $twin
+}
+
+if {[info exists ::env(POST_ROUTE_SLVT_MARGIN)]} {
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-  set before [worst_slack -max]
-  repair_timing -setup -sequence vt_swap -setup_margin $::env(POST_ROUTE_VT_SWAP_MARGIN) -verbose
-  set after [worst_slack -max]
-  puts [format "post_detail_route: worst setup slack %.1f ps before the threshold swaps, %.1f ps after" $before $after]
+  set margin $::env(POST_ROUTE_SLVT_MARGIN)
+  set block [ord::get_db_block]
+  puts [format "post_detail_route: worst setup slack %.1f ps before the swaps" [worst_slack -max]]
+  set swapped 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
+    set changed 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set twin [slvt_twin [$inst getMaster]]
+        if {$twin eq ""} continue
+        $inst swapMaster $twin
+        incr changed
+      }
+    }
+    incr swapped $changed
+    puts [format "post_detail_route: round %d, %d paths under %s ps, %d cells swapped, worst setup slack %.1f ps" \
+      $round [llength $paths] $margin $changed [worst_slack -max]]
+    if {$changed == 0} break
+  }
+  puts [format "post_detail_route: %d cells swapped to SLVT, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    $swapped [worst_slack -max] [worst_slack -min]]
 }
