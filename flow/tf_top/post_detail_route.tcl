@@ -22,7 +22,7 @@ if {[info exists ::env(POST_ROUTE_SLVT_MARGIN)]} {
   set block [ord::get_db_block]
   puts [format "post_detail_route: worst setup slack %.1f ps before the swaps" [worst_slack -max]]
   set swapped 0
-  for {set round 1} {$round <= 10} {incr round} {
+  for {set round 1} {$round <= 20} {incr round} {
     set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
     set changed 0
     foreach path $paths {
