@@ -49,3 +49,14 @@ release-1-1-eco,tf_engine_eco,65b9997,ECO engine in the release run (SIGNOFF PAS
 release-1-1-eco,tf_top_eco,65b9997,ECO top in the release run (SIGNOFF PASS as a release; levels included),9,23392,12105,4096,3747.4,55.3,0.0,12.5,,0,5.6,release_1_1.rst
 release-1-1-flat,tf_top and tf_engine,65b9997,flat timing of the frozen build in the release run (both modes; SS and FF; reset paths),9,,,,,32.3,0.0,12.5,,,2.5,release_1_1.rst
 release-1-1-eco-flat,tf_top_eco and tf_engine_eco,65b9997,flat timing of the ECO build in the release run,9,,,,,32.1,0.0,12.5,,,2.5,release_1_1.rst
+grade-engine-1,tf_engine_1250mhz,8f146e5,routed; SLVT in repair (flow at SS; sign-off parasitics and slack),9,33718,,,,+4.4,0.0,14.2,,0,10.6,grade_1250mhz.rst
+grade-engine-2,tf_engine_1250mhz,a0a0092,routed with the grade's RTL (flow at SS; repair stopped on scan_en),9,34224,,,,-8.5,,14.6,,0,10.2,grade_1250mhz.rst
+grade-engine-3,tf_engine_1250mhz,6ceb5b5,routed with scan_en's setup out of the layout flow (sign-off slack; electrical failed on one slew),9,33431,,,,+33.1,0.0,14.0,,0,8.6,grade_1250mhz.rst
+grade-engine-4,tf_engine_1250mhz,a33c372,whole sign-off with --record (SIGNOFF PASS; 28 passed),9,33342,28929,5415,5054.5,+42.8,0.0,14.6,,0,9.5,grade_1250mhz.rst
+grade-top-levers,tf_top_1250mhz,8f146e5,routed without the grade's define (flow at SS; top's own view),9,,,,,-3.5,-3.5,4.9,,0,,grade_1250mhz.rst
+grade-top-t1,tf_top_1250mhz,734c565,routed; merge head from tail or res_data (flow at SS),9,,,,,-41.4,-267.4,8.2,,0,,grade_1250mhz.rst
+grade-top-t3,tf_top_1250mhz,88f10cf,routed; head gates clocked earlier (flow at SS),9,,,,,+16.8,0.0,5.7,,0,,grade_1250mhz.rst
+grade-top-g5,tf_top_1250mhz,88f10cf,routed on the fourth engine's views (flow at SS; grant cone detoured),9,,,,,-400.6,-31526.1,-3.3,,0,,grade_1250mhz.rst
+grade-top-g6,tf_top_1250mhz,8d46f48,routed; merge input and head entries (sign-off slack passed; flat timing passed; electrical failed on rst_n),9,,,,,+1.2,0.0,10.0,,0,,grade_1250mhz.rst
+grade-top-g7,tf_top_1250mhz,ed98d77,routed; repair kept off rst_n's port net (flow at SS),9,,,,,-42.1,-254.1,10.8,,0,,grade_1250mhz.rst
+grade-top-g9,tf_top_1250mhz,e461a99,routed with SLVT swaps after detailed routing (flow at SS; ten rounds),9,,,,,+2.6,0.0,10.8,,0,,grade_1250mhz.rst
