@@ -154,3 +154,25 @@ u_link_reset.sync_stage2$_DFF_PN0_ RESETN )``), which is also why rst_n reached 
 against 289 ps in release 1.1. The grade top keeps repair off that net (``DONT_TOUCH_PORT_NETS``);
 the whole design's mean clock arrival stands at 529.4 ps at SS in flat timing, 27.5 ps later than
 release 1.1's, so the reset path has 270.6 ps for itself.
+
+Keeping repair off rst_n's port net (g7, commit ed98d77) left rst_n behind its port buffer, and the
+same placement then read -42.1 ps in the flow on the filter and the track output's ready. Repair
+before routing had aimed at the spine's cmb_data nets, which the global-route estimate reads late
+(``The worst path runs from u_dispatcher.data[137] ... to u_engine_3/cmb_data[137], with slack
+-59.976``) and which extraction then found positive, and it stopped there
+(``RSZ-0062 Unable to repair all setup violations``). The last late paths of the routed top are
+now mended by swapping their logic cells to SLVT on the extracted wires
+(``flow/tf_top/post_detail_route.tcl``): a swap keeps the footprint and the pins, so no wire moves.
+Registers and clock gates keep their flavour, since a swap of the launching flops took the hold slack
+to +1.7 ps in a first trial. On the rebuilt top (g9, ten rounds):
+
+::
+
+    post_detail_route: worst setup slack -41.2 ps before the swaps
+    post_detail_route: round 1, 32 paths under 10 ps, 77 cells swapped, worst setup slack -33.3 ps
+    post_detail_route: round 9, 4 paths under 10 ps, 11 cells swapped, worst setup slack 0.2 ps
+    post_detail_route: round 10, 4 paths under 10 ps, 15 cells swapped, worst setup slack 2.6 ps
+    post_detail_route: 200 cells swapped to SLVT, worst setup slack 2.6 ps, worst hold slack 10.8 ps
+
+Twenty rounds (commit d1cc387) go on until no logic cell of a late path is left to swap; on the same
+routed top that stopped at +5.1 ps after 66 more swaps.
