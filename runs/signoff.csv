@@ -17,8 +17,8 @@ tf_engine,synth_cells,27754
 tf_engine,timed_endpoints,23048
 tf_engine,wire_length_um,315714
 tf_engine_1250mhz,bench_combinations_per_kcycle,571.4
-tf_engine_1250mhz,bench_latency_all_layer_cycles,30
-tf_engine_1250mhz,bench_latency_guessed_cycles,35
+tf_engine_1250mhz,bench_latency_all_layer_cycles,31
+tf_engine_1250mhz,bench_latency_guessed_cycles,36
 tf_engine_1250mhz,bench_workload_end_ns,11916
 tf_engine_1250mhz,bench_workload_start_ns,9396
 tf_engine_1250mhz,cell_area_um2,5054.48
@@ -28,7 +28,7 @@ tf_engine_1250mhz,excepted_endpoints,0
 tf_engine_1250mhz,exceptions,4
 tf_engine_1250mhz,hold_slack_ns,0.014625
 tf_engine_1250mhz,period_ns,0.8
-tf_engine_1250mhz,power_mw,44.7908
+tf_engine_1250mhz,power_mw,44.7909
 tf_engine_1250mhz,setup_slack_ns,0.04279
 tf_engine_1250mhz,synth_cells,28929
 tf_engine_1250mhz,timed_endpoints,23056
