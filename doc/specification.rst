@@ -1105,11 +1105,35 @@ registers may be added on the engine's path, and at most five on the whole path,
 40 cycles at the top. The grade's goals are at most 35 and 40 cycles at the top and 28 and 46 at
 the engine, and at least 560 combinations per 1,000 cycles.
 
-Link ports in the top's flow
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The grade's layout flows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels keep the 1.125 GHz build's floorplan, grid, pins, clock structure and scan order, and
+differ only in these settings, which the grade's make call alone sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - level
+     - setting and reason
+   * - both
+     - SLVT cells are free to layout repair, and the SLVT share is counted over the whole design.
+   * - engine
+     - Setup is repaired to 10 ps and slew 10% inside the limit. scan_en's setup is left out of the
+       layout flow's own constraints: the flow runs without a mode, and at the functional period
+       scan_en's 5,400 test pins took repair's effort, while func holds scan_en low and shift times
+       it at 10 ns.
+   * - top
+     - The link-port offset is derived (below). The layer mask bits take a shorter port delay cell.
+       Repair is kept off rst_n's port net, which it had emptied onto the pin. The merge's head
+       gates are clocked one tree stage earlier. After detailed routing, the logic cells of every
+       path under 10 ps of setup slack on the extracted wires are swapped to their SLVT twins, round
+       by round, which keeps every footprint and wire; registers and clock gates keep their flavour
+       so that no launching register takes hold slack from its short paths.
 
 Flat timing counts the link ports' budgets from the whole design's mean clock arrival, which the
-engines' registers dominate (about 43,300 of the 47,300 clk registers). The grade's top flow derives
+engines' registers dominate (about 43,300 of the 48,200 clk registers). The grade's top flow derives
 the offset between that mean and the top's own after its clock tree, from the arrival at each
 engine's clock pin, the engine's own mean arrival behind its pin and its register count (both from
 the engine's sign-off run at the slow corner), and the top's registers. It prints the offset and
