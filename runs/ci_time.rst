@@ -80,3 +80,35 @@ parallel run 14 mutants (11 in the engine's check, 3 in the top's) that had made
 made it run past its time limit instead (``caught`` became ``hung`` in ``mutants.csv``). Both count
 as caught, but it shows that the benches' time limits are within reach when the machine carries
 about twice as many jobs as cores, which it does while all four streams run.
+
+With the 1.25 GHz grade
+-----------------------
+
+The test command also runs the grade's benches at both levels with the late change and the grade's
+define (``signoff run signoff/tf_engine_1250mhz.toml --only lock,design,bench``, the same for the
+top) and the grade's early constraint checks on each level's synthesized netlist, the top's with the
+engine as a box, in two more streams. ``taskset -c 10-13 env -u HOME bash .ci/run`` in a fresh clone
+at commit be9cf1b passed every check in 1,857 s (4 jobs for the top's function check, 2 for the
+engine's), while the grade's release run and a sign-off run held ten other cores of the same
+machine:
+
+=====================================  ==========
+step                                   time (s)
+=====================================  ==========
+function checks, tf_top                1,857
+function checks, tf_engine             1,599
+engine synthesis and placement         602
+early run, tf_engine                   361
+early run, tf_top                      348
+grade's synthesis, tf_engine           134
+grade's early run, tf_engine           354
+grade's benches, tf_engine             347
+grade's benches, tf_top                221
+grade's synthesis, tf_top              68
+grade's early run, tf_top              222
+total                                  1,857
+=====================================  ==========
+
+The top's function check is still the longest stream and sets the total; the grade's four steps
+run beside it in 1,346 s of their own two streams. The run took 6,680 s of user time, 3.6 cores on
+average, against about 5,800 core-seconds before the grade, so 20 minutes would need six cores.
