@@ -110,5 +110,5 @@ total                                  1,857
 =====================================  ==========
 
 The top's function check is still the longest stream and sets the total; the grade's four steps
-run beside it in 1,346 s of their own two streams. The run took 6,680 s of user time, 3.6 cores on
+run beside it in two streams of their own, 568 s and 778 s long. The run took 6,680 s of user time, 3.6 cores on
 average, against about 5,800 core-seconds before the grade, so 20 minutes would need six cores.
