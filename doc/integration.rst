@@ -695,4 +695,14 @@ What differs for the integrator:
   register, and can change while their valid is low (doc/interface.rst, Valid/ready links).
 - The grade's top flow derives its link-port offset from the whole design's mean clock arrival and
   writes it to ``link_port_offset.txt`` among the top flow's reports, where release 1.1 keeps a
-  measured 35 ps.
+  measured 35 ps. On the grade's release layout it is 36.0 ps (whole design 476.8 ps over 48,243
+  clk registers, the top's own 440.8 ps over 4,923).
+- The engine's port budgets are release 1.1's: 0.45 ns outside for every functional port, counted
+  from the mean arrival at the port registers, and 30% of the 10 ns period in shift. At 0.8 ns that
+  leaves 0.323 ns inside the engine. They were not derived again from the grade's placed top, so
+  take the boundary paths' margins from flat timing, not from the budgets.
+- The grade engine's Liberty model carries release 1.1's hold margins (17, 11 and 7 ps at the slow,
+  typical and fast corner) and is compared with flat timing on every boundary pin by ``make
+  GRADE=1250mhz handoff-boundary``.
+- The grade adds one cycle in the merge: 31 and 36 cycles from hit to track without contention,
+  against 30 and 35.
