@@ -56,33 +56,10 @@ detailed_placement
 # and the merge's ready registers in the south band launch late into the farthest engines, 560 ps of
 # repeated wire away. Taking their clock from the input of their leaf buffer starts those paths a
 # tree stage sooner; the logic in front of them is local to the band.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_(dispatcher\.valid|spine_merge\.ready)\\\[\d+\\\]} [$inst getName]]} continue
-  set clock [$inst findITerm CLK]
-  set leaf [$clock getNet]
-  set driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    error "no leaf buffer in front of [$inst getName]"
-  }
-  $clock disconnect
-  $clock connect [[$driver findITerm A] getNet]
-  incr moved
-}
-puts "post_cts: $moved spine control registers clocked one tree stage earlier"
-estimate_parasitics -placement
-
-# Clock the grade merge's head gates one tree stage earlier
-# At 0.8 ns the merge's head registers sat behind their clock gates about 66 ps later than the track
-# register that the grant selects them into (-41 ps at SS); they take only the merge's own input
-# registers. EARLY_GATE_PATTERN names the gates, in the grade's flow only.
-if {[info exists ::env(EARLY_GATE_PATTERN)]} {
+proc clock_stage_earlier {pattern} {
   set moved 0
-  foreach inst [$block getInsts] {
-    if {![regexp $::env(EARLY_GATE_PATTERN) [$inst getName]]} continue
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $pattern [$inst getName]]} continue
     set clock [$inst findITerm CLK]
     set leaf [$clock getNet]
     set driver ""
@@ -96,6 +73,18 @@ if {[info exists ::env(EARLY_GATE_PATTERN)]} {
     $clock connect [[$driver findITerm A] getNet]
     incr moved
   }
+  return $moved
+}
+set moved [clock_stage_earlier {^u_(dispatcher\.valid|spine_merge\.ready)\\\[\d+\\\]}]
+puts "post_cts: $moved spine control registers clocked one tree stage earlier"
+estimate_parasitics -placement
+
+# Clock the grade merge's head gates one tree stage earlier
+# At 0.8 ns the merge's head registers sat behind their clock gates about 66 ps later than the track
+# register that the grant selects them into (-41 ps at SS); they take only the merge's own input
+# registers. EARLY_GATE_PATTERN names the gates, in the grade's flow only.
+if {[info exists ::env(EARLY_GATE_PATTERN)]} {
+  set moved [clock_stage_earlier $::env(EARLY_GATE_PATTERN)]
   puts "post_cts: $moved merge head gates clocked one tree stage earlier"
   estimate_parasitics -placement
 }
