@@ -702,7 +702,9 @@ What differs for the integrator:
   leaves 0.323 ns inside the engine. They were not derived again from the grade's placed top, so
   take the boundary paths' margins from flat timing, not from the budgets.
 - The grade engine's Liberty model carries release 1.1's hold margins (17, 11 and 7 ps at the slow,
-  typical and fast corner) and is compared with flat timing on every boundary pin by ``make
-  GRADE=1250mhz handoff-boundary``.
+  typical and fast corner) and, unlike release 1.1's, setup margins of 3 ps at the typical and fast
+  corners (none at the slow corner): without them it read setup up to 1.5 and 1.8 ps better than
+  flat timing on cmb_data of the farthest engine. Its header comment states both margins. It is
+  compared with flat timing on every boundary pin by ``make GRADE=1250mhz handoff-boundary``.
 - The grade adds one cycle in the merge: 31 and 36 cycles from hit to track without contention,
   against 30 and 35.

@@ -108,17 +108,30 @@ if {$step in {func shift}} {
     # Every hold check at an input is made longer, and every early clock-to-output arc shorter, by
     # the margin; the model marks its early arcs with an sdf_cond.
     set margin [dict get $::env(MODEL_HOLD_MARGINS) $corner]
+
+    # Add the setup margin to the model
+    # On the long data inputs of the farthest engine the same lumped wire reads setup better than
+    # flat timing at the typical and fast corners. MODEL_SETUP_MARGINS, where set, makes every setup
+    # check at an input longer by its corner's margin.
+    set setup_margin 0
+    if {[info exists ::env(MODEL_SETUP_MARGINS)] && $::env(MODEL_SETUP_MARGINS) ne ""} {
+        set setup_margin [dict get $::env(MODEL_SETUP_MARGINS) $corner]
+    }
     set file [open $model]
     set lines [split [read $file] "\n"]
     close $file
     set type ""
     set early 0
     set shift 0
-    set tables [dict create hold 0 early 0]
+    set tables [dict create hold 0 early 0 setup 0]
     set edited {}
     foreach line $lines {
         if {[regexp {^(\s*comment : )"";$} $line -> head]} {
-            set line "$head\"hold checks and early clock-to-output arcs include a margin of $margin ps\";"
+            if {$setup_margin == 0} {
+                set line "$head\"hold checks and early clock-to-output arcs include a margin of $margin ps\";"
+            } else {
+                set line "$head\"hold checks and early clock-to-output arcs include a margin of $margin ps, setup checks one of $setup_margin ps\";"
+            }
         }
         if {[regexp {^\s*timing\(\) \{} $line]} {
             set type ""
@@ -132,6 +145,9 @@ if {$step in {func shift}} {
             if {$type eq "hold_rising" && $table in {rise_constraint fall_constraint}} {
                 set shift $margin
                 dict incr tables hold
+            } elseif {$type eq "setup_rising" && $setup_margin != 0 && $table in {rise_constraint fall_constraint}} {
+                set shift $setup_margin
+                dict incr tables setup
             } elseif {$type eq "rising_edge" && $early && $table in {cell_rise cell_fall}} {
                 set shift [expr {-$margin}]
                 dict incr tables early
@@ -146,12 +162,15 @@ if {$step in {func shift}} {
         }
         lappend edited $line
     }
-    if {[dict get $tables hold] == 0 || [dict get $tables early] == 0} {
-        puts "write_views: FAIL, $model has [dict get $tables hold] hold tables and [dict get $tables early] early output tables"
+    if {[dict get $tables hold] == 0 || [dict get $tables early] == 0 || ($setup_margin != 0 && [dict get $tables setup] == 0)} {
+        puts "write_views: FAIL, $model has [dict get $tables hold] hold tables, [dict get $tables early] early output tables and [dict get $tables setup] setup tables"
         exit 1
     }
     set file [open $model w]
     puts -nonewline $file [join $edited "\n"]
     close $file
     puts "write_views: $model, hold margin $margin ps on [dict get $tables hold] hold tables and [dict get $tables early] early output tables"
+    if {$setup_margin != 0} {
+        puts "write_views: $model, setup margin $setup_margin ps on [dict get $tables setup] setup tables"
+    }
 }

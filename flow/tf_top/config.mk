@@ -83,11 +83,14 @@ export SKIP_REPORT_METRICS = 1
 
 # The 1.25 GHz grade
 # A shorter delay cell on the layer mask bits, repair kept off rst_n's port net, the merge's head gates
-# a tree stage earlier, and SLVT swaps on the last late paths after detailed routing.
+# a tree stage earlier, SLVT swaps on the last late paths after detailed routing, and delay cells for
+# hold repair.
 ifeq ($(TF_SPEED_GRADE),1250mhz)
 export PORT_DELAY_MASK_CELL = HB1xp67_ASAP7_75t_R
 export DONT_TOUCH_PORT_NETS = rst_n
 export EARLY_GATE_PATTERN = ^u_spine_merge\.g_input\\\[\d+\\\]\.u_head_gate\.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_detail_route.tcl
 export POST_ROUTE_SLVT_MARGIN = 10
+export HOLD_DELAY_CELLS = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 endif

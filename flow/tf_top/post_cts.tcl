@@ -168,6 +168,19 @@ if {[info exists ::env(DONT_TOUCH_PORT_NETS)]} {
   set_dont_touch [get_nets $::env(DONT_TOUCH_PORT_NETS)]
 }
 
+# Let hold repair use delay cells
+# In the 1.25 GHz grade, hold repair on BUFx2 and BUFx4 alone left 934 hold cells in the routed top,
+# 284 of them in chains behind another hold cell, most on the hit input's bits and the filter's
+# records, whose port minimum delay of 0 meets a tree of about 270 ps at FF. A delay cell gives about
+# three times a BUFx2's delay at FF for 1.4 times its area. The platform's list bars them (*xp*);
+# HOLD_DELAY_CELLS names those that repair may use. Repair picks the cell with the most delay for its
+# area, so given all four it took HB1xp67 and kept the chains (894 cells); the grade gives it the two
+# longest, HB3xp67 and HB4xp67 (818 cells), and BUFx2 still serves the ends that need little.
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  puts "post_cts: repair may use $::env(HOLD_DELAY_CELLS)"
+}
+
 # Repair setup and hold
 repair_timing_helper
 detailed_placement

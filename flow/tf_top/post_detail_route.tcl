@@ -7,7 +7,8 @@
 # Each round swaps every logic cell of the paths under POST_ROUTE_SLVT_MARGIN (ps, the grade's flow
 # only) and times them again, until none is left or no cell can change. Registers and clock gates
 # keep their flavour, because a faster clock-to-output would take hold slack from every path they
-# launch.
+# launch, and so do hold repair's cells (hold*), which are there for their delay: a swapped hold cell
+# on trk_ready took the hold slack at FF from 10 to 4.4 ps in a first trial.
 proc slvt_twin {master} {
   if {[$master isSequential] || [regexp {^ICG} [$master getName]]} { return "" }
   if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem flavour]} { return "" }
@@ -31,7 +32,7 @@ if {[info exists ::env(POST_ROUTE_SLVT_MARGIN)]} {
         set cell [get_cells -quiet -of_objects $pin]
         if {$cell eq ""} continue
         set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [string match hold* [$inst getName]]} continue
         set twin [slvt_twin [$inst getMaster]]
         if {$twin eq ""} continue
         $inst swapMaster $twin
