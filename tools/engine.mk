@@ -100,7 +100,15 @@ ENGINE_SIGNOFF := $(SIGNOFF_RUNS)/tf_engine$(GRADE_SUFFIX)
 # layouts of release 1.0, and up to 16.4, 10.5 and 6.5 ps on those of release 1.1, whose data inputs
 # have a delay cell as port buffer (cmb_data of the farthest engine, the most at the slow corner).
 ENGINE_MODEL_HOLD_MARGINS ?= slow 17 typical 11 fast 7
-$(call write_setting,engine_model,$(ENGINE_MODEL_HOLD_MARGINS))
+
+# Setup margins of the grade's Liberty model in ps, by corner
+# In the release run of release 1.2 the grade's model read setup up to 1.5 and 1.8 ps better than flat
+# timing at the typical and fast corner, on cmb_data of the farthest engine, and 0.2 ps at the slow
+# corner. The margins at the typical and fast corners cover that with a picosecond for another top
+# layout; the slow corner, whose view the top's flow closes setup on, keeps none. Release 1.1's model
+# has none.
+ENGINE_MODEL_SETUP_MARGINS ?= $(if $(GRADE),slow 0 typical 3 fast 3)
+$(call write_setting,engine_model,$(ENGINE_MODEL_HOLD_MARGINS)$(if $(ENGINE_MODEL_SETUP_MARGINS), setup $(ENGINE_MODEL_SETUP_MARGINS)))
 ENGINE_VIEW_STEPS := func shift slow typical fast
 ENGINE_VIEW_FILES := $(addprefix $(ENGINE_VIEWS_DIR)/,tf_engine.lef tf_engine.v tf_engine.func.sdc tf_engine.shift.sdc \
 	$(foreach corner,slow typical fast,tf_engine_$(corner).lib tf_engine_$(corner).spef))
@@ -126,7 +134,8 @@ $(ENGINE_VIEW_FILES) &: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.
 	@for step in $(ENGINE_VIEW_STEPS); do \
 	  $(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/write_views.tcl) VIEW_STEP=$$step \
 	    VIEWS_DIR=$(abspath $(ENGINE_VIEWS_DIR)) SIGNOFF_PARASITICS=$(abspath $(ENGINE_SIGNOFF))/parasitics \
-	    MODEL_HOLD_MARGINS="$(ENGINE_MODEL_HOLD_MARGINS)" RUN_LOG_NAME_STEM=views_$$step > /dev/null 2>&1 || \
+	    MODEL_HOLD_MARGINS="$(ENGINE_MODEL_HOLD_MARGINS)" MODEL_SETUP_MARGINS="$(ENGINE_MODEL_SETUP_MARGINS)" \
+	    RUN_LOG_NAME_STEM=views_$$step > /dev/null 2>&1 || \
 	    { grep "^write_views:" $(ENGINE_LOGS)/views_$$step.log; tail -5 $(ENGINE_LOGS)/views_$$step.log; exit 1; }; \
 	  grep "^write_views:" $(ENGINE_LOGS)/views_$$step.log; \
 	done

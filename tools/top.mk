@@ -69,7 +69,7 @@ TOP_HOOKS_3_3_place_gp := flow/tf_top/repeaters.tcl flow/tf_top/post_global_plac
 TOP_HOOKS_3_5_place_dp := flow/tf_top/post_detail_place.tcl
 TOP_HOOKS_4_1_cts := flow/tf_top/pre_cts.tcl flow/tf_top/post_cts.tcl flow/common/scan_order.tcl \
 	flow/common/port_delay.tcl
-TOP_HOOKS_5_1_grt := flow/tf_top/spine_report.tcl
+TOP_HOOKS_5_1_grt := flow/tf_top/pre_global_route.tcl flow/tf_top/spine_report.tcl
 TOP_HOOKS_5_2_route := $(wildcard flow/tf_top/pre_detail_route.tcl flow/tf_top/post_detail_route.tcl)
 TOP_HOOKS_5_3_fillcell := $(wildcard flow/tf_top/pre_fill.tcl flow/tf_top/post_fill.tcl)
 top_restart = if [ -f $(TOP_RESULTS)/$(1).odb ] && [ -n "$(strip $(TOP_HOOKS_$(1)))" ] && \
