@@ -176,3 +176,52 @@ to +1.7 ps in a first trial. On the rebuilt top (g9, ten rounds):
 
 Twenty rounds (commit d1cc387) go on until no logic cell of a late path is left to swap; on the same
 routed top that stopped at +5.1 ps after 66 more swaps.
+
+Hold cells of the top
+---------------------
+
+The release run's top (commit 13c0541) had 934 hold cells against the grade's limit of 920: 469 drove
+a D pin, 284 another hold cell, most of them on the hit input's bits and the filter's records, whose
+port minimum delay of 0 meets a tree of about 270 ps at FF. Hold repair had only BUFx2 and BUFx4
+(``Inserted 266 hold buffers`` after the tree, ``Inserted 668 hold buffers`` at global route), about
+13 to 19 ps each at FF, so it strung them into chains of two to eight. The platform's list of barred
+cells also bars its delay cells (``*xp*``), which give HB3xp67 26 to 38 ps and HB4xp67 34 to 48 ps
+at FF for 1.1 and 1.4 times a BUFx2's area. Each trial below starts from the same placement
+(``3_place.odb`` equal to the release run's) and differs only in the cells that hold repair may use
+(``HOLD_DELAY_CELLS``, after the tree and at global route). Setup and hold are the flow's own at
+the end of detailed routing, after the SLVT swaps.
+
+=========  ==========================  ===========  ===============  ============  ======================
+trial      hold repair may also use    hold cells   setup at SS      hold at FF    worst path
+=========  ==========================  ===========  ===============  ============  ======================
+C          nothing (release run)       934          +5.1 ps          +10.8 ps      equal to the release
+                                                                                   run's routed top
+h1         HB1xp67 to HB4xp67          894          -15.9 ps         +11.4 ps      ``head_kind`` into the
+                                                                                   track gate's enable
+B          HB4xp67                     948          -2.0 ps          +8.3 ps       (inserted count)
+A          HB3xp67 and HB4xp67         818          +14.2 ps         +4.4 ps       hold: ``trk_ready``
+                                                                                   into the track output
+A'         as A; hold cells kept out   818          +11.0 ps         +13.1 ps
+           of the SLVT swaps
+=========  ==========================  ===========  ===============  ============  ======================
+
+Repair picks the cell with the most delay for its area: given all four it took HB1xp67 for 577 of
+894 cells and kept the chains (155 of two); given HB4xp67 alone it overshot and added more. With
+HB3xp67 and HB4xp67 the chains shrank (142 cells drive another hold cell, against 284), and BUFx2
+still serves the ends that need little. In trial A the post-route swaps had taken the HB3xp67 hold
+cell on ``trk_ready`` to SLVT, which cut the hold slack at FF to 4.4 ps (``report_timing: 5_2_route
+func fast setup 207.8 ps (total 0.0), hold 4.4 ps``); hold cells now keep their flavour like
+registers and clock gates. A' is commit b9cacbb; rebuilt from the floorplan in the working build it
+gave the same DEF (sha256 3665b6f0...), with 818 hold cells (29 to an SI pin, 142 to another hold
+cell, 384 to a D pin, 263 other), and the sign-off command's timing checks on it
+
+::
+
+    signoff run signoff/tf_top_1250mhz.toml --only parasitics,slack,electrical,clocks
+    PASS  electrical   13 of 13 items passed, 139 s
+    PASS  parasitics   3 of 3 items passed, 139 s
+    PASS  slack        39 of 39 items passed, 139 s
+    PASS  clocks       16 of 16 items passed, 357 s
+    figures: period_ns=0.8 setup_slack_ns=0.012092 hold_slack_ns=0.008997
+
+read +12.1 ps setup and +9.0 ps hold, against +11.0 and +4.7 ps in the release run of 13c0541.
