@@ -1123,14 +1123,19 @@ differ only in these settings, which the grade's make call alone sets.
      - Setup is repaired to 10 ps and slew 10% inside the limit. scan_en's setup is left out of the
        layout flow's own constraints: the flow runs without a mode, and at the functional period
        scan_en's 5,400 test pins took repair's effort, while func holds scan_en low and shift times
-       it at 10 ns.
+       it at 10 ns. The timing model carries setup margins of 3 ps at the typical and fast corners
+       besides release 1.1's hold margins, since without them it read setup up to 1.8 ps better than
+       flat timing on the farthest engine's long data inputs.
    * - top
      - The link-port offset is derived (below). The layer mask bits take a shorter port delay cell.
        Repair is kept off rst_n's port net, which it had emptied onto the pin. The merge's head
        gates are clocked one tree stage earlier. After detailed routing, the logic cells of every
        path under 10 ps of setup slack on the extracted wires are swapped to their SLVT twins, round
        by round, which keeps every footprint and wire; registers and clock gates keep their flavour
-       so that no launching register takes hold slack from its short paths.
+       so that no launching register takes hold slack from its short paths, and hold cells keep
+       theirs since they are there for their delay. Hold repair may use the delay cells HB3xp67
+       and HB4xp67 besides the buffers, so that the hit input's and the filter's long hold needs take
+       one cell rather than a chain of buffers.
 
 Flat timing counts the link ports' budgets from the whole design's mean clock arrival, which the
 engines' registers dominate (about 43,300 of the 48,200 clk registers). The grade's top flow derives

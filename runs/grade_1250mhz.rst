@@ -225,3 +225,21 @@ cell, 384 to a D pin, 263 other), and the sign-off command's timing checks on it
     figures: period_ns=0.8 setup_slack_ns=0.012092 hold_slack_ns=0.008997
 
 read +12.1 ps setup and +9.0 ps hold, against +11.0 and +4.7 ps in the release run of 13c0541.
+
+In that layout the delay cells serve hold repair alone: 184 HB3xp67 and 16 HB4xp67, all named
+``hold*``, besides the 152 HB4xp67 and 8 HB1xp67 port buffers of hit_data; no other cell uses them.
+The hook that keeps them free at global route (``flow/tf_top/pre_global_route.tcl``) writes the
+flow's list of barred cells out by name and stops where the list matches no cell. Sourced in a
+session with one Liberty file and the list ``NOSUCHCELL*`` it stopped as it must (``pre_global_route:
+no cell matches the flow's list of barred cells``); with the flow's list it barred the four other
+``*xp*`` cells of that file and left HB3xp67 and HB4xp67 free.
+
+The engine model's setup margins (``ENGINE_MODEL_SETUP_MARGINS``, 3 ps at the typical and fast
+corners) leave the slow view, which the top's synthesis and flow read, byte for byte as it was, and
+release 1.1's views too (all three Liberty files, both constraint files and the LEF compared after
+``make engine-views``). On the layout above the comparison with flat timing (``make GRADE=1250mhz
+handoff-boundary`` on that top's sign-off extraction) passed: ``model_vs_flat: PASS, no pin reads
+more than 1 ps better with the model than flat``; the top-to-engine setup class now reads -11.9 to
+-2.8 ps at the typical corner and -10.2 to -2.9 ps at the fast corner (model less flat), and -12.1 to
++0.2 ps at the slow corner as before. The view script's own stop for a model with a setup margin and
+no setup table has not been seen to fire: every view of the engine has 338 setup tables.
