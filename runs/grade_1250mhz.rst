@@ -198,7 +198,8 @@ C          nothing (release run)       934          +5.1 ps          +10.8 ps   
                                                                                    run's routed top
 h1         HB1xp67 to HB4xp67          894          -15.9 ps         +11.4 ps      ``head_kind`` into the
                                                                                    track gate's enable
-B          HB4xp67                     948          -2.0 ps          +8.3 ps       (inserted count)
+B          HB4xp67                     948          -2.0 ps          +8.3 ps       (hold cells: the
+                                                                                   inserted count)
 A          HB3xp67 and HB4xp67         818          +14.2 ps         +4.4 ps       hold: ``trk_ready``
                                                                                    into the track output
 A'         as A; hold cells kept out   818          +11.0 ps         +13.1 ps

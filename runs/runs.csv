@@ -60,3 +60,8 @@ grade-top-g5,tf_top_1250mhz,88f10cf,routed on the fourth engine's views (flow at
 grade-top-g6,tf_top_1250mhz,8d46f48,routed; merge input and head entries (sign-off slack passed; flat timing passed; electrical failed on rst_n),9,,,,,+1.2,0.0,10.0,,0,,grade_1250mhz.rst
 grade-top-g7,tf_top_1250mhz,ed98d77,routed; repair kept off rst_n's port net (flow at SS),9,,,,,-42.1,-254.1,10.8,,0,,grade_1250mhz.rst
 grade-top-g9,tf_top_1250mhz,e461a99,routed with SLVT swaps after detailed routing (flow at SS; ten rounds),9,,,,,+2.6,0.0,10.8,,0,,grade_1250mhz.rst
+grade-top-h1,tf_top_1250mhz,draft of b9cacbb,routed; hold repair with HB1xp67 to HB4xp67 (flow at SS; 894 hold cells),9,,,,,-15.9,,11.4,,0,,grade_1250mhz.rst
+grade-top-hB,tf_top_1250mhz,draft of b9cacbb,routed; hold repair with HB4xp67 (flow at SS; 948 hold cells inserted),9,,,,,-2.0,,8.3,,0,,grade_1250mhz.rst
+grade-top-hA,tf_top_1250mhz,draft of b9cacbb,routed; hold repair with HB3xp67 and HB4xp67 (flow at SS; 818 hold cells; a hold cell swapped to SLVT),9,,,,,+14.2,0.0,4.4,,0,,grade_1250mhz.rst
+grade-top-hA2,tf_top_1250mhz,b9cacbb,routed; as hA with hold cells out of the SLVT swaps (sign-off slack +12.1 and +9.0 ps; 818 hold cells),9,26484,,5010,,+11.0,0.0,13.1,,0,,grade_1250mhz.rst
+grade-release-2,tf_top_1250mhz and tf_engine_1250mhz,0d65315,make release-1-2 in a fresh clone (SIGNOFF PASS at both levels; every project check passed),9,26484,,5010,4248.0,+12.1,0.0,9.0,,0,9.5,release_1_2.rst

@@ -73,19 +73,19 @@ tf_top_1250mhz,bench_latency_all_layer_cycles,31
 tf_top_1250mhz,bench_latency_guessed_cycles,36
 tf_top_1250mhz,bench_workload_end_ns,11916
 tf_top_1250mhz,bench_workload_start_ns,9396
-tf_top_1250mhz,cell_area_um2,4232.49
+tf_top_1250mhz,cell_area_um2,4247.96
 tf_top_1250mhz,core_area_um2,181139
 tf_top_1250mhz,die_area_um2,181139
 tf_top_1250mhz,excepted_endpoints,376
 tf_top_1250mhz,exceptions,16
-tf_top_1250mhz,hold_slack_ns,0.004651
+tf_top_1250mhz,hold_slack_ns,0.008997
 tf_top_1250mhz,max_delays_ns,0.8
 tf_top_1250mhz,period_ns,0.8
-tf_top_1250mhz,power_mw,374.879
-tf_top_1250mhz,setup_slack_ns,0.010957
+tf_top_1250mhz,power_mw,374.954
+tf_top_1250mhz,setup_slack_ns,0.012092
 tf_top_1250mhz,synth_cells,14441
 tf_top_1250mhz,timed_endpoints,23170
-tf_top_1250mhz,wire_length_um,825827
+tf_top_1250mhz,wire_length_um,824194
 tf_top_eco,bench_combinations_per_kcycle,571.4
 tf_top_eco,bench_latency_all_layer_cycles,30
 tf_top_eco,bench_latency_guessed_cycles,35

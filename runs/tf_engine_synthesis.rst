@@ -7,15 +7,15 @@ and the RTL's clock gates kept. Counts include the four SRAMs; slacks of synthes
 clocks and wires by fan-out. Other lane counts were synthesized from the same RTL with the
 parameter set on the command line, for the choice of LANES only.
 
-=====  ======  ========  =====  ==========  ==========  =====
+=====  ======  ==========  =====  ==========  ==========  =====
 LANES  cells   no buffers  flops  area (um2)  worst (ps)  SLVT
-              and ties
-=====  ======  ========  =====  ==========  ==========  =====
-8      22,097  22,087    3,871  8,818.3     -89.5       4.6%
-9      23,989  23,979    4,074  9,067.8     -82.6       4.6%
-10     25,714  25,704    4,277  9,317.9     -87.5       4.0%
-12     29,106  29,096    4,683  9,831.5     -77.8       3.8%
-=====  ======  ========  =====  ==========  ==========  =====
+               and ties
+=====  ======  ==========  =====  ==========  ==========  =====
+8      22,097  22,087      3,871  8,818.3     -89.5       4.6%
+9      23,989  23,979      4,074  9,067.8     -82.6       4.6%
+10     25,714  25,704      4,277  9,317.9     -87.5       4.0%
+12     29,106  29,096      4,683  9,831.5     -77.8       3.8%
+=====  ======  ==========  =====  ==========  ==========  =====
 
 Each lane adds about 1,750 cells and 250 um2. Nine lanes come nearest the planned 24,000 cells.
 Synthesis's own estimate of the layout met the 888.9 ps clock with 0 to 3 ps to spare
