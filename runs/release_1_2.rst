@@ -195,6 +195,16 @@ Record
 82cf35d and 13c0541) and the grade top's written by this run. The release run's engine figures equal
 their rows (its record check passed, 19 of 19).
 
+After the release run, a second whole sign-off of the grade top ran in the working build at commit
+6760161 (``make GRADE=1250mhz NUM_CORES=4 CI_CORES=8 signoff-top``), on the same top DEF
+(``3665b6f0b1d38db7...``), and compared its figures with the rows that the release run wrote:
+``PASS  record       20 of 20 items passed`` (setup 0.012092 and hold 0.008997 ns, 374.95 mW,
+wire 824,194 um, each equal to its row). That run is no sign-off: its levels check failed, ``fail
+tf_engine: build/signoff/tf_engine_1250mhz/report.json says PASS, but changed since:
+build/1250mhz/src/rtl/tf_spine_merge.v``, because the working build's engine sign-off predates the
+last change of the merge's RTL (commit 8d46f48); its other 29 checks passed. The release run's
+levels check, on an engine run of the same clone, passed.
+
 The first release run
 ---------------------
 
