@@ -117,6 +117,10 @@ if {$step in {func shift}} {
     if {[info exists ::env(MODEL_SETUP_MARGINS)] && $::env(MODEL_SETUP_MARGINS) ne ""} {
         set setup_margin [dict get $::env(MODEL_SETUP_MARGINS) $corner]
     }
+    set note "hold checks and early clock-to-output arcs include a margin of $margin ps"
+    if {$setup_margin != 0} {
+        append note ", setup checks one of $setup_margin ps"
+    }
     set file [open $model]
     set lines [split [read $file] "\n"]
     close $file
@@ -127,11 +131,7 @@ if {$step in {func shift}} {
     set edited {}
     foreach line $lines {
         if {[regexp {^(\s*comment : )"";$} $line -> head]} {
-            if {$setup_margin == 0} {
-                set line "$head\"hold checks and early clock-to-output arcs include a margin of $margin ps\";"
-            } else {
-                set line "$head\"hold checks and early clock-to-output arcs include a margin of $margin ps, setup checks one of $setup_margin ps\";"
-            }
+            set line "$head\"$note\";"
         }
         if {[regexp {^\s*timing\(\) \{} $line]} {
             set type ""
