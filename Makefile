@@ -221,6 +221,24 @@ release-1-1-identity-fault:
 	  echo "release-1-1-identity-fault: FAIL, the comparison passed a wrong digest"; exit 1; fi
 	@echo "release-1-1-identity-fault: PASS, the comparison failed on a wrong digest, as it must"
 
+# Release 1.2 as released
+# The grade's engine to GDS, its sign-off, its views and the grade's top to GDS, rebuilt in this
+# checkout, must give release 1.2's DEFs byte for byte (runs/release_1_2.sha256). The engine's views
+# take its sign-off extraction, so the engine's sign-off runs before them, as in signoff-1250mhz.
+.PHONY: release-1-2-identity release-1-2-identity-check
+release-1-2-identity:
+	@$(MAKE) --no-print-directory GRADE=1250mhz frozen || \
+	  { echo "release-1-2-identity: FAIL, the grade's rebuild stopped"; exit 1; }
+	@$(MAKE) --no-print-directory GRADE=1250mhz release-1-2-identity-check
+
+# Compare the grade's DEFs with release 1.2's digests
+# Run alone without GRADE, it reads the grade's usual build folder.
+RELEASE_1_2_BUILD = $(if $(GRADE),$(BUILD_DIR),$(GRADE_BUILD))
+release-1-2-identity-check:
+	@cd $(RELEASE_1_2_BUILD) && sha256sum -c $(abspath runs/release_1_2.sha256) && \
+	  echo "release-1-2-identity: PASS, the grade engine and grade top DEFs in $(RELEASE_1_2_BUILD) are release 1.2's" || \
+	  { echo "release-1-2-identity: FAIL, a DEF in $(RELEASE_1_2_BUILD) differs from release 1.2's or is missing"; exit 1; }
+
 # Release 1.2: the grade from a clean checkout, then release 1.1's identity in the same checkout
 .PHONY: release-1-2
 # Every step runs even where an earlier one failed, and the run fails at its end if any did.
