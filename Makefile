@@ -225,7 +225,7 @@ release-1-1-identity-fault:
 # The grade's engine to GDS, its sign-off, its views and the grade's top to GDS, rebuilt in this
 # checkout, must give release 1.2's DEFs byte for byte (runs/release_1_2.sha256). The engine's views
 # take its sign-off extraction, so the engine's sign-off runs before them, as in signoff-1250mhz.
-.PHONY: release-1-2-identity release-1-2-identity-check
+.PHONY: release-1-2-identity release-1-2-identity-check release-1-2-identity-fault
 release-1-2-identity:
 	@$(MAKE) --no-print-directory GRADE=1250mhz frozen || \
 	  { echo "release-1-2-identity: FAIL, the grade's rebuild stopped"; exit 1; }
@@ -238,6 +238,19 @@ release-1-2-identity-check:
 	@cd $(RELEASE_1_2_BUILD) && sha256sum -c $(abspath runs/release_1_2.sha256) && \
 	  echo "release-1-2-identity: PASS, the grade engine and grade top DEFs in $(RELEASE_1_2_BUILD) are release 1.2's" || \
 	  { echo "release-1-2-identity: FAIL, a DEF in $(RELEASE_1_2_BUILD) differs from release 1.2's or is missing"; exit 1; }
+
+# Show that the comparison fails on a digest that the layouts do not have
+# tests/cases/release_1_2_wrong.sha256 changes one digit of the grade engine's digest, so exactly
+# that line must fail and the top's must pass.
+release-1-2-identity-fault:
+	@out=$$(cd $(RELEASE_1_2_BUILD) && sha256sum -c $(abspath tests/cases/release_1_2_wrong.sha256) 2>&1); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -eq 0 ]; then \
+	  echo "release-1-2-identity-fault: FAIL, the comparison passed a wrong digest"; exit 1; fi; \
+	if ! echo "$$out" | grep -qx "tf_engine/flow/results/asap7/tf_engine/base/6_final.def: FAILED" || \
+	    ! echo "$$out" | grep -qx "top_flow/results/asap7/tf_top/base/6_final.def: OK"; then \
+	  echo "release-1-2-identity-fault: FAIL, the comparison failed for another reason"; exit 1; fi
+	@echo "release-1-2-identity-fault: PASS, the comparison failed on the grade engine's wrong digest, as it must"
 
 # Release 1.2: the grade from a clean checkout, then release 1.1's identity in the same checkout
 .PHONY: release-1-2
