@@ -6,9 +6,9 @@ build folder, gives SIGNOFF PASS at every level and the project's own scripts pa
 were started. The first three stopped on a failure or on a fault of the run itself, and each cause
 was fixed before the next; the fourth is the run of record.
 
-Each run was made as follows, with the build folder a new, empty folder outside the clone::
+Each run was made as follows, with the build folder a new, empty folder EMPTY outside the clone::
 
-    git clone REPOSITORY clean && cd clean && ln -s /var/cache/EMPTY build
+    git clone REPOSITORY clean && cd clean && ln -s EMPTY build
     make signoff NUM_CORES=4 CI_CORES=8
 
 Run 1: commit 16925c0

@@ -24,7 +24,7 @@ Hand-off folder
 
 The ECO top has no folder yet, so ``make handoff`` ran with the ECO variables set to the frozen
 paths, at commit ea14cf0 with other files of the tree changed (the manifest says ``+dirty`` and
-lists them). The paths were given through the build link's target (/var/cache/seedsnipe/build),
+lists them). The paths were given through the build link's target (R below),
 because the content copies of the engine's view script and constraints are newer than the engine's
 views, and make would otherwise have written the engine's views again first::
 
