@@ -325,6 +325,31 @@ handoff-boundary-fault:
 	@grep -P "\t[1-9][0-9]*\t[0-9]+$$" $(BOUNDARY_FAULT)/boundary/comparison.txt | cut -f1-4,8-9
 	@echo "handoff-boundary-fault: the comparison failed on the flow extraction's model, as it must"
 
+# Show that the view script stops on a setup margin that the model has no setup table for
+# tests/cases/model_no_setup.sdc cuts setup from every data input, so the typical corner's model is
+# written without setup tables and the grade's margin of 3 ps must stop the script. The run reads
+# the engine's final database and sign-off extraction, and writes its model and logs only into
+# SETUP_MARGIN_FAULT.
+SETUP_MARGIN_FAULT ?= $(HANDOFF_WORK)/setup_margin_fault
+SETUP_MARGIN_FAULT_LOG = $(SETUP_MARGIN_FAULT)/logs/asap7/tf_engine/base/views_typical.log
+.PHONY: handoff-setup-margin-fault
+handoff-setup-margin-fault:
+	@rm -rf $(SETUP_MARGIN_FAULT); mkdir -p $(SETUP_MARGIN_FAULT)
+	@echo "handoff-setup-margin-fault: typical model of $(ENGINE_RESULTS)/6_final.odb with tests/cases/model_no_setup.sdc"
+	@$(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/write_views.tcl) VIEW_STEP=typical \
+	  WORK_HOME=$(abspath $(SETUP_MARGIN_FAULT)) RESULTS_DIR=$(ENGINE_RESULTS) \
+	  ENGINE_SDC=$(abspath tests/cases/model_no_setup.sdc) VIEWS_DIR=$(abspath $(SETUP_MARGIN_FAULT))/model \
+	  SIGNOFF_PARASITICS=$(abspath $(ENGINE_SIGNOFF))/parasitics MODEL_HOLD_MARGINS="$(ENGINE_MODEL_HOLD_MARGINS)" \
+	  MODEL_SETUP_MARGINS="slow 0 typical 3 fast 3" RUN_LOG_NAME_STEM=views_typical > /dev/null 2>&1; status=$$?; \
+	grep "^write_views:" $(SETUP_MARGIN_FAULT_LOG); \
+	if [ $$status -eq 0 ]; then \
+	  echo "handoff-setup-margin-fault: FAIL, the view script took a setup margin into a model without setup tables"; exit 1; fi; \
+	if ! grep -qE "^write_views: FAIL, .*/tf_engine_typical.lib has [1-9][0-9]* hold tables, [1-9][0-9]* early output tables and 0 setup tables$$" \
+	    $(SETUP_MARGIN_FAULT_LOG); then \
+	  tail -5 $(SETUP_MARGIN_FAULT_LOG); \
+	  echo "handoff-setup-margin-fault: FAIL, the view script stopped for another reason"; exit 1; fi
+	@echo "handoff-setup-margin-fault: PASS, the view script stopped on a setup margin with no setup table to take it, as it must"
+
 # Show that the hand-off's checks fail on faulty inputs
 # A missing ECO build, an empty view, an input list that names a missing path, a budget that the
 # constraints do not keep, a pin off the die edge, a moved pin against release 1.1's pin order and an
