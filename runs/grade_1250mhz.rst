@@ -244,3 +244,13 @@ more than 1 ps better with the model than flat``; the top-to-engine setup class 
 -2.8 ps at the typical corner and -10.2 to -2.9 ps at the fast corner (model less flat), and -12.1 to
 +0.2 ps at the slow corner as before. The view script's own stop for a model with a setup margin and
 no setup table has not been seen to fire: every view of the engine has 338 setup tables.
+
+That stop was later seen to fire, at commit 572c352 on release 1.1's build.
+``make handoff-setup-margin-fault`` writes the typical corner's model of release 1.1's engine with
+``tests/cases/model_no_setup.sdc``, which cuts setup from every data input, and with the grade's
+margin of 3 ps, into a folder of its own (SETUP_MARGIN_FAULT), and passes only when the script stops
+on the missing setup tables. The same session with the engine's own constraints wrote the model with
+the margin on 338 setup tables. The fault run took 6 s::
+
+  write_views: FAIL, .../setup_margin_fault/model/tf_engine_typical.lib has 338 hold tables, 238 early output tables and 0 setup tables
+  handoff-setup-margin-fault: PASS, the view script stopped on a setup margin with no setup table to take it, as it must
