@@ -8,6 +8,27 @@ SHELL := /bin/bash
 # 1.25 GHz grade in a build folder of its own, from the RTL, model and testbench with the late change
 # applied, with the grade's define set and the constraints at its period.
 GRADE ?=
+
+# Outline
+# With OUTLINE unset every build keeps release 1.1's outline. OUTLINE=wide builds the wide outline's
+# top (release 1.3) in a build folder of its own, from release 1.1's synthesized top and the released
+# ECO engine of the 1.125 GHz build folder (RELEASE_BUILD); its layout scripts read TF_OUTLINE.
+OUTLINE ?=
+RELEASE_BUILD := build
+ifeq ($(OUTLINE),)
+unexport TF_OUTLINE
+OUTLINE_SUFFIX :=
+else ifeq ($(OUTLINE),wide)
+ifneq ($(GRADE),)
+$(error the wide outline is release 1.1's design at 1.125 GHz: leave GRADE unset with OUTLINE=wide)
+endif
+BUILD_DIR ?= build/wide
+OUTLINE_SUFFIX := _wide
+export TF_OUTLINE := wide
+else
+$(error unknown OUTLINE '$(OUTLINE)': leave it unset for release 1.1's outline, or give wide)
+endif
+
 ifeq ($(GRADE),)
 BUILD_DIR ?= build
 GRADE_SUFFIX :=

@@ -8,7 +8,12 @@ SDC_tf_top := constraints/tf_top.func.sdc
 BLACKBOXES_tf_top := tf_engine
 
 # Engine views: the engine flow's results, or another folder with the same files
+ifeq ($(OUTLINE),wide)
+ENGINE_VIEWS := $(RELEASE_BUILD)/eco_flow/results/asap7/tf_engine/eco
+TOP_ENGINE_SIGNOFF := $(SIGNOFF_RUNS)/tf_engine_eco
+endif
 ENGINE_VIEWS ?= $(ENGINE_RESULTS)
+TOP_ENGINE_SIGNOFF ?= $(ENGINE_SIGNOFF)
 ENGINE_LEF := $(abspath $(ENGINE_VIEWS)/tf_engine.lef)
 ENGINE_GDS := $(abspath $(ENGINE_VIEWS)/6_final.gds)
 ENGINE_LIB_SLOW := $(abspath $(ENGINE_VIEWS)/tf_engine_slow.lib)
@@ -18,6 +23,12 @@ MACRO_LEFS_tf_top = $(ENGINE_LEF)
 
 TOP_BUILD := $(BUILD_DIR)/tf_top
 TOP_NETLIST := $(TOP_BUILD)/synth/netlist.v
+
+# The wide outline lays out release 1.1's synthesized top with the released ECO engine's views, both
+# from the 1.125 GHz build folder, which builds them (make synth-top eco-engine-views)
+ifeq ($(OUTLINE),wide)
+TOP_NETLIST := $(RELEASE_BUILD)/tf_top/synth/netlist.v
+endif
 TOP_WORK := $(abspath $(BUILD_DIR)/top_flow)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/tf_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/tf_top/base
@@ -28,8 +39,8 @@ TOP_LOGS := $(TOP_WORK)/logs/asap7/tf_top/base
 # engine's registers behind its clock pin at the slow corner, and their number. A missing figure stops
 # the flow at the clock tree.
 engine_figure = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
-	$(ENGINE_SIGNOFF)/report.json $(1) 2> /dev/null)
-TOP_ENGINE_CLOCK = $(if $(GRADE),ENGINE_CLOCK_ARRIVAL="$(call engine_figure,clock_arrival_clk_func_SS_ns)" \
+	$(TOP_ENGINE_SIGNOFF)/report.json $(1) 2> /dev/null)
+TOP_ENGINE_CLOCK = $(if $(GRADE)$(OUTLINE),ENGINE_CLOCK_ARRIVAL="$(call engine_figure,clock_arrival_clk_func_SS_ns)" \
 	ENGINE_REGISTERS="$(call engine_figure,registers)")
 
 # Run the layout flow to one of its stages
@@ -44,7 +55,9 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Synthesize with the engine as a macro; without a sign-off mode the test pins stay free
+ifeq ($(OUTLINE),)
 $(TOP_NETLIST): $(ENGINE_LIB_SLOW) $(ENGINE_LEF)
+endif
 
 # Hand the netlist to the flow
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(call src_copy,$(SDC_tf_top))
@@ -130,12 +143,12 @@ top-check:
 
 # Bump feed points for the drop analysis, from the engine's outline
 top-bumps: $(ENGINE_LEF)
-	tclsh flow/tf_top/power_sources.tcl $(ENGINE_LEF) > signoff/tf_top.power.toml
+	tclsh flow/tf_top/power_sources.tcl $(ENGINE_LEF) > signoff/tf_top$(OUTLINE_SUFFIX).power.toml
 
 # Flat timing across both levels, each mode at the slow and the fast corner
 # Each level's final netlist and extracted parasitics come from its sign-off run.
-FLAT_TOP := $(SIGNOFF_RUNS)/tf_top$(GRADE_SUFFIX)
-FLAT_ENGINE := $(SIGNOFF_RUNS)/tf_engine$(GRADE_SUFFIX)
+FLAT_TOP := $(SIGNOFF_RUNS)/tf_top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+FLAT_ENGINE := $(SIGNOFF_RUNS)/tf_engine$(GRADE_SUFFIX)$(if $(OUTLINE),_eco)
 FLAT_SPEF_slow ?= SS
 FLAT_SPEF_fast ?= FF
 FLAT_LIBS_slow = $(SS_LIBS) $(SRAM_LIB)

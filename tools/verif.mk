@@ -12,6 +12,11 @@ SCAN_STAGE ?= 3_place
 SCAN_ENGINE_NETLIST := $(VERIF_BUILD)/tf_engine/$(SCAN_STAGE).v
 SCAN_TOP_NETLIST := $(VERIF_BUILD)/tf_top/$(SCAN_STAGE).v
 
+# The wide outline's engine is the released ECO engine, whose final layout it shifts
+ifeq ($(OUTLINE),wide)
+SCAN_ENGINE_NETLIST := $(VERIF_BUILD)/released_engine/6_final.v
+endif
+
 # Write a stage's netlist without physical cells
 define write_stage_netlist
 	@mkdir -p $(@D)
@@ -23,6 +28,9 @@ $(VERIF_BUILD)/tf_engine/%.v: $(ENGINE_RESULTS)/%.odb
 	$(write_stage_netlist)
 
 $(VERIF_BUILD)/tf_top/%.v: $(TOP_RESULTS)/%.odb
+	$(write_stage_netlist)
+
+$(VERIF_BUILD)/released_engine/%.v: $(ENGINE_VIEWS)/%.odb
 	$(write_stage_netlist)
 
 # Shift every chain of the engine, then of the top with the engine's netlist in each placement
