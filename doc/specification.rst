@@ -1163,3 +1163,187 @@ repair and pipeline registers, inside the bar of 48,000 cells. Hold cells are he
 the engine and 920 in the top (1.125 GHz build: 439 and 735), classed by ``scripts/hold_cells``. The
 engine's timing model is written at 0.8 ns and compared with flat timing on every boundary pin, in
 both modes and at three corners, and may read no pin more than 1 ps better than flat timing.
+
+
+Wide outline (release 1.3)
+--------------------------
+
+The wide outline is release 1.1's design for a second fitter ASIC, whose floorplan leaves the
+track-fit core a slot along the serial links of at most 600 um east to west and 330 um south to
+north, with the links on the south edge as before. It is the same design at the same clock: the
+released function with the late change at 0.8889 ns, the same ports and pin order, release 1.1's
+synthesized top (``build/tf_top/synth/netlist.v``) and constraints, and the released ECO engine
+reused as a hardened block, its GDS, LEF, Liberty at three corners and netlist byte for byte those of
+release 1.1's ECO build. Only the top's layout is new: outline, engine placement, pin positions, grid
+and bumps, clock tree, bands, repeaters and scan stitching. The layout scripts read the outline
+option ``TF_OUTLINE=wide``, which only the wide build sets (``make OUTLINE=wide ...``, build folder
+``build/wide``); without it they give release 1.1's and release 1.2's layouts unchanged, which the
+DEF digests in ``runs/release_1_1.sha256`` and ``runs/release_1_2.sha256`` show. The sign-off
+configuration is ``signoff/tf_top_wide.toml`` with the locked limits of its name (release 1.1's top
+limits and a die area goal of 198,000 um2); its levels check holds the run of ``tf_engine_eco``.
+
+Floorplan
+~~~~~~~~~
+
+The slot's 330 um holds two rows of 137.43 um engines and its 600 um four columns, so the engines
+stand in four columns of two rows about two spines (flow/tf_top/outline.tcl, ``outline_wide_plan``).
+All figures are in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.1
+     - wide outline
+   * - die
+     - 294.894 x 614.250, 181,139 um2
+     - 589.788 x 329.130, 194,117 um2
+   * - engine columns (x of the origin)
+     - 5.022, 152.452 (mirrored)
+     - 5.022, 152.452 (mirrored), 299.882, 447.312 (mirrored)
+   * - engine rows (y of the origin)
+     - 25.92, 172.80, 319.68, 466.56
+     - 34.56, 181.44
+   * - spines (10 wide, centre x)
+     - one, 147.452
+     - W 147.452 between columns 0 and 1, E 442.312 between columns 2 and 3
+   * - other channels
+     - row channels 9.45, margins 5.022 and 5.012
+     - row channel 9.45, middle channel 10.0 (289.882 to 299.882), margins 5.022 and 5.046
+   * - south band, north band
+     - 25.92, 10.26
+     - 34.56, 10.26
+   * - engines per spine, spine length
+     - 8, to 604 (row 3's top)
+     - 4, to 318.87 (row 1's top)
+
+``u_engine_0`` to ``u_engine_3`` stand on spine W and ``u_engine_4`` to ``u_engine_7`` on spine E.
+On each spine the first two stand in the column west of it, rows 0 and 1, as drawn (ports east), and
+the next two in the column east of it, rows 0 and 1, mirrored (ports west). Columns 1 and 2 stand
+back to back across the middle channel, which no engine pin faces. Every channel, both spines
+included, is plain (repeaters and clock buffers only) and at most 10 um wide. The die's 194,117 um2
+and its 589.788 x 329.130 um stand inside the slot and the limit of 198,000 um2 with 3,883 um2 to
+spare, and the south band is the most that the slot leaves with a 10 um north band (16 steps of
+2.16 um, the engines' row step).
+
+Each engine's result register stands in a strip of half its column's width at the top of the south
+band, under its own column: row 1's strip next to the spine, since its results come down the spine to
+the row channel first, and row 0's farther out. The register port's reg_clk side stands in the north
+band as in release 1.1, and all other shared logic in the south band.
+
+Wires in the spines and the row channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An engine has 162 fan-out inputs (cmb_kind and cmb_data), 113 result outputs (res_kind and
+res_data), five control pins (cmb_valid, cmb_ready, res_valid, res_ready, rst_n), its clock, scan_en,
+test_mode and eight chain pins. The fan-out, control, clock and result pins face the spine; the
+results sit in the north half of that edge and the fan-out in the south half. Results leave the
+spines through the row channel and come down on M7 over their own column, never down the spine into
+the band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - segment
+     - wires
+     - count
+   * - spine beside row 0
+     - fan-out 162, results of both row 0 engines rising to the row channel 226, controls of four
+       engines 20, clocks 2, scan_en and test_mode 2
+     - 412
+   * - spine beside row 1
+     - fan-out 162, results of both row 1 engines coming down to the row channel 226, controls of two
+       engines 10, clocks 2, scan_en and test_mode 2, chains of the row 0 engine of column 1 or 2 to
+       the north edge 8
+     - 410
+   * - row channel, each side of a spine
+     - results of the column's two engines 226, and on the outer side of each spine the chains of the
+       row 0 engine of column 0 or 3 to its die edge 8
+     - 226 or 234
+
+The router takes about 480 wires in a 10 um spine (75% of its 642 tracks on M3, M5 and M7) and about
+258 in the 9.45 um row channel (75% of its tracks on M4 and M6), so a spine segment stands at about
+86% and a row channel side at up to 91%. The global route's usage, read from its congestion map
+against these counts, decides. Nets between the north and south bands (the register port's crossings)
+rise in the middle channel on a repeater at the band's top and one in the row channel, not in the
+spines.
+
+Along the south band run, between a spine's foot and the centre, the fan-out's trunk (162), the
+results of the strips away from the merge (up to about 460) and, on the west, the hit input's bits
+(162). The router takes about 27 horizontal tracks per um of band height on M4 and M6, so 34.56 um
+gives about 940 before the band's own logic.
+
+Repeaters
+~~~~~~~~~
+
+The fan-out leaves the dispatch register in two trunks along the band, one to each spine's foot. On
+each spine a fixed repeater per bit at the foot drives row 0's two drop buffers and a repeater in
+the row channel, which drives row 1's two (flow/tf_top/repeaters.tcl). Each result gets a repeater
+beside its pin in the spine, one where it turns into the row channel beside the spine, and one in the
+row channel over its strip. Each control net gets a repeater beside its pin, one at the spine's foot
+and, for row 1, one in the row channel. Each net between the bands with at most four far loads gets a
+repeater at the band's top and one in the row channel, both at the middle channel.
+
+Pins
+~~~~
+
+The south pins keep release 1.1's order and pitch, centred on the die's centre: the positions are
+release 1.1's, spread over its 294.894 um, moved east by 147.456 um (3,072 M5 tracks, the nearest
+whole number of tracks to the 147.447 um between the two dies' centres). The M7 strap pairs keep
+release 1.1's phase against those pins, moved with them, so every south pin stands as clear of the
+edge's via stacks as in release 1.1. hit_ready, rst_n and trk_valid therefore stand as near each
+other as in release 1.1, and the reset path from rst_n through the link reset synchronizer's clear
+to hit_ready keeps its length.
+
+The north edge carries the register port from x 3.0 to 6 um west of spine W (release 1.1's span),
+chain 39 and the test pins beside the middle channel, and the chains of the engines in columns 1 and
+2 beside their spine. The chains of the engines in columns 0 and 3 stand on the west and east edges
+level with the channel above their engine, as in release 1.1, and the top's own clk chains 32 to 38
+on the west and east edges beside the south band. The wide top's pins as placed are listed in
+``doc/tf_top_wide_pin_order.txt``, generated from the routed layout and checked against it in the
+hand-off.
+
+Clock
+~~~~~
+
+clk enters at the south centre and runs west and east along the band to each spine's foot and up
+each spine, with its buffers in the band and the spines (the tree builder, bounded as in release 1.1
+to 40 ps of skew). The engines' clock delay (release 1.1: three tree buffers beside each engine's
+clock pin) is set again for this tree from the placed paths into and out of the engines. The flow
+derives the link ports' offset from the whole design's mean arrival, as the 1.25 GHz grade's flow
+does (from the ECO engine's sign-off run: its registers' mean arrival behind the clock pin at SS and
+their count), prints it and writes it to ``link_port_offset.txt`` among the flow's reports, instead
+of release 1.1's fixed 35 ps. Because flat timing counts the link ports and the reset pins from that
+mean, and the engines hold about 43,300 of the 47,300 clk registers (one more delay buffer on every
+engine moves the mean by about 15 ps), the reset table is read at global route, before the engines'
+clock delay is fixed.
+
+Grid and bumps
+~~~~~~~~~~~~~~
+
+The grid is release 1.1's: M1 rails with M2 followpins, M7 strap pairs every 5.4 um (phase as under
+Pins), M8 pairs every 10 um and M9 straps under the bumps, with M6 to M7 drops onto each engine's
+M6 supply pins. The bumps stand on the same 50 um grid for each rail over the wider die, the pattern
+centred on it: 84 VDD and 66 VSS pads (release 1.1: 72 each), each modelled as feed points across its
+pad on the M9 straps (``signoff/tf_top_wide.power.toml``, generated by flow/tf_top/power_sources.tcl).
+The drop shares stay 2.5% in the top and 0.5% in each engine, and each SRAM counts at 2.5 mW.
+
+Budgets of the wide outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing at SS: the engine is release 1.1's, so the class inside the engines keeps about +32 ps flat;
+top-to-engine gains from a fan-out about 150 um shorter (430 um at most against 560); engine-to-top
+keeps its length (strips under the columns) and about +57 ps; the merge's 8:1 selection, which now
+spans about 580 um of band against 285 um, is the class at risk. The one-hot selection is split by
+placement into a half on each side with one OR at the centre; where placed paths still fail, the
+design takes one register in the merge behind a define that only the wide outline's design files set
+(31 and 36 cycles; the configuration's goals are 31 and 36). The engine's port budgets stay released
+and flat timing of every boundary path is the check; the engine's model is compared with flat timing
+again in this top, on every boundary pin in both modes at three corners, and may read no pin more
+than 1 ps better. Hold cells of the top are held to at most 920 (release 1.1: 735), set against 735
+by class. SLVT stays at most 28% of the whole design's cells. Power differs from release 1.1's only in
+the top's own cells, wires and clock tree, and is set against release 1.1 by component. Latency and
+rate are release 1.1's (30 and 35 cycles, 571.4 combinations per 1,000 cycles) unless the merge takes
+its register.
