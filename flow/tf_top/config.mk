@@ -81,6 +81,18 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl
 
 export SKIP_REPORT_METRICS = 1
 
+# The wide outline
+# Its south band holds the same logic on 2.7 times release 1.1's area; at a density of 0.60 the placer
+# packed the merge, filter and track output at the band's centre, where two gcell edges stayed short
+# of tracks after global routing, and at 0.50 none did.
+# Hold repair may use the delay cells, as in the 1.25 GHz grade: on buffers alone it left 984 hold
+# cells in the routed wide top, 303 of them in chains behind another hold cell.
+ifeq ($(TF_OUTLINE),wide)
+export PLACE_DENSITY = 0.50
+export HOLD_DELAY_CELLS = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+endif
+
 # The 1.25 GHz grade
 # A shorter delay cell on the layer mask bits, repair kept off rst_n's port net, the merge's head gates
 # a tree stage earlier, SLVT swaps on the last late paths after detailed routing, and delay cells for

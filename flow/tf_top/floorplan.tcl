@@ -15,13 +15,24 @@ puts "Floorplan: die $die_width x $die_height um, spine [dict get $plan spine] u
 # Keep logic out of the spine, the row channels and the side margins
 set bottom [lindex $rows 0]
 set top [expr {[lindex $rows end] + $engine_height}]
-set west_edge [expr {$west_x + $engine_width}]
-set east_edge [expr {$east_x + $engine_width}]
-create_blockage -region [list $west_edge $bottom $east_x $top] -soft
-create_blockage -region [list 0 $bottom $west_x $top] -soft
-create_blockage -region [list $east_edge $bottom $die_width $top] -soft
-for {set row 0} {$row < 3} {incr row} {
-  create_blockage -region [list 0 [expr {[lindex $rows $row] + $engine_height}] $die_width [lindex $rows [expr {$row + 1}]]] -soft
+if {[outline_wide]} {
+  set columns [dict get $plan columns]
+  create_blockage -region [list 0 $bottom [lindex $columns 0] $top] -soft
+  for {set column 0} {$column < 3} {incr column} {
+    create_blockage -region [list [expr {[lindex $columns $column] + $engine_width}] $bottom \
+      [lindex $columns [expr {$column + 1}]] $top] -soft
+  }
+  create_blockage -region [list [expr {[lindex $columns 3] + $engine_width}] $bottom $die_width $top] -soft
+  create_blockage -region [list 0 [expr {[lindex $rows 0] + $engine_height}] $die_width [lindex $rows 1]] -soft
+} else {
+  set west_edge [expr {$west_x + $engine_width}]
+  set east_edge [expr {$east_x + $engine_width}]
+  create_blockage -region [list $west_edge $bottom $east_x $top] -soft
+  create_blockage -region [list 0 $bottom $west_x $top] -soft
+  create_blockage -region [list $east_edge $bottom $die_width $top] -soft
+  for {set row 0} {$row < 3} {incr row} {
+    create_blockage -region [list 0 [expr {[lindex $rows $row] + $engine_height}] $die_width [lindex $rows [expr {$row + 1}]]] -soft
+  }
 }
 
 # Swap the flops for scan flops before they join a region
@@ -195,7 +206,78 @@ proc group_pins {ports} {
   return $names
 }
 
+# Place the wide outline's pins
+# South as release 1.1's, moved to the centre; north the register port west of spine W as there, the
+# chains of the engines in columns 1 and 2 beside their spine, chain 39 and the test pins at the
+# middle channel; chains of columns 0 and 3 on the west and east edges beside their engine's row.
+proc wide_pins {plan} {
+  lassign [dict get $plan die] - - die_width die_height
+  lassign [dict get $plan engine] engine_width engine_height
+  lassign [dict get $plan spines] spine_west spine_east
+  set rows [dict get $plan rows]
+  set shift [dict get $plan pin_shift]
+  set centre [expr {[dict get $plan base_die] / 2}]
+  spread_pins [group_pins {hit_valid hit_ready hit_data}] 0 [expr {3.0 + $shift}] [expr {$centre - 4.0 + $shift}]
+  spread_pins [group_pins {clk rst_n}] 0 [expr {$centre - 0.96 + $shift}] [expr {$centre + 0.96 + $shift}]
+  spread_pins [group_pins {trk_valid trk_ready trk_data}] 0 [expr {$centre + 4.0 + $shift}] \
+    [expr {2 * $centre - 3.0 + $shift}]
+
+  # Keep the north pins clear of both rails' stacks
+  # The north edge's row has a VDD rail, whose stacks beside M5 pins broke the spacing rule at two
+  # pins of the first wide layout.
+  lassign [outline_m7_straps $plan] m7_offset m7_width
+  set ::edge_stacks {}
+  for {set x [expr {$m7_offset + $m7_width / 2}]} {$x < $die_width} {set x [expr {$x + 2.7}]} {
+    lappend ::edge_stacks $x
+  }
+  set middle [expr {$die_width / 2}]
+  spread_pins [group_pins {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata}] $die_height 3.0 \
+    [expr {$spine_west - 6.0}]
+  spread_pins {scan_in[39] scan_out[39]} $die_height [expr {$middle - 4.0}] [expr {$middle - 3.0}]
+  spread_pins {scan_en test_mode} $die_height [expr {$middle + 4.0}] [expr {$middle + 5.0}]
+
+  for {set engine 0} {$engine < 8} {incr engine} {
+    set names {}
+    for {set chain 0} {$chain < 4} {incr chain} { lappend names "scan_in\[[expr {4 * $engine + $chain}]\]" }
+    for {set chain 0} {$chain < 4} {incr chain} { lappend names "scan_out\[[expr {4 * $engine + $chain}]\]" }
+    set place [outline_engine $plan $engine]
+    set y [expr {[dict get $place y] + $engine_height + 1.0}]
+    switch [dict get $place column] {
+      0 { stack_pins $names 0 $y 0.576 }
+      3 { stack_pins $names $die_width $y 0.576 }
+      1 {
+        set x0 [expr {$spine_west + 1.0 + 5.0 * ([dict get $place row] == 0)}]
+        spread_pins $names $die_height $x0 [expr {$x0 + 4.0}]
+      }
+      2 {
+        set x1 [expr {$spine_east - 1.0 - 5.0 * ([dict get $place row] == 0)}]
+        spread_pins $names $die_height [expr {$x1 - 4.0}] $x1
+      }
+    }
+  }
+
+  set band_top [lindex $rows 0]
+  foreach {side chains} [list west [top_chains west] east [top_chains east]] {
+    set x [expr {$side eq "west" ? 0 : $die_width}]
+    set count [llength $chains]
+    set k 0
+    foreach chain $chains {
+      set y0 [expr {$band_top * $k / $count}]
+      set y1 [expr {$band_top * ($k + 1) / $count}]
+      stack_pins [list "scan_in\[$chain\]"] $x [expr {$y0 + 0.25 * ($y1 - $y0)}] 0
+      stack_pins [list "scan_out\[$chain\]"] $x [expr {$y0 + 0.75 * ($y1 - $y0)}] 0
+      incr k
+    }
+  }
+}
+
 # South edge: hit link west, clock and reset at the centre, track link east
+# The wide outline keeps release 1.1's pins, order and pitch, spread over release 1.1's die width and
+# moved by whole M5 tracks to this die's centre.
+if {[outline_wide]} {
+  wide_pins $plan
+  return
+}
 set centre [expr {$die_width / 2}]
 spread_pins [group_pins {hit_valid hit_ready hit_data}] 0 3.0 [expr {$centre - 4.0}]
 spread_pins [group_pins {clk rst_n}] 0 [expr {$centre - 0.96}] [expr {$centre + 0.96}]

@@ -1,4 +1,5 @@
 # Engine placement: two columns of four, the east column mirrored about the spine
+# The wide outline has four columns of two rows; columns 1 and 3 are mirrored about their spine.
 source [file join [file dirname [info script]] outline.tcl]
 
 set block [ord::get_db_block]
@@ -19,7 +20,11 @@ foreach inst $engines {
   if {![regexp {u_engine_([0-7])$} [$inst getName] -> index]} { error "unexpected engine [$inst getName]" }
   set row [expr {$index % 4}]
   set y [lindex $rows $row]
-  if {$index < 4} {
+  if {[outline_wide]} {
+    set place [outline_engine $plan $index]
+    place_macro -macro_name [$inst getName] -location [list [dict get $place x] [dict get $place y]] \
+      -orientation [dict get $place orient] -exact
+  } elseif {$index < 4} {
     place_macro -macro_name [$inst getName] -location [list $west_x $y] -orientation R0 -exact
   } else {
     place_macro -macro_name [$inst getName] -location [list $east_x $y] -orientation MY -exact

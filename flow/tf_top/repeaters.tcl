@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set site [[lindex [$block getRows] 0] getSite]
 set engine_master [[ord::get_db] findMaster tf_engine]
-set plan [outline_plan [expr {double([$engine_master getWidth]) / $dbu}] \
+set ::plan [outline_plan [expr {double([$engine_master getWidth]) / $dbu}] \
   [expr {double([$engine_master getHeight]) / $dbu}]]
+set plan $::plan
 lassign [dict get $plan engine] engine_width engine_height
 lassign [dict get $plan columns] west_x east_x
 set rows [dict get $plan rows]
@@ -130,18 +131,241 @@ proc beside_pin {engine pin} {
   set row [expr {int((([$box yMin] + [$box yMax]) / 2) / $::row_height)}]
   set y [expr {$row * $::row_height}]
   set inst_box [$inst getBBox]
+  set east [expr {$engine < 4}]
+  if {[outline_wide]} { set east [expr {[dict get [outline_engine $::plan $engine] ports] eq "east"}] }
   set found {}
   foreach candidate [$block getRows] {
     set row_box [$candidate getBBox]
     if {[$row_box yMin] != $y} continue
-    if {$engine < 4 && [$row_box xMin] >= [$inst_box xMax]} {
+    if {$east && [$row_box xMin] >= [$inst_box xMax]} {
       if {$found eq "" || [$row_box xMin] < $found} { set found [$row_box xMin] }
-    } elseif {$engine >= 4 && [$row_box xMax] <= [$inst_box xMin]} {
+    } elseif {!$east && [$row_box xMax] <= [$inst_box xMin]} {
       if {$found eq "" || [$row_box xMax] > $found} { set found [$row_box xMax] }
     }
   }
   if {$found eq ""} { error "repeaters: no row in the spine beside u_engine_$engine/$pin" }
-  list $row [expr {double($found) / $dbu}] [expr {$engine < 4 ? 1 : -1}]
+  list $row [expr {double($found) / $dbu}] [expr {$east ? 1 : -1}]
+}
+
+# Return whether a pin or port stands in the north band
+proc side_of {iterm_or_bterm group die_height} {
+  if {[string match *dbBTerm* $iterm_or_bterm]} {
+    set box [[lindex [$iterm_or_bterm getBPins] 0] getBBox]
+    return [expr {[$box yMin] > $die_height / 2 ? "north" : "south"}]
+  }
+  expr {[[$iterm_or_bterm getInst] getGroup] eq $group ? "north" : "south"}
+}
+
+# Wide outline: two spines of four engines, one row channel
+# The fan-out leaves the dispatch register in two trunks along the band, one to each spine's foot.
+# Results of both rows turn into the row channel beside their spine and come down over their own
+# column on M7. Nets between the bands rise in the middle channel, not in the spines.
+if {[outline_wide]} {
+  set channel_row [row_of [expr {[lindex $rows 0] + $engine_height}]]
+  set foot_row [row_of [lindex $rows 0]]
+  set spine_of {}
+  for {set engine 0} {$engine < 8} {incr engine} {
+    dict set spine_of $engine [lindex [dict get $plan spines] [dict get [outline_engine $plan $engine] spine]]
+  }
+
+  # Fan-out trunks up both spines
+  # On each spine a repeater at its foot drives row 0's two drop buffers and a repeater in the row
+  # channel, which drives row 1's two. Both stand in rows of eight within the spine's width: spread
+  # 22 um either side, the foot repeaters' wires overflowed the band's top under the result strips, and
+  # the channel repeaters' legs ran along the row channel where the results turn into it, whose
+  # junction with the spine then overflowed.
+  set bits {}
+  foreach iterm [[$block findInst u_engine_0] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^cmb_(kind|data)} $pin]} { lappend bits $pin }
+  }
+  set trunk 0
+  set drops 0
+  set bit 0
+  foreach pin $bits {
+    set loads [engine_loads 0 $pin]
+    foreach spine {0 1} {
+      set centre [lindex [dict get $plan spines] $spine]
+      set x [expr {$centre - 4.0 + ($bit % 8)}]
+      set next {}
+      set chain {}
+      for {set row 1} {$row >= 0} {incr row -1} {
+        set pins $next
+        for {set engine [expr {4 * $spine + $row}]} {$engine < 4 * $spine + 4} {incr engine 2} {
+          set pin_object [get_pins u_engine_$engine/$pin]
+          if {[lsearch $loads $pin_object] < 0} { error "repeaters: u_engine_$engine/$pin is not on the fan-out of u_engine_0/$pin" }
+          lassign [beside_pin $engine $pin] drop_row drop_x way
+          set drop [place_repeater $drop_cell $pin_object $drop_x $drop_row "spine_drop_${bit}_$engine" $way]
+          lappend pins [get_pins [get_full_name $drop]/A]
+          lappend chain $drop
+          incr drops
+        }
+        if {$row == 0} {
+          set at [expr {$foot_row - 32 + $bit / 8}]
+        } else {
+          set at [expr {$channel_row + 5 + $bit / 8}]
+        }
+        set buffer [place_repeater $trunk_cell $pins $x $at "spine_repeater_${bit}_${spine}_$row"]
+        set next [get_pins [get_full_name $buffer]/A]
+        lappend chain $buffer
+        incr trunk
+      }
+      hold_chain $chain
+    }
+    incr bit
+  }
+  puts "repeaters: $trunk on the fan-out trunks, $drops beside the engines' pins"
+
+  # Result buses through the row channel
+  # A repeater beside each pin takes the result off the engine, one where it turns from the spine
+  # into the row channel, and one in the channel over its strip, from which it comes down on M7.
+  set results 0
+  for {set engine 0} {$engine < 8} {incr engine} {
+    set place [outline_engine $plan $engine]
+    set row [dict get $place row]
+    set centre [dict get $spine_of $engine]
+    lassign [result_strip $plan $engine] strip_x0 strip_x1
+    set pins {}
+    foreach iterm [[$block findInst u_engine_$engine] getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^res_(kind|data)} $pin]} { lappend pins $pin }
+    }
+    set per_row [expr {([llength $pins] + 1) / 2}]
+    set step [expr {($strip_x1 - $strip_x0 - 0.6) / $per_row}]
+    set bit 0
+    foreach pin $pins {
+      set loads [engine_loads $engine $pin]
+      foreach load $loads {
+        if {![merge_input_load $engine $load]} {
+          error "repeaters: u_engine_$engine/$pin does not end at the merge's result registers of its engine"
+        }
+      }
+      set x [expr {$strip_x0 + 0.3 + ($bit % $per_row) * $step}]
+      set chain {}
+      set at [expr {$channel_row + 12 + 2 * ($bit / $per_row)}]
+      set buffer [place_repeater $result_cell $loads $x $at "result_repeater_${engine}_${bit}_0"]
+      set loads [get_pins [get_full_name $buffer]/A]
+      lappend chain $buffer
+      incr results
+      set out [expr {23.0 + 40.0 * ($bit % $per_row) / $per_row}]
+      set at [expr {$channel_row + 15 + 4 * (1 - $row) + ($bit % 3)}]
+      if {[dict get $place ports] eq "east"} {
+        set turn [place_repeater $result_cell $loads [expr {$centre - $out}] $at "result_turn_${engine}_$bit" -1]
+      } else {
+        set turn [place_repeater $result_cell $loads [expr {$centre + $out}] $at "result_turn_${engine}_$bit"]
+      }
+      set loads [get_pins [get_full_name $turn]/A]
+      lappend chain $turn
+      incr results
+      lassign [beside_pin $engine $pin] pickup_row pickup_x way
+      lappend chain [place_repeater $result_cell $loads $pickup_x $pickup_row "result_pickup_${engine}_$bit" $way]
+      incr results
+      hold_chain $chain
+      hold_pin_net $engine $pin
+      incr bit
+    }
+  }
+  puts "repeaters: $results on the result buses"
+
+  # Engine control nets up each spine
+  # As in the two-column outline: a repeater beside the pin, one at the spine's foot, and one in the
+  # row channel for row 1.
+  set controls 0
+  set lane 0
+  for {set engine 0} {$engine < 8} {incr engine} {
+    set row [dict get [outline_engine $plan $engine] row]
+    set centre [dict get $spine_of $engine]
+    foreach pin {cmb_valid res_ready rst_n cmb_ready res_valid} {
+      set x [expr {$centre - 10.0 + 20.0 * ($lane % 16) / 16}]
+      set offset [expr {24 + 2 * (($lane / 16) % 3)}]
+      set levels [list band]
+      if {$row == 1} { lappend levels 0 }
+      set iterm [[$block findInst u_engine_$engine] findITerm $pin]
+      if {[$iterm getNet] eq "NULL"} { error "repeaters: u_engine_$engine/$pin is open" }
+      set chain {}
+      if {[$iterm isInputSignal]} {
+        set loads [get_pins u_engine_$engine/$pin]
+        lassign [beside_pin $engine $pin] drop_row drop_x way
+        set buffer [place_repeater $trunk_cell $loads $drop_x $drop_row "control_drop_${engine}_$pin" $way]
+        set loads [get_pins [get_full_name $buffer]/A]
+        lappend chain $buffer
+        set order [lreverse $levels]
+      } else {
+        set loads [engine_loads $engine $pin]
+        set order $levels
+      }
+      foreach level $order {
+        if {$level eq "band"} {
+          set at [expr {$foot_row - 40 + 2 * (($lane / 16) % 3)}]
+        } else {
+          set at [expr {$channel_row + $offset}]
+        }
+        set buffer [place_repeater $trunk_cell $loads $x $at "control_repeater_${engine}_${pin}_$level"]
+        set loads [get_pins [get_full_name $buffer]/A]
+        lappend chain $buffer
+      }
+      if {![$iterm isInputSignal]} {
+        lassign [beside_pin $engine $pin] pickup_row pickup_x way
+        lappend chain [place_repeater $trunk_cell $loads $pickup_x $pickup_row "control_pickup_${engine}_$pin" $way]
+      }
+      hold_chain $chain
+      if {![$iterm isInputSignal]} { hold_pin_net $engine $pin }
+      incr controls [llength $chain]
+      incr lane
+    }
+  }
+  puts "repeaters: $controls on the engines' control nets"
+
+  # Nets between the bands up the middle channel
+  # A repeater at the band's top and one in the row channel, both at the middle channel, in front of
+  # the loads in the other band.
+  set north_group [$block findGroup north_band]
+  set die_height [expr {[[$block getDieArea] yMax]}]
+  lassign [dict get $plan middle] middle_x0 middle_x1
+  set middle [expr {($middle_x0 + $middle_x1) / 2}]
+  set crossings 0
+  set lane 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { set driver $bterm }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ([string match *dbITerm* $driver] && [[[$driver getInst] getMaster] isBlock])} continue
+    set from [side_of $driver $north_group $die_height]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      if {[[$iterm getMTerm] getName] eq "CLK"} { set far {}; break }
+      if {[side_of $iterm $north_group $die_height] ne $from} {
+        lappend far [sta::db_to_sta_pin $iterm]
+      }
+    }
+    if {![llength $far] || [llength $far] > 4} continue
+    set x [expr {$middle - 10.0 + 20.0 * ($lane % 16) / 16}]
+    set levels [list band 0]
+    if {$from eq "north"} { set levels [lreverse $levels] }
+    set loads $far
+    set chain {}
+    foreach level [lreverse $levels] {
+      if {$level eq "band"} {
+        set at [expr {$foot_row - 34 + 2 * (($lane / 16) % 3)}]
+      } else {
+        set at [expr {$channel_row + 18 + 2 * (($lane / 16) % 3)}]
+      }
+      set buffer [place_repeater $trunk_cell $loads $x $at "crossing_repeater_${lane}_$level"]
+      set loads [get_pins [get_full_name $buffer]/A]
+      lappend chain $buffer
+    }
+    hold_chain $chain
+    incr crossings
+    incr lane
+  }
+  puts "repeaters: $crossings nets between the bands on repeaters up the middle channel"
+  return
 }
 
 # Fan-out trunk up the spine
@@ -307,13 +531,6 @@ puts "repeaters: $controls on the engines' control nets"
 # band, so that the loads in its own band stay on a short net and the long one runs straight.
 set north_group [$block findGroup north_band]
 set die_height [expr {[[$block getDieArea] yMax]}]
-proc side_of {iterm_or_bterm group die_height} {
-  if {[string match *dbBTerm* $iterm_or_bterm]} {
-    set box [[lindex [$iterm_or_bterm getBPins] 0] getBBox]
-    return [expr {[$box yMin] > $die_height / 2 ? "north" : "south"}]
-  }
-  expr {[[$iterm_or_bterm getInst] getGroup] eq $group ? "north" : "south"}
-}
 set crossings 0
 set lane 0
 foreach net [$block getNets] {

@@ -46,6 +46,26 @@ puts $report "# design worst setup slack [format %.1f [worst_slack -max]] ps, ho
 close $report
 puts "spine_report: worst spine path $worst"
 
+# Report the reset table: each reset pin to each output and to the registers
+# The link outputs' budgets count from the whole design's mean arrival, so this table is read here,
+# before the engines' clock delay is fixed for good.
+set reset_file [open $::env(REPORTS_DIR)/reset_table_$stage.txt w]
+puts $reset_file "# Reset pins to outputs and registers after $stage, slow corner, flow constraints; slack in ps"
+foreach reset [get_ports {rst_n reg_rst_n}] {
+  foreach output [concat [get_ports -filter "direction == output"] [list registers]] {
+    if {$output eq "registers"} {
+      set paths [find_timing_paths -path_delay max -from $reset -to [all_registers -data_pins] -group_path_count 1]
+      set name registers
+    } else {
+      set paths [find_timing_paths -path_delay max -from $reset -to $output -group_path_count 1]
+      set name [get_full_name $output]
+    }
+    if {![llength $paths]} continue
+    puts $reset_file [format "%-10s %-14s %8.1f" [get_full_name $reset] $name [get_property [lindex $paths 0] slack]]
+  }
+}
+close $reset_file
+
 # Report the worst paths of the design beside the spine's
 set paths_file $::env(REPORTS_DIR)/worst_paths_$stage.txt
 report_checks -path_delay max -group_path_count 30 -format end > $paths_file
