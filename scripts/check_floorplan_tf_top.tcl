@@ -3,6 +3,9 @@
 
 proc fail {message} { verdict top 0 $message }
 proc pass {message} { verdict top 1 $message }
+set script_dir [file dirname [info script]]
+source [file join $script_dir .. flow tf_top outline.tcl]
+set wide [outline_wide]
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
@@ -25,41 +28,143 @@ if {[dict size $engines] != 8} {
   error "check_floorplan: [dict size $engines] engines, 8 expected"
 }
 
-# Check columns, rows and orientation
-# u_engine_0..3 stand west from south to north in R0, u_engine_4..7 east in MY, row by row level.
-foreach index [dict keys $engines] {
-  lassign [dict get $engines $index] x0 y0 x1 y1 orient status
-  set column [expr {$index / 4}]
-  set row [expr {$index % 4}]
-  set expected [expr {$column ? "MY" : "R0"}]
-  if {$orient ne $expected} { fail "u_engine_$index is $orient, not $expected" }
-  if {$status ni {FIRM LOCKED COVER}} { fail "u_engine_$index is not fixed ($status)" }
-  if {$row > 0} {
-    lassign [dict get $engines [expr {$index - 1}]] - - - below_top
-    if {$y0 <= $below_top} { fail "u_engine_$index is not north of u_engine_[expr {$index - 1}]" }
-  }
-  if {$column} {
-    lassign [dict get $engines [expr {$index - 4}]] - west_y0 west_x1
-    if {abs($y0 - $west_y0) > 0.001} { fail "u_engine_$index is not level with u_engine_[expr {$index - 4}]" }
-    if {$x0 <= $west_x1} { fail "u_engine_$index is not east of u_engine_[expr {$index - 4}]" }
-  }
-}
+if {$wide} {
+  # Check the die against the slot
+  # The slot and its area are the specification's limits for the wide outline.
+  set slot_width 600.0
+  set slot_height 330.0
+  set slot_area 198000.0
+  set die_x [expr {([$die xMax] - [$die xMin]) / $dbu}]
+  set die_y [expr {([$die yMax] - [$die yMin]) / $dbu}]
+  set inside [expr {$die_x <= $slot_width + 1e-6 && $die_y <= $slot_height + 1e-6}]
+  verdict top $inside [format "die %.3f x %.3f um, %s the slot of %.0f x %.0f um" $die_x $die_y \
+    [expr {$inside ? "inside" : "outside"}] $slot_width $slot_height]
+  set area [expr {$die_x * $die_y}]
+  set small [expr {$area <= $slot_area + 1e-6}]
+  verdict top $small [format "die area %.0f um2, %s %.0f um2" $area [expr {$small ? "within" : "over"}] $slot_area]
 
-# Collect the gaps between engine outlines: the spine and the row channels
-set gaps {}
-set spine_x0 [lindex [dict get $engines 0] 2]
-set spine_x1 [lindex [dict get $engines 4] 0]
-foreach index {0 1 2 3} {
-  lassign [dict get $engines $index] - y0 - y1
-  lassign [dict get $engines [expr {$index + 4}]] east_x0
-  lassign [dict get $engines $index] - - west_x1
-  lappend gaps [list "spine beside row $index" $west_x1 $y0 $east_x0 $y1]
-}
-foreach index {0 1 2} {
-  lassign [dict get $engines $index] west_x0 - - y0
-  lassign [dict get $engines [expr {$index + 1}]] - y1
-  lassign [dict get $engines [expr {$index + 5}]] - - east_x1
-  lappend gaps [list "channel above row $index" $west_x0 $y0 $east_x1 $y1]
+  # Plan the outline from the engine's size
+  set master [[$block findInst u_engine_0] getMaster]
+  set plan [outline_plan [expr {[$master getWidth] / $dbu}] [expr {[$master getHeight] / $dbu}]]
+  set last_row [expr {[llength [dict get $plan rows]] - 1}]
+
+  # Check each engine's column, row, orientation and placement
+  set misplaced 0
+  set cells {}
+  foreach index [lsort -integer [dict keys $engines]] {
+    lassign [dict get $engines $index] x0 y0 - - orient status
+    set place [outline_engine $plan $index]
+    dict set cells "[dict get $place column] [dict get $place row]" $index
+    set expected [dict get $place orient]
+    if {$orient ne $expected} {
+      fail "u_engine_$index is $orient, not $expected"
+      incr misplaced
+    }
+    if {$status ni {FIRM LOCKED COVER}} {
+      fail "u_engine_$index is not fixed ($status)"
+      incr misplaced
+    }
+    if {abs($x0 - [dict get $place x]) > 0.001 || abs($y0 - [dict get $place y]) > 0.001} {
+      fail [format "u_engine_%d is at (%.3f, %.3f), not in column %d row %d at (%.3f, %.3f)" $index $x0 $y0 \
+        [dict get $place column] [dict get $place row] [dict get $place x] [dict get $place y]]
+      incr misplaced
+    }
+  }
+  if {!$misplaced} { pass "8 engines fixed in four columns of two rows, columns 1 and 3 mirrored" }
+
+  # Check that every engine's signal pins face its spine
+  set half_spine [expr {[dict get $plan spine] / 2}]
+  foreach index [lsort -integer [dict keys $engines]] {
+    set place [outline_engine $plan $index]
+    set spine [lindex [dict get $plan spines] [dict get $place spine]]
+    set spine_name "spine [lindex {W E} [dict get $place spine]]"
+    set count 0
+    set away 0
+    foreach iterm [[$block findInst u_engine_$index] getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      incr count
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+      if {abs($x - $spine) > $half_spine + 0.1} { incr away }
+    }
+    if {!$count || $away} {
+      fail "u_engine_$index has $away of $count signal pins away from $spine_name"
+    } else {
+      pass "u_engine_$index has its $count signal pins on its [dict get $place ports] edge, facing $spine_name"
+    }
+  }
+
+  # Check the band heights against the plan
+  set south_height 1e9
+  set engines_top 0
+  dict for {index box} $engines {
+    set south_height [expr {min($south_height, [lindex $box 1])}]
+    set engines_top [expr {max($engines_top, [lindex $box 3])}]
+  }
+  set north_height [expr {$die_height - $engines_top}]
+  set planned_south [lindex [dict get $plan south_band] 3]
+  lassign [dict get $plan north_band] - north_y0 - north_y1
+  set planned_north [expr {$north_y1 - $north_y0}]
+  if {abs($south_height - $planned_south) > 0.001} {
+    fail [format "south band %.3f um high, not %.3f" $south_height $planned_south]
+  } elseif {abs($north_height - $planned_north) > 0.001} {
+    fail [format "north band %.3f um high, not %.3f" $north_height $planned_north]
+  } else {
+    pass [format "south band %.3f um and north band %.3f um high, as planned" $south_height $north_height]
+  }
+
+  # Collect the gaps: spine W, the middle channel and spine E beside each row, and the row channel
+  set gaps {}
+  for {set row 0} {$row <= $last_row} {incr row} {
+    foreach {column name} {0 "spine W" 1 "middle channel" 2 "spine E"} {
+      lassign [dict get $engines [dict get $cells "$column $row"]] - y0 west_x1 y1
+      lassign [dict get $engines [dict get $cells "[expr {$column + 1}] $row"]] east_x0
+      lappend gaps [list "$name beside row $row" $west_x1 $y0 $east_x0 $y1]
+    }
+  }
+  for {set row 0} {$row < $last_row} {incr row} {
+    lassign [dict get $engines [dict get $cells "0 $row"]] west_x0 - - y0
+    lassign [dict get $engines [dict get $cells "0 [expr {$row + 1}]"]] - y1
+    lassign [dict get $engines [dict get $cells "3 $row"]] - - east_x1
+    lappend gaps [list "row channel above row $row" $west_x0 $y0 $east_x1 $y1]
+  }
+} else {
+  # Check columns, rows and orientation
+  # u_engine_0..3 stand west from south to north in R0, u_engine_4..7 east in MY, row by row level.
+  foreach index [dict keys $engines] {
+    lassign [dict get $engines $index] x0 y0 x1 y1 orient status
+    set column [expr {$index / 4}]
+    set row [expr {$index % 4}]
+    set expected [expr {$column ? "MY" : "R0"}]
+    if {$orient ne $expected} { fail "u_engine_$index is $orient, not $expected" }
+    if {$status ni {FIRM LOCKED COVER}} { fail "u_engine_$index is not fixed ($status)" }
+    if {$row > 0} {
+      lassign [dict get $engines [expr {$index - 1}]] - - - below_top
+      if {$y0 <= $below_top} { fail "u_engine_$index is not north of u_engine_[expr {$index - 1}]" }
+    }
+    if {$column} {
+      lassign [dict get $engines [expr {$index - 4}]] - west_y0 west_x1
+      if {abs($y0 - $west_y0) > 0.001} { fail "u_engine_$index is not level with u_engine_[expr {$index - 4}]" }
+      if {$x0 <= $west_x1} { fail "u_engine_$index is not east of u_engine_[expr {$index - 4}]" }
+    }
+  }
+
+  # Collect the gaps between engine outlines: the spine and the row channels
+  set gaps {}
+  set spine_x0 [lindex [dict get $engines 0] 2]
+  set spine_x1 [lindex [dict get $engines 4] 0]
+  foreach index {0 1 2 3} {
+    lassign [dict get $engines $index] - y0 - y1
+    lassign [dict get $engines [expr {$index + 4}]] east_x0
+    lassign [dict get $engines $index] - - west_x1
+    lappend gaps [list "spine beside row $index" $west_x1 $y0 $east_x0 $y1]
+  }
+  foreach index {0 1 2} {
+    lassign [dict get $engines $index] west_x0 - - y0
+    lassign [dict get $engines [expr {$index + 1}]] - y1
+    lassign [dict get $engines [expr {$index + 5}]] - - east_x1
+    lappend gaps [list "channel above row $index" $west_x0 $y0 $east_x1 $y1]
+  }
 }
 
 # Check each gap's width
@@ -232,15 +337,83 @@ check_pins {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_r
 check_pins {scan_en test_mode} north 0 $die_width 0
 check_pins {scan_in[39] scan_out[39]} north 0 $die_width 0
 
-# Check that each engine's chain pins stand on its column's edge, beside its row or the channel above it
-foreach index [lsort -integer [dict keys $engines]] {
-  lassign [dict get $engines $index] - y0 - y1
-  set reach [expr {$index % 4 == 3 ? $die_height : [lindex [dict get $engines [expr {$index + 1}]] 1]}]
-  set ports {}
-  for {set chain 0} {$chain < 4} {incr chain} {
-    lappend ports "scan_in\[[expr {4 * $index + $chain}]\]" "scan_out\[[expr {4 * $index + $chain}]\]"
+if {$wide} {
+  # Check that the south pins stand at release 1.1's places, moved by the plan's pin shift
+  set order_file [file join $script_dir .. doc tf_top_pin_order.txt]
+  set shift [dict get $plan pin_shift]
+  set base_pins {}
+  set base_die ""
+  if {[file exists $order_file]} {
+    set file [open $order_file]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {the die is ([0-9.]+) x} $line -> base_die]} continue
+      if {[regexp {^south\s+(\S+)\s+\S+\s+\S+\s+([0-9.]+)$} $line -> name x]} { dict set base_pins $name $x }
+    }
+    close $file
   }
-  check_pins $ports [expr {$index < 4 ? "west" : "east"}] $y0 $reach 0
+  if {![dict size $base_pins] || $base_die eq "" || abs($base_die - [dict get $plan base_die]) > 0.001} {
+    fail "no south pins of release 1.1's [dict get $plan base_die] um die in $order_file"
+  } else {
+    set bad 0
+    foreach term [$block getBTerms] {
+      if {[$term getSigType] in {POWER GROUND}} continue
+      if {[lindex [pin_place [$term getName]] 0] eq "south" && ![dict exists $base_pins [$term getName]]} {
+        fail "[$term getName] is on the south edge, where release 1.1 has no such pin"
+        incr bad
+      }
+    }
+    dict for {name x} $base_pins {
+      set expected [expr {$x + $shift}]
+      set place [pin_place $name]
+      if {![llength $place]} {
+        if {$bad < 5} { fail "$name has no pin" }
+        incr bad
+      } elseif {[lindex $place 0] ne "south" || abs([lindex $place 1] - $expected) > 0.0015} {
+        if {$bad < 5} {
+          fail [format "%s is on the %s edge at x %.3f, not on the south edge at %.3f (%.3f + %.3f)" $name \
+            [lindex $place 0] [lindex $place 1] $expected $x $shift]
+        }
+        incr bad
+      }
+    }
+    if {$bad} {
+      fail [format "%d south pins away from release 1.1's places moved east by %.3f um" $bad $shift]
+    } else {
+      pass [format "%d south pins at release 1.1's places moved east by %.3f um" [dict size $base_pins] $shift]
+    }
+  }
+
+  # Check each engine's chain pins: columns 0 and 3 on their die edge beside their row or the channel
+  # above it, columns 1 and 2 on the north edge beside their spine
+  foreach index [lsort -integer [dict keys $engines]] {
+    set place [outline_engine $plan $index]
+    set column [dict get $place column]
+    set row [dict get $place row]
+    set ports {}
+    for {set chain 0} {$chain < 4} {incr chain} {
+      lappend ports "scan_in\[[expr {4 * $index + $chain}]\]" "scan_out\[[expr {4 * $index + $chain}]\]"
+    }
+    if {$column == 0 || $column == 3} {
+      lassign [dict get $engines $index] - y0
+      set reach $die_height
+      if {$row < $last_row} { set reach [lindex [dict get $engines [dict get $cells "$column [expr {$row + 1}]"]] 1] }
+      check_pins $ports [expr {$column ? "east" : "west"}] $y0 $reach 0
+    } else {
+      set spine [lindex [dict get $plan spines] [dict get $place spine]]
+      check_pins $ports north [expr {$spine - [dict get $plan spine]}] [expr {$spine + [dict get $plan spine]}] 0
+    }
+  }
+} else {
+  # Check that each engine's chain pins stand on its column's edge, beside its row or the channel above it
+  foreach index [lsort -integer [dict keys $engines]] {
+    lassign [dict get $engines $index] - y0 - y1
+    set reach [expr {$index % 4 == 3 ? $die_height : [lindex [dict get $engines [expr {$index + 1}]] 1]}]
+    set ports {}
+    for {set chain 0} {$chain < 4} {incr chain} {
+      lappend ports "scan_in\[[expr {4 * $index + $chain}]\]" "scan_out\[[expr {4 * $index + $chain}]\]"
+    }
+    check_pins $ports [expr {$index < 4 ? "west" : "east"}] $y0 $reach 0
+  }
 }
 
 # Check that the top's clk chain pins stand on the west or east edge beside the south band
