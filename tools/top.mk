@@ -141,6 +141,31 @@ $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
 top-check:
 	TOP_DB=$(TOP_RESULTS)/3_place.odb $(LAYPNR) -exit scripts/check_top_floorplan.tcl
 
+# Show that the floorplan check fails on faulty copies of the wide placed top
+# Each copy must make the check exit 1 with its own FAIL line: a die outside the slot, a register in
+# spine W.
+TOP_CHECK_FAULT_DIR ?= $(BUILD_DIR)/top_check_fault
+.PHONY: top-check-fault
+top-check-fault:
+	$(if $(filter wide,$(OUTLINE)),,$(error top-check-fault: the faults are made on the wide outline's placed top: run it with OUTLINE=wide))
+	@mkdir -p $(TOP_CHECK_FAULT_DIR)
+	@for kind in die channel; do \
+	  case $$kind in die) expected="die .* outside the slot";; channel) expected=".* stands in the spine W";; esac; \
+	  rm -f $(TOP_CHECK_FAULT_DIR)/$$kind.*; \
+	  FAULT_KIND=$$kind FAULT_IN=$(TOP_RESULTS)/3_place.odb FAULT_OUT=$(TOP_CHECK_FAULT_DIR)/$$kind.odb \
+	    $(LAYPNR) -exit tests/cases/top_floorplan_fault.tcl > $(TOP_CHECK_FAULT_DIR)/$$kind.fault.log 2>&1 && \
+	    [ -f $(TOP_CHECK_FAULT_DIR)/$$kind.odb ] || \
+	    { tail -5 $(TOP_CHECK_FAULT_DIR)/$$kind.fault.log; echo "top-check-fault: FAIL, no $$kind fault made"; exit 1; }; \
+	  grep "^top_floorplan_fault:" $(TOP_CHECK_FAULT_DIR)/$$kind.fault.log; \
+	  TOP_DB=$(TOP_CHECK_FAULT_DIR)/$$kind.odb TF_OUTLINE=wide $(LAYPNR) -exit scripts/check_top_floorplan.tcl \
+	    > $(TOP_CHECK_FAULT_DIR)/$$kind.check.log 2>&1; status=$$?; \
+	  grep -E "^check_floorplan: top +FAIL  $$expected|^check_floorplan: FAIL," $(TOP_CHECK_FAULT_DIR)/$$kind.check.log; \
+	  if [ $$status -ne 1 ]; then echo "top-check-fault: FAIL, the check ended $$status on the $$kind fault, not 1"; exit 1; fi; \
+	  grep -qE "^check_floorplan: top +FAIL  $$expected" $(TOP_CHECK_FAULT_DIR)/$$kind.check.log || \
+	    { echo "top-check-fault: FAIL, no FAIL line '$$expected' on the $$kind fault"; exit 1; }; \
+	done
+	@echo "top-check-fault: PASS, the check failed on a die outside the slot and on a register in spine W, as it must"
+
 # Bump feed points for the drop analysis, from the engine's outline
 top-bumps: $(ENGINE_LEF)
 	tclsh flow/tf_top/power_sources.tcl $(ENGINE_LEF) > signoff/tf_top$(OUTLINE_SUFFIX).power.toml
