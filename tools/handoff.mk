@@ -110,7 +110,7 @@ handoff-commits:
 
 # Port budgets of a level from its sign-off configuration and a build's views
 # Arguments: level, build, views folder.
-handoff_budgets = scripts/port_budgets $(1) signoff/$(1)$(GRADE_SUFFIX).toml $(3)/$(1).lef \
+handoff_budgets = scripts/port_budgets $(1) signoff/$(1)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).toml $(3)/$(1).lef \
 	$(HANDOFF_CHECKS)/$(1).$(2).port_budgets.txt --sdc func=$(3)/$(1).func.sdc --sdc shift=$(3)/$(1).shift.sdc
 
 # Fail when the ECO build's file differs from the frozen build's
@@ -143,7 +143,76 @@ handoff_same_pins = cmp -s $(1) $(2) || \
 # views' make calls: a changed input rewrites views, never a layout.
 handoff_keep = $(foreach layout,$(abspath $(1)),-o $(layout))
 
-ifeq ($(GRADE),)
+# Committed pin order of the wide top
+# The wide top's pins stand at places of their own, so its hand-off compares them with this file,
+# which top-pin-order-wide writes from the routed layout.
+TOP_WIDE_PIN_ORDER ?= doc/tf_top_wide_pin_order.txt
+
+# Digests of release 1.1's DEFs, relative to its build folder
+RELEASED_DIGESTS ?= runs/release_1_1.sha256
+
+ifeq ($(OUTLINE),wide)
+
+# Hand-off of the wide outline
+# The wide outline has one build: release 1.1's synthesized top laid out in the wide outline around
+# the released ECO engine. The top's files are named after the top and the outline (tf_top_wide.gds,
+# tf_top_wide.pin_order.txt). The engine's files are the released ECO engine's views as they stand,
+# under the names of release 1.1's ECO hand-off (tf_engine_eco.gds), so the manifest lists their digests.
+HANDOFF_LEVEL_FILES := pin_order port_budgets scan_chains
+HANDOFF_FILES = \
+	$(call handoff_build,tf_top,$(OUTLINE),$(TOP_RESULTS)) \
+	$(call handoff_build,tf_engine,eco,$(ENGINE_VIEWS)) \
+	tf_engine_eco.pin_order.txt=$(HANDOFF_CHECKS)/tf_engine.eco.pin_order.txt \
+	$(foreach kind,$(HANDOFF_LEVEL_FILES),tf_top_$(OUTLINE).$(kind).txt=$(HANDOFF_CHECKS)/tf_top.$(OUTLINE).$(kind).txt)
+
+# Committed inputs of the wide outline's files
+# The wide top takes the inputs of release 1.1's ECO top, whose synthesized netlist and engine views it
+# lays out. A view's pattern takes every name of its level that does not end in .txt.
+HANDOFF_INPUTS_TOP_WIDE = $(HANDOFF_INPUTS_TOP_ECO)
+HANDOFF_INPUT_LISTS = \
+	--inputs 'tf_top_$(OUTLINE)[._]*[!t]=$(HANDOFF_INPUTS_TOP_WIDE)' \
+	--inputs 'tf_engine_eco[._]*[!t]=$(HANDOFF_INPUTS_ENGINE_ECO)' \
+	--inputs 'tf_engine_eco.pin_order.txt=$(HANDOFF_INPUTS_ENGINE_ECO) doc/tf_engine_pin_order.txt \
+	  scripts/placed_pin_order.tcl' \
+	--inputs 'tf_top_$(OUTLINE).pin_order.txt=$(HANDOFF_INPUTS_TOP_WIDE) $(TOP_WIDE_PIN_ORDER) \
+	  scripts/top_pin_order.tcl' \
+	--inputs 'tf_top_$(OUTLINE).port_budgets.txt=$(HANDOFF_INPUTS_TOP_WIDE) scripts/port_budgets \
+	  signoff/tf_top$(OUTLINE_SUFFIX).toml signoff/tf_top$(OUTLINE_SUFFIX).limits.toml' \
+	--inputs 'tf_top_$(OUTLINE).scan_chains.txt=$(HANDOFF_INPUTS_TOP_WIDE) scripts/scan_chains'
+
+# Write the wide outline's hand-off folder
+# The engine's DEF must be release 1.1's ECO engine's, and the top's views are written with that
+# engine's views. The routed top's pins must equal the wide top's committed pin order.
+HANDOFF_LAYOUTS = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.def) $(addprefix $(ENGINE_VIEWS)/,6_final.odb 6_final.def)
+HANDOFF_ENGINE_VIEWS = $(addprefix $(ENGINE_VIEWS)/,6_final.gds tf_engine.lef tf_engine.v tf_engine.func.sdc \
+	tf_engine.shift.sdc $(foreach corner,slow typical fast,tf_engine_$(corner).lib tf_engine_$(corner).spef))
+.PHONY: handoff
+handoff:
+	@echo "$$(awk '$$2 == "eco_flow/results/asap7/tf_engine/eco/6_final.def" {print $$1}' $(RELEASED_DIGESTS))  $(ENGINE_VIEWS)/6_final.def" | \
+	  sha256sum --quiet -c - || \
+	  { echo "handoff: FAIL, $(ENGINE_VIEWS)/6_final.def is not the ECO engine of $(RELEASED_DIGESTS)"; exit 1; }
+	@missing=0; for file in $(abspath $(HANDOFF_LAYOUTS) $(TOP_RESULTS)/6_final.gds $(HANDOFF_ENGINE_VIEWS)); do \
+	  test -s $$file || { echo "handoff: missing $$file"; missing=1; }; \
+	done; \
+	test -s $(TOP_WIDE_PIN_ORDER) || { missing=1; \
+	  echo "handoff: missing $(TOP_WIDE_PIN_ORDER); write it with make OUTLINE=wide top-pin-order-wide and commit it"; }; \
+	test $$missing = 0 || { echo "handoff: FAIL, inputs of the wide outline are missing"; exit 1; }
+	$(MAKE) --no-print-directory $(call handoff_keep,$(HANDOFF_LAYOUTS)) top-views \
+	  TOP_VIEWS_DB=$(abspath $(TOP_RESULTS))/6_final.odb TOP_VIEWS_DIR=$(abspath $(TOP_RESULTS)) \
+	  ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS))
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECKS)
+	mkdir -p $(HANDOFF_CHECKS)
+	tclsh scripts/placed_pin_order.tcl $(abspath $(ENGINE_VIEWS))/6_final.def flow/tf_engine/pin_order.txt \
+	  $(HANDOFF_CHECKS)/tf_engine.eco.pin_order.txt
+	@$(call handoff_same_pins,$(HANDOFF_CHECKS)/tf_engine.eco.pin_order.txt,doc/tf_engine_pin_order.txt,tf_engine)
+	tclsh scripts/top_pin_order.tcl $(abspath $(TOP_RESULTS))/6_final.def $(HANDOFF_CHECKS)/tf_top.$(OUTLINE).pin_order.txt
+	@$(call handoff_same_pins,$(HANDOFF_CHECKS)/tf_top.$(OUTLINE).pin_order.txt,$(TOP_WIDE_PIN_ORDER),tf_top)
+	$(call handoff_budgets,tf_top,$(OUTLINE),$(abspath $(TOP_RESULTS)))
+	$(call handoff_scan_chains,tf_top,$(OUTLINE),$(abspath $(TOP_RESULTS))/6_final.def $(abspath $(ENGINE_VIEWS))/6_final.def,\
+	  $(abspath $(TOP_RESULTS))/tf_top.v $(abspath $(ENGINE_VIEWS))/tf_engine.v)
+	scripts/handoff_folder --repository $(HANDOFF_REPOSITORY) $(HANDOFF_INPUT_LISTS) $(HANDOFF_DIR) $(HANDOFF_FILES)
+
+else ifeq ($(GRADE),)
 
 # Write the hand-off folder
 # Both builds' top views are written first. Pins, budgets and scan chains are derived from each build
@@ -260,6 +329,34 @@ endif
 .PHONY: handoff-1250mhz
 handoff-1250mhz:
 	@$(MAKE) --no-print-directory GRADE=1250mhz handoff
+
+# Write the wide top's committed pin order from its routed pins
+# TOP_WIDE_PIN_ORDER may name another file, so that a new layout's pins can be compared with the
+# committed ones before the file is replaced.
+.PHONY: top-pin-order-wide
+top-pin-order-wide:
+	@test "$(OUTLINE)" = wide || { echo "top-pin-order-wide: FAIL, run it with OUTLINE=wide"; exit 1; }
+	tclsh scripts/top_pin_order.tcl $(TOP_RESULTS)/6_final.def $(TOP_WIDE_PIN_ORDER)
+
+# Show that the wide outline's own hand-off checks fail on faulty inputs
+# An engine DEF digest other than release 1.1's and a missing committed pin order must each stop the
+# hand-off before it writes anything. Each run has a work folder of its own, so that a check that
+# failed to stop it would leave the hand-off's own folders alone.
+HANDOFF_FAULTS_WIDE := $(HANDOFF_WORK)/faults_wide
+handoff_fault_wide = $(MAKE) --no-print-directory handoff HANDOFF_DIR=$(HANDOFF_FAULTS_WIDE)/$(1)/handoff \
+	HANDOFF_WORK=$(HANDOFF_FAULTS_WIDE)/$(1)/work $(2) > $(HANDOFF_FAULTS_WIDE)/$(1).log 2>&1 && \
+	{ echo "handoff-faults-wide: FAIL, the hand-off passed with $(2)"; exit 1; }; \
+	grep "$(strip $(3))" $(HANDOFF_FAULTS_WIDE)/$(1).log || \
+	{ tail -5 $(HANDOFF_FAULTS_WIDE)/$(1).log; echo "handoff-faults-wide: FAIL, the $(1) fault stopped for another reason"; exit 1; }
+.PHONY: handoff-faults-wide
+handoff-faults-wide:
+	@test "$(OUTLINE)" = wide || { echo "handoff-faults-wide: FAIL, run it with OUTLINE=wide"; exit 1; }
+	@rm -rf $(HANDOFF_FAULTS_WIDE); mkdir -p $(HANDOFF_FAULTS_WIDE)
+	@$(call handoff_fault_wide,digest,RELEASED_DIGESTS=tests/cases/release_1_1_eco_wrong.sha256,\
+	  ^handoff: FAIL$(comma) .* is not the ECO engine of tests/cases/release_1_1_eco_wrong.sha256)
+	@$(call handoff_fault_wide,pin_order,TOP_WIDE_PIN_ORDER=tests/cases/no_wide_pin_order.txt,\
+	  ^handoff: missing tests/cases/no_wide_pin_order.txt; write it)
+	@echo "handoff-faults-wide: PASS, every faulty input stopped the hand-off"
 
 # Boundary timing of the signed-off top with the engine's Liberty model against flat timing
 # Both views take the top's netlist and parasitics from its sign-off run; the flat view takes the
