@@ -1,7 +1,8 @@
 # Scan chain descriptions of the final layouts
 
 SCAN_CHAINS_DIR ?= $(BUILD_DIR)/scan_chains
-SCAN_CHAINS_LEVELS ?= $(if $(GRADE_SUFFIX),tf_engine tf_top,tf_engine tf_engine_eco tf_top tf_top_eco)
+# The wide outline describes its one level, the wide top with the released ECO engine inside.
+SCAN_CHAINS_LEVELS ?= $(if $(OUTLINE),tf_top$(OUTLINE_SUFFIX),$(if $(GRADE_SUFFIX),tf_engine tf_top,tf_engine tf_engine_eco tf_top tf_top_eco))
 SCAN_CHAINS_SIGNOFF ?= $(or $(SIGNOFF_RUNS),$(BUILD_DIR)/signoff)
 
 # Layouts of each level, the top's first and its engine's after it
@@ -9,12 +10,14 @@ SCAN_CHAINS_LAYOUT_tf_engine ?= $(ENGINE_RESULTS)/6_final.def
 SCAN_CHAINS_LAYOUT_tf_engine_eco ?= $(ECO_RESULTS)/6_final.def
 SCAN_CHAINS_LAYOUT_tf_top ?= $(TOP_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.def
 SCAN_CHAINS_LAYOUT_tf_top_eco ?= $(ECO_TOP_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+SCAN_CHAINS_LAYOUT_tf_top_wide ?= $(TOP_RESULTS)/6_final.def $(ENGINE_VIEWS)/6_final.def
 
 # Netlist of each level from its sign-off run, the top's first and its engine's after it
 SCAN_CHAINS_NETLIST_tf_engine ?= $(SCAN_CHAINS_SIGNOFF)/tf_engine$(GRADE_SUFFIX)/layout/final.v
 SCAN_CHAINS_NETLIST_tf_engine_eco ?= $(SCAN_CHAINS_SIGNOFF)/tf_engine_eco/layout/final.v
 SCAN_CHAINS_NETLIST_tf_top ?= $(SCAN_CHAINS_SIGNOFF)/tf_top$(GRADE_SUFFIX)/layout/final.v $(SCAN_CHAINS_NETLIST_tf_engine)
 SCAN_CHAINS_NETLIST_tf_top_eco ?= $(SCAN_CHAINS_SIGNOFF)/tf_top_eco/layout/final.v $(SCAN_CHAINS_NETLIST_tf_engine_eco)
+SCAN_CHAINS_NETLIST_tf_top_wide ?= $(SCAN_CHAINS_SIGNOFF)/tf_top_wide/layout/final.v $(SCAN_CHAINS_NETLIST_tf_engine_eco)
 
 SCAN_CHAINS = PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_chains
 define scan_chains_newline
