@@ -76,6 +76,9 @@ CI_EARLY_ENGINE = signoff run signoff/tf_engine.toml --early $(CI_ENGINE_DEF) --
 CI_TOP_SYNTH = $(CI_TOP_MAKE) ENGINE_LIB_SLOW= ENGINE_LEF= MACRO_LIBS_tf_top= MACRO_LEFS_tf_top= $(CI_TOP_NETLIST)
 CI_EARLY_TOP = signoff run signoff/tf_top.toml --early $(CI_TOP_NETLIST) --out $(CI_OUT)/early_tf_top
 
+# The wide outline lays out release 1.1's synthesized top, so its early checks read the same netlist
+CI_EARLY_TOP_WIDE = signoff run signoff/tf_top_wide.toml --early $(CI_TOP_NETLIST) --out $(CI_OUT)/early_tf_top_wide
+
 # Run one step with its output in a log of its own
 # Each step prints when it starts and its wall time when it ends. A failing step is listed in
 # failed.txt, and its log is printed once every stream has ended.
@@ -102,7 +105,7 @@ ci:
 	    step engine_check $(CI_ENGINE_MAKE) engine-check && \
 	    step engine_scan_flush $(CI_ENGINE_MAKE) engine-scan-flush; checks=$$?; \
 	    wait $$early && [ $$checks -eq 0 ]; }; } & pids="$$pids $$!"; \
-	{ step top_synth $(CI_TOP_SYNTH) && step early_tf_top $(CI_EARLY_TOP) && \
+	{ step top_synth $(CI_TOP_SYNTH) && step early_tf_top $(CI_EARLY_TOP) && step early_tf_top_wide $(CI_EARLY_TOP_WIDE) && \
 	  step top_reset_x $(CI_TOP_MAKE) top-reset-x; } & pids="$$pids $$!"; \
 	{ step grade_copy $(GRADE_MAKE) src-copy && \
 	  step grade_function_tf_engine $(call grade_function,tf_engine) && \
@@ -128,25 +131,30 @@ ci-early:
 	$(CI_EARLY_ENGINE)
 	$(CI_TOP_SYNTH)
 	$(CI_EARLY_TOP)
+	$(CI_EARLY_TOP_WIDE)
 
 ci-verif:
 	$(CI_TOP_MAKE) top-reset-x
 	$(CI_ENGINE_MAKE) engine-scan-flush
 
+# Engine layout inside the top: the build's own engine, or in the wide outline the released ECO engine
+DESIGN_ENGINE_DEF = $(if $(OUTLINE),$(ENGINE_VIEWS),$(ENGINE_RESULTS))/6_final.def
+
 # SLVT share over the whole design: the top's own cells and eight engines
 .PHONY: slvt-design
 slvt-design:
-	scripts/slvt_share $(TOP_RESULTS)/6_final.def "$(ENGINE_RESULTS)/6_final.def*8"
+	scripts/slvt_share $(TOP_RESULTS)/6_final.def "$(DESIGN_ENGINE_DEF)*8"
 
 # Hold buffers of both final layouts, classed by the pins that they drive
 # The layouts are read as they stand, never rebuilt first.
 # The 1.25 GHz grade holds each level to its limit of hold cells.
 HOLD_CELLS_TSV ?= $(BUILD_DIR)/hold_cells.tsv
-HOLD_CELLS_LIMITS := $(if $(GRADE),--max tf_engine=550 --max tf_top=920)
+# The wide outline holds its top to the same 920, with release 1.1's engine as released.
+HOLD_CELLS_LIMITS := $(if $(GRADE),--max tf_engine=550 --max tf_top=920)$(if $(OUTLINE),--max tf_top=920)
 .PHONY: hold-cells hold-cells-fault
 hold-cells:
 	PLATFORM_DIR=$(PLATFORM_DIR) scripts/hold_cells --lef $(ENGINE_LEF) --tsv $(HOLD_CELLS_TSV) $(HOLD_CELLS_LIMITS) \
-	  $(ENGINE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	  $(DESIGN_ENGINE_DEF) $(TOP_RESULTS)/6_final.def
 
 # Show that the count fails on a cut-off layout and on a hold net that it cannot class
 hold_cells_fault = out=$$(PLATFORM_DIR=$(PLATFORM_DIR) scripts/hold_cells tests/cases/hold_cells_$(1).def 2>&1); \
@@ -252,6 +260,48 @@ release-1-2-identity-fault:
 	  echo "release-1-2-identity-fault: FAIL, the comparison failed for another reason"; exit 1; fi
 	@echo "release-1-2-identity-fault: PASS, the comparison failed on the grade engine's wrong digest, as it must"
 
+# The wide outline from a clean checkout
+# Release 1.1's engine is built, signed off and changed by its ECO, and the released ECO engine signed
+# off with its views written; release 1.1's top is synthesized. The wide top is then laid out, signed
+# off, timed flat with the engines, checked by the project's scripts, compared with the engine model
+# and handed off in build/wide. The wide top's sign-off runs as a release (SIGNOFF_WIDE_ARGS).
+WIDE_RELEASED_STEPS := engine-gds signoff-engine engine-views top-synth eco-engine signoff-engine-eco \
+	eco-engine-views
+WIDE_SIGNOFF_STEPS := top-gds signoff-top top-flat scan-flush-final eco-reset-x slvt-design top-check \
+	top-check-fault hold-cells handoff-boundary scan-chains scan-chains-check handoff handoff-faults-wide
+SIGNOFF_WIDE_ARGS ?= --release
+SIGNOFF_ARGS_tf_top_wide = $(SIGNOFF_WIDE_ARGS)
+.PHONY: released-engine signoff-wide
+released-engine:
+	@test -z "$(OUTLINE)$(GRADE)" || { echo "released-engine: run it without OUTLINE and GRADE"; exit 1; }
+	@$(MAKE) --no-print-directory SIGNOFF_STEPS="$(WIDE_RELEASED_STEPS)" signoff
+signoff-wide:
+	@$(MAKE) --no-print-directory OUTLINE=wide SIGNOFF_STEPS="$(WIDE_SIGNOFF_STEPS)" signoff
+
+# Release 1.3: the wide outline from a clean checkout, with the identities of releases 1.1 and 1.2
+# The grade's rebuild for release 1.2's identity runs beside everything else in its own build folder.
+# Once the released engine stands, release 1.1's frozen top (for release 1.1's identity) and the wide
+# top are built side by side. Every step runs even where an earlier one failed, and the run fails at
+# its end if any did; each stream's log is printed as it ends.
+RELEASE_1_3_LOGS := $(BUILD_DIR)/release_1_3
+release_1_3_stream = { $(MAKE) --no-print-directory $(2) > $(RELEASE_1_3_LOGS)/$(1).log 2>&1; \
+	echo $$? > $(RELEASE_1_3_LOGS)/$(1).status; echo "release-1-3: $(1) ended, status $$(cat $(RELEASE_1_3_LOGS)/$(1).status)"; }
+.PHONY: release-1-3
+release-1-3:
+	@test -z "$(OUTLINE)$(GRADE)" || { echo "release-1-3: run it without OUTLINE and GRADE"; exit 1; }
+	@rm -rf $(RELEASE_1_3_LOGS); mkdir -p $(RELEASE_1_3_LOGS); start=$$(date +%s); \
+	$(call release_1_3_stream,release_1_2_identity,release-1-2-identity) & grade=$$!; \
+	$(call release_1_3_stream,released_engine,SIGNOFF_KEEP_GOING=1 released-engine); \
+	$(call release_1_3_stream,release_1_1_identity,release-1-1-identity) & identity=$$!; \
+	$(call release_1_3_stream,wide,SIGNOFF_KEEP_GOING=1 signoff-wide); \
+	wait $$identity $$grade; status=0; \
+	for stream in released_engine wide release_1_1_identity release_1_2_identity; do \
+	  echo "release-1-3: ---- $$stream"; grep -a "^signoff-step\|^SIGNOFF\|^release-1-[12]-identity\|: OK$$\|: FAILED\|PASS\|FAIL" \
+	    $(RELEASE_1_3_LOGS)/$$stream.log | grep -v "^PASS  \|^FAIL  "; \
+	  test "$$(cat $(RELEASE_1_3_LOGS)/$$stream.status)" = 0 || status=1; \
+	done; \
+	echo "release-1-3: done in $$(( $$(date +%s) - start )) s, status $$status"; exit $$status
+
 # Release 1.2: the grade from a clean checkout, then release 1.1's identity in the same checkout
 .PHONY: release-1-2
 # Every step runs even where an earlier one failed, and the run fails at its end if any did.
@@ -272,6 +322,8 @@ SIGNOFF_EXTRA_tf_engine_eco = $(SIGNOFF_EXTRA_tf_engine) $(wildcard eco/*.patch)
 SIGNOFF_EXTRA_tf_top_eco = signoff/tf_top.limits.toml signoff/tf_top.power.toml \
 	$(SIGNOFF_RUNS)/tf_engine_eco/report.json $(wildcard eco/*.patch)
 SIGNOFF_EXTRA_tf_engine_1250mhz = signoff/tf_engine_1250mhz.limits.toml $(wildcard eco/*.patch)
+SIGNOFF_EXTRA_tf_top_wide = signoff/tf_top_wide.limits.toml signoff/tf_top_wide.power.toml \
+	$(SIGNOFF_RUNS)/tf_engine_eco/report.json $(wildcard eco/*.patch)
 SIGNOFF_EXTRA_tf_top_1250mhz = signoff/tf_top_1250mhz.limits.toml signoff/tf_top.power.toml \
 	$(SIGNOFF_RUNS)/tf_engine_1250mhz/report.json $(wildcard eco/*.patch)
 
@@ -292,7 +344,7 @@ signoff-engine:
 	@$(call signoff_level,tf_engine$(GRADE_SUFFIX))
 
 signoff-top:
-	@$(call signoff_level,tf_top$(GRADE_SUFFIX))
+	@$(call signoff_level,tf_top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX))
 
 signoff-engine-eco:
 	@$(call signoff_level,tf_engine_eco)
@@ -307,7 +359,7 @@ scan-flush-final:
 # doc/tf_top_pin_order.txt is generated so; the 1.25 GHz grade's hand-off must place its pins the same.
 .PHONY: top-pin-order
 top-pin-order:
-	@test -z "$(GRADE)" || { echo "top-pin-order: the committed pin order comes from the 1.125 GHz build"; exit 1; }
+	@test -z "$(GRADE)$(OUTLINE)" || { echo "top-pin-order: the committed pin order comes from the 1.125 GHz build"; exit 1; }
 	tclsh scripts/top_pin_order.tcl $(TOP_RESULTS)/6_final.def doc/tf_top_pin_order.txt
 
 # Layout pictures of both levels for the README and the run records
