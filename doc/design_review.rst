@@ -333,3 +333,111 @@ the RTL (DR-G4 to DR-G15).
      - low
      - The grade is read before the mode's period is chosen, in every constraint file.
      - constraints/tf_engine.sdc
+
+Review of the wide outline
+--------------------------
+
+The wide outline's plan was reviewed against the requirements and release 1.1's measured figures
+(DR-W1 to DR-W5). Its specification section (Wide outline (release 1.3)) was then read on its own,
+before the floorplan scripts were committed, against the plan, the engine's pin order, the kit's
+track pitches and the first wide layouts' logs (DR-W6 to DR-W12). Runs named here are in
+``runs/wide_outline.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-W1
+     - Keeping each spine's results in the spine puts 635 wires beside row 0 of spine W (4 x 113
+       results, 162 fan-out, 20 control, the clock) against about 480 that the router takes in 10 um:
+       132%.
+     - high
+     - Results leave the spines through the row channel and come down on M7 over their own column
+       into strips under it; the specification gives each spine segment's and row-channel side's
+       wire count.
+     - global route of the released layout, busiest lines by region (scripts/congestion_map.py
+       --region) and its picture runs/tf_top_wide_grt_congestion.png
+   * - DR-W2
+     - A band sized from raw track counts (25.92 um) stands at 113% at its centre before its own
+       logic.
+     - medium
+     - The band is 34.56 um, the most that the slot leaves with a 10 um north band.
+     - global route of the released layout (band's busiest line 86%); floorplan check's die and
+       band heights
+   * - DR-W3
+     - Link pins spread over the wider south edge lengthen rst_n to hit_ready from 144.5 to about 291
+       um and leave about +1 ps of release 1.1's +98.2.
+     - medium
+     - The south pins keep release 1.1's order and pitch, moved by 147.456 um to the die's centre;
+       the reset table is read at global route.
+     - floorplan check (every south pin at release 1.1's place plus the shift); reset table at
+       global route (reset_table_global_route.txt); flat timing's reset table
+   * - DR-W4
+     - A hold-cell limit of 735 ignores that the same floorplan gave 934, 894 and 818 with only
+       repair's cells changed.
+     - low
+     - The limit is 920, set against 735 by class.
+     - make OUTLINE=wide hold-cells
+   * - DR-W5
+     - The merge's 8:1 selection spans about 580 um of band, about 100 ps more wire at SS.
+     - medium
+     - Placed paths read before detailed routing; one register behind the outline option where they
+       fail (goals 31 and 36 cycles).
+     - merge paths at global route; flat timing inside the top; latency goals
+   * - DR-W6
+     - The die's north edge has a VDD rail, and the north pins kept clear of VSS stacks only: the
+       first routed wide layout had two M5 spacing violations, at reg_rdata[15] and scan_in[23].
+     - high
+     - Behind the outline option the north pins keep clear of both rails' stacks; release 1.1's
+       rule stays for its own pins.
+     - detailed routing's violation report (none); sign-off's drc check
+   * - DR-W7
+     - The row-channel count left out the fan-out repeaters' legs (spread ±22 um about the spine,
+       about 128 more wires at the junction), M2's tracks and the supply's via stacks; the global
+       route's tightest gcells were at that junction.
+     - medium
+     - The fan-out's channel and foot repeaters stand within the spine's width; the count names M2
+       and the control legs, and the measured usage by region stands beside it.
+     - global route of the released layout by region
+   * - DR-W8
+     - The budget claims were not supported: top-to-engine read +35.8 ps at global route against
+       release 1.1's +54.4, and engine-to-top (res_valid into the merge's ready registers at the
+       band's centre) +38.3 against +83.8; the engines' clock delay was said to be set again but
+       stayed at three buffers.
+     - medium
+     - The specification gives the measured figures and states that the three buffers stay, read
+       against both classes at global route.
+     - flat timing by class of the released layout
+   * - DR-W9
+     - The split selection is not placed by any script, and strip 0 lies about 290 um from the
+       centre however it is split; taking the register would change release 1.1's netlist, and
+       goals of 31 and 36 would not show a slip of one cycle without it.
+     - medium
+     - The specification states that no script places the halves and gives the measured merge
+       paths; no register is taken. The goals stay at 31 and 36, and the bench's latency (30 and 35)
+       is recorded against release 1.1's.
+     - flat timing inside the top; bench run latency in the sign-off run
+   * - DR-W10
+     - The floorplan check assumed two columns, so the wide top had no working check of its
+       columns, channels or slot.
+     - medium
+     - With the outline option the check tests the slot, four columns of two rows facing two spines,
+       every channel's width and contents, the bands and the south pins' places; make OUTLINE=wide
+       top-check-fault shows it failing on a die outside the slot and a register in spine W.
+     - make OUTLINE=wide top-check, top-check-fault
+   * - DR-W11
+     - No drop estimate: each VSS pad serves 17% more area.
+     - low
+     - The specification expects about 2.1% in the top.
+     - sign-off's ir check of the wide top
+   * - DR-W12
+     - The die area was given as 194,115 um2 (194,117), the pin order file did not exist yet, and the
+       placement density and the bumps' origins were not given.
+     - low
+     - Corrected and added.
+     - specification, doc/tf_top_wide_pin_order.txt

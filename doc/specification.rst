@@ -1201,22 +1201,29 @@ All figures are in um.
      - 589.788 x 329.130, 194,117 um2
    * - engine columns (x of the origin)
      - 5.022, 152.452 (mirrored)
-     - 5.022, 152.452 (mirrored), 299.882, 447.312 (mirrored)
+     - 5.222, 152.652 (mirrored), 299.882, 447.312 (mirrored)
    * - engine rows (y of the origin)
      - 25.92, 172.80, 319.68, 466.56
      - 34.56, 181.44
    * - spines (10 wide, centre x)
      - one, 147.452
-     - W 147.452 between columns 0 and 1, E 442.312 between columns 2 and 3
+     - W 147.652 between columns 0 and 1, E 442.312 between columns 2 and 3
    * - other channels
      - row channels 9.45, margins 5.022 and 5.012
-     - row channel 9.45, middle channel 10.0 (289.882 to 299.882), margins 5.022 and 5.046
+     - row channel 9.45, middle channel 9.8 (290.082 to 299.882), margins 5.222 and 5.046
    * - south band, north band
      - 25.92, 10.26
      - 34.56, 10.26
    * - engines per spine, spine length
      - 8, to 604 (row 3's top)
      - 4, to 318.87 (row 1's top)
+
+Spine W's two columns stand 0.2 um east of the first column's natural place, which narrows the
+middle channel to 9.8 um. The global route divides the die into gcells of 0.57 um; at 5.022 um the
+east edge of column 0 fell 0.048 um short of a gcell boundary, so the gcell beside the five pins at
+the middle of the engine's edge (cmb_data[159], clk, rst_n, res_valid, res_ready, within 0.96 um)
+kept about three tracks, and its edges overflowed in every layout of that floorplan. The other port
+edges fall at 0.12 to 0.46 um into their gcell, on the channel's side.
 
 ``u_engine_0`` to ``u_engine_3`` stand on spine W and ``u_engine_4`` to ``u_engine_7`` on spine E.
 On each spine the first two stand in the column west of it, rows 0 and 1, as drawn (ports east), and
@@ -1264,9 +1271,15 @@ the band.
      - 226 or 234
 
 The router takes about 480 wires in a 10 um spine (75% of its 642 tracks on M3, M5 and M7) and about
-258 in the 9.45 um row channel (75% of its tracks on M4 and M6), so a spine segment stands at about
-86% and a row channel side at up to 91%. The global route's usage, read from its congestion map
-against these counts, decides. Nets between the north and south bands (the register port's crossings)
+258 in the 9.45 um row channel on M4 and M6 (75% of their tracks), so a spine segment stands at about
+86% and a row channel side at up to 91% on those layers. M2 adds about 145 tracks to the row channel
+at 75%, less the supply's via stacks; control repeaters in the row channel (about ±10 um of a spine's
+centre) add a few legs. The global route's usage, read from its congestion map against these counts,
+decides. On the released layout (``runs/wide_outline.rst``) the busiest line across each spine, where
+it meets the row channel, carries 436 and 445 wires of about 470 tracks (92% and 95%) and its middle
+179 to 205; the busiest line across each row-channel side carries 252 to 306 wires on M2, M4 and M6
+of 394 (64% to 78%); and the band's busiest line 1,273 of 1,473 (86%), at its centre. The global
+route that detailed routing starts from has no gcell edge short of tracks. Nets between the north and south bands (the register port's crossings)
 rise in the middle channel on a repeater at the band's top and one in the row channel, not in the
 spines.
 
@@ -1280,7 +1293,10 @@ Repeaters
 
 The fan-out leaves the dispatch register in two trunks along the band, one to each spine's foot. On
 each spine a fixed repeater per bit at the foot drives row 0's two drop buffers and a repeater in
-the row channel, which drives row 1's two (flow/tf_top/repeaters.tcl). Each result gets a repeater
+the row channel, which drives row 1's two (flow/tf_top/repeaters.tcl). Both kinds stand in rows of
+eight within the spine's width: spread 22 um either side as in release 1.1, the foot repeaters'
+wires overflowed the band's top under the result strips, and the channel repeaters' legs ran along
+the row channel where the results turn into it. Each result gets a repeater
 beside its pin in the spine, one where it turns into the row channel beside the spine, and one in the
 row channel over its strip. Each control net gets a repeater beside its pin, one at the spine's foot
 and, for row 1, one in the row channel. Each net between the bands with at most four far loads gets a
@@ -1297,13 +1313,15 @@ edge's via stacks as in release 1.1. hit_ready, rst_n and trk_valid therefore st
 other as in release 1.1, and the reset path from rst_n through the link reset synchronizer's clear
 to hit_ready keeps its length.
 
-The north edge carries the register port from x 3.0 to 6 um west of spine W (release 1.1's span),
-chain 39 and the test pins beside the middle channel, and the chains of the engines in columns 1 and
+The north edge carries the register port from x 3.0 to 6 um west of spine W (about release 1.1's
+span), chain 39 and the test pins beside the middle channel, and the chains of the engines in columns 1 and
 2 beside their spine. The chains of the engines in columns 0 and 3 stand on the west and east edges
 level with the channel above their engine, as in release 1.1, and the top's own clk chains 32 to 38
 on the west and east edges beside the south band. The wide top's pins as placed are listed in
 ``doc/tf_top_wide_pin_order.txt``, generated from the routed layout and checked against it in the
-hand-off.
+hand-off. The die's north edge has a VDD rail, so the north pins keep clear of both rails' via
+stacks (the first wide layout, whose north pins kept clear of VSS stacks only as release 1.1's do,
+had two M5 spacing violations against VDD stacks there); the south pins keep release 1.1's rule.
 
 Clock
 ~~~~~
@@ -1311,7 +1329,8 @@ Clock
 clk enters at the south centre and runs west and east along the band to each spine's foot and up
 each spine, with its buffers in the band and the spines (the tree builder, bounded as in release 1.1
 to 40 ps of skew). The engines' clock delay (release 1.1: three tree buffers beside each engine's
-clock pin) is set again for this tree from the placed paths into and out of the engines. The flow
+clock pin) was read again for this tree from the paths into and out of the engines at global route
+(worst top-to-engine and engine-to-top paths of similar slack), and stays at three buffers. The flow
 derives the link ports' offset from the whole design's mean arrival, as the 1.25 GHz grade's flow
 does (from the ECO engine's sign-off run: its registers' mean arrival behind the clock pin at SS and
 their count), prints it and writes it to ``link_port_offset.txt`` among the flow's reports, instead
@@ -1328,7 +1347,10 @@ Pins), M8 pairs every 10 um and M9 straps under the bumps, with M6 to M7 drops o
 M6 supply pins. The bumps stand on the same 50 um grid for each rail over the wider die, the pattern
 centred on it: 84 VDD and 66 VSS pads (release 1.1: 72 each), each modelled as feed points across its
 pad on the M9 straps (``signoff/tf_top_wide.power.toml``, generated by flow/tf_top/power_sources.tcl).
-The drop shares stay 2.5% in the top and 0.5% in each engine, and each SRAM counts at 2.5 mW.
+The drop shares stay 2.5% in the top and 0.5% in each engine, and each SRAM counts at 2.5 mW. Each
+VSS pad serves about 17% more area than in release 1.1 (66 pads for 194,117 um2 against 72 for
+181,139), so the top's drop was expected near 2.1% against 1.81%. The pattern's first VDD pad stands
+at (19.9, 14.6) um and its first VSS pad at (44.9, 39.6) um.
 
 Budgets of the wide outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1339,11 +1361,26 @@ keeps its length (strips under the columns) and about +57 ps; the merge's 8:1 se
 spans about 580 um of band against 285 um, is the class at risk. The one-hot selection is split by
 placement into a half on each side with one OR at the centre; where placed paths still fail, the
 design takes one register in the merge behind a define that only the wide outline's design files set
-(31 and 36 cycles; the configuration's goals are 31 and 36). The engine's port budgets stay released
+(31 and 36 cycles; the configuration's goals are 31 and 36). No script places the halves: the placer
+put the selection at the band's centre, and at global route of the released layout the merge's
+track and reply registers read +12.0 and +20.3 ps in the flow (worst design path +2.2 ps, into
+u_engine_5), so no register is taken and the netlist stays release 1.1's; flat timing after routing
+is the check. The engine's port budgets stay released
 and flat timing of every boundary path is the check; the engine's model is compared with flat timing
 again in this top, on every boundary pin in both modes at three corners, and may read no pin more
 than 1 ps better. Hold cells of the top are held to at most 920 (release 1.1: 735), set against 735
-by class. SLVT stays at most 28% of the whole design's cells. Power differs from release 1.1's only in
+by class. Hold repair on buffers alone left 984 in the first routed wide layout, 303 of them chained
+behind another hold cell; the wide outline's flow therefore lets hold repair use HB3xp67 and HB4xp67,
+as the 1.25 GHz grade's does (841 cells). SLVT stays at most 28% of the whole design's cells. Power differs from release 1.1's only in
 the top's own cells, wires and clock tree, and is set against release 1.1 by component. Latency and
 rate are release 1.1's (30 and 35 cycles, 571.4 combinations per 1,000 cycles) unless the merge takes
 its register.
+
+Layout settings of the wide outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside its geometry the wide outline's flow differs from release 1.1's in two settings, both in the
+wide block of flow/tf_top/config.mk: a placement density of 0.50 (0.60), since the south band holds
+the same logic on 2.7 times the area and at 0.60 the placer packed the band's centre until two gcell
+edges there overflowed, and the delay cells HB3xp67 and HB4xp67 for hold repair after the tree and
+at global route.
