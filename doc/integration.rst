@@ -708,3 +708,57 @@ What differs for the integrator:
   compared with flat timing on every boundary pin by ``make GRADE=1250mhz handoff-boundary``.
 - The grade adds one cycle in the merge: 31 and 36 cycles from hit to track without contention,
   against 30 and 35.
+
+
+The wide outline
+----------------
+
+The wide outline (release 1.3) is release 1.1's design for a floorplan that leaves the core a slot
+along the serial links of at most 600 um east to west and 330 um south to north, with the links on
+the south edge (specification, Wide outline (release 1.3)). Function, clock, constraints, port
+budgets, the synthesized top and the engine are release 1.1's: the engine is the released ECO
+engine, whose GDS, LEF, Liberty, netlist and DEF are those of release 1.1's ECO build, and the wide
+hand-off stops unless the engine's DEF has release 1.1's digest (``runs/release_1_1.sha256``).
+
+Build it from a clean checkout with ``make released-engine`` and then ``make signoff-wide`` (or both
+releases' identities as well with ``make release-1-3``); write its folder alone with ``make
+OUTLINE=wide handoff``. The folder is ``build/wide/handoff``: the top's files are named
+``tf_top_wide`` (``tf_top_wide.gds`` merged with the engine's layout, ``tf_top_wide.lef``,
+``tf_top_wide.v``, ``tf_top_wide_slow.lib``, ``tf_top_wide_slow.spef``, ``tf_top_wide.func.sdc``,
+``tf_top_wide.odb``, ``tf_top_wide.pin_order.txt``, ``tf_top_wide.port_budgets.txt``,
+``tf_top_wide.scan_chains.txt``), the engine's are release 1.1's ECO views under their ECO names
+(``tf_engine_eco.*``), and ``MANIFEST.tsv`` gives each file's commit and sha256.
+
+What differs for the integrator:
+
+- Outline: 589.788 x 329.130 um (194,117 um2). Engines stand in four columns of two rows:
+  ``u_engine_0`` and ``u_engine_1`` at x 5.222 (R0), ``u_engine_2`` and ``u_engine_3`` at 152.652
+  (MY), ``u_engine_4`` and ``u_engine_5`` at 299.882 (R0), ``u_engine_6`` and ``u_engine_7`` at
+  447.312 (MY), rows at y 34.56 and 181.44. Spines W (142.652 to 152.652) and E (437.312 to
+  447.312), the middle channel (290.082 to 299.882) and the row channel (171.99 to 181.44) are plain;
+  the south band is 34.56 um and the north band 10.26 um. The same blockage rules as release 1.1
+  apply: nothing of the chip routes over the core below M8.
+- Pins: the south edge carries release 1.1's pins in release 1.1's order and pitch, each 147.456 um
+  east of its release 1.1 place, so the link block's lanes meet them as before (hit_valid at x
+  150.972, trk_data[111] at the east end of the group). The register port stays on the north edge
+  west of spine W; the chains of the engines in columns 1 and 2 come out on the north edge beside
+  their spine, chain 39 and the test pins beside the middle channel, and the engine chains of columns
+  0 and 3 and the top's chains 32 to 38 on the west and east edges. ``doc/tf_top_wide_pin_order.txt``
+  lists every pin as placed and is checked against the layout by the hand-off.
+- Bumps: the same 16 um pads on a 50 um grid per rail, the pattern centred on the die: 84 VDD and 66
+  VSS pads, the first VDD pad at (19.9, 14.6) um and the first VSS pad at (44.9, 39.6) um; their feed
+  points are ``signoff/tf_top_wide.power.toml``. The grid is release 1.1's (M7 pairs every 5.4 um,
+  M8 pairs every 10 um, M9 straps under the pads).
+- Clock: clk enters at the south centre and runs along the band to each spine's foot and up the
+  spines. Each engine's clock pin is driven through three tree buffers beside it, as in release 1.1.
+  The top flow derives its link-port offset from the whole design's mean clock arrival and writes it
+  to ``link_port_offset.txt`` among the top flow's reports, where release 1.1 keeps a measured 35
+  ps; on the wide layout it is 51.9 ps (whole design 460.2 ps over 47,313 clk registers, the top's own
+  408.3 ps over 4,009, all at SS in the flow). Take insertion delays and clock arcs from the wide
+  top's own views, not from release 1.1's tables above.
+- Timing views: take the wide top's models, parasitics and figures from its own views and sign-off
+  run. The engine's Liberty model is release 1.1's ECO model with its hold margins (17, 11 and 7 ps),
+  compared again with flat timing in this top on every boundary pin by ``make OUTLINE=wide
+  handoff-boundary``.
+- Latency and rate are release 1.1's (30 and 35 cycles, 571.4 combinations per 1,000 cycles): the
+  merge did not take the register that the outline option allows.
