@@ -94,8 +94,11 @@ endif
 # there the same way.
 SRC_COPY := $(BUILD_DIR)/src
 SRC_COPY_PATHS := rtl constraints flow tools/synth.tcl
+# Make calls side by side in one build folder copy under a lock: rsync's --delete removes another
+# rsync's temporary files, whose rename then fails.
+SRC_COPY_LOCK = exec 9> $(SRC_COPY).lock && flock 9
 ifeq ($(GRADE),)
-$(shell mkdir -p $(SRC_COPY)/settings && rsync -rR --checksum --delete $(SRC_COPY_PATHS) $(SRC_COPY)/)
+$(shell mkdir -p $(SRC_COPY)/settings && $(SRC_COPY_LOCK) && rsync -rR --checksum --delete $(SRC_COPY_PATHS) $(SRC_COPY)/)
 else
 
 # Patch the grade's copy
@@ -103,7 +106,7 @@ else
 # files whose patched content changed get a new date. The grade synthesizes and signs off this copy.
 # Each make call patches in a stage folder of its own, so that calls side by side do not meet there.
 GRADE_PATCHED := rtl model tb
-GRADE_COPY := $(shell mkdir -p $(SRC_COPY)/settings && \
+GRADE_COPY := $(shell mkdir -p $(SRC_COPY)/settings && $(SRC_COPY_LOCK) && \
 	rsync -rR --checksum --delete $(filter-out rtl,$(SRC_COPY_PATHS)) $(SRC_COPY)/ && \
 	stage=$$(mktemp -d $(BUILD_DIR)/src_stage.XXXXXX) && cp -r $(GRADE_PATCHED) $$stage/ && \
 	for patch in $(sort $(wildcard eco/*.patch)); do \
