@@ -77,8 +77,12 @@ CI_TOP_SYNTH = $(CI_TOP_MAKE) ENGINE_LIB_SLOW= ENGINE_LEF= MACRO_LIBS_tf_top= MA
 CI_EARLY_TOP = signoff run signoff/tf_top.toml --early $(CI_TOP_NETLIST) --out $(CI_OUT)/early_tf_top
 
 # The wide outline lays out release 1.1's synthesized top, so its early checks read the same netlist;
-# its design files are the late change's patched copy, which eco-src writes first.
-CI_EARLY_TOP_WIDE = $(MAKE) --no-print-directory eco-src && signoff run signoff/tf_top_wide.toml --early $(CI_TOP_NETLIST) --out $(CI_OUT)/early_tf_top_wide
+# its design files are the late change's patched copy, which eco-src writes first. Both run in one
+# make call, so that the step's log and time hold both.
+CI_EARLY_TOP_WIDE = $(MAKE) --no-print-directory ci-early-top-wide
+.PHONY: ci-early-top-wide
+ci-early-top-wide: eco-src
+	signoff run signoff/tf_top_wide.toml --early $(CI_TOP_NETLIST) --out $(CI_OUT)/early_tf_top_wide
 
 # Run one step with its output in a log of its own
 # Each step prints when it starts and its wall time when it ends. A failing step is listed in
