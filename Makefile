@@ -271,7 +271,7 @@ release-1-2-identity-fault:
 # off, timed flat with the engines, checked by the project's scripts, compared with the engine model
 # and handed off in build/wide. The wide top's sign-off runs as a release (SIGNOFF_WIDE_ARGS).
 WIDE_RELEASED_STEPS := engine-gds signoff-engine engine-views top-synth eco-engine signoff-engine-eco \
-	eco-engine-views
+	eco-engine-views released-engine-views-check released-engine-views-fault
 WIDE_SIGNOFF_STEPS := top-gds signoff-top top-flat scan-flush-final eco-reset-x slvt-design top-check \
 	top-check-fault hold-cells handoff-boundary scan-chains scan-chains-check handoff handoff-faults-wide
 SIGNOFF_WIDE_ARGS ?= --release
@@ -282,6 +282,30 @@ released-engine:
 	@$(MAKE) --no-print-directory SIGNOFF_STEPS="$(WIDE_RELEASED_STEPS)" signoff
 signoff-wide:
 	@$(MAKE) --no-print-directory OUTLINE=wide SIGNOFF_STEPS="$(WIDE_SIGNOFF_STEPS)" signoff
+
+# The released ECO engine's views against release 1.1's
+# runs/release_1_1_eco_views.sha256 holds the content digests (time stamps zeroed) of the ECO engine's
+# DEF, GDS, LEF, netlist, mode constraints, Liberty and parasitics at three corners, as release 1.1's
+# commit builds them. The fault case shows the comparison failing on a wrong digest (one digit of the
+# slow Liberty's) and on a GDS whose content differs by one byte outside its time stamps.
+RELEASED_VIEW_DIGESTS ?= runs/release_1_1_eco_views.sha256
+RELEASED_VIEWS_FAULT := $(BUILD_DIR)/released_views_fault
+.PHONY: released-engine-views-check released-engine-views-fault
+released-engine-views-check:
+	@python3 scripts/view_digests.py --check $(RELEASED_VIEW_DIGESTS) $(ECO_VIEWS_DIR)
+released-engine-views-fault:
+	@out=$$(python3 scripts/view_digests.py --check tests/cases/release_1_1_eco_views_wrong.sha256 $(ECO_VIEWS_DIR)); \
+	status=$$?; echo "$$out" | grep -v ": OK$$"; \
+	if [ $$status -eq 0 ] || ! echo "$$out" | grep -qx "tf_engine_slow.lib: FAILED" || \
+	    [ "$$(echo "$$out" | grep -c ': FAILED$$')" != 1 ]; then \
+	  echo "released-engine-views-fault: FAIL, a wrong Liberty digest was not the one failure"; exit 1; fi
+	@rm -rf $(RELEASED_VIEWS_FAULT); mkdir -p $(RELEASED_VIEWS_FAULT); \
+	python3 -c 'import sys; d = bytearray(open(sys.argv[1], "rb").read()); d[-200] ^= 1; open(sys.argv[2], "wb").write(d)' \
+	  $(ECO_VIEWS_DIR)/6_final.gds $(RELEASED_VIEWS_FAULT)/6_final.gds; \
+	grep " 6_final.gds$$" $(RELEASED_VIEW_DIGESTS) > $(RELEASED_VIEWS_FAULT)/gds.sha256; \
+	if python3 scripts/view_digests.py --check $(RELEASED_VIEWS_FAULT)/gds.sha256 $(RELEASED_VIEWS_FAULT); then \
+	  echo "released-engine-views-fault: FAIL, a GDS changed in one byte matched"; exit 1; fi
+	@echo "released-engine-views-fault: PASS, a wrong digest and a changed GDS each failed the comparison"
 
 # Release 1.3: the wide outline from a clean checkout, with the identities of releases 1.1 and 1.2
 # The grade's rebuild for release 1.2's identity runs beside everything else in its own build folder.
