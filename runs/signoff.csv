@@ -104,3 +104,21 @@ tf_top_eco,setup_slack_ns,0.055297
 tf_top_eco,synth_cells,12105
 tf_top_eco,timed_endpoints,19496
 tf_top_eco,wire_length_um,798894
+tf_top_wide,bench_combinations_per_kcycle,571.4
+tf_top_wide,bench_latency_all_layer_cycles,30
+tf_top_wide,bench_latency_guessed_cycles,35
+tf_top_wide,bench_workload_end_ns,12243
+tf_top_wide,bench_workload_start_ns,9446
+tf_top_wide,cell_area_um2,3853.33
+tf_top_wide,core_area_um2,194117
+tf_top_wide,die_area_um2,194117
+tf_top_wide,excepted_endpoints,376
+tf_top_wide,exceptions,16
+tf_top_wide,hold_slack_ns,0.010912
+tf_top_wide,max_delays_ns,0.8889
+tf_top_wide,period_ns,0.8889
+tf_top_wide,power_mw,328.736
+tf_top_wide,setup_slack_ns,0.063247
+tf_top_wide,synth_cells,12105
+tf_top_wide,timed_endpoints,19496
+tf_top_wide,wire_length_um,749892
