@@ -112,3 +112,38 @@ total                                  1,857
 The top's function check is still the longest stream and sets the total; the grade's four steps
 run beside it in two streams of their own, 568 s and 778 s long. The run took 6,680 s of user time, 3.6 cores on
 average, against about 5,800 core-seconds before the grade, so 20 minutes would need six cores.
+
+With the wide outline
+---------------------
+
+The test command also runs the wide outline's early constraint checks on the top's CI netlist, in
+the top's stream after its own early run (``make ci-early-top-wide``, which first writes the late
+change's patched source copy that the wide configuration's design files name). ``taskset -c 11-14
+env -u HOME bash .ci/run`` in a fresh clone at commit 6113292 passed every check in 1,057 s (4 jobs
+for the top's function check, 2 for the engine's), while release 1.3's release run held other cores
+of the same machine for its first part:
+
+=====================================  ==========
+step                                   time (s)
+=====================================  ==========
+function checks, tf_top                1,056
+function checks, tf_engine             602
+engine synthesis and placement         174
+early run, tf_engine                   126
+early run, tf_top                      77
+early run, tf_top_wide                 81
+grade's synthesis, tf_engine           25
+grade's early run, tf_engine           105
+grade's benches, tf_engine             95
+grade's benches, tf_top                66
+grade's synthesis, tf_top              16
+grade's early run, tf_top              82
+total                                  1,056
+=====================================  ==========
+
+Release 1.2's figure was 1,857 s on a slower host; the steps are the same but for the wide early
+run, so the difference is the host's, not the command's. Two faults of the command were found on
+the way and mended: the grade's two streams copied the sources into one folder at once, so that
+rsync's ``--delete`` removed the other copy's temporary files (the copy now runs under a lock; four
+copies started together failed in 4 of 8 rounds before and 0 of 8 after), and a first form of the
+wide step split at its ``&&``, so that its early run ran outside the step's log and time.
