@@ -154,8 +154,10 @@ slvt-design:
 # The layouts are read as they stand, never rebuilt first.
 # The 1.25 GHz grade holds each level to its limit of hold cells.
 HOLD_CELLS_TSV ?= $(BUILD_DIR)/hold_cells.tsv
-# The wide outline holds its top to the same 920, with release 1.1's engine as released.
-HOLD_CELLS_LIMITS := $(if $(GRADE),--max tf_engine=550 --max tf_top=920)$(if $(OUTLINE),--max tf_top=920)
+# The wide outline holds its top to the same 920, with release 1.1's engine as released. The memory
+# derivative holds its engine to 550 and its top to release 1.1's 735, since the top is release 1.1's.
+HOLD_CELLS_LIMITS := $(if $(GRADE),--max tf_engine=550 --max tf_top=920)$(if $(OUTLINE),--max tf_top=920)$(if \
+	$(MEMORY),--max tf_engine=550 --max tf_top=735)
 .PHONY: hold-cells hold-cells-fault
 hold-cells:
 	PLATFORM_DIR=$(PLATFORM_DIR) scripts/hold_cells --lef $(ENGINE_LEF) --tsv $(HOLD_CELLS_TSV) $(HOLD_CELLS_LIMITS) \
@@ -340,6 +342,89 @@ release-1-2:
 	$(MAKE) --no-print-directory release-1-1-identity || status=1; \
 	echo "release-1-2: done in $$(( $$(date +%s) - start )) s, status $$status"; exit $$status
 
+# Release 1.3 as released
+# The wide top rebuilt in this checkout must give release 1.3's DEF byte for byte
+# (runs/release_1_3.sha256, relative to the 1.125 GHz build folder). The wide top's flow needs release
+# 1.1's synthesized top and the released ECO engine's views in that folder.
+.PHONY: release-1-3-identity release-1-3-identity-check release-1-3-identity-fault
+release-1-3-identity:
+	@test -z "$(OUTLINE)$(GRADE)$(MEMORY)" || { echo "release-1-3-identity: run it without OUTLINE, GRADE and MEMORY"; exit 1; }
+	@$(MAKE) --no-print-directory OUTLINE=wide top-gds || \
+	  { echo "release-1-3-identity: FAIL, the wide top's rebuild stopped"; exit 1; }
+	@$(MAKE) --no-print-directory release-1-3-identity-check
+release-1-3-identity-check:
+	@cd $(RELEASE_BUILD) && sha256sum -c $(abspath runs/release_1_3.sha256) && \
+	  echo "release-1-3-identity: PASS, the wide top DEF in $(RELEASE_BUILD)/wide is release 1.3's" || \
+	  { echo "release-1-3-identity: FAIL, the wide top DEF in $(RELEASE_BUILD)/wide differs from release 1.3's or is missing"; exit 1; }
+
+# Show that the comparison fails on a digest that the layout does not have
+# tests/cases/release_1_3_wrong.sha256 changes one digit of the wide top's digest.
+release-1-3-identity-fault:
+	@out=$$(cd $(RELEASE_BUILD) && sha256sum -c $(abspath tests/cases/release_1_3_wrong.sha256) 2>&1); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -eq 0 ]; then \
+	  echo "release-1-3-identity-fault: FAIL, the comparison passed a wrong digest"; exit 1; fi; \
+	if ! echo "$$out" | grep -qx "wide/top_flow/results/asap7/tf_top/base/6_final.def: FAILED"; then \
+	  echo "release-1-3-identity-fault: FAIL, the comparison failed for another reason"; exit 1; fi
+	@echo "release-1-3-identity-fault: PASS, the comparison failed on the wide top's wrong digest, as it must"
+
+# The memory derivative from a clean checkout
+# The derivative engine is laid out from RTL, signed off, and its views written, its abstract checked
+# against release 1.1's ECO engine's. Its top is release 1.1's frozen top with the GDS merged again,
+# signed off, timed flat with the derivative engine, checked by the project's scripts, compared with
+# the engine model and handed off, all in build/sram256. The top's steps need release 1.1's frozen top
+# in the 1.125 GHz build folder (make frozen). Both sign-off runs are releases (SIGNOFF_MEMORY_ARGS).
+MEMORY_ENGINE_STEPS := engine-gds signoff-engine engine-views memory-abstract-check memory-abstract-fault \
+	engine-check
+MEMORY_TOP_STEPS := top-gds signoff-top top-flat scan-flush-final top-reset-x slvt-design hold-cells \
+	handoff-boundary scan-chains scan-chains-check handoff
+SIGNOFF_MEMORY_ARGS ?= --release
+SIGNOFF_ARGS_tf_engine_sram256 = $(SIGNOFF_MEMORY_ARGS)
+SIGNOFF_ARGS_tf_top_sram256 = $(SIGNOFF_MEMORY_ARGS)
+.PHONY: signoff-sram256 signoff-sram256-engine signoff-sram256-top
+signoff-sram256-engine:
+	@$(MAKE) --no-print-directory MEMORY=sram256 SIGNOFF_STEPS="$(MEMORY_ENGINE_STEPS)" signoff
+signoff-sram256-top:
+	@$(MAKE) --no-print-directory MEMORY=sram256 SIGNOFF_STEPS="$(MEMORY_TOP_STEPS)" signoff
+signoff-sram256: signoff-sram256-engine
+	@$(MAKE) --no-print-directory signoff-sram256-top
+
+# Release 1.4: the memory derivative from a clean checkout, with the identities of releases 1.1 to 1.3
+# Three streams start together in build folders of their own: the grade's rebuild for release 1.2's
+# identity, the derivative engine, and release 1.1's build (its frozen levels, the late change on the
+# engine and the released ECO engine's views). Once release 1.1's build stands, the wide top (release
+# 1.3's identity) is rebuilt beside the derivative's top, which also waits for its engine. Every step
+# runs even where an earlier one failed, and the run fails at its end if any did; each stream's log is
+# printed as it ends.
+RELEASE_1_4_LOGS := $(BUILD_DIR)/release_1_4
+RELEASE_1_4_RELEASED_STEPS := $(FROZEN_STEPS) eco-engine signoff-engine-eco eco-engine-views \
+	released-engine-views-check released-engine-views-fault
+release_1_4_stream = { $(MAKE) --no-print-directory $(2) > $(RELEASE_1_4_LOGS)/$(1).log 2>&1; \
+	echo $$? > $(RELEASE_1_4_LOGS)/$(1).status; echo "release-1-4: $(1) ended, status $$(cat $(RELEASE_1_4_LOGS)/$(1).status)"; }
+.PHONY: release-1-4 release-1-1-identity-check
+release-1-1-identity-check:
+	@cd $(RELEASE_BUILD) && sha256sum -c $(abspath runs/release_1_1.sha256) && \
+	  echo "release-1-1-identity: PASS, the frozen engine, frozen top and ECO engine DEFs are release 1.1's" || \
+	  { echo "release-1-1-identity: FAIL, a DEF differs from release 1.1's"; exit 1; }
+release-1-4:
+	@test -z "$(OUTLINE)$(GRADE)$(MEMORY)" || { echo "release-1-4: run it without OUTLINE, GRADE and MEMORY"; exit 1; }
+	@rm -rf $(RELEASE_1_4_LOGS); mkdir -p $(RELEASE_1_4_LOGS); start=$$(date +%s); \
+	$(call release_1_4_stream,release_1_2_identity,release-1-2-identity) & grade=$$!; \
+	$(call release_1_4_stream,sram256_engine,SIGNOFF_KEEP_GOING=1 signoff-sram256-engine) & engine=$$!; \
+	$(call release_1_4_stream,released,SIGNOFF_KEEP_GOING=1 SIGNOFF_STEPS="$(RELEASE_1_4_RELEASED_STEPS) \
+	  release-1-1-identity-check release-1-1-identity-fault" signoff); \
+	$(call release_1_4_stream,release_1_3_identity,SIGNOFF_KEEP_GOING=1 SIGNOFF_STEPS="release-1-3-identity \
+	  release-1-3-identity-fault" signoff) & wide=$$!; \
+	wait $$engine; \
+	$(call release_1_4_stream,sram256_top,SIGNOFF_KEEP_GOING=1 signoff-sram256-top); \
+	wait $$wide $$grade; status=0; \
+	for stream in released sram256_engine sram256_top release_1_3_identity release_1_2_identity; do \
+	  echo "release-1-4: ---- $$stream"; grep -a "^signoff-step\|^SIGNOFF\|^release-1-[123]-identity\|: OK$$\|: FAILED\|PASS\|FAIL" \
+	    $(RELEASE_1_4_LOGS)/$$stream.log | grep -v "^PASS  \|^FAIL  "; \
+	  test "$$(cat $(RELEASE_1_4_LOGS)/$$stream.status)" = 0 || status=1; \
+	done; \
+	echo "release-1-4: done in $$(( $$(date +%s) - start )) s, status $$status"; exit $$status
+
 # Run one configuration, unless its last run passed on inputs of the same content
 # The report lists every input that the run read; the configurations, benches and the engine's own
 # report for the top's levels check are compared through a stamp beside it.
@@ -355,6 +440,9 @@ SIGNOFF_EXTRA_tf_top_wide = signoff/tf_top_wide.limits.toml signoff/tf_top_wide.
 	$(SIGNOFF_RUNS)/tf_engine_eco/report.json $(wildcard eco/*.patch)
 SIGNOFF_EXTRA_tf_top_1250mhz = signoff/tf_top_1250mhz.limits.toml signoff/tf_top.power.toml \
 	$(SIGNOFF_RUNS)/tf_engine_1250mhz/report.json $(wildcard eco/*.patch)
+SIGNOFF_EXTRA_tf_engine_sram256 = signoff/tf_engine_sram256.limits.toml $(wildcard eco/*.patch)
+SIGNOFF_EXTRA_tf_top_sram256 = signoff/tf_top_sram256.limits.toml signoff/tf_top.power.toml \
+	$(SIGNOFF_RUNS)/tf_engine_sram256/report.json $(wildcard eco/*.patch)
 
 # The ECO build's configurations run as a release, which compares their figures with the record
 SIGNOFF_ECO_ARGS ?= --release
@@ -370,10 +458,10 @@ signoff_level = mkdir -p $(SIGNOFF_STAMPS); \
 	fi
 
 signoff-engine:
-	@$(call signoff_level,tf_engine$(GRADE_SUFFIX))
+	@$(call signoff_level,tf_engine$(BUILD_SUFFIX))
 
 signoff-top:
-	@$(call signoff_level,tf_top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX))
+	@$(call signoff_level,tf_top$(BUILD_SUFFIX)$(OUTLINE_SUFFIX))
 
 signoff-engine-eco:
 	@$(call signoff_level,tf_engine_eco)

@@ -42,9 +42,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Derate the SRAMs further
-# The SRAM has a single typical view, so its delays get 10% each way in place of corner tables.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# The SRAM has a single typical view, so its delays get 10% each way in place of corner tables. The
+# memory derivative's build and sign-off set TF_MEMORY, and its engine holds 256 x 256 SRAMs.
+if {![info exists ::env(TF_MEMORY)]} {
+    set sram_cell fakeram_256x128
+} elseif {$::env(TF_MEMORY) eq "sram256"} {
+    set sram_cell fakeram7_256x256
+} else {
+    error "tf_engine.sdc: unknown memory $::env(TF_MEMORY)"
+}
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_cell]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_cell]
 
 # Test mode
 if {$mode eq "func"} {

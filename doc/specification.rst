@@ -1384,3 +1384,139 @@ wide block of flow/tf_top/config.mk: a placement density of 0.50 (0.60), since t
 the same logic on 2.7 times the area and at 0.60 the placer packed the band's centre until two gcell
 edges there overflowed, and the delay cells HB3xp67 and HB4xp67 for hold repair after the tree and
 at global route.
+
+
+Memory derivative (release 1.4)
+-------------------------------
+
+A derivative of release 1.1 for a second source of the constant memory: the kit's 256 x 256 SRAM
+``fakeram7_256x256`` replaces each pair of 256 x 128 SRAMs. It is release 1.1's design with the late
+change, at 0.8889 ns, with the same ports and pin order. Each engine holds two SRAMs and the chip 16
+instead of 32, with the same 131,072 bits an engine and about the same macro area (5,586 against
+5,618 um2). Half the instances means half the memory test collars and macro power hookups, and a
+window costs two SRAM accesses instead of four.
+
+The derivative's differences sit behind a memory option that only its build sets: the define
+``TF_SRAM_256X256`` in the design files, and ``MEMORY=sram256`` in the make rules (``TF_MEMORY=sram256``
+for the layout scripts and the engine's constraints, build folder build/sram256). Releases 1.1, 1.2
+and 1.3 build as released; their DEFs coming out byte for byte is the proof that a shared file
+moved nothing of them. Its configurations are tf_engine_sram256 and tf_top_sram256.
+
+What stays
+~~~~~~~~~~
+
+The interface, the places table under Constant memory and every constant address stay as they are,
+so the interface document needs no change. The fit schedule, the latencies under Latency and
+throughput (30 and 35 cycles top to top for an all-layer and a guessed fit, 24 and 29 engine pin to
+pin) and the rate (571.4 combinations per 1,000 cycles) are release 1.1's, with no new sequencing
+logic. Simulation uses the project's own model of the 256 x 256 SRAM, which overwrites a written word
+as the 256 x 128 model does.
+
+Word mapping
+~~~~~~~~~~~~
+
+Word w of sector s lies at address 8s + floor(w/4), at position r = w mod 4, as in release 1.1.
+SRAM j (0 or 1) holds positions 2j and 2j+1 of an address: position 2j in bits 0 to 127 and
+position 2j+1 in bits 128 to 255. The two 256-bit read words, side by side, give the 512-bit row in
+release 1.1's bit order, so the gather network is unchanged.
+
+The kit's SRAM has no write mask, so a constant write is a read-modify-write of one 256-bit SRAM
+word: the word of SRAM floor(r/2) is read, the quarter is replaced in half r mod 2, and the word is
+written back on a write bus shared by both SRAMs. The register port's constant read selects the half
+of the registered word, then the quarter.
+
+One address per SRAM a cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's SRAM r reads position r at the window's first address h, or at h+1 where r lies below
+the position of the window's first word. In the derivative each SRAM serves one address a cycle, and
+SRAM j reads the address of its upper position 2j+1. That serves every window because, at LANES = 9,
+the places of a window lie in at most three consecutive words, and three consecutive words lie in two
+consecutive pairs of positions, one in each SRAM, each at one address:
+
+.. list-table:: Words that one window spans at LANES = 9
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - window
+     - places spanned
+     - words at most
+   * - all layers, any window
+     - 9 consecutive
+     - 2
+   * - strip layer missing, present window over the gap
+     - 9 present, 6 (constraint) or 5 (parameter) skipped
+     - 3
+   * - pixel layer missing, present window over the gap
+     - 9 present, 12 or 10 skipped; windows count from the first place of each phase, so the gap
+       falls early in its window (layer 1: places 9 to 11 and 24 to 29, words 1 and 3; layer 2:
+       places 18 to 23 and 36 to 38, words 2 and 4; layer 0: the gap opens its phase)
+     - 3
+   * - estimate, missing windows
+     - at most 9 consecutive
+     - 2
+
+A window that used position 2j at another address than position 2j+1 would need a fourth word. It
+cannot occur at nine lanes, and no split of windows is built for it (design review DR-M1). Six to
+ten lanes keep the rule; at eleven or twelve a present window over a missing pixel layer reaches a
+fourth word (eleven lanes, layer 1 missing: places 11 and 24 to 33, words 1, 3 and 4). Two
+checks stand on the rule, since another lane count would break it: a simulation assertion in the
+constant store fails the run if position 2j is requested at another address than position 2j+1 in
+one cycle, and the reference model's self-test walks every fit kind, missing layer and sector
+through the window rule and checks the same.
+
+The offsets (words 16 and 17) now lie in one SRAM word, SRAM 0 at address 8s+4, and are read in one
+access in a cycle whose window leaves SRAM 0 free (positions 0 and 1 unused), as release 1.1 read
+them from SRAMs 0 and 1 each when free. An all-layer fit leaves SRAM 0 free in 4 of its 14 cycles.
+A register item addresses both positions of its SRAM.
+
+Floorplan of the derivative engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is release 1.1's: a die of 137.43 um a side (18,887 um2, the goal at most 18,900). Each
+SRAM is 33.25 x 84 um, with all 523 signal pins on M4 along one long edge at a 0.144 um pitch, every
+third M4 track, and blocks M1 to M4. Its timing is the 256 x 128 SRAM's (218 ps clock to output,
+50 ps setup and hold), so the SRAM-side pipeline stays as it is. The two stand side by side against the west edge, each mirrored
+so that its pin edge faces east, with a channel of about 8 um in front of each pin edge for the
+SRAM-side registers (256 read bits, 8 address bits, the enables) and the hold buffers that the 50 ps
+hold needs. The block measures about 83 x 84 um and is centred on the west edge, each SRAM moved the
+least distance that puts its pins on the M4 tracks. The logic strip to the east edge widens from
+about 36 um to about 52 um.
+
+The western SRAM's 523 signals cross the eastern SRAM on M6 (84 um of 0.064 um tracks, about 1,310
+less the supply straps), fewer than the about 800 that crossed the easternmost SRAM in release 1.1
+(the three western SRAMs' 267 each), over 33 um instead of three SRAMs. The pins on every third M4 track against every sixth before make pin access
+in front of the pin edge the risk: the global route's congestion at both pin edges and over the
+eastern SRAM is read before detailed routing, and a channel is widened only where the map shows its
+cause. The grid's macro straps, the drop report and every query that names the SRAM follow the
+memory option. The engine's floorplan check holds the option: two SRAMs at the west edge, pin edges
+east, each channel clear.
+
+Abstract and clock
+~~~~~~~~~~~~~~~~~~
+
+The derivative engine keeps release 1.1's ECO engine's abstract: its LEF equals that one byte for
+byte, which a project script checks against release 1.1's digest. Release 1.1's top, with its
+netlist and routed database, therefore takes it unchanged, and only the top's GDS is merged again. The top's clock
+tree was balanced against the engine's clock insertion, so the derivative engine's insertion to its
+boundary registers is held within 10 ps of release 1.1's ECO engine at SS and at FF, as the project's
+clock report prints it for both engines. Flat timing across both levels, with both levels' extracted
+parasitics, is the check of the drop-in; a class that fails is fixed in the engine against its
+budgets first, and only then, with the report that calls for it, would the top take a scripted ECO.
+
+Budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine closes against release 1.1's port budgets, in the same constraint file. For the drop each
+256 x 256 SRAM counts at 5.0 mW, twice the 2.5 mW counted for a 256 x 128 SRAM, for twice its bits:
+an engine's SRAMs count 10 mW, as in the released engine, a check no easier than counting each
+instance at 2.5 mW (design review DR-M2). The kit's model gives both instances the same energy per
+access, so the power check at the workload reads about half of release 1.1's SRAM power; a real
+256-bit read costs more than a 128-bit one. The top counts each engine at its own run's power, so
+both levels' drops rest on the same currents. The drop shares stay 0.5% in the engine and 2.5% in
+the top.
+
+Engine hold cells are set against release 1.1's 439 by class, at most 550; SLVT stays at most 28% of
+the whole design's cells; the engine model is compared with flat timing on every boundary pin and may
+read at most 1 ps optimistic; power at the workload is set against release 1.1's ECO engine
+(39.4 mW) and whole design (328.2 mW) by component, with the SRAMs' share apart.

@@ -282,9 +282,17 @@ module tf_fit_sequencer #(
 
     // Offsets are words 16 and 17, read from SRAMs 0 and 1 when a window
     // leaves them free; an estimate window counts as busy
+`ifdef TF_SRAM_256X256
+    // With two 256 x 256 SRAMs both offsets lie in SRAM 0, which holds positions 0 and 1, and are
+    // read together in one access when a window leaves that SRAM free
+    wire [1:0] offset_busy = {2{(present_issue & (|present_candidate_uses[1:0]))
+                              | (missing_issue & (|missing_candidate_uses[1:0]))
+                              | estimate_issue}};
+`else
     wire [1:0] offset_busy = (present_issue ? present_candidate_uses[1:0] : 2'd0)
                            | (missing_issue ? missing_candidate_uses[1:0] : 2'd0)
                            | {2{estimate_issue}};
+`endif
 
     // Start of a fit or a register item
     wire credit_available = (credit_count != 2'd2);
@@ -321,7 +329,12 @@ module tf_fit_sequencer #(
                 sram_address[8*bank +: 8] = {head_sector, 3'd4};
                 sram_enable[bank] = 1'b1;
             end
+`ifdef TF_SRAM_256X256
+            // A register item addresses both positions of its SRAM, which holds the word in one half
+            if (control_request && item_word[1] == bank[1]) begin
+`else
             if (control_request && item_word[1:0] == bank[1:0]) begin
+`endif
                 sram_address[8*bank +: 8] = {item_sector, item_word[4:2]};
                 sram_enable[bank] = 1'b1;
                 sram_write[bank] = control_busy & constant_write;

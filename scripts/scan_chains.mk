@@ -2,7 +2,7 @@
 
 SCAN_CHAINS_DIR ?= $(BUILD_DIR)/scan_chains
 # The wide outline describes its one level, the wide top with the released ECO engine inside.
-SCAN_CHAINS_LEVELS ?= $(if $(OUTLINE),tf_top$(OUTLINE_SUFFIX),$(if $(GRADE_SUFFIX),tf_engine tf_top,tf_engine tf_engine_eco tf_top tf_top_eco))
+SCAN_CHAINS_LEVELS ?= $(if $(OUTLINE),tf_top$(OUTLINE_SUFFIX),$(if $(BUILD_SUFFIX),tf_engine tf_top,tf_engine tf_engine_eco tf_top tf_top_eco))
 SCAN_CHAINS_SIGNOFF ?= $(or $(SIGNOFF_RUNS),$(BUILD_DIR)/signoff)
 
 # Layouts of each level, the top's first and its engine's after it
@@ -13,9 +13,9 @@ SCAN_CHAINS_LAYOUT_tf_top_eco ?= $(ECO_TOP_RESULTS)/6_final.def $(ECO_RESULTS)/6
 SCAN_CHAINS_LAYOUT_tf_top_wide ?= $(TOP_RESULTS)/6_final.def $(ENGINE_VIEWS)/6_final.def
 
 # Netlist of each level from its sign-off run, the top's first and its engine's after it
-SCAN_CHAINS_NETLIST_tf_engine ?= $(SCAN_CHAINS_SIGNOFF)/tf_engine$(GRADE_SUFFIX)/layout/final.v
+SCAN_CHAINS_NETLIST_tf_engine ?= $(SCAN_CHAINS_SIGNOFF)/tf_engine$(BUILD_SUFFIX)/layout/final.v
 SCAN_CHAINS_NETLIST_tf_engine_eco ?= $(SCAN_CHAINS_SIGNOFF)/tf_engine_eco/layout/final.v
-SCAN_CHAINS_NETLIST_tf_top ?= $(SCAN_CHAINS_SIGNOFF)/tf_top$(GRADE_SUFFIX)/layout/final.v $(SCAN_CHAINS_NETLIST_tf_engine)
+SCAN_CHAINS_NETLIST_tf_top ?= $(SCAN_CHAINS_SIGNOFF)/tf_top$(BUILD_SUFFIX)/layout/final.v $(SCAN_CHAINS_NETLIST_tf_engine)
 SCAN_CHAINS_NETLIST_tf_top_eco ?= $(SCAN_CHAINS_SIGNOFF)/tf_top_eco/layout/final.v $(SCAN_CHAINS_NETLIST_tf_engine_eco)
 SCAN_CHAINS_NETLIST_tf_top_wide ?= $(SCAN_CHAINS_SIGNOFF)/tf_top_wide/layout/final.v $(SCAN_CHAINS_NETLIST_tf_engine_eco)
 
