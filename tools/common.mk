@@ -29,6 +29,31 @@ else
 $(error unknown OUTLINE '$(OUTLINE)': leave it unset for release 1.1's outline, or give wide)
 endif
 
+# Memory
+# With MEMORY unset every build keeps release 1.1's four 256 x 128 SRAMs in each engine. MEMORY=sram256
+# builds the memory derivative (release 1.4) in a build folder of its own: the RTL, model and testbench
+# with the late change applied and the define TF_SRAM_256X256 set, two 256 x 256 SRAMs in each engine,
+# laid out by the same scripts, which read TF_MEMORY. Its top is release 1.1's frozen top, from the
+# 1.125 GHz build folder (RELEASE_BUILD), with its GDS merged again.
+MEMORY ?=
+ifeq ($(MEMORY),)
+unexport TF_MEMORY
+MEMORY_SUFFIX :=
+MEMORY_DEFINES :=
+SRAM_NAME := fakeram_256x128
+else ifeq ($(MEMORY),sram256)
+ifneq ($(GRADE)$(OUTLINE),)
+$(error the memory derivative is release 1.1's design at 1.125 GHz in release 1.1's outline: leave GRADE and OUTLINE unset with MEMORY=sram256)
+endif
+BUILD_DIR ?= build/sram256
+MEMORY_SUFFIX := _sram256
+MEMORY_DEFINES := TF_SRAM_256X256
+SRAM_NAME := fakeram7_256x256
+export TF_MEMORY := sram256
+else
+$(error unknown MEMORY '$(MEMORY)': leave it unset for four 256 x 128 SRAMs an engine, or give sram256)
+endif
+
 ifeq ($(GRADE),)
 BUILD_DIR ?= build
 GRADE_SUFFIX :=
@@ -43,6 +68,11 @@ else
 $(error unknown GRADE '$(GRADE)': leave it unset for the 1.125 GHz build, or give 1250mhz)
 endif
 VERIF_BUILD := $(BUILD_DIR)/verif
+
+# Names of a build's configurations and defines: the grade's or the memory derivative's, or none
+BUILD_SUFFIX := $(GRADE_SUFFIX)$(MEMORY_SUFFIX)
+BUILD_DEFINES := $(strip $(GRADE_DEFINES) $(MEMORY_DEFINES))
+PATCHED_BUILD_COPY := $(GRADE)$(MEMORY)
 
 # Sign-off runs
 # The sign-off command writes each configuration's run under build/signoff, whatever BUILD_DIR is.
@@ -69,8 +99,8 @@ SS_LIBS := $(foreach vt,$(VT_NAMES),\
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
-SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIB := $(LIB_DIR)/$(SRAM_NAME).lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
 
 # Cells kept out of synthesis and repair
 # The platform's small cells ease congestion; DFFHQx4 has no scan twin; scan flops and clock gates
@@ -97,11 +127,11 @@ SRC_COPY_PATHS := rtl constraints flow tools/synth.tcl
 # Make calls side by side in one build folder copy under a lock: rsync's --delete removes another
 # rsync's temporary files, whose rename then fails.
 SRC_COPY_LOCK = exec 9> $(SRC_COPY).lock && flock 9
-ifeq ($(GRADE),)
+ifeq ($(PATCHED_BUILD_COPY),)
 $(shell mkdir -p $(SRC_COPY)/settings && $(SRC_COPY_LOCK) && rsync -rR --checksum --delete $(SRC_COPY_PATHS) $(SRC_COPY)/)
 else
 
-# Patch the grade's copy
+# Patch the grade's copy, or the memory derivative's
 # The RTL, model and testbench are patched in a stage folder and moved over by checksum, so that only
 # files whose patched content changed get a new date. The grade synthesizes and signs off this copy.
 # Each make call patches in a stage folder of its own, so that calls side by side do not meet there.
@@ -115,7 +145,7 @@ GRADE_COPY := $(shell mkdir -p $(SRC_COPY)/settings && $(SRC_COPY_LOCK) && \
 	rsync -r --checksum --delete $(addprefix $$stage/,$(GRADE_PATCHED)) $(SRC_COPY)/ && \
 	rm -rf $$stage && echo copied)
 ifneq ($(GRADE_COPY),copied)
-$(error the grade's patched copy in $(SRC_COPY) could not be made: $(GRADE_COPY))
+$(error the patched copy in $(SRC_COPY) could not be made: $(GRADE_COPY))
 endif
 endif
 write_setting = $(shell new=$$(mktemp $(SRC_COPY)/settings/$(1).XXXXXX); printf '%s\n' '$(2)' > $$new; \
@@ -123,8 +153,8 @@ write_setting = $(shell new=$$(mktemp $(SRC_COPY)/settings/$(1).XXXXXX); printf 
 src_copy = $(addprefix $(SRC_COPY)/,$(1))
 
 # Synthesis of one level: make LEVEL's netlist from RTL_LEVEL and SDC_LEVEL
-$(call write_setting,synth,$(SS_LIBS) $(DONT_USE) $(NUM_CORES)$(if $(GRADE_DEFINES), $(GRADE_DEFINES)))
-synth_sources = $(if $(GRADE),$(call src_copy,$(1)),$(1))
+$(call write_setting,synth,$(SS_LIBS) $(DONT_USE) $(NUM_CORES)$(if $(BUILD_DEFINES), $(BUILD_DEFINES))$(if $(MEMORY), $(SRAM_LIB)))
+synth_sources = $(if $(PATCHED_BUILD_COPY),$(call src_copy,$(1)),$(1))
 .SECONDEXPANSION:
 $(BUILD_DIR)/%/synth/netlist.v: $$(call src_copy,$$(RTL_$$*) $$(SDC_$$*)) $(SRC_COPY)/tools/synth.tcl \
 		$(SRC_COPY)/settings/synth
@@ -134,7 +164,7 @@ $(BUILD_DIR)/%/synth/netlist.v: $$(call src_copy,$$(RTL_$$*) $$(SDC_$$*)) $(SRC_
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_RTL="$(call synth_sources,$(RTL_$*))" SYNTH_SDC=$(SDC_$*) \
 	SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS_$*)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_THREADS=$(NUM_CORES) \
-	$(if $(GRADE_DEFINES),SYNTH_DEFINES="$(GRADE_DEFINES)") \
+	$(if $(BUILD_DEFINES),SYNTH_DEFINES="$(BUILD_DEFINES)") \
 	$(GATESYN) --run-record $(@D)/run.json tools/synth.tcl 2> $(@D)/synth.log || \
 	  { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log || true

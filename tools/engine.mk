@@ -2,7 +2,7 @@
 
 ENGINE := tf_engine
 ENGINE_MODULES := tf_engine tf_item_queue tf_fit_sequencer tf_constant_store tf_lane \
-	tf_accumulator_bank tf_chi2_unit tf_result_queue tf_sram_256x128 tf_clock_gate
+	tf_accumulator_bank tf_chi2_unit tf_result_queue $(if $(MEMORY),tf_sram_256x256,tf_sram_256x128) tf_clock_gate
 RTL_tf_engine = $(foreach module,$(ENGINE_MODULES),$(wildcard rtl/$(module).v rtl/$(module).sv))
 SDC_tf_engine := constraints/tf_engine.sdc
 MACRO_LIBS_tf_engine := $(SRAM_LIB)
@@ -92,7 +92,7 @@ $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.def:
 # each corner from a session of its own. Every view takes its wires from the engine's sign-off
 # extraction, so the engine's sign-off must have run on this layout first.
 ENGINE_VIEWS_DIR := $(ENGINE_RESULTS)
-ENGINE_SIGNOFF := $(SIGNOFF_RUNS)/tf_engine$(GRADE_SUFFIX)
+ENGINE_SIGNOFF := $(SIGNOFF_RUNS)/tf_engine$(BUILD_SUFFIX)
 
 # Hold margins of the Liberty model in ps, by corner
 # The model against flat timing (make handoff-boundary) sets them. Without them the model read hold
@@ -142,15 +142,16 @@ $(ENGINE_VIEW_FILES) &: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.
 
 # Write the spine-facing pin order from the routed pins
 # The committed file is checked against the planned order as it is written. A speed grade writes a
-# copy of its own, which must equal the committed file, because every grade keeps the pins in order.
+# copy of its own, which must equal the committed file, because every grade keeps the pins in order;
+# so does the memory derivative.
 ENGINE_PIN_ORDER := doc/tf_engine_pin_order.txt
-ifneq ($(GRADE),)
+ifneq ($(GRADE)$(MEMORY),)
 ENGINE_PIN_ORDER := $(ENGINE_BUILD)/tf_engine_pin_order.txt
 endif
 $(ENGINE_PIN_ORDER): $(ENGINE_RESULTS)/6_final.def $(call src_copy,flow/tf_engine/pin_order.txt)
 	tclsh scripts/placed_pin_order.tcl $< flow/tf_engine/pin_order.txt $@
-	@if [ -n "$(GRADE)" ] && ! cmp -s $@ doc/tf_engine_pin_order.txt; then \
-	  echo "engine-views: FAIL, the grade's engine pins differ from doc/tf_engine_pin_order.txt"; exit 1; fi
+	@if [ -n "$(GRADE)$(MEMORY)" ] && ! cmp -s $@ doc/tf_engine_pin_order.txt; then \
+	  echo "engine-views: FAIL, the $(GRADE)$(MEMORY) engine's pins differ from doc/tf_engine_pin_order.txt"; exit 1; fi
 
 .PHONY: engine-views
 engine-views: $(ENGINE_VIEW_FILES) $(ENGINE_PIN_ORDER)

@@ -110,7 +110,7 @@ handoff-commits:
 
 # Port budgets of a level from its sign-off configuration and a build's views
 # Arguments: level, build, views folder.
-handoff_budgets = scripts/port_budgets $(1) signoff/$(1)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).toml $(3)/$(1).lef \
+handoff_budgets = scripts/port_budgets $(1) signoff/$(1)$(BUILD_SUFFIX)$(OUTLINE_SUFFIX).toml $(3)/$(1).lef \
 	$(HANDOFF_CHECKS)/$(1).$(2).port_budgets.txt --sdc func=$(3)/$(1).func.sdc --sdc shift=$(3)/$(1).shift.sdc
 
 # Fail when the ECO build's file differs from the frozen build's
@@ -212,7 +212,7 @@ handoff:
 	  $(abspath $(TOP_RESULTS))/tf_top.v $(abspath $(ENGINE_VIEWS))/tf_engine.v)
 	scripts/handoff_folder --repository $(HANDOFF_REPOSITORY) $(HANDOFF_INPUT_LISTS) $(HANDOFF_DIR) $(HANDOFF_FILES)
 
-else ifeq ($(GRADE),)
+else ifeq ($(GRADE)$(MEMORY),)
 
 # Write the hand-off folder
 # Both builds' top views are written first. Pins, budgets and scan chains are derived from each build
@@ -266,36 +266,39 @@ handoff:
 
 else
 
-# Hand-off of the speed grade
+# Hand-off of the speed grade or the memory derivative
 # The grade has one build, laid out from the RTL with the late change, and each of its files is
 # named after the level and the grade (tf_engine_1250mhz.gds, tf_top_1250mhz.pin_order.txt). It
 # keeps the outline and every pin of release 1.1, so both pin orders must equal release 1.1's
-# committed ones.
+# committed ones. The memory derivative's files are named so too (tf_engine_sram256.gds); its top is
+# release 1.1's frozen top with the GDS merged again, whose views are written with the derivative
+# engine's.
+HANDOFF_BUILD := $(GRADE)$(MEMORY)
 HANDOFF_LEVEL_FILES := pin_order port_budgets scan_chains
 HANDOFF_FILES = \
-	$(call handoff_build,tf_engine,$(GRADE),$(ENGINE_RESULTS)) \
-	$(call handoff_build,tf_top,$(GRADE),$(TOP_RESULTS)) \
+	$(call handoff_build,tf_engine,$(HANDOFF_BUILD),$(ENGINE_RESULTS)) \
+	$(call handoff_build,tf_top,$(HANDOFF_BUILD),$(TOP_RESULTS)) \
 	$(foreach level,tf_engine tf_top,$(foreach kind,$(HANDOFF_LEVEL_FILES),\
-	  $(level)_$(GRADE).$(kind).txt=$(HANDOFF_CHECKS)/$(level).$(GRADE).$(kind).txt))
+	  $(level)_$(HANDOFF_BUILD).$(kind).txt=$(HANDOFF_CHECKS)/$(level).$(HANDOFF_BUILD).$(kind).txt))
 
 # Committed inputs of the grade's files
 # The grade synthesizes the RTL with every patch of eco/ applied and its define set in
 # tools/common.mk. A view's pattern takes every name of its level that does not end in .txt.
 HANDOFF_INPUTS_ENGINE_GRADE = $(HANDOFF_INPUTS_ENGINE) $(wildcard eco/*.patch)
-HANDOFF_INPUTS_TOP_GRADE = $(HANDOFF_INPUTS_TOP) $(wildcard eco/*.patch)
+HANDOFF_INPUTS_TOP_GRADE = $(HANDOFF_INPUTS_TOP) $(wildcard eco/*.patch)$(if $(MEMORY), tools/top_memory.mk)
 HANDOFF_INPUT_LISTS = \
-	--inputs 'tf_engine_$(GRADE)[._]*[!t]=$(HANDOFF_INPUTS_ENGINE_GRADE)' \
-	--inputs 'tf_top_$(GRADE)[._]*[!t]=$(HANDOFF_INPUTS_TOP_GRADE)' \
-	--inputs 'tf_engine_$(GRADE).pin_order.txt=$(HANDOFF_INPUTS_ENGINE_GRADE) doc/tf_engine_pin_order.txt \
+	--inputs 'tf_engine_$(HANDOFF_BUILD)[._]*[!t]=$(HANDOFF_INPUTS_ENGINE_GRADE)' \
+	--inputs 'tf_top_$(HANDOFF_BUILD)[._]*[!t]=$(HANDOFF_INPUTS_TOP_GRADE)' \
+	--inputs 'tf_engine_$(HANDOFF_BUILD).pin_order.txt=$(HANDOFF_INPUTS_ENGINE_GRADE) doc/tf_engine_pin_order.txt \
 	  scripts/placed_pin_order.tcl' \
-	--inputs 'tf_top_$(GRADE).pin_order.txt=$(HANDOFF_INPUTS_TOP_GRADE) doc/tf_top_pin_order.txt \
+	--inputs 'tf_top_$(HANDOFF_BUILD).pin_order.txt=$(HANDOFF_INPUTS_TOP_GRADE) doc/tf_top_pin_order.txt \
 	  scripts/top_pin_order.tcl' \
-	--inputs 'tf_engine_$(GRADE).port_budgets.txt=$(HANDOFF_INPUTS_ENGINE_GRADE) scripts/port_budgets \
-	  signoff/tf_engine$(GRADE_SUFFIX).toml signoff/tf_engine$(GRADE_SUFFIX).limits.toml' \
-	--inputs 'tf_top_$(GRADE).port_budgets.txt=$(HANDOFF_INPUTS_TOP_GRADE) scripts/port_budgets \
-	  signoff/tf_top$(GRADE_SUFFIX).toml signoff/tf_top$(GRADE_SUFFIX).limits.toml' \
-	--inputs 'tf_engine_$(GRADE).scan_chains.txt=$(HANDOFF_INPUTS_ENGINE_GRADE) scripts/scan_chains' \
-	--inputs 'tf_top_$(GRADE).scan_chains.txt=$(HANDOFF_INPUTS_TOP_GRADE) scripts/scan_chains'
+	--inputs 'tf_engine_$(HANDOFF_BUILD).port_budgets.txt=$(HANDOFF_INPUTS_ENGINE_GRADE) scripts/port_budgets \
+	  signoff/tf_engine$(BUILD_SUFFIX).toml signoff/tf_engine$(BUILD_SUFFIX).limits.toml' \
+	--inputs 'tf_top_$(HANDOFF_BUILD).port_budgets.txt=$(HANDOFF_INPUTS_TOP_GRADE) scripts/port_budgets \
+	  signoff/tf_top$(BUILD_SUFFIX).toml signoff/tf_top$(BUILD_SUFFIX).limits.toml' \
+	--inputs 'tf_engine_$(HANDOFF_BUILD).scan_chains.txt=$(HANDOFF_INPUTS_ENGINE_GRADE) scripts/scan_chains' \
+	--inputs 'tf_top_$(HANDOFF_BUILD).scan_chains.txt=$(HANDOFF_INPUTS_TOP_GRADE) scripts/scan_chains'
 
 # Write the grade's hand-off folder
 # The top's views are written with the grade's engine views and constraints, since the grade's make
@@ -305,21 +308,21 @@ HANDOFF_LAYOUTS = $(addprefix $(ENGINE_RESULTS)/,6_final.odb 6_final.def) $(addp
 handoff:
 	@missing=0; for file in $(abspath $(HANDOFF_LAYOUTS) $(ENGINE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds); do \
 	  test -s $$file || { echo "handoff: missing $$file"; missing=1; }; \
-	done; test $$missing = 0 || { echo "handoff: FAIL, layouts of the $(GRADE) grade are missing"; exit 1; }
+	done; test $$missing = 0 || { echo "handoff: FAIL, layouts of the $(HANDOFF_BUILD) build are missing"; exit 1; }
 	$(MAKE) --no-print-directory $(call handoff_keep,$(HANDOFF_LAYOUTS)) top-views \
 	  TOP_VIEWS_DB=$(abspath $(TOP_RESULTS))/6_final.odb TOP_VIEWS_DIR=$(abspath $(TOP_RESULTS)) \
 	  ENGINE_VIEWS=$(abspath $(ENGINE_RESULTS))
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECKS)
 	mkdir -p $(HANDOFF_CHECKS)
 	tclsh scripts/placed_pin_order.tcl $(abspath $(ENGINE_RESULTS))/6_final.def flow/tf_engine/pin_order.txt \
-	  $(HANDOFF_CHECKS)/tf_engine.$(GRADE).pin_order.txt
-	@$(call handoff_same_pins,$(HANDOFF_CHECKS)/tf_engine.$(GRADE).pin_order.txt,doc/tf_engine_pin_order.txt,tf_engine)
-	tclsh scripts/top_pin_order.tcl $(abspath $(TOP_RESULTS))/6_final.def $(HANDOFF_CHECKS)/tf_top.$(GRADE).pin_order.txt
-	@$(call handoff_same_pins,$(HANDOFF_CHECKS)/tf_top.$(GRADE).pin_order.txt,doc/tf_top_pin_order.txt,tf_top)
-	$(call handoff_budgets,tf_engine,$(GRADE),$(abspath $(ENGINE_RESULTS)))
-	$(call handoff_budgets,tf_top,$(GRADE),$(abspath $(TOP_RESULTS)))
-	$(call handoff_scan_chains,tf_engine,$(GRADE),$(abspath $(ENGINE_RESULTS))/6_final.def,$(abspath $(ENGINE_RESULTS))/tf_engine.v)
-	$(call handoff_scan_chains,tf_top,$(GRADE),$(abspath $(TOP_RESULTS))/6_final.def $(abspath $(ENGINE_RESULTS))/6_final.def,\
+	  $(HANDOFF_CHECKS)/tf_engine.$(HANDOFF_BUILD).pin_order.txt
+	@$(call handoff_same_pins,$(HANDOFF_CHECKS)/tf_engine.$(HANDOFF_BUILD).pin_order.txt,doc/tf_engine_pin_order.txt,tf_engine)
+	tclsh scripts/top_pin_order.tcl $(abspath $(TOP_RESULTS))/6_final.def $(HANDOFF_CHECKS)/tf_top.$(HANDOFF_BUILD).pin_order.txt
+	@$(call handoff_same_pins,$(HANDOFF_CHECKS)/tf_top.$(HANDOFF_BUILD).pin_order.txt,doc/tf_top_pin_order.txt,tf_top)
+	$(call handoff_budgets,tf_engine,$(HANDOFF_BUILD),$(abspath $(ENGINE_RESULTS)))
+	$(call handoff_budgets,tf_top,$(HANDOFF_BUILD),$(abspath $(TOP_RESULTS)))
+	$(call handoff_scan_chains,tf_engine,$(HANDOFF_BUILD),$(abspath $(ENGINE_RESULTS))/6_final.def,$(abspath $(ENGINE_RESULTS))/tf_engine.v)
+	$(call handoff_scan_chains,tf_top,$(HANDOFF_BUILD),$(abspath $(TOP_RESULTS))/6_final.def $(abspath $(ENGINE_RESULTS))/6_final.def,\
 	  $(abspath $(TOP_RESULTS))/tf_top.v $(abspath $(ENGINE_RESULTS))/tf_engine.v)
 	scripts/handoff_folder --repository $(HANDOFF_REPOSITORY) $(HANDOFF_INPUT_LISTS) $(HANDOFF_DIR) $(HANDOFF_FILES)
 

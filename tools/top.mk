@@ -29,6 +29,10 @@ TOP_NETLIST := $(TOP_BUILD)/synth/netlist.v
 ifeq ($(OUTLINE),wide)
 TOP_NETLIST := $(RELEASE_BUILD)/tf_top/synth/netlist.v
 endif
+# The memory derivative keeps release 1.1's frozen top, its netlist and its routed database
+ifneq ($(MEMORY),)
+TOP_NETLIST := $(RELEASE_BUILD)/tf_top/synth/netlist.v
+endif
 TOP_WORK := $(abspath $(BUILD_DIR)/top_flow)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/tf_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/tf_top/base
@@ -55,7 +59,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Synthesize with the engine as a macro; without a sign-off mode the test pins stay free
-ifeq ($(OUTLINE),)
+ifeq ($(OUTLINE)$(MEMORY),)
 $(TOP_NETLIST): $(ENGINE_LIB_SLOW) $(ENGINE_LEF)
 endif
 
@@ -114,10 +118,13 @@ top-route: top-cts
 
 # Stream the GDS only when the routed database or the engine's GDS is newer
 # The flow's finish target streams it again on every call, and a GDS carries the time it was written.
+# The memory derivative's top-gds is in tools/top_memory.mk.
+ifeq ($(MEMORY),)
 top-gds: top-route
 	@if [ -f $(TOP_RESULTS)/6_final.gds ] && [ $(TOP_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/5_route.odb ] && \
 	  [ $(TOP_RESULTS)/6_final.gds -nt $(ENGINE_GDS) ]; then \
 	  echo "flow: tf_top final database and GDS are up to date"; else $(TOP_FLOW) finish; fi
+endif
 
 # Report a stage's timing in one mode, at the slow and the fast corner, with each engine's clock pin
 # against the top's registers
@@ -172,8 +179,8 @@ top-bumps: $(ENGINE_LEF)
 
 # Flat timing across both levels, each mode at the slow and the fast corner
 # Each level's final netlist and extracted parasitics come from its sign-off run.
-FLAT_TOP := $(SIGNOFF_RUNS)/tf_top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
-FLAT_ENGINE := $(SIGNOFF_RUNS)/tf_engine$(GRADE_SUFFIX)$(if $(OUTLINE),_eco)
+FLAT_TOP := $(SIGNOFF_RUNS)/tf_top$(BUILD_SUFFIX)$(OUTLINE_SUFFIX)
+FLAT_ENGINE := $(SIGNOFF_RUNS)/tf_engine$(BUILD_SUFFIX)$(if $(OUTLINE),_eco)
 FLAT_SPEF_slow ?= SS
 FLAT_SPEF_fast ?= FF
 FLAT_LIBS_slow = $(SS_LIBS) $(SRAM_LIB)

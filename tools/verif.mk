@@ -3,9 +3,9 @@
 POPPY ?= poppy
 
 # Simulator command for the scripts: {top} is the testbench, {files} its file list
-VERIF_SIMULATE = $(POPPY) sim --seed 1 --threads 1 -nospecify $(addprefix -D ,$(GRADE_DEFINES)) --top {top} -f {files}
+VERIF_SIMULATE = $(POPPY) sim --seed 1 --threads 1 -nospecify $(addprefix -D ,$(BUILD_DEFINES)) --top {top} -f {files}
 VERIF_ENV = SIMULATE="$(VERIF_SIMULATE)" CELL_MODELS=$(PLATFORM_DIR)/verilog/stdcell \
-	MEMORY_MODELS=$(abspath tb/models/fakeram_256x128.v)
+	MEMORY_MODELS=$(abspath tb/models/$(SRAM_NAME).v)
 
 # Stage whose stitched netlists are shifted; chains exist from global placement on
 SCAN_STAGE ?= 3_place
