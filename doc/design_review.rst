@@ -441,3 +441,97 @@ track pitches and the first wide layouts' logs (DR-W6 to DR-W12). Runs named her
      - low
      - Corrected and added.
      - specification, doc/tf_top_wide_pin_order.txt
+
+
+Review of the memory derivative
+-------------------------------
+
+The memory derivative's plan was reviewed against the requirements and release 1.1's design (DR-M1
+and DR-M2). Its specification section (Memory derivative (release 1.4)) and the derivative's RTL were
+then read on their own, before the floorplan scripts were committed, against the plan, the kit's
+views of both SRAMs and release 1.1's engine records (DR-M3 to DR-M9). Runs named here are in
+``runs/release_1_4.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-M1
+     - The first plan read release 1.1's rule that a window addresses four consecutive words as a
+       window that can use four, and added a split of pixel-layer windows that start at an odd
+       position and reach a fourth word. At nine lanes, windows counted from the first place of each
+       phase never reach one (sector 5, layer 1 missing: the constraint window over the gap holds
+       places 9 to 11 and 24 to 29, words 1 and 3, both SRAMs at address 40). The split could never
+       fire: logic that serves no function, whose mutants survive and whose branches stay
+       uncovered, and a latency of 37 cycles that is really 35.
+     - medium
+     - No split. Every window lies in at most three consecutive words, which fall in two pairs, one
+       for each SRAM, so SRAM j reads the address of its position 2j+1, and schedule, latency (30
+       and 35) and rate stay release 1.1's. A simulation assertion in the constant store and a check
+       in the reference model's self-test stand on the one-address rule over every fit kind,
+       missing layer and sector.
+     - the derivative's engine and top bench runs with the assertion; the model's self-test and its
+       fault case at eleven lanes; the assertion's fault case; the schedule table counted on the
+       derivative's bench
+   * - DR-M2
+     - The plan's drop count read as a figure of the requirements ("2.5 mW per bit"), which they do
+       not contain, and said that an engine's SRAMs still draw 10 mW, while the kit's model gives a
+       256 x 256 access the same energy as a 256 x 128 one, so the power check reads about 5 mW.
+     - low
+     - The count of 5.0 mW for each 256 x 256 SRAM is kept and stated as the project's choice:
+       twice the 2.5 mW counted for a 256 x 128 SRAM for twice the bits, so an engine counts 10 mW
+       of SRAM as the released engine does, a check no easier than 2.5 mW an instance. The
+       specification says that the power check at the workload reads less, and that the top counts
+       each engine at its own run's power.
+     - tf_engine_sram256's ir check with the locked 5.0 mW; tf_top_sram256's ir check with the
+       engine's run power; power by component against release 1.1 in the release record
+   * - DR-M3
+     - The section gave the SRAM 525 signal pins and 524 crossing signals; the kit's LEF has 523
+       signal pins (256 read bits, 256 write bits, 8 address bits, write enable, chip enable,
+       clock) besides VDD and VSS.
+     - medium
+     - Corrected to 523.
+     - specification
+   * - DR-M4
+     - The section compared the 523 signals crossing the eastern SRAM with "about 540" in release
+       1.1, where the easternmost SRAM was crossed by the three western SRAMs' 267 signals each,
+       about 800.
+     - medium
+     - Corrected; the comparison now favours the derivative by more.
+     - specification; the engine's global-route congestion map
+   * - DR-M5
+     - The section named a model check of the one-address rule and an assertion whose failure had
+       never been seen; neither had a case that shows it failing.
+     - medium
+     - The model's self-test walks every fit kind, missing layer and sector at the design's lane
+       count, and the same walk at eleven lanes must fail; the assertion must fire on a scratch
+       build at a lane count that reaches a fourth word.
+     - the model's self-test and both fault cases
+   * - DR-M6
+     - "Another lane count would break it" did not say which.
+     - low
+     - Six to ten lanes keep the rule; eleven and twelve break it over a missing pixel layer.
+     - the model's self-test at each lane count
+   * - DR-M7
+     - The section left out that the two SRAMs time alike (218 ps clock to output, 50 ps setup and
+       hold), which keeps the SRAM-side pipeline, and that simulation uses the project's own 256 x
+       256 model, which overwrites a word.
+     - low
+     - Both added.
+     - specification; the kit's Liberty views
+   * - DR-M8
+     - The top's drop count did not say which power of the engine the top takes.
+     - low
+     - The specification says that the top counts each engine at the power of its own sign-off run.
+     - tf_top_sram256's ir check
+   * - DR-M9
+     - A summary paragraph opened the constant store's source file, against the team's style of a
+       bare title line.
+     - low
+     - Moved to a short comment at the memory option.
+     - rtl/tf_constant_store.v

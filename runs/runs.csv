@@ -65,3 +65,6 @@ grade-top-hB,tf_top_1250mhz,draft of b9cacbb,routed; hold repair with HB4xp67 (f
 grade-top-hA,tf_top_1250mhz,draft of b9cacbb,routed; hold repair with HB3xp67 and HB4xp67 (flow at SS; 818 hold cells; a hold cell swapped to SLVT),9,,,,,+14.2,0.0,4.4,,0,,grade_1250mhz.rst
 grade-top-hA2,tf_top_1250mhz,b9cacbb,routed; as hA with hold cells out of the SLVT swaps (sign-off slack +12.1 and +9.0 ps; 818 hold cells),9,26484,,5010,,+11.0,0.0,13.1,,0,,grade_1250mhz.rst
 grade-release-2,tf_top_1250mhz and tf_engine_1250mhz,0d65315,make release-1-2 in a fresh clone (SIGNOFF PASS at both levels; every project check passed),9,26484,,5010,4248.0,+12.1,0.0,9.0,,0,9.5,release_1_2.rst
+sram256-engine-1,tf_engine_sram256,draft of 3ef8ac3,global route; SRAM clock pins on the flops' latency as in release 1.1 (1004 hold cells: 884 after the tree and 120 at global route),9,,28137,5519,,+18.7,0.0,,0,,,tf_engine_sram256.rst
+sram256-engine-2,tf_engine_sram256,draft of 3ef8ac3,global route; SRAM clock one tree level up (619 hold cells),9,,28137,5519,,+10.2,0.0,,0,,,tf_engine_sram256.rst
+sram256-engine-3,tf_engine_sram256,draft of 3ef8ac3,routed and GDS; SRAM clock two tree levels up (295 hold cells; sign-off slack and electrical passed),9,32330,28137,5519,5120.0,+27.5,0.0,14.5,0,0,1.8,tf_engine_sram256.rst

@@ -13,10 +13,22 @@ proc verdict {name ok text} {
 }
 
 # Read the flow's settings
+# A setting inside ifeq counts only where the environment gives the variable that value, as in the
+# flow; the memory derivative's build sets TF_MEMORY.
 set settings {}
+set taken {}
 set file [open $root/flow/$level/config.mk]
 while {[gets $file line] >= 0} {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    if {[regexp {^\s*ifeq\s+\(\$\((\w+)\),(.*)\)\s*$} $line -> variable expected]} {
+        set value [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
+        lappend taken [expr {$value eq $expected}]
+    } elseif {[regexp {^\s*(ifneq|ifdef|ifndef|ifeq|else\s+\S)} $line]} {
+        error "flow/$level/config.mk: cannot read the condition '[string trim $line]'"
+    } elseif {[regexp {^\s*else\s*$} $line]} {
+        lset taken end [expr {![lindex $taken end]}]
+    } elseif {[regexp {^\s*endif\s*$} $line]} {
+        set taken [lrange $taken 0 end-1]
+    } elseif {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] && 0 ni $taken} {
         dict set settings $name $value
     }
 }
@@ -26,7 +38,13 @@ proc setting {name} {
     if {![dict exists $settings $name]} { error "flow/$level/config.mk sets no $name" }
     return [dict get $settings $name]
 }
-set file [open $root/signoff/$level.limits.toml]
+set sram_master fakeram_256x128
+set limits $root/signoff/$level.limits.toml
+if {[info exists ::env(TF_MEMORY)]} {
+    set sram_master fakeram7_256x256
+    set limits $root/signoff/${level}_$::env(TF_MEMORY).limits.toml
+}
+set file [open $limits]
 regexp {top_layer\s*=\s*"(\w+)"} [read $file] -> top_layer
 close $file
 
@@ -35,7 +53,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$sram_master.lef
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

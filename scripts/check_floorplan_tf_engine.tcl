@@ -5,22 +5,30 @@ set aspect [expr {abs([$core dx] - [$core dy]) / double(max([$core dx], [$core d
 verdict square [expr {$aspect <= 0.02}] [format "core %.3f x %.3f um, sides differ by %.1f%%, at most 2%%" [um [$core dx]] [um [$core dy]] [expr {100 * $aspect}]]
 
 # SRAM block
-# Four SRAMs side by side from the west edge, each mirrored so that its pin edge faces east, with a
-# channel in front of each pin edge, and the block centred on the west edge.
+# Four SRAMs side by side from the west edge, or the memory derivative's two, each mirrored so that
+# its pin edge faces east, with a channel in front of each pin edge, and the block centred on the
+# west edge.
+set sram_count [expr {$sram_master eq "fakeram_256x128" ? 4 : 2}]
 set srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    if {[[$inst getMaster] getName] eq $sram_master} {
         lappend srams [list [[$inst getBBox] xMin] $inst]
     }
 }
 set srams [lmap entry [lsort -integer -index 0 $srams] { lindex $entry 1 }]
 set channel [setting SRAM_CHANNEL]
 set problems {}
-if {[llength $srams] != 4} { lappend problems "[llength $srams] SRAMs" }
+if {[llength $srams] != $sram_count} { lappend problems "[llength $srams] SRAMs" }
 set previous ""
 foreach inst $srams {
     set box [$inst getBBox]
     if {[$inst getOrient] ne "MY"} { lappend problems "[$inst getName] is [$inst getOrient]" }
+    set west_pins 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[[$iterm getBBox] xMax] != [$box xMax]} { incr west_pins }
+    }
+    if {$west_pins} { lappend problems "[$inst getName] has $west_pins signal pins off its east edge" }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "[$inst getName] is not fixed" }
     set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
@@ -39,8 +47,8 @@ if {$previous ne ""} {
 } else {
     set block_box {0 0 0 0}
 }
-verdict macros [expr {![llength $problems]}] [format "%d SRAMs, MY, %.3f um channels, block %.2f x %.2f um %s" \
-    [llength $srams] $channel [um [expr {[lindex $block_box 2] - [lindex $block_box 0]}]] \
+verdict macros [expr {![llength $problems]}] [format "%d SRAMs %s, MY, pins east, %.3f um channels, block %.2f x %.2f um %s" \
+    [llength $srams] $sram_master $channel [um [expr {[lindex $block_box 2] - [lindex $block_box 0]}]] \
     [um [expr {[lindex $block_box 3] - [lindex $block_box 1]}]] [join $problems {; }]]
 
 # Keep-outs
@@ -74,6 +82,35 @@ foreach sram $srams {
     }
 }
 verdict keepouts [expr {$intruders == 0 && $capped == [llength $srams]}] "$intruders cells inside the SRAM halos, $capped of [llength $srams] channels capped"
+
+# Channels
+# The channel in front of each pin edge lies inside the core and holds no macro and no hard
+# placement blockage, so that the SRAM's registers and hold buffers can stand there. The flow rounds
+# the channel to whole sites.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set channel_width [expr {round($channel * $dbu / $site_width) * $site_width}]
+set problems {}
+foreach sram $srams {
+    set keep [$sram getBBox]
+    set left [$keep xMax]
+    set right [expr {[$keep xMax] + $channel_width}]
+    if {$right > [$core xMax]} { lappend problems "[$sram getName]'s channel leaves the core" }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || $inst eq $sram} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < [$keep yMax] && [$box yMax] > [$keep yMin]} {
+            lappend problems "[$inst getName] stands in [$sram getName]'s channel"
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage getMaxDensity] == 0 && [$box xMin] < $right && [$box xMax] > $left &&
+            [$box yMin] < [$keep yMax] && [$box yMax] > [$keep yMin]} {
+            lappend problems "a hard blockage stands in [$sram getName]'s channel"
+        }
+    }
+}
+verdict channels [expr {[llength $srams] > 0 && ![llength $problems]}] "[llength $srams] channels of [format %.3f [um $channel_width]] um in front of the pin edges [join [lrange $problems 0 4] {; }]"
 
 # Pins
 # Every pin on the east edge in the generated order from south to north, the first group in the

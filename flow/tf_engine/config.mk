@@ -11,8 +11,15 @@ export SDC_FILE = $(ENGINE_ROOT)/constraints/tf_engine.sdc
 export ENGINE_SDC = $(SDC_FILE)
 
 # SRAM views
+# The memory derivative's build sets TF_MEMORY, and its engine holds two 256 x 256 SRAMs in place of
+# four 256 x 128 ones.
+ifeq ($(TF_MEMORY),sram256)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+else
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+endif
 
 # Libraries and corners
 # LVT comes first, so flops, clock buffers and ties are LVT; SLVT is kept below 28% of the cells.
@@ -27,7 +34,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Outline
 # The synthesized netlist holds 4258 um2 of cells and 5618 um2 of SRAMs by their LEF sizes; at 54%
 # that gives a core of 18289 um2. The square core is 135.27 um (2505 sites of 0.054 um, 501 rows of
-# 0.27 um, 54.0%), inside a 1.08 um margin.
+# 0.27 um, 54.0%), inside a 1.08 um margin. The memory derivative keeps the outline: its 4310 um2 of
+# cells and 5586 um2 of SRAMs fill 54.1% of the core.
 export DIE_AREA = 0 0 137.43 137.43
 export CORE_AREA = 1.08 1.08 136.35 136.35
 

@@ -7,15 +7,22 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # Find the SRAMs by master
+# The memory derivative's build sets TF_MEMORY, and its engine holds two 256 x 256 SRAMs.
+set sram_master fakeram_256x128
+set sram_count 4
+if {[info exists ::env(TF_MEMORY)]} {
+    set sram_master fakeram7_256x256
+    set sram_count 2
+}
 set srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    if {[[$inst getMaster] getName] eq $sram_master} {
         lappend srams [list [$inst getName] $inst]
     }
 }
 set srams [lmap entry [lsort -index 0 $srams] { lindex $entry 1 }]
-if {[llength $srams] != 4} {
-    error "macro_place: expected 4 SRAMs, found [llength $srams]"
+if {[llength $srams] != $sram_count} {
+    error "macro_place: expected $sram_count SRAMs, found [llength $srams]"
 }
 
 # Size the block

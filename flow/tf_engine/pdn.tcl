@@ -20,7 +20,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid
-# The SRAM's supply pins are M4 bars across its width; the core's M5 straps pass over them.
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE \
+# The SRAM's supply pins are M4 bars across its width; the core's M5 straps pass over them. The
+# memory derivative's build sets TF_MEMORY, and its engine holds 256 x 256 SRAMs.
+set sram_master fakeram_256x128
+if {[info exists ::env(TF_MEMORY)]} {
+    set sram_master fakeram7_256x256
+}
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
     -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_connect -grid sram -layers {M4 M5}

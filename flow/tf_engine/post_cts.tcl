@@ -61,6 +61,24 @@ foreach entry $::sram_clock_pins {
         error "post_cts: no leaf of the $root tree for [[$iterm getInst] getName]"
     }
     set parent [[$best findITerm A] getNet]
+
+    # Clock the memory derivative's SRAMs two levels further up
+    # Each of its write-data registers drives two SRAM pins through one inverter, where four SRAMs
+    # had a buffer tree, so at the flops' latency three of four write-data pins took two or three
+    # hold buffers for the SRAM's 50 ps hold. Two levels up clocks the SRAMs about 25 ps before
+    # the flops' mean at the fast corner and 50 ps at the slow one. Every SRAM input comes from a
+    # register and kept over 350 ps of setup slack at the slow corner, and the read paths gain.
+    if {[info exists ::env(TF_MEMORY)]} {
+        for {set level 0} {$level < 2} {incr level} {
+            foreach pin [$parent getITerms] {
+                set above [$pin getInst]
+                if {[$pin isOutputSignal] && [string match BUF* [[$above getMaster] getName]]} {
+                    set parent [[$above findITerm A] getNet]
+                    break
+                }
+            }
+        }
+    }
     set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
     set net [odb::dbNet_create $block "sram_clock_$index"]
     $net setSigType CLOCK

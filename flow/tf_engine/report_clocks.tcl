@@ -100,6 +100,11 @@ dict for {pin time} $ports {
     }
 }
 set period [get_property $clock period]
+
+# Give the mean insertion to the port registers
+# The top's tree is balanced against this figure, so an engine that replaces another must keep it.
+set port_times [dict values $ports]
+say [format "port registers: mean insertion %.1f ps at the %s corner" [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}] $corner]
 say [format "port registers: %d, farthest %+.1f ps from the mean (%.1f%% of the %.1f ps period) at %s" [dict size $ports] $worst [expr {100 * abs($worst) / $period}] $period $worst_pin]
 report_clock_skew
 close $report

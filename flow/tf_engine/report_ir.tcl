@@ -15,11 +15,18 @@ set_propagated_clock [all_clocks]
 
 # Set the activity and the SRAMs' power
 # Until the workload's activity is at hand, every net toggles IR_ACTIVITY times a cycle; each SRAM
-# counts at the specification's 2.5 mW.
+# counts at the specification's 2.5 mW. The memory derivative's 256 x 256 SRAM counts at 5.0 mW, for
+# twice the bits.
 set_power_activity -global -activity $::env(IR_ACTIVITY)
 set_power_activity -input -activity $::env(IR_ACTIVITY)
-foreach inst [get_cells -filter "ref_name == fakeram_256x128"] {
-    set_pdnsim_inst_power -inst [get_full_name $inst] -power 0.0025
+set sram_master fakeram_256x128
+set sram_power 0.0025
+if {[info exists ::env(TF_MEMORY)]} {
+    set sram_master fakeram7_256x256
+    set sram_power 0.005
+}
+foreach inst [get_cells -filter "ref_name == $sram_master"] {
+    set_pdnsim_inst_power -inst [get_full_name $inst] -power $sram_power
 }
 report_power
 
