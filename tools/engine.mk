@@ -167,6 +167,26 @@ engine-check: $(ENGINE_RESULTS)/3_place.def
 	scripts/slvt_share $(ENGINE_RESULTS)/3_place.def
 	scripts/check_floorplan tf_engine $(ENGINE_RESULTS)/3_place.def $(ENGINE_NETLIST)
 
+# Show that the floorplan check fails on an SRAM facing west
+# The westernmost SRAM of the placed engine is turned to face west in its own place, and the check
+# must exit 1 with a FAIL line for the SRAM block.
+ENGINE_CHECK_FAULT_DIR ?= $(ENGINE_BUILD)/check_fault
+.PHONY: engine-check-fault
+engine-check-fault: $(ENGINE_RESULTS)/3_place.def
+	@mkdir -p $(ENGINE_CHECK_FAULT_DIR)
+	@rm -f $(ENGINE_CHECK_FAULT_DIR)/sram_west.*
+	@FAULT_IN=$< FAULT_OUT=$(ENGINE_CHECK_FAULT_DIR)/sram_west.def \
+	  $(OPENROAD) -no_init -exit tests/cases/engine_sram_west.tcl > $(ENGINE_CHECK_FAULT_DIR)/sram_west.fault.log 2>&1 && \
+	  [ -f $(ENGINE_CHECK_FAULT_DIR)/sram_west.def ] || \
+	  { tail -5 $(ENGINE_CHECK_FAULT_DIR)/sram_west.fault.log; echo "engine-check-fault: FAIL, no faulty floorplan made"; exit 1; }
+	@grep "^engine_sram_west:" $(ENGINE_CHECK_FAULT_DIR)/sram_west.fault.log
+	@scripts/check_floorplan tf_engine $(ENGINE_CHECK_FAULT_DIR)/sram_west.def > $(ENGINE_CHECK_FAULT_DIR)/sram_west.check.log 2>&1; \
+	  status=$$?; grep "^check_floorplan: macros" $(ENGINE_CHECK_FAULT_DIR)/sram_west.check.log; \
+	  if [ $$status -ne 1 ]; then echo "engine-check-fault: FAIL, the check ended $$status on an SRAM facing west, not 1"; exit 1; fi; \
+	  grep -qE "^check_floorplan: macros +FAIL .* is R0.* signal pins off its east edge" $(ENGINE_CHECK_FAULT_DIR)/sram_west.check.log || \
+	    { echo "engine-check-fault: FAIL, no FAIL line for the SRAM facing west"; exit 1; }
+	@echo "engine-check-fault: PASS, the check failed on an SRAM facing west, as it must"
+
 # Report a stage's timing in one mode
 ENGINE_REPORT_STAGE ?= 3_place
 ENGINE_REPORT_MODE ?= func
@@ -188,9 +208,39 @@ engine-clocks:
 	  grep "^report_clocks:" $(ENGINE_LOGS)/clocks_$(ENGINE_CLOCK_STAGE)_$$corner.log; \
 	done
 
+# Report release 1.1's ECO engine's clock tree beside the memory derivative's
+# The derivative replaces that engine under release 1.1's top, whose tree was balanced against its
+# insertion to the port registers, so both engines' figures are printed at each corner. The released
+# engine is read from the 1.125 GHz build folder without the memory option.
+ifneq ($(MEMORY),)
+RELEASED_ENGINE_RESULTS := $(abspath $(RELEASE_BUILD)/eco_flow/results/asap7/tf_engine/eco)
+RELEASED_CLOCKS_WORK := $(abspath $(ENGINE_BUILD)/released_clocks)
+.PHONY: engine-clocks-released
+engine-clocks-released: $(ENGINE_RESULTS)/6_final.odb
+	@test -f $(RELEASED_ENGINE_RESULTS)/6_final.odb || \
+	  { echo "engine-clocks-released: FAIL, $(RELEASED_ENGINE_RESULTS)/6_final.odb is missing; build release 1.1's ECO engine first"; exit 1; }
+	@for corner in slow fast; do \
+	  env -u TF_MEMORY $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(abspath $(SRC_COPY)/flow/tf_engine/config.mk) WORK_HOME=$(RELEASED_CLOCKS_WORK) \
+	    RESULTS_DIR=$(RELEASED_ENGINE_RESULTS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+	    DONT_USE_CELLS="$(FLOW_DONT_USE)" SKIP_REPORT_METRICS=1 \
+	    run RUN_SCRIPT=$(abspath flow/tf_engine/report_clocks.tcl) REPORT_STAGE=6_final CLOCK_CORNER=$$corner \
+	    RUN_LOG_NAME_STEM=clocks_released_$$corner > /dev/null 2>&1 || \
+	    { tail -5 $(RELEASED_CLOCKS_WORK)/logs/asap7/tf_engine/base/clocks_released_$$corner.log; exit 1; }; \
+	  $(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/report_clocks.tcl) REPORT_STAGE=6_final \
+	    CLOCK_CORNER=$$corner RUN_LOG_NAME_STEM=clocks_6_final_$$corner > /dev/null 2>&1 || \
+	    { tail -5 $(ENGINE_LOGS)/clocks_6_final_$$corner.log; exit 1; }; \
+	  released=$$(grep "^report_clocks: port registers: mean" $(RELEASED_CLOCKS_WORK)/logs/asap7/tf_engine/base/clocks_released_$$corner.log) && \
+	  derivative=$$(grep "^report_clocks: port registers: mean" $(ENGINE_LOGS)/clocks_6_final_$$corner.log) || \
+	    { echo "engine-clocks-released: FAIL, no mean insertion at the $$corner corner"; exit 1; }; \
+	  echo "$$released" | sed 's/^report_clocks:/report_clocks: release 1.1 ECO engine,/'; \
+	  echo "$$derivative" | sed 's/^report_clocks:/report_clocks: $(MEMORY) engine,/'; \
+	done
+endif
+
 # Estimate the routed engine's static drop
-# Every net toggles ENGINE_IR_ACTIVITY times a cycle and each SRAM counts at 2.5 mW, until the
-# sign-off run's workload activity is at hand.
+# Every net toggles ENGINE_IR_ACTIVITY times a cycle and each SRAM counts at 2.5 mW (the memory
+# derivative's at 5.0 mW), until the sign-off run's workload activity is at hand.
 ENGINE_IR_ACTIVITY ?= 0.2
 .PHONY: engine-ir
 engine-ir: $(ENGINE_RESULTS)/6_final.odb
