@@ -62,6 +62,22 @@ GRADE_EARLY_ENGINE = signoff run signoff/tf_engine_1250mhz.toml --early $(GRADE_
 	--out $(CI_OUT)/early_tf_engine_1250mhz
 GRADE_EARLY_TOP = signoff run signoff/tf_top_1250mhz.toml --early $(GRADE_TOP_NETLIST) --out $(CI_OUT)/early_tf_top_1250mhz
 
+# The memory derivative in continuous integration
+# Its benches at both levels with the late change and the derivative's define, mutants of the code
+# that the define changes, and its early constraint checks on the derivative engine's synthesized
+# netlist and on the top's CI netlist, which is release 1.1's top as the derivative keeps it.
+MEMORY_MAKE = $(MAKE) --no-print-directory MEMORY=sram256 NUM_CORES=$(CI_FLOW_CORES)
+MEMORY_CHECKS ?= lock,design,bench
+memory_function = signoff run signoff/$(1)_sram256.toml --only $(MEMORY_CHECKS) -j $(CI_FUNCTION_JOBS_$(1)) \
+	--out $(CI_OUT)/function_$(1)_sram256
+MEMORY_ENGINE_NETLIST := build/sram256/tf_engine/synth/netlist.v
+MEMORY_EARLY_ENGINE = signoff run signoff/tf_engine_sram256.toml --early $(MEMORY_ENGINE_NETLIST) \
+	--out $(CI_OUT)/early_tf_engine_sram256
+MEMORY_EARLY_TOP = $(MEMORY_MAKE) CI_OUT=$(CI_OUT) ci-early-top-sram256
+.PHONY: ci-early-top-sram256
+ci-early-top-sram256:
+	signoff run signoff/tf_top_sram256.toml --early $(CI_TOP_NETLIST) --out $(CI_OUT)/early_tf_top_sram256
+
 # Make the content copy, and a grade's patched copy
 .PHONY: src-copy
 src-copy:
@@ -111,13 +127,19 @@ ci:
 	    step engine_scan_flush $(CI_ENGINE_MAKE) engine-scan-flush; checks=$$?; \
 	    wait $$early && [ $$checks -eq 0 ]; }; } & pids="$$pids $$!"; \
 	{ step top_synth $(CI_TOP_SYNTH) && step early_tf_top $(CI_EARLY_TOP) && step early_tf_top_wide $(CI_EARLY_TOP_WIDE) && \
-	  step top_reset_x $(CI_TOP_MAKE) top-reset-x; } & pids="$$pids $$!"; \
+	  step early_tf_top_sram256 $(MEMORY_EARLY_TOP) && step top_reset_x $(CI_TOP_MAKE) top-reset-x; } & pids="$$pids $$!"; \
 	{ step grade_copy $(GRADE_MAKE) src-copy && \
 	  step grade_function_tf_engine $(call grade_function,tf_engine) && \
 	  step grade_function_tf_top $(call grade_function,tf_top); } & pids="$$pids $$!"; \
 	{ step grade_engine_synth $(GRADE_MAKE) $(GRADE_ENGINE_NETLIST) && \
 	  step grade_early_tf_engine $(GRADE_EARLY_ENGINE) && \
 	  step grade_top_synth $(GRADE_TOP_SYNTH) && step grade_early_tf_top $(GRADE_EARLY_TOP); } & pids="$$pids $$!"; \
+	{ step sram256_copy $(MEMORY_MAKE) src-copy && \
+	  step sram256_function_tf_engine $(call memory_function,tf_engine) && \
+	  step sram256_function_tf_top $(call memory_function,tf_top) && \
+	  step sram256_mutants $(MEMORY_MAKE) $(MEMORY_CI_MUTANTS); } & pids="$$pids $$!"; \
+	{ step sram256_engine_synth $(MEMORY_MAKE) $(MEMORY_ENGINE_NETLIST) && \
+	  step sram256_early_tf_engine $(MEMORY_EARLY_ENGINE); } & pids="$$pids $$!"; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	echo "ci: total $$(( $$(date +%s) - start )) s"; \
 	for name in $$(cat $(CI_LOGS)/failed.txt 2> /dev/null); do \
@@ -137,6 +159,7 @@ ci-early:
 	$(CI_TOP_SYNTH)
 	$(CI_EARLY_TOP)
 	$(CI_EARLY_TOP_WIDE)
+	$(MEMORY_EARLY_TOP)
 
 ci-verif:
 	$(CI_TOP_MAKE) top-reset-x
