@@ -505,12 +505,15 @@ top-pin-order:
 # Layout pictures of both levels for the README and the run records
 # A speed grade's pictures carry its name (runs/tf_top_1250mhz_layout.png).
 # The wide outline draws its top alone (runs/tf_top_wide_layout.png), since its engine is release 1.1's.
+# The memory derivative draws its engine alone (runs/tf_engine_sram256_layout.png), since its top is
+# release 1.1's.
 .PHONY: pictures
 pictures:
-	$(if $(OUTLINE),,PICTURE_DEF=$(ENGINE_RESULTS)/6_final.def PICTURE_PNG=$(abspath runs/tf_engine$(GRADE_SUFFIX)_layout.png) \
+	$(if $(OUTLINE),,PICTURE_DEF=$(ENGINE_RESULTS)/6_final.def PICTURE_PNG=$(abspath runs/tf_engine$(BUILD_SUFFIX)_layout.png) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl)
-	PICTURE_RESOLUTION=0.5 PICTURE_LEFS=$(ENGINE_LEF) PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
-	  PICTURE_PNG=$(abspath runs/tf_top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)_layout.png) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
+	$(if $(MEMORY),,PICTURE_RESOLUTION=0.5 PICTURE_LEFS=$(ENGINE_LEF) PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
+	  PICTURE_PNG=$(abspath runs/tf_top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)_layout.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl)
 
 include eco/eco.mk
 include scripts/scan_chains.mk

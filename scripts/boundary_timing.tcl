@@ -75,11 +75,22 @@ if {$view eq "model"} {
   puts "boundary_timing: constraints read from $constraints"
 }
 
+# Pick the SRAM
+# The memory derivative's build sets TF_MEMORY, and its engines hold 256 x 256 SRAMs.
+if {![info exists ::env(TF_MEMORY)]} {
+  set sram_cell fakeram_256x128
+} elseif {$::env(TF_MEMORY) eq "sram256"} {
+  set sram_cell fakeram7_256x256
+} else {
+  puts "boundary_timing: FAIL, unknown memory $::env(TF_MEMORY)"
+  exit 1
+}
+
 # Derate the SRAMs as the engine's constraints do
 # Their only view is typical, so their delays take 10% each way in place of corner tables.
 if {$view eq "flat"} {
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_cell]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_cell]
 }
 
 # Name what a path starts or ends at

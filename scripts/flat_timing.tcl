@@ -48,10 +48,21 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# Pick the SRAM
+# The memory derivative's build sets TF_MEMORY, and its engines hold 256 x 256 SRAMs.
+if {![info exists ::env(TF_MEMORY)]} {
+  set sram_cell fakeram_256x128
+} elseif {$::env(TF_MEMORY) eq "sram256"} {
+  set sram_cell fakeram7_256x256
+} else {
+  puts "flat_timing: FAIL, unknown memory $::env(TF_MEMORY)"
+  exit 1
+}
+
 # Derate the SRAMs further
 # Their only view is typical, so their delays take 10% each way in place of corner tables.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_cell]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_cell]
 
 # Sort start and end points into the engines and the top
 set engine_starts {}
@@ -75,7 +86,7 @@ foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
   }
 }
 set macro_ends 0
-foreach cell [get_cells -hierarchical -quiet -filter "ref_name == fakeram_256x128"] {
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name == $sram_cell"] {
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
     if {[get_property $pin lib_pin_name] eq "clk"} continue
     if {[string match u_engine_* [get_full_name $pin]]} { lappend engine_ends $pin } else { lappend top_ends $pin }

@@ -9,7 +9,11 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+if {[info exists ::env(TF_MEMORY)]} {
+    read_lef $platform/lef/fakeram7_256x256.lef
+} else {
+    read_lef $platform/lef/fakeram_256x128.lef
+}
 if {[info exists ::env(PICTURE_LEFS)]} {
     foreach lef $::env(PICTURE_LEFS) {
         read_lef $lef
