@@ -476,7 +476,7 @@ views of both SRAMs and release 1.1's engine records (DR-M3 to DR-M9). Runs name
        in the reference model's self-test stand on the one-address rule over every fit kind,
        missing layer and sector.
      - the derivative's engine and top bench runs with the assertion; the model's self-test and its
-       fault case at eleven lanes; the assertion's fault case; the schedule table counted on the
+       fault case at twelve lanes; the assertion's fault case; the schedule table counted on the
        derivative's bench
    * - DR-M2
      - The plan's drop count read as a figure of the requirements ("2.5 mW per bit"), which they do
@@ -509,13 +509,16 @@ views of both SRAMs and release 1.1's engine records (DR-M3 to DR-M9). Runs name
        never been seen; neither had a case that shows it failing.
      - medium
      - The model's self-test walks every fit kind, missing layer and sector at the design's lane
-       count, and the same walk at eleven lanes must fail; the assertion must fire on a scratch
+       count, and the same walk at twelve lanes must fail; the assertion must fire on a scratch
        build at a lane count that reaches a fourth word.
      - the model's self-test and both fault cases
    * - DR-M6
      - "Another lane count would break it" did not say which.
      - low
-     - Six to ten lanes keep the rule; eleven and twelve break it over a missing pixel layer.
+     - Six to nine lanes keep the rule; from ten lanes on a present window over a missing layer
+       reaches a fourth word (ten lanes, layer 0 missing: places 62 to 81, words 7 to 10), as the
+       model's window check shows at each lane count; the reading of the plan's rule as six to ten
+       lanes was corrected by that check.
      - the model's self-test at each lane count
    * - DR-M7
      - The section left out that the two SRAMs time alike (218 ps clock to output, 50 ps setup and

@@ -1458,8 +1458,10 @@ consecutive pairs of positions, one in each SRAM, each at one address:
 
 A window that used position 2j at another address than position 2j+1 would need a fourth word. It
 cannot occur at nine lanes, and no split of windows is built for it (design review DR-M1). Six to
-ten lanes keep the rule; at eleven or twelve a present window over a missing pixel layer reaches a
-fourth word (eleven lanes, layer 1 missing: places 11 and 24 to 33, words 1, 3 and 4). Two
+nine lanes keep the rule; from ten lanes on a present window over a missing layer reaches a fourth
+word (ten lanes, layer 0 missing: places 62 to 81, words 7 to 10). Present windows count from the
+fit's first present place straight across the step from constraint to parameter rows, and the
+missing layer's windows start again at the parameter rows. Two
 checks stand on the rule, since another lane count would break it: a simulation assertion in the
 constant store fails the run if position 2j is requested at another address than position 2j+1 in
 one cycle, and the reference model's self-test walks every fit kind, missing layer and sector

@@ -7,6 +7,7 @@ module tf_model_check;
   fit_t result;
   buffer_t buffer;
   filter_step_t step;
+  int lanes;
 
   task automatic expect_equal(string what, longint actual, longint expected);
     if (actual !== expected) begin
@@ -55,6 +56,138 @@ module tf_model_check;
     expect_equal({what, " replacement"}, step.replacement, replacement);
     buffer = step.buffer;
   endtask
+
+  function automatic string fit_name(int layer);
+    return (layer < 0) ? "all layers" : $sformatf("layer %0d missing", layer);
+  endfunction
+
+  function automatic string window_kind_name(int kind);
+    case (kind)
+      WINDOW_PRESENT: return "present";
+      WINDOW_ESTIMATE: return "estimate";
+      default: return "missing";
+    endcase
+  endfunction
+
+  // Walk every window of every fit and sector through the SRAM addressing
+  // A window's first place gives its first word W and the address h = floor(W/4). SRAM position r
+  // reads address h, or h+1 where r lies below W mod 4, so every place must lie in words W to W+3.
+  // With two 256 x 256 SRAMs, SRAM j reads the address of its position 2j+1 for both its positions.
+  task automatic check_window_addresses(int lanes);
+    int windows;
+    int failed_windows;
+    int reported;
+    int place;
+    int first_word;
+    int high;
+    int low;
+    int word;
+    int read_position;
+    int read_address;
+    int needed_address;
+    int words;
+    int most_words;
+    int last_place;
+    logic window_failed;
+    int counts [3];
+
+    windows = 0;
+    failed_windows = 0;
+    reported = 0;
+    for (int sector = 0; sector < SECTORS; sector++) begin
+      for (int layer = -1; layer < LAYERS; layer++) begin
+        most_words = 0;
+        counts[WINDOW_PRESENT] = 0;
+        counts[WINDOW_ESTIMATE] = 0;
+        counts[WINDOW_MISSING] = 0;
+        for (int window = 0; window < fit_window_count(layer, lanes); window++) begin
+          windows++;
+          counts[fit_window_kind(layer, lanes, window)]++;
+          window_failed = 1'b0;
+          first_word = fit_window_place(layer, lanes, window, 0) / 8;
+          high = first_word / 4;
+          low = first_word % 4;
+          last_place = 0;
+          for (int lane = 0; lane < lanes; lane++) begin
+            place = fit_window_place(layer, lanes, window, lane);
+            if (place < 0)
+              continue;
+            last_place = place;
+            word = place / 8;
+            if (word < first_word || word > first_word + 3) begin
+              if (reported++ < 8)
+                $display("MODEL FAIL four words: sector %0d, %s, lanes %0d, %s window %0d: place %0d in word %0d, outside words %0d to %0d",
+                         sector, fit_name(layer), lanes, window_kind_name(fit_window_kind(layer, lanes, window)),
+                         window, place, word, first_word, first_word + 3);
+              window_failed = 1'b1;
+            end
+`ifdef TF_SRAM_256X256
+            read_position = 2 * ((word % 4) / 2) + 1;
+`else
+            read_position = word % 4;
+`endif
+            read_address = 8 * sector + ((high + ((read_position < low) ? 1 : 0)) % 8);
+            needed_address = 8 * sector + word / 4;
+            if (read_address != needed_address) begin
+              if (reported++ < 8)
+                $display("MODEL FAIL one address: sector %0d, %s, lanes %0d, %s window %0d (places %0d to %0d): place %0d at position %0d needs address %0d, SRAM %0d reads address %0d",
+                         sector, fit_name(layer), lanes, window_kind_name(fit_window_kind(layer, lanes, window)),
+                         window, fit_window_place(layer, lanes, window, 0), last_window_place(layer, lanes, window),
+                         place, word % 4, needed_address, (word % 4) / 2, read_address);
+              window_failed = 1'b1;
+            end
+          end
+          words = last_place / 8 - first_word + 1;
+          if (words > most_words)
+            most_words = words;
+          if (window_failed)
+            failed_windows++;
+        end
+        if (sector == 0)
+          $display("model: lanes %0d, %s: windows %0d present, %0d estimate, %0d missing, at most %0d words",
+                   lanes, fit_name(layer), counts[WINDOW_PRESENT], counts[WINDOW_ESTIMATE], counts[WINDOW_MISSING],
+                   most_words);
+
+        // Compare with the fit schedule table, which is given at nine lanes
+        if (lanes == 9 && sector == 0) begin
+          expect_equal({fit_name(layer), " present windows"}, counts[WINDOW_PRESENT],
+                       (layer < 0) ? 14 : ((layer < 3) ? 11 : 13));
+          expect_equal({fit_name(layer), " estimate windows"}, counts[WINDOW_ESTIMATE],
+                       (layer < 0) ? 0 : ((layer < 3) ? 2 : 1));
+          expect_equal({fit_name(layer), " missing windows"}, counts[WINDOW_MISSING],
+                       (layer < 0) ? 0 : ((layer < 3) ? 4 : 2));
+        end
+      end
+    end
+    if (failed_windows > 0) begin
+`ifdef TF_SRAM_256X256
+      $display("MODEL FAIL one address: %0d of %0d windows at %0d lanes need a second address in one SRAM",
+               failed_windows, windows, lanes);
+`else
+      $display("MODEL FAIL four words: %0d of %0d windows at %0d lanes reach past four words",
+               failed_windows, windows, lanes);
+`endif
+      errors++;
+    end else begin
+`ifdef TF_SRAM_256X256
+      $display("model: %0d windows over %0d sectors and 9 fit kinds at %0d lanes, each SRAM at one address",
+               windows, SECTORS, lanes);
+`else
+      $display("model: %0d windows over %0d sectors and 9 fit kinds at %0d lanes, each within four words",
+               windows, SECTORS, lanes);
+`endif
+    end
+  endtask
+
+  function automatic int last_window_place(int layer, int lanes, int window);
+    int last;
+    last = -1;
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (fit_window_place(layer, lanes, window, lane) >= 0)
+        last = fit_window_place(layer, lanes, window, lane);
+    end
+    return last;
+  endfunction
 
   initial begin
     // Check scaling and saturation
@@ -190,6 +323,34 @@ module tf_model_check;
     for (int n = 0; n < 3; n++)
       run_filter("evicts newer", track(42 + n, 0, 0, 0, 0, 30), 16'h0000, 1, 0);
     run_filter("newer gone", track(20, 0, 0, 1, 0, 31), 16'h0000, 1, 0);
+
+    // Check the products of each fit
+    expect_equal("all layers present places", present_place_count(-1), 121);
+    expect_equal("pixel present places", present_place_count(1), 99);
+    expect_equal("strip present places", present_place_count(5), 110);
+    expect_equal("layer 1 present entry 9", present_place(1, 9), 9);
+    expect_equal("layer 1 present entry 12", present_place(1, 12), 24);
+    expect_equal("layer 1 present entry 63", present_place(1, 63), 75);
+    expect_equal("layer 1 present entry 64", present_place(1, 64), 86);
+    expect_equal("layer 1 last present place", present_place(1, 98), 120);
+    expect_equal("layer 6 estimate place", fit_window_place(6, 9, 13, 5), 144 + 54 + 5);
+    expect_equal("layer 2 missing parameter place", fit_window_place(2, 9, 15, 0), 66 + 5 * 4);
+
+    // Check the offsets: words 16 and 17 are positions 0 and 1 of one address, so SRAM 0 reads both
+    expect_equal("constraint offset address", constraint_offset_place(0) / 32, 4);
+    expect_equal("parameter offset address", parameter_offset_place(4) / 32, 4);
+    expect_equal("constraint offset position", (constraint_offset_place(0) / 8) % 4, 0);
+    expect_equal("parameter offset position", (parameter_offset_place(4) / 8) % 4, 1);
+
+    // Check the SRAM addressing of every window
+    lanes = 9;
+    void'($value$plusargs("lanes=%d", lanes));
+    if (lanes < 6 || lanes > 16) begin
+      $display("MODEL FAIL lanes %0d outside 6 to 16", lanes);
+      errors++;
+    end else begin
+      check_window_addresses(lanes);
+    end
 
     if (errors == 0)
       $display("MODEL PASS");

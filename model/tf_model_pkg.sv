@@ -294,4 +294,101 @@ package tf_model_pkg;
     return step;
   endfunction
 
+  // Fit schedule
+  // A fit is named by its missing layer, -1 for all layers. Its windows are listed present windows
+  // first, then estimate windows, then missing windows; the engine issues an estimate window in the
+  // slot of a present window, but each kind keeps this order.
+  localparam int WINDOW_PRESENT = 0;
+  localparam int WINDOW_ESTIMATE = 1;
+  localparam int WINDOW_MISSING = 2;
+
+  function automatic int missing_width(int layer);
+    return (layer < 0) ? 0 : layer_width(layer);
+  endfunction
+
+  function automatic int present_place_count(int layer);
+    return 11 * (COORDINATES - missing_width(layer));
+  endfunction
+
+  // Column of the n-th present coordinate
+  function automatic int present_column(int layer, int n);
+    int found;
+    found = 0;
+    for (int j = 0; j < COORDINATES; j++) begin
+      if (!is_layer_coordinate(layer, j)) begin
+        if (found == n)
+          return j;
+        found++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Present places in issue order: constraint rows column by column, then parameter rows
+  function automatic int present_place(int layer, int entry);
+    int constraint_count;
+    constraint_count = 6 * (COORDINATES - missing_width(layer));
+    if (entry < constraint_count)
+      return constraint_place(entry % 6, present_column(layer, entry / 6));
+    return parameter_place((entry - constraint_count) % 5, present_column(layer, (entry - constraint_count) / 5));
+  endfunction
+
+  // Window counts of each phase
+  // Present windows count from the fit's first place, across the step from constraint to parameter
+  // rows. Missing windows count from the first place of each row kind.
+  function automatic int present_window_count(int layer, int lanes);
+    return (present_place_count(layer) + lanes - 1) / lanes;
+  endfunction
+
+  function automatic int missing_constraint_window_count(int layer, int lanes);
+    return (6 * missing_width(layer) + lanes - 1) / lanes;
+  endfunction
+
+  function automatic int missing_parameter_window_count(int layer, int lanes);
+    return (5 * missing_width(layer) + lanes - 1) / lanes;
+  endfunction
+
+  function automatic int fit_window_count(int layer, int lanes);
+    return present_window_count(layer, lanes) + missing_width(layer) + missing_constraint_window_count(layer, lanes)
+         + missing_parameter_window_count(layer, lanes);
+  endfunction
+
+  function automatic int fit_window_kind(int layer, int lanes, int window);
+    if (window < present_window_count(layer, lanes))
+      return WINDOW_PRESENT;
+    if (window < present_window_count(layer, lanes) + missing_width(layer))
+      return WINDOW_ESTIMATE;
+    return WINDOW_MISSING;
+  endfunction
+
+  // Place that a lane of a window reads, or -1 for an idle lane
+  function automatic int fit_window_place(int layer, int lanes, int window, int lane);
+    int index;
+    int entry;
+    index = window;
+    if (lane >= lanes)
+      return -1;
+
+    // Present windows
+    if (index < present_window_count(layer, lanes)) begin
+      entry = index * lanes + lane;
+      return (entry < present_place_count(layer)) ? present_place(layer, entry) : -1;
+    end
+    index -= present_window_count(layer, lanes);
+
+    // Estimate windows: lanes 0 to 5 read one row of terms
+    if (index < missing_width(layer))
+      return (lane < 6) ? estimate_place(layer, index, lane) : -1;
+    index -= missing_width(layer);
+
+    // Missing windows, constraint rows then parameter rows
+    if (index < missing_constraint_window_count(layer, lanes)) begin
+      entry = index * lanes + lane;
+      return (entry < 6 * missing_width(layer)) ? constraint_place(entry % 6, layer_coordinate(layer, entry / 6)) : -1;
+    end
+    index -= missing_constraint_window_count(layer, lanes);
+    entry = index * lanes + lane;
+    return (entry < 5 * missing_width(layer)) ? parameter_place(entry % 5, layer_coordinate(layer, entry / 5)) : -1;
+  endfunction
+
 endpackage

@@ -232,13 +232,19 @@ module tf_constant_store #(
     // word_sram[0] takes the quarter; a read reply selects the half.
     wire [255:0] selected_word = read_word[256*word_sram[1] +: 256];
 
+    // Replace the quarter at constant indexes
+    // A write index that follows word_sram was read by the mutation tool's RTL reader as a
+    // part-select of word_data with a negative base, which Verilator then placed at bit 0.
     reg [255:0] updated_word;
+    integer half;
     integer quarter;
     always @* begin
         updated_word = selected_word;
-        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
-            if (word_replace && word_quarter == quarter[1:0]) begin
-                updated_word[128*word_sram[0] + 32*quarter +: 32] = word_data;
+        for (half = 0; half < 2; half = half + 1) begin
+            for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
+                if (word_replace && word_sram[0] == half[0] && word_quarter == quarter[1:0]) begin
+                    updated_word[128*half + 32*quarter +: 32] = word_data;
+                end
             end
         end
     end

@@ -1,0 +1,2 @@
+# Engine of twelve lanes
+s/^\( *parameter LANES = \)9$/\112/
