@@ -7,7 +7,7 @@ ifneq ($(MEMORY),)
 
 RELEASED_TOP_RESULTS := $(abspath $(RELEASE_BUILD)/top_flow/results/asap7/tf_top/base)
 RELEASED_ECO_ENGINE := $(abspath $(RELEASE_BUILD)/eco_flow/results/asap7/tf_engine/eco)
-MEMORY_TOP_FILES := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 3_place.odb 3_place.def
+MEMORY_TOP_FILES := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
 MEMORY_TOP_COPIED := $(addprefix $(TOP_RESULTS)/,$(MEMORY_TOP_FILES))
 
 # Copy the frozen top's files
