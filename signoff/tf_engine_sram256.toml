@@ -59,8 +59,8 @@ timescale = "1ns/1ps"
 plusargs = ["+test=stream +seed=1", "+test=timing +seed=2", "+test=reset +seed=3"]
 
 # The derivative's constant store across every sector: all 32 sectors written in pairs, every fit
-# kind fitted in every sector, a quarter of every word read back, and back-to-back fits held to the
-# schedule's 14, 18 and 16 issue cycles
+# kind fitted in every sector, a quarter of every word read back, back-to-back fits held to the
+# schedule's 14, 18 and 16 issue cycles, and the next fit sent 0 to 23 cycles after each fit kind
 [[extra_bench]]
 top = "tf_engine_sectors_tb"
 files = ["build/sram256/src/model/tf_model_pkg.sv", "tests/cases/tf_engine_sectors_tb.sv"]

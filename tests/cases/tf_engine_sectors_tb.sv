@@ -265,6 +265,36 @@ module tf_engine_sectors_tb;
                      interval_min, interval_max, issue_cycles));
   endtask
 
+  // Fit of one kind in one sector, kind 0 with every layer and kind k without layer k-1
+  function automatic item_t fit_item(int kind, int sector);
+    item_t item;
+    logic [7:0] mask;
+    logic [131:0] coordinates;
+    mask = 8'hFF;
+    if (kind > 0)
+      mask[kind - 1] = 1'b0;
+    for (int j = 0; j < COORDINATES; j++)
+      coordinates[12 * j +: 12] = random32() & 32'hFFF;
+    next_tag = (next_tag + 1) & 32'h7FFF;
+    item.kind = 2'd0;
+    item.data = hit_word(15'(next_tag), 5'(sector), mask, coordinates);
+    return item;
+  endfunction
+
+  // Send a fit of another sector at every delay after a fit of each kind
+  // The next fit's offsets are then read ahead in every cycle of the fit in flight, estimate
+  // windows included, and a read that takes SRAM 0 from a window changes that fit's result.
+  task automatic check_next_fit_delays(int kind, int sector);
+    for (int delay = 0; delay < 24; delay++) begin
+      item_queue.push_back(fit_item(kind, sector));
+      while (item_queue.size() > 0 || cmb_valid)
+        @(posedge clk);
+      repeat (delay) @(posedge clk);
+      item_queue.push_back(fit_item(delay % (LAYERS + 1), (sector + 1 + delay) % SECTORS));
+      drain(300);
+    end
+  endtask
+
   initial begin
     item_t item;
     logic [7:0] mask;
@@ -320,6 +350,11 @@ module tf_engine_sectors_tb;
     // Fit each kind back to back at the fit schedule's issue cycles
     for (int kind = 0; kind <= LAYERS; kind++)
       check_back_to_back(kind, (7 * kind + 3) % SECTORS, (kind == 0) ? 14 : ((kind <= 3) ? 18 : 16));
+
+    // Send the next fit at every delay after each fit kind
+    for (int kind = 0; kind <= LAYERS; kind++)
+      check_next_fit_delays(kind, (5 * kind + 2) % SECTORS);
+    $display("sectors: %0d results checked after the next fit at every delay, %0d tracks", checked, tracks);
 
     // Read one quarter of every word of every sector
     for (int sector = 0; sector < SECTORS; sector++) begin
