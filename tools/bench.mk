@@ -115,8 +115,9 @@ fit-schedule-faults:
 	@echo "fit-schedule-faults: PASS, both faulty copies failed the count"
 
 # Engine bench over every sector in folder $(1): every pair written, every fit kind in every sector,
-# a quarter of every word read back, and each fit kind back to back
-engine_sectors = $(POPPY) sim --threads 1 --seed 1 --timescale 1ns/1ps $(BENCH_DEFINES) --top tf_engine_sectors_tb \
+# each fit kind back to back, the next fit at every delay after each kind, and a quarter of every word
+# read back
+engine_sectors = $(POPPY) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps $(BENCH_DEFINES) --top tf_engine_sectors_tb \
 	$(addprefix $(1)/,model/tf_model_pkg.sv $(addsuffix .v,$(addprefix rtl/,$(ENGINE_MODULES))) \
 	tb/models/$(SRAM_NAME).v) tests/cases/tf_engine_sectors_tb.sv \
 	-v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v +seed=1 +period_ns=0.8889
@@ -150,3 +151,114 @@ engine-sectors-faults:
 	@$(call sectors_fault,constant_store_sector_bit,rtl/tf_constant_store.v,^ERROR .*result kind 0)
 	@$(call sectors_fault,sequencer_no_prefetch,rtl/tf_fit_sequencer.v,back to back: a track every)
 	@echo "engine-sectors-faults: PASS, both faulty copies failed the bench"
+
+# Mutants of the memory derivative's code
+# Each case in tests/cases/mutants_sram256 is a sed script whose second line names the file of the
+# patched copy that it edits. Every run of the clean copy must pass first. A mutant is caught when one
+# of its runs fails or runs out of time, and a mutant that does not compile fails the target.
+SRAM256_MUTANT_CASES ?= $(sort $(wildcard tests/cases/mutants_sram256/*.sed))
+SRAM256_MUTANT_BUILD ?= $(BENCH_BUILD)/mutants
+SRAM256_MUTANT_JOBS ?= 4
+SRAM256_MUTANT_TIMEOUT ?= 120
+SRAM256_MUTANTS = $(basename $(notdir $(SRAM256_MUTANT_CASES)))
+
+# Mutants' step of the derivative's CI stream
+MEMORY_CI_MUTANTS ?= sram256-mutants
+
+# Runs of the engine's and the top's benches on the sources in folder $(1)
+engine_bench = $(POPPY) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps $(BENCH_DEFINES) --top tf_engine_tb \
+	$(addprefix $(1)/,model/tf_model_pkg.sv $(addsuffix .v,$(addprefix rtl/,$(ENGINE_MODULES))) \
+	tb/models/$(SRAM_NAME).v tb/tf_engine_tb.sv) -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(2) +period_ns=0.8889
+top_bench = $(POPPY) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps $(BENCH_DEFINES) --top tf_top_tb \
+	$(addprefix $(1)/,model/tf_model_pkg.sv $(BENCH_RTL) tb/models/$(SRAM_NAME).v tb/tf_top_tb.sv) \
+	$(addprefix -v ,$(BENCH_CELLS)) $(2) +period_ns=0.8889
+mutant_run_top_writes = $(call top_bench,$(1),+test=writes +seed=5)
+mutant_run_top_readback = $(call top_bench,$(1),+test=readback +seed=10)
+mutant_run_top_workload = $(call top_bench,$(1),+test=workload)
+mutant_run_engine_stream = $(call engine_bench,$(1),+test=stream +seed=1)
+mutant_run_engine_timing = $(call engine_bench,$(1),+test=timing +seed=2)
+mutant_run_engine_reset = $(call engine_bench,$(1),+test=reset +seed=3)
+mutant_run_engine_sectors = $(call engine_sectors,$(1))
+SRAM256_MUTANT_RUNS := top_writes top_readback top_workload engine_stream engine_sectors engine_reset engine_timing
+mutant_verdicts = $(foreach name,$(1),$(foreach run,$(SRAM256_MUTANT_RUNS),$(SRAM256_MUTANT_BUILD)/$(name)/$(run).verdict))
+
+# Judge one run of one copy: the clean patched copy, or a mutant's scratch copy
+# A run that never printed its start line did not compile.
+$(SRAM256_MUTANT_BUILD)/%.verdict:
+	@log=$(@D)/$(*F).log; \
+	timeout -k 10 $(SRAM256_MUTANT_TIMEOUT) \
+	  $(call mutant_run_$(*F),$(if $(filter clean,$(*D)),$(SRC_COPY),$(@D))) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then verdict="caught, out of time after $(SRAM256_MUTANT_TIMEOUT) s"; \
+	elif ! grep -q '^run ' $$log; then verdict="compile error: $$(grep -m 1 -i 'error' $$log | cut -c 1-120)"; \
+	elif [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then verdict=pass; \
+	else verdict="caught: $$(grep -m 1 -E '^(ERROR|ASSERTION|FATAL)' $$log | cut -c 1-120)"; fi; \
+	echo "$$verdict" > $@; echo "sram256-mutants: $(*D) $(*F): $$verdict"
+
+.PHONY: sram256-mutants
+sram256-mutants:
+	@test "$(MEMORY)" = sram256 || { echo "sram256-mutants: the mutants are the memory derivative's: give MEMORY=sram256"; exit 1; }
+	@test -n "$(SRAM256_MUTANTS)" || { echo "sram256-mutants: FAIL, no mutant in tests/cases/mutants_sram256"; exit 1; }
+	@test -z "$(filter clean,$(SRAM256_MUTANTS))" || { echo "sram256-mutants: FAIL, clean is the clean copy's name"; exit 1; }
+	@rm -rf $(SRAM256_MUTANT_BUILD) && mkdir -p $(SRAM256_MUTANT_BUILD)/clean && date +%s > $(SRAM256_MUTANT_BUILD)/start
+
+# Run the clean patched copy
+	@echo "sram256-mutants: the clean copy through $(words $(SRAM256_MUTANT_RUNS)) runs on $(SRAM256_MUTANT_JOBS) jobs"
+	@$(MAKE) --no-print-directory -j $(SRAM256_MUTANT_JOBS) $(call mutant_verdicts,clean) || \
+	  { echo "sram256-mutants: FAIL, a run of the clean copy could not be judged"; exit 1; }
+	@for run in $(SRAM256_MUTANT_RUNS); do \
+	  test "$$(cat $(SRAM256_MUTANT_BUILD)/clean/$$run.verdict)" = pass || \
+	  { echo "sram256-mutants: FAIL, the clean copy failed $$run, log in $(SRAM256_MUTANT_BUILD)/clean/$$run.log"; exit 1; }; \
+	done
+	@echo "sram256-mutants: the clean copy passed every run"
+
+# Make each mutant's scratch copy
+	@for case in $(SRAM256_MUTANT_CASES); do \
+	  name=$$(basename $$case .sed); file=$$(sed -n '2s/^# File: //p' $$case); copy=$(SRAM256_MUTANT_BUILD)/$$name; \
+	  test -n "$$file" && test -f $(SRC_COPY)/$$file || \
+	    { echo "sram256-mutants: FAIL, the second line of $$case names no file of $(SRC_COPY)"; exit 1; }; \
+	  mkdir -p $$copy && cp -r $(addprefix $(SRC_COPY)/,rtl model tb) $$copy/ && sed -i -f $$case $$copy/$$file || \
+	    { echo "sram256-mutants: FAIL, $$case could not be applied"; exit 1; }; \
+	  if cmp -s $$copy/$$file $(SRC_COPY)/$$file; then echo "sram256-mutants: FAIL, mutant $$name changed nothing"; exit 1; fi; \
+	  echo "sram256-mutants: mutant $$name changes $$file line $$(cmp $$copy/$$file $(SRC_COPY)/$$file | sed -n 's/.* line //p')"; \
+	done
+
+# Run every mutant
+	@echo "sram256-mutants: $(words $(SRAM256_MUTANTS)) mutants through $(words $(SRAM256_MUTANT_RUNS)) runs each on $(SRAM256_MUTANT_JOBS) jobs"
+	@$(MAKE) --no-print-directory -j $(SRAM256_MUTANT_JOBS) $(call mutant_verdicts,$(SRAM256_MUTANTS)) || \
+	  { echo "sram256-mutants: FAIL, a run of a mutant could not be judged"; exit 1; }
+
+# Count the mutants caught
+	@for name in $(SRAM256_MUTANTS); do \
+	  runs=; for run in $(SRAM256_MUTANT_RUNS); do \
+	    grep -q '^caught' $(SRAM256_MUTANT_BUILD)/$$name/$$run.verdict && runs="$$runs $$run"; done; \
+	  if grep -q '^compile error' $(SRAM256_MUTANT_BUILD)/$$name/*.verdict; then echo "sram256-mutants: $$name does not compile"; \
+	  elif [ -n "$$runs" ]; then echo "sram256-mutants: $$name caught by$$runs"; \
+	  else echo "sram256-mutants: $$name survived every run"; fi; \
+	done | tee $(SRAM256_MUTANT_BUILD)/summary.txt; \
+	caught=$$(grep -c ' caught by ' $(SRAM256_MUTANT_BUILD)/summary.txt); \
+	survived=$$(sed -n 's/^sram256-mutants: \(.*\) survived every run$$/\1/p' $(SRAM256_MUTANT_BUILD)/summary.txt); \
+	broken=$$(sed -n 's/^sram256-mutants: \(.*\) does not compile$$/\1/p' $(SRAM256_MUTANT_BUILD)/summary.txt); \
+	seconds=$$(( $$(date +%s) - $$(cat $(SRAM256_MUTANT_BUILD)/start) )); \
+	if [ -n "$$survived$$broken" ]; then \
+	  echo "sram256-mutants: FAIL, $$caught of $(words $(SRAM256_MUTANTS)) mutants caught$${survived:+, survived: $$(echo $$survived)}$${broken:+, did not compile: $$(echo $$broken)} ($$seconds s)"; \
+	  exit 1; fi; \
+	echo "sram256-mutants: PASS, $$caught of $(words $(SRAM256_MUTANTS)) mutants of the derivative's code caught ($$seconds s)"
+
+# Show that the mutants' target fails on a mutant that matches nothing and on one that no run can see
+# Case $(1) runs alone, and the target must fail with message $(2).
+SRAM256_MUTANT_FAULTS := $(BENCH_BUILD)/mutants_fault
+sram256_mutant_fault = log=$(SRAM256_MUTANT_FAULTS)/$(1).log; \
+	$(MAKE) --no-print-directory sram256-mutants SRAM256_MUTANT_CASES=tests/cases/$(1).sed \
+	  SRAM256_MUTANT_BUILD=$(SRAM256_MUTANT_FAULTS)/$(1) > $$log 2>&1; status=$$?; \
+	grep -m 1 '$(2)' $$log; \
+	if [ $$status -eq 0 ] || ! grep -q '$(2)' $$log; then \
+	  echo "sram256-mutants-fault: FAIL, the target did not fail as it should on $(1), log in $$log"; exit 1; fi
+
+.PHONY: sram256-mutants-fault
+sram256-mutants-fault:
+	@test "$(MEMORY)" = sram256 || { echo "sram256-mutants-fault: the mutants are the memory derivative's: give MEMORY=sram256"; exit 1; }
+	@rm -rf $(SRAM256_MUTANT_FAULTS) && mkdir -p $(SRAM256_MUTANT_FAULTS)
+	@$(call sram256_mutant_fault,sram256_mutant_unmatched,^sram256-mutants: FAIL. mutant sram256_mutant_unmatched changed nothing$$)
+	@$(call sram256_mutant_fault,sram256_mutant_equivalent,^sram256-mutants: FAIL. 0 of 1 mutants caught. survived: sram256_mutant_equivalent )
+	@echo "sram256-mutants-fault: PASS, the target failed on a mutant that matches nothing and on one that no run sees"
