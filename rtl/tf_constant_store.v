@@ -77,9 +77,15 @@ module tf_constant_store #(
     // Position 2j is read at the address of position 2j+1, so a request of position 2j at another
     // address would need a second address in SRAM j. At nine lanes no window reaches a fourth word,
     // so none can; another lane count could.
+    // Judge from the first reset on, since a random start state may request anything before it
+    reg reset_seen;
     integer check_sram;
+    initial reset_seen = 1'b0;
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+        if (rst_n && reset_seen) begin
             for (check_sram = 0; check_sram < 2; check_sram = check_sram + 1) begin
                 if (sram_enable[2*check_sram] &&
                     sram_address[16*check_sram +: 8] != sram_address[16*check_sram+8 +: 8]) begin
