@@ -27,8 +27,16 @@ $(TOP_RESULTS)/6_final.gds: $(MEMORY_TOP_COPIED) $(ENGINE_GDS) $(ENGINE_LEF)
 	$(TOP_FLOW) do-gds > $(TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(TOP_LOGS)/6_gds.log; exit 1; }; \
 	echo "top-gds: GDS merged with the derivative engine in $$(( $$(date +%s) - start )) s"
 
+# Write the frozen top's routed database as DEF for the frozen check's start
+$(RELEASED_TOP_RESULTS)/5_2_route.def: $(RELEASED_TOP_RESULTS)/5_2_route.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit tools/write_def.tcl > $(TOP_LOGS)/released_5_2_route_def.log 2>&1 || \
+	  { tail -5 $(TOP_LOGS)/released_5_2_route_def.log; exit 1; }
+
+$(RELEASED_TOP_RESULTS)/5_2_route.odb:
+	@echo "top-gds: $@ is missing; build release 1.1's top first (make top-gds without MEMORY)"; exit 1
+
 .PHONY: top-gds
-top-gds: $(TOP_RESULTS)/6_final.gds
+top-gds: $(TOP_RESULTS)/6_final.gds $(RELEASED_TOP_RESULTS)/5_2_route.def
 	@cmp -s $(TOP_RESULTS)/6_final.def $(RELEASED_TOP_RESULTS)/6_final.def || \
 	  { echo "top-gds: FAIL, the derivative's top DEF differs from release 1.1's frozen top"; exit 1; }
 	@echo "top-gds: release 1.1's frozen top in $(TOP_RESULTS), GDS merged with $(ENGINE_GDS)"
