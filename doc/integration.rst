@@ -762,3 +762,57 @@ What differs for the integrator:
   handoff-boundary``.
 - Latency and rate are release 1.1's (30 and 35 cycles, 571.4 combinations per 1,000 cycles): the
   merge did not take the register that the outline option allows.
+
+
+The memory derivative
+---------------------
+
+The memory derivative (release 1.4) is release 1.1's design with the late change, at 1.125 GHz,
+whose engines each hold two of the kit's 256 x 256 SRAMs (``fakeram7_256x256``) in place of four
+256 x 128 SRAMs (specification, Memory derivative (release 1.4)). The chip then holds 16 SRAM
+instances instead of 32, with the same bits. Function, ports and pin order, constraints, port budgets,
+latency and rate are release 1.1's. The derivative engine keeps release 1.1's ECO engine's abstract
+byte for byte, so the top is release 1.1's frozen top, its netlist and its routed database (top DEF
+sha256 ``43e68809...``), with only the GDS merged again with the derivative engine.
+
+Build it from a clean checkout with ``make frozen`` (release 1.1's frozen levels, which the
+derivative's top takes) and then ``make signoff-sram256``, or everything with the releases'
+identities as well with ``make release-1-4``; write its folder alone with ``make MEMORY=sram256
+handoff``. The folder is ``build/sram256/handoff`` and holds the same kinds of files as the grade's,
+named ``tf_engine_sram256`` and ``tf_top_sram256`` (for example ``tf_engine_sram256_slow.lib``,
+``tf_top_sram256.gds``, ``tf_engine_sram256.scan_chains.txt``), with its own ``MANIFEST.tsv`` giving
+every file's commit and sha256.
+
+What you change against release 1.1's ECO build is the engine's views only: take
+``tf_engine_sram256.gds``, ``.v``, ``_slow.lib``, ``_typical.lib``, ``_fast.lib``, the parasitics and
+the mode constraints in place of ``tf_engine_eco``'s, and the top's GDS and timing views of the
+derivative's folder. The engine's LEF is the same file, and the top's LEF, DEF, pins and bumps are
+unchanged.
+
+- SRAMs: each engine holds ``u_constant_store.memory[0].u_sram.u_memory`` and
+  ``u_constant_store.memory[1].u_sram.u_memory``, both ``fakeram7_256x256``, 33.25 x 84 um,
+  mirrored against the engine's west edge. Take the SRAM's LEF and Liberty views from the kit; they
+  are not copied into the folder.
+- Memory test: the design has no built-in memory test, as in release 1.1; a test collar that you add
+  wraps 16 instances instead of 32, each 256 words of 256 bits, and is clocked from the engine's clk.
+- Power hookups: each SRAM's VDD and VSS pins are M4 bars across its width, joined by the engine's M5
+  straps, as in release 1.1; nothing of the hookup is seen at the engine's pins.
+- Clock: the derivative engine's mean clock insertion to its port registers is within 5 ps of
+  release 1.1's ECO engine (SS 192.8 against 195.6 ps, FF 109.9 against 114.4 ps, ``make
+  MEMORY=sram256 engine-clocks-released``), so the top's tree, balanced against release 1.1's
+  engine, takes it unchanged. Its SRAM clock pins are driven two tree levels above the flops' leaf
+  buffers, about 25 ps (FF) to 50 ps (SS) before the flops' mean, which saved most of the hold
+  buffers in front of the SRAMs' inputs.
+- Power and drop: the kit's model gives a 256 x 256 access the same energy as a 256 x 128 one, so the
+  engine's power at the workload is lower than release 1.1's, mostly in the SRAMs (figures in
+  ``runs/release_1_4.rst``). That is the model's figure, not a silicon one: a real 256-bit read costs
+  more. For the engine's drop each 256 x 256 SRAM counts at 5.0 mW, so an engine counts 10 mW of SRAM,
+  as release 1.1's engine does; the top counts each engine at the power of its own sign-off run
+  (33.3 mW at the workload against release 1.1's ECO engine's 39.4 mW). The signed-off drops are
+  0.21% (VDD) and 0.22% (VSS) inside the engine and 1.53% and 1.50% in the top's grid, against
+  release 1.1's 0.30% and 1.81% on the worse rail, so the margin to 3% grows.
+- Timing views: take the top's and the engine's models, parasitics and figures from the derivative's
+  own views and sign-off runs. The derivative engine's boundary paths use more of the port budgets
+  than release 1.1's engine, and the top reads less setup margin with its model (+12.7 ps against
+  +55.3 ps at SS) though the top's layout is the same; flat timing across both levels meets every
+  class (``runs/release_1_4.rst``).

@@ -150,3 +150,29 @@ Not run here: the whole sign-off of the derivative engine (clocks, DRC, LVS, pow
 rest), its views (``make MEMORY=sram256 engine-views`` needs that run's extraction), flat timing with
 release 1.1's top, and the engine model's comparison. Every figure that touches the SRAMs rests on
 their typical-only Liberty view, derated by 10%, so it is an estimate.
+
+Final layout
+------------
+
+The layout above was then made again from a new netlist, after the read-modify-write's quarter
+replace was rewritten at constant indexes (the sign-off command's mutation check read the earlier
+text wrongly, see ``runs/release_1_4.rst``). With the same scripts the final engine DEF has sha256
+``3cc36d36220bae1f...`` (28,149 synthesized cells, 32,653 placed). Its whole sign-off run (``make
+MEMORY=sram256 SIGNOFF_MEMORY_ARGS=--record CI_CORES=12 signoff-engine``) gave SIGNOFF PASS
+tf_engine_sram256, 28 passed:
+
+==================================  ================  ================
+figure                              release 1.1 ECO   final derivative
+==================================  ================  ================
+setup at SS                         +29.2 ps          +31.0 ps
+hold at FF                          +13.8 ps          +13.9 ps
+hold cells                          439               298
+clock insertion to port registers   195.6 / 114.4 ps  192.8 / 109.9 ps
+(SS / FF)
+drop VDD / VSS                      0.30%             0.21% / 0.22%
+==================================  ================  ================
+
+The hold cells by class are 85 to a scan input, 7 behind another hold cell, 191 to a D pin, 13 to
+SRAM inputs and 2 other (``make MEMORY=sram256 hold-cells``). The pictures above are of this layout:
+``tf_engine_sram256_layout.png`` (``make MEMORY=sram256 pictures``) and the congestion map, drawn
+again from its route guides with the same options.
