@@ -50,6 +50,23 @@ tf_engine_eco,setup_slack_ns,0.029189
 tf_engine_eco,synth_cells,27799
 tf_engine_eco,timed_endpoints,23048
 tf_engine_eco,wire_length_um,317193
+tf_engine_sram256,bench_combinations_per_kcycle,571.4
+tf_engine_sram256,bench_latency_all_layer_cycles,30
+tf_engine_sram256,bench_latency_guessed_cycles,35
+tf_engine_sram256,bench_workload_end_ns,12243
+tf_engine_sram256,bench_workload_start_ns,9446
+tf_engine_sram256,cell_area_um2,5074.85
+tf_engine_sram256,core_area_um2,18298
+tf_engine_sram256,die_area_um2,18887
+tf_engine_sram256,excepted_endpoints,0
+tf_engine_sram256,exceptions,4
+tf_engine_sram256,hold_slack_ns,0.013909
+tf_engine_sram256,period_ns,0.8889
+tf_engine_sram256,power_mw,33.2853
+tf_engine_sram256,setup_slack_ns,0.030955
+tf_engine_sram256,synth_cells,28149
+tf_engine_sram256,timed_endpoints,23428
+tf_engine_sram256,wire_length_um,306160
 tf_top,bench_combinations_per_kcycle,571.4
 tf_top,bench_latency_all_layer_cycles,30
 tf_top,bench_latency_guessed_cycles,35
@@ -104,6 +121,24 @@ tf_top_eco,setup_slack_ns,0.055297
 tf_top_eco,synth_cells,12105
 tf_top_eco,timed_endpoints,19496
 tf_top_eco,wire_length_um,798894
+tf_top_sram256,bench_combinations_per_kcycle,571.4
+tf_top_sram256,bench_latency_all_layer_cycles,30
+tf_top_sram256,bench_latency_guessed_cycles,35
+tf_top_sram256,bench_workload_end_ns,12243
+tf_top_sram256,bench_workload_start_ns,9446
+tf_top_sram256,cell_area_um2,3747.41
+tf_top_sram256,core_area_um2,181139
+tf_top_sram256,die_area_um2,181139
+tf_top_sram256,excepted_endpoints,376
+tf_top_sram256,exceptions,16
+tf_top_sram256,hold_slack_ns,0.005
+tf_top_sram256,max_delays_ns,0.8889
+tf_top_sram256,period_ns,0.8889
+tf_top_sram256,power_mw,278.402
+tf_top_sram256,setup_slack_ns,0.01272
+tf_top_sram256,synth_cells,12105
+tf_top_sram256,timed_endpoints,19496
+tf_top_sram256,wire_length_um,798894
 tf_top_wide,bench_combinations_per_kcycle,571.4
 tf_top_wide,bench_latency_all_layer_cycles,30
 tf_top_wide,bench_latency_guessed_cycles,35
