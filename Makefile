@@ -398,9 +398,9 @@ release-1-3-identity-fault:
 # the engine model and handed off, all in build/sram256. The top's steps need release 1.1's frozen top
 # in the 1.125 GHz build folder (make frozen). Both sign-off runs are releases (SIGNOFF_MEMORY_ARGS).
 MEMORY_ENGINE_STEPS := engine-gds signoff-engine engine-views memory-abstract-check memory-abstract-fault \
-	engine-check
-MEMORY_TOP_STEPS := top-gds signoff-top top-flat scan-flush-final top-reset-x slvt-design hold-cells \
-	handoff-boundary scan-chains scan-chains-check handoff
+	engine-check engine-check-fault model-check one-address-faults fit-schedule sram256-mutants
+MEMORY_TOP_STEPS := top-gds signoff-top engine-clocks-released top-flat scan-flush-final top-reset-x slvt-design \
+	hold-cells handoff-boundary scan-chains scan-chains-check handoff
 SIGNOFF_MEMORY_ARGS ?= --release
 SIGNOFF_ARGS_tf_engine_sram256 = $(SIGNOFF_MEMORY_ARGS)
 SIGNOFF_ARGS_tf_top_sram256 = $(SIGNOFF_MEMORY_ARGS)
