@@ -147,3 +147,38 @@ the way and mended: the grade's two streams copied the sources into one folder a
 rsync's ``--delete`` removed the other copy's temporary files (the copy now runs under a lock; four
 copies started together failed in 4 of 8 rounds before and 0 of 8 after), and a first form of the
 wide step split at its ``&&``, so that its early run ran outside the step's log and time.
+
+With the memory derivative
+--------------------------
+
+The test command also runs the memory derivative's benches at both levels (``lock,design,bench``
+with the define), its targeted mutants (``make MEMORY=sram256 sram256-mutants``), its engine's
+synthesis and early run in a stream of their own, and its top's early run on the top's CI netlist
+after the wide one. ``taskset -c 11-14 env -u HOME bash .ci/run`` in a fresh clone at commit
+b04d9b0 passed every check in 1,571 s (4 jobs for the top's function check, 2 for the engine's),
+while the derivative's engine and top sign-off runs held up to 12 more jobs on the same 15-core
+host, so the figure is taken under load:
+
+=====================================  ==========
+step                                   time (s)
+=====================================  ==========
+function checks, tf_top                1,571
+function checks, tf_engine             1,096
+engine synthesis and placement         377
+early run, tf_engine                   308
+early run, tf_top                      215
+early run, tf_top_wide                 159
+derivative's engine synthesis          55
+derivative's early run, tf_engine      225
+derivative's benches, tf_engine        231
+derivative's benches, tf_top           141
+derivative's targeted mutants          210
+derivative's early run, tf_top         212
+grade's benches, tf_engine             229
+grade's benches, tf_top                140
+total                                  1,571
+=====================================  ==========
+
+The top's function check sets the total, as before; it took 1,056 s at commit 6113292 on the same
+four cores with less load beside it, so most of the rise is the load's. The derivative's steps add
+about 1,070 core-seconds in streams beside it.
