@@ -182,3 +182,11 @@ total                                  1,571
 The top's function check sets the total, as before; it took 1,056 s at commit 6113292 on the same
 four cores with less load beside it, so most of the rise is the load's. The derivative's steps add
 about 1,070 core-seconds in streams beside it.
+
+A second run, ``taskset -c 11-14 env -u HOME bash .ci/run`` in a fresh clone at commit 2de00fc,
+passed every check in 1,429 s while release 1.4's release run signed off the derivative's top beside
+it with 5 jobs: the top's function check 1,429 s, the engine's 1,022 s, the derivative's benches 190
+and 141 s, its targeted mutants 200 s and its early runs 205 and 188 s. Neither run had the host to
+itself, so the aim of about 20 minutes (1,200 s) on four cores is not shown to be met with the
+derivative's steps; the top's function check alone, the longest stream, took 1,056 s unloaded at
+6113292 and has not changed since.

@@ -68,3 +68,5 @@ grade-release-2,tf_top_1250mhz and tf_engine_1250mhz,0d65315,make release-1-2 in
 sram256-engine-1,tf_engine_sram256,draft of 3ef8ac3,global route; SRAM clock pins on the flops' latency as in release 1.1 (1004 hold cells: 884 after the tree and 120 at global route),9,,28137,5519,,+18.7,0.0,,0,,,tf_engine_sram256.rst
 sram256-engine-2,tf_engine_sram256,draft of 3ef8ac3,global route; SRAM clock one tree level up (619 hold cells),9,,28137,5519,,+10.2,0.0,,0,,,tf_engine_sram256.rst
 sram256-engine-3,tf_engine_sram256,draft of 3ef8ac3,routed and GDS; SRAM clock two tree levels up (295 hold cells; sign-off slack and electrical passed),9,32330,28137,5519,5120.0,+27.5,0.0,14.5,0,0,1.8,tf_engine_sram256.rst
+sram256-engine-final,tf_engine_sram256,7761a96,signed off (release run at 87bd0cc); quarter replace at constant indexes; DEF 3cc36d36,9,32653,28149,5519,5074.8,+31.0,0.0,13.9,0,0,1.7,release_1_4.rst
+sram256-top,tf_top_sram256,7761a96,signed off (release run at 87bd0cc); release 1.1's frozen top with the derivative engine,9,23392,12105,,3747.4,+12.7,0.0,5.0,0,0,1.7,release_1_4.rst
