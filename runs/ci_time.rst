@@ -190,3 +190,10 @@ and 141 s, its targeted mutants 200 s and its early runs 205 and 188 s. Neither 
 itself, so the aim of about 20 minutes (1,200 s) on four cores is not shown to be met with the
 derivative's steps; the top's function check alone, the longest stream, took 1,056 s unloaded at
 6113292 and has not changed since.
+
+Unloaded, ``taskset -c 11-14 env -u HOME bash .ci/run`` in a fresh clone at commit e1f2d5b with
+nothing else running on the host passed every check in 1,472 s: the top's function check 1,472 s,
+the engine's 1,043 s, the derivative's benches 216 and about 140 s, its early runs 205 and 217 s.
+The run took 5,213 s of user time, so four cores need at least 1,303 s however its steps are
+ordered, and the aim of about 20 minutes (1,200 s) is missed with the derivative's steps; it needs
+five cores.
