@@ -235,36 +235,6 @@ module tf_engine_sectors_tb;
     $finish;
   end
 
-  // Send fits of one kind back to back, each result due one fit's issue cycles after the last
-  // The offsets are read ahead of each fit's first window, so they cost no issue slot.
-  task automatic check_back_to_back(int kind, int sector, int issue_cycles);
-    item_t item;
-    logic [7:0] mask;
-    logic [131:0] coordinates;
-    mask = 8'hFF;
-    if (kind > 0)
-      mask[kind - 1] = 1'b0;
-    interval_min = 1000;
-    interval_max = 0;
-    last_track_cycle = -1;
-    measure_interval = 1'b1;
-    for (int n = 0; n < 12; n++) begin
-      for (int j = 0; j < COORDINATES; j++)
-        coordinates[12 * j +: 12] = random32() & 32'hFFF;
-      next_tag = (next_tag + 1) & 32'h7FFF;
-      item.kind = 2'd0;
-      item.data = hit_word(15'(next_tag), 5'(sector), mask, coordinates);
-      item_queue.push_back(item);
-    end
-    drain(1000);
-    measure_interval = 1'b0;
-    $display("sectors: fit kind %0d back to back in sector %0d, a track every %0d to %0d cycles", kind, sector,
-             interval_min, interval_max);
-    if (interval_min != issue_cycles || interval_max != issue_cycles)
-      fail($sformatf("fit kind %0d back to back: a track every %0d to %0d cycles, expected %0d", kind,
-                     interval_min, interval_max, issue_cycles));
-  endtask
-
   // Fit of one kind in one sector, kind 0 with every layer and kind k without layer k-1
   function automatic item_t fit_item(int kind, int sector);
     item_t item;
@@ -280,6 +250,24 @@ module tf_engine_sectors_tb;
     item.data = hit_word(15'(next_tag), 5'(sector), mask, coordinates);
     return item;
   endfunction
+
+  // Send fits of one kind back to back, each result due one fit's issue cycles after the last
+  // The offsets are read ahead of each fit's first window, so they cost no issue slot.
+  task automatic check_back_to_back(int kind, int sector, int issue_cycles);
+    interval_min = 1000;
+    interval_max = 0;
+    last_track_cycle = -1;
+    measure_interval = 1'b1;
+    for (int n = 0; n < 12; n++)
+      item_queue.push_back(fit_item(kind, sector));
+    drain(1000);
+    measure_interval = 1'b0;
+    $display("sectors: fit kind %0d back to back in sector %0d, a track every %0d to %0d cycles", kind, sector,
+             interval_min, interval_max);
+    if (interval_min != issue_cycles || interval_max != issue_cycles)
+      fail($sformatf("fit kind %0d back to back: a track every %0d to %0d cycles, expected %0d", kind,
+                     interval_min, interval_max, issue_cycles));
+  endtask
 
   // Send a fit of another sector at every delay after a fit of each kind
   // The next fit's offsets are then read ahead in every cycle of the fit in flight, estimate
@@ -297,8 +285,6 @@ module tf_engine_sectors_tb;
 
   initial begin
     item_t item;
-    logic [7:0] mask;
-    logic [131:0] coordinates;
     cycle = 0;
     errors = 0;
     checked = 0;
@@ -332,17 +318,8 @@ module tf_engine_sectors_tb;
 
     // Fit every kind in every sector, sectors interleaved
     for (int kind = 0; kind <= LAYERS; kind++) begin
-      for (int sector = 0; sector < SECTORS; sector++) begin
-        mask = 8'hFF;
-        if (kind > 0)
-          mask[kind - 1] = 1'b0;
-        for (int j = 0; j < COORDINATES; j++)
-          coordinates[12 * j +: 12] = random32() & 32'hFFF;
-        next_tag = (next_tag + 1) & 32'h7FFF;
-        item.kind = 2'd0;
-        item.data = hit_word(15'(next_tag), 5'(sector), mask, coordinates);
-        item_queue.push_back(item);
-      end
+      for (int sector = 0; sector < SECTORS; sector++)
+        item_queue.push_back(fit_item(kind, sector));
       drain(3000);
     end
     $display("sectors: %0d results checked after the fits, %0d tracks", checked, tracks);
