@@ -97,11 +97,16 @@ one-address-faults: lanes-fault-copy
 # short estimate windows
 # Case $(1) edits file $(2) of a scratch copy, and the count must fail with message $(3).
 SCHEDULE_SOURCES := $(if $(MEMORY),$(SRC_COPY),.)
-schedule_fault = copy=$(BENCH_BUILD)/schedule_fault/$(1); rm -rf $$copy && mkdir -p $$copy && \
-	cp -r $(addprefix $(SCHEDULE_SOURCES)/,rtl model tb) $$copy/ && cp $$copy/$(2) $$copy/$(2).original && \
-	sed -i -f tests/cases/$(1).sed $$copy/$(2) || exit 1; \
-	if cmp -s $$copy/$(2) $$copy/$(2).original; then \
-	  echo "fit-schedule-faults: FAIL, tests/cases/$(1).sed left $(2) as it was"; exit 1; fi; \
+
+# Make scratch copy $$copy (folder $(2), case $(3)) of the sources with file $(4) edited by case $(3)
+# A case that leaves the file as it was fails target $(1).
+faulty_copy = copy=$(BENCH_BUILD)/$(2)/$(3); rm -rf $$copy && mkdir -p $$copy && \
+	cp -r $(addprefix $(SCHEDULE_SOURCES)/,rtl model tb) $$copy/ && cp $$copy/$(4) $$copy/$(4).original && \
+	sed -i -f tests/cases/$(3).sed $$copy/$(4) || exit 1; \
+	if cmp -s $$copy/$(4) $$copy/$(4).original; then \
+	  echo "$(1): FAIL, tests/cases/$(3).sed left $(4) as it was"; exit 1; fi
+
+schedule_fault = $(call faulty_copy,fit-schedule-faults,schedule_fault,$(1),$(2)); \
 	$(call engine_timing,$$copy) > $$copy/fit_schedule.log 2>&1; \
 	grep -m 1 '$(3)' $$copy/fit_schedule.log; \
 	if grep -q '^schedule: every window as the model lists it' $$copy/fit_schedule.log || \
@@ -117,10 +122,13 @@ fit-schedule-faults:
 # Engine bench over every sector in folder $(1): every pair written, every fit kind in every sector,
 # each fit kind back to back, the next fit at every delay after each kind, and a quarter of every word
 # read back
-engine_sectors = $(POPPY) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps $(BENCH_DEFINES) --top tf_engine_sectors_tb \
+engine_sectors = $(call engine_simulation,$(1),tf_engine_sectors_tb,tests/cases/tf_engine_sectors_tb.sv,+seed=1)
+
+# One simulation of the engine on the sources in folder $(1): bench $(2) in file $(3), plusargs $(4)
+engine_simulation = $(POPPY) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps $(BENCH_DEFINES) --top $(2) \
 	$(addprefix $(1)/,model/tf_model_pkg.sv $(addsuffix .v,$(addprefix rtl/,$(ENGINE_MODULES))) \
-	tb/models/$(SRAM_NAME).v) tests/cases/tf_engine_sectors_tb.sv \
-	-v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v +seed=1 +period_ns=0.8889
+	tb/models/$(SRAM_NAME).v) $(3) \
+	-v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(4) +period_ns=0.8889
 
 .PHONY: engine-sectors
 engine-sectors:
@@ -134,11 +142,7 @@ engine-sectors:
 # Show that the sector bench fails on SRAM 1's sector bit 1 stuck at one and on offsets never read
 # ahead of a fit
 # Case $(1) edits file $(2) of a scratch copy, and the bench must fail with message $(3).
-sectors_fault = copy=$(BENCH_BUILD)/sectors_fault/$(1); rm -rf $$copy && mkdir -p $$copy && \
-	cp -r $(addprefix $(SCHEDULE_SOURCES)/,rtl model tb) $$copy/ && cp $$copy/$(2) $$copy/$(2).original && \
-	sed -i -f tests/cases/$(1).sed $$copy/$(2) || exit 1; \
-	if cmp -s $$copy/$(2) $$copy/$(2).original; then \
-	  echo "engine-sectors-faults: FAIL, tests/cases/$(1).sed left $(2) as it was"; exit 1; fi; \
+sectors_fault = $(call faulty_copy,engine-sectors-faults,sectors_fault,$(1),$(2)); \
 	$(call engine_sectors,$$copy) > $$copy/engine_sectors.log 2>&1; \
 	grep -m 1 '$(3)' $$copy/engine_sectors.log; \
 	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$copy/engine_sectors.log | tail -1)" = "BENCH PASS" ] || \
@@ -166,10 +170,7 @@ SRAM256_MUTANTS = $(basename $(notdir $(SRAM256_MUTANT_CASES)))
 MEMORY_CI_MUTANTS ?= sram256-mutants
 
 # Runs of the engine's and the top's benches on the sources in folder $(1)
-engine_bench = $(POPPY) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps $(BENCH_DEFINES) --top tf_engine_tb \
-	$(addprefix $(1)/,model/tf_model_pkg.sv $(addsuffix .v,$(addprefix rtl/,$(ENGINE_MODULES))) \
-	tb/models/$(SRAM_NAME).v tb/tf_engine_tb.sv) -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	$(2) +period_ns=0.8889
+engine_bench = $(call engine_simulation,$(1),tf_engine_tb,$(1)/tb/tf_engine_tb.sv,$(2))
 top_bench = $(POPPY) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps $(BENCH_DEFINES) --top tf_top_tb \
 	$(addprefix $(1)/,model/tf_model_pkg.sv $(BENCH_RTL) tb/models/$(SRAM_NAME).v tb/tf_top_tb.sv) \
 	$(addprefix -v ,$(BENCH_CELLS)) $(2) +period_ns=0.8889

@@ -6,7 +6,6 @@
 ifneq ($(MEMORY),)
 
 RELEASED_TOP_RESULTS := $(abspath $(RELEASE_BUILD)/top_flow/results/asap7/tf_top/base)
-RELEASED_ECO_ENGINE := $(abspath $(RELEASE_BUILD)/eco_flow/results/asap7/tf_engine/eco)
 MEMORY_TOP_FILES := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
 MEMORY_TOP_COPIED := $(addprefix $(TOP_RESULTS)/,$(MEMORY_TOP_FILES))
 
@@ -29,6 +28,7 @@ $(TOP_RESULTS)/6_final.gds: $(MEMORY_TOP_COPIED) $(ENGINE_GDS) $(ENGINE_LEF)
 
 # Write the frozen top's routed database as DEF for the frozen check's start
 $(RELEASED_TOP_RESULTS)/5_2_route.def: $(RELEASED_TOP_RESULTS)/5_2_route.odb
+	@mkdir -p $(TOP_LOGS)
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit tools/write_def.tcl > $(TOP_LOGS)/released_5_2_route_def.log 2>&1 || \
 	  { tail -5 $(TOP_LOGS)/released_5_2_route_def.log; exit 1; }
 
