@@ -69,7 +69,8 @@
       "+test=reg_reset +seed=7",
       "+test=after_reset +seed=8",
       "+test=rejects +seed=9",
-      "+test=readback +seed=10"
+      "+test=readback +seed=10",
+      "+test=stale_reply +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

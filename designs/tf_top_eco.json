@@ -70,7 +70,8 @@
       "+test=after_reset +seed=8",
       "+test=rejects +seed=9",
       "+test=readback +seed=10",
-      "+test=eco_cut +seed=11"
+      "+test=eco_cut +seed=11",
+      "+test=stale_reply +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@
      track_spacing = cycle - last_track_cycle;
      last_track_cycle = cycle;
      found = -1;
-@@ -1729,6 +1730,381 @@
+@@ -1784,6 +1785,381 @@
      check_counters("readback");
    endtask
  
@@ -390,16 +390,16 @@
    // Watchdog
    initial begin
      longint limit_ns;
-@@ -1810,7 +2186,7 @@
-   function automatic logic known_run(string name);
+@@ -1866,7 +2242,7 @@
      return name == "workload" || name == "latency" || name == "guessed" || name == "backpressure"
          || name == "duplicates" || name == "writes" || name == "core_reset" || name == "reg_reset"
--        || name == "after_reset" || name == "rejects" || name == "readback";
-+        || name == "after_reset" || name == "rejects" || name == "readback" || name == "eco_cut";
+         || name == "after_reset" || name == "rejects" || name == "readback"
+-        || name == "stale_reply";
++        || name == "stale_reply" || name == "eco_cut";
    endfunction
  
    task automatic finish_run();
-@@ -1911,5 +2287,13 @@
+@@ -1975,5 +2351,13 @@
        finish_run();
      end
    end

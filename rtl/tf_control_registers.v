@@ -87,11 +87,46 @@ module tf_control_registers (
         end
     end
 
+    // Count the replies that each engine owes
+    // Every ordered item issued to an engine is owed one reply, and the engine returns its replies in
+    // the order of its items. The counts are kept across a register-port reset, under which an issued
+    // item runs on, and cleared by the core reset, which empties the engines. No engine owes more than
+    // eight replies at once (the dispatcher's register, the item queue's two entries, the two result
+    // queue credits, the merge's two entries and its reply register), so four bits never wrap.
+    wire [7:0]  reply_source = 8'd1 << reply_engine;
+    wire [7:0]  issued_to = item_broadcast ? 8'hff : (8'd1 << slot_engine);
+    wire [31:0] owed;
+
+    genvar o;
+    generate
+        for (o = 0; o < 8; o = o + 1) begin : g_owed
+            reg  [3:0] count;
+            wire       count_up = item_issued & issued_to[o];
+            wire       count_down = reply_valid & reply_source[o];
+
+            always @(posedge clk) begin
+                if (!core_rst_n)
+                    count <= 4'd0;
+                else if (count_up & ~count_down)
+                    count <= count + 4'd1;
+                else if (count_down & ~count_up)
+                    count <= count - 4'd1;
+            end
+
+            assign owed[4*o +: 4] = count;
+        end
+    endgenerate
+
+    wire [3:0] owed_by_replier = owed[4*reply_engine +: 4];
+
     // Complete the slot on replies with its tag
-    wire [7:0] reply_source = 8'd1 << reply_engine;
+    // A reply belongs to the slot only once the slot's item has been issued, and only when it is the
+    // last reply that its engine owes, so the reply of an item abandoned by a register-port reset can
+    // never complete a later access, whatever tag it carries.
     wire       reply_write = reply_data[36];
     wire [3:0] reply_tag = reply_data[35:32];
-    wire       reply_for_slot = reply_valid & slot_busy & (reply_tag == slot_tag);
+    wire       reply_for_slot = reply_valid & slot_busy & slot_issued & (owed_by_replier == 4'd1) &
+                                (reply_tag == slot_tag);
     wire       slot_is_read = (slot_kind == KIND_CONSTANT_READ);
     wire [7:0] replied_next = slot_replied | (reply_source & {8{reply_for_slot & reply_write & ~slot_is_read}});
     wire       write_complete = ~slot_is_read & (&replied_next);

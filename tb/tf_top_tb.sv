@@ -1698,6 +1698,61 @@ module tf_top_tb;
     check_counters("rejects");
   endtask
 
+  // Run: replies of ordered items abandoned by a register-port reset
+  // An item issued before a register-port reset runs on in its engine while trk_ready holds that
+  // engine's results back. Its reply must complete no later access, even once sixteen further ordered
+  // accesses have brought the 4-bit tag round to its own.
+  localparam int STALE_SECTOR = 27;
+  localparam int STALE_FIRST_PAIR = 124;   // word 31, quarter 0
+  localparam int STALE_SECOND_PAIR = 121;  // word 30, quarter 1
+
+  task automatic block_engine_4(string what);
+    // Seven all-layer combinations go to engines 0 to 6 in turn, and with trk_ready low the track
+    // output, the filter and the merge fill, so engine 4 holds a track that cannot leave.
+    trk_mode = 2;
+    for (int n = 0; n < 7; n++)
+      queue_hit(passing_hit(STALE_SECTOR, 1'b1), 0);
+    repeat (300) @(posedge clk);
+    /* verilator unroll_disable */
+    for (int engine = 0; engine < 4; engine++)
+      expect_constant(engine, STALE_SECTOR, STALE_FIRST_PAIR, {what, ", read on an open engine"});
+  endtask
+
+  task automatic run_stale_reply();
+    logic [31:0] status;
+    logic [31:0] value;
+    random_sector(STALE_SECTOR, 32, 700, 2000, 3000);
+    load_sector(STALE_SECTOR, 1'b1);
+    constant_write(STALE_SECTOR, STALE_FIRST_PAIR, 32'hA5A5_FC15);
+    constant_write(STALE_SECTOR, STALE_SECOND_PAIR, 32'h5A5A_220E);
+    wait_slot_idle(status, 100);
+
+    // A read stays busy behind engine 4's track, and a register-port reset abandons it
+    block_engine_4("stale read");
+    reg_read32(constant_address(4, STALE_SECTOR, STALE_FIRST_PAIR / 4, STALE_FIRST_PAIR % 4), value);
+    repeat (60) @(posedge clk);
+    expect_busy("read on the blocked engine");
+    register_reset(3);
+    expect_register(ADDRESS_STATUS, status_word(1'b0, 1'b0, 1'b0), "STATUS after the port reset");
+
+    // Fifteen reads bring the tag round; the sixteenth access reads another word of engine 4
+    /* verilator unroll_disable */
+    for (int n = 0; n < 15; n++)
+      expect_constant(n % 4, STALE_SECTOR, STALE_FIRST_PAIR, "read between the reset and the repeat");
+    reg_read32(constant_address(4, STALE_SECTOR, STALE_SECOND_PAIR / 4, STALE_SECOND_PAIR % 4), value);
+    repeat (60) @(posedge clk);
+    expect_busy("second read on the blocked engine");
+    trk_mode = 0;
+    wait_slot_idle(status, 200);
+    if (status[2:0] !== 3'b100)
+      fail($sformatf("read with the tag of a stale reply: STATUS %h, expected READ_DONE alone", status));
+    expect_register(ADDRESS_READ_DATA, pair_value(STALE_SECTOR, STALE_SECOND_PAIR),
+                    "read with the tag of a stale reply");
+    drain(3000);
+    expect_constant(4, STALE_SECTOR, STALE_SECOND_PAIR, "read after the stale reply");
+    check_counters("stale replies");
+  endtask
+
   // Run: constants read back from every engine
   task automatic run_readback();
     logic [31:0] status;
@@ -1810,7 +1865,8 @@ module tf_top_tb;
   function automatic logic known_run(string name);
     return name == "workload" || name == "latency" || name == "guessed" || name == "backpressure"
         || name == "duplicates" || name == "writes" || name == "core_reset" || name == "reg_reset"
-        || name == "after_reset" || name == "rejects" || name == "readback";
+        || name == "after_reset" || name == "rejects" || name == "readback"
+        || name == "stale_reply";
   endfunction
 
   task automatic finish_run();
@@ -1908,6 +1964,14 @@ module tf_top_tb;
     wait (run_started === 1'b1);
     if (test_name == "readback") begin
       run_readback();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started === 1'b1);
+    if (test_name == "stale_reply") begin
+      run_stale_reply();
       finish_run();
     end
   end
