@@ -62,8 +62,9 @@ if {$mode eq "func"} {
     # Hold test_mode low in functional mode, as the tester does.
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-    # Hold scan_en high while shifting, which opens the clock gates and selects every flop's scan input.
-    set_case_analysis 1 [get_ports scan_en]
+    # Time scan_en in shift mode: it is not held, so its paths to every flop's scan enable and every
+    # clock gate's test enable are checked at the shift period against its input delay, and the
+    # switch between shift and capture has a figure.
     # Hold test_mode high while shifting, as the tester does.
     set_case_analysis 1 [get_ports test_mode]
 }

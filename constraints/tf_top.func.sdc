@@ -21,13 +21,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Hold the test pins low
 # The layout flow runs without a mode and leaves scan_en free, so that the scan paths get hold repair.
-# scan_en itself is static in this mode and timed at the shift period in the other, so the flow does
-# not time it.
+# scan_en itself is static in this mode and timed at the shift period in the other, so the flow
+# leaves out its setup at the functional period and repairs its hold.
 set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drivers and loads of every port

@@ -18,8 +18,11 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Shift with every reset synchronizer bypassed
-set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+
+# scan_en is not held: its paths to every flop's scan enable and every clock gate's test enable, in
+# the top and through the engines, are timed at 10 ns against its input delay below, so the switch
+# between shift and capture has a figure.
 
 # Hold both resets released, as the tester does while it shifts
 set_case_analysis 1 [get_ports rst_n]

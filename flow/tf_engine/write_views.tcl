@@ -96,6 +96,13 @@ if {$step in {func shift}} {
     read_sdc $::env(ENGINE_SDC)
     set_propagated_clock [all_clocks]
 
+    # Let scan_en reach the model
+    # Functional mode holds scan_en low, which would leave the model without its checks. Released
+    # here, the model holds setup and hold checks at scan_en and scan_in, so that the top's shift mode
+    # times scan_en and the chains into the engines; the top's functional mode holds scan_en low at
+    # its own port.
+    unset_case_analysis [get_ports scan_en]
+
     # Write the timing model
     # The source latency is left out, so the model's arcs hold the engine's own tree.
     set_clock_latency -source 0 [all_clocks]
