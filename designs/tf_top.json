@@ -70,7 +70,8 @@
       "+test=after_reset +seed=8",
       "+test=rejects +seed=9",
       "+test=readback +seed=10",
-      "+test=stale_reply +seed=12"
+      "+test=stale_reply +seed=12",
+      "+test=stale_write +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

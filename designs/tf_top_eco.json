@@ -71,7 +71,8 @@
       "+test=rejects +seed=9",
       "+test=readback +seed=10",
       "+test=eco_cut +seed=11",
-      "+test=stale_reply +seed=12"
+      "+test=stale_reply +seed=12",
+      "+test=stale_write +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,6 @@
 --- a/tb/tf_top_tb.sv
 +++ b/tb/tf_top_tb.sv
-@@ -337,6 +337,7 @@
+@@ -338,6 +338,7 @@
  
      tag = word[111:97];
      received_count++;
@@ -8,7 +8,7 @@
      track_spacing = cycle - last_track_cycle;
      last_track_cycle = cycle;
      found = -1;
-@@ -1784,6 +1785,381 @@
+@@ -1852,6 +1853,381 @@
      check_counters("readback");
    endtask
  
@@ -390,16 +390,16 @@
    // Watchdog
    initial begin
      longint limit_ns;
-@@ -1866,7 +2242,7 @@
+@@ -1935,7 +2311,7 @@
      return name == "workload" || name == "latency" || name == "guessed" || name == "backpressure"
          || name == "duplicates" || name == "writes" || name == "core_reset" || name == "reg_reset"
          || name == "after_reset" || name == "rejects" || name == "readback"
--        || name == "stale_reply";
-+        || name == "stale_reply" || name == "eco_cut";
+-        || name == "stale_reply" || name == "stale_write";
++        || name == "stale_reply" || name == "stale_write" || name == "eco_cut";
    endfunction
  
    task automatic finish_run();
-@@ -1975,5 +2351,13 @@
+@@ -2052,5 +2428,13 @@
        finish_run();
      end
    end

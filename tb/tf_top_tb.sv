@@ -143,6 +143,7 @@ module tf_top_tb;
   hit_item_t hit_queue [$];
   int trk_mode;
   int trk_ready_percent;
+  int trk_allowance;
 
   // Report an error
   function automatic void fail(string message);
@@ -491,9 +492,12 @@ module tf_top_tb;
     trk_ready_last <= trk_ready;
     trk_data_last <= trk_data;
 
+    if (trk_mode == 3 && trk_valid && trk_ready)
+      trk_allowance = trk_allowance - 1;
     case (trk_mode)
       0: trk_ready <= 1'b1;
       1: trk_ready <= (random_range(0, 99) < trk_ready_percent);
+      3: trk_ready <= (trk_allowance > 0);
       default: trk_ready <= 1'b0;
     endcase
   end
@@ -1753,6 +1757,70 @@ module tf_top_tb;
     check_counters("stale replies");
   endtask
 
+  // Run: a write completion of an abandoned write meets a later write with the same tag
+  // Engine 4 then holds the stale completion, a track and the later write's completion, in that
+  // order. Eight tracks are let out, which frees the stale completion and leaves the track, so the
+  // later write must stay busy until engine 4 has emptied that track.
+  task automatic run_stale_write();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] second;
+    random_sector(STALE_SECTOR, 32, 700, 2000, 3000);
+    load_sector(STALE_SECTOR, 1'b1);
+    first = 32'hA5A5_FC15;
+    second = 32'h5A5A_220E;
+    constant_write(STALE_SECTOR, STALE_FIRST_PAIR, ~first);
+    constant_write(STALE_SECTOR, STALE_SECOND_PAIR, ~second);
+    wait_slot_idle(status, 100);
+
+    // The first write stays busy behind engine 4's track, and a register-port reset abandons it
+    block_engine_4("stale write");
+    reg_write32(constant_address(0, STALE_SECTOR, STALE_FIRST_PAIR / 4, STALE_FIRST_PAIR % 4), first);
+    image[STALE_SECTOR][2 * STALE_FIRST_PAIR] = first[15:0];
+    image[STALE_SECTOR][2 * STALE_FIRST_PAIR + 1] = first[31:16];
+    repeat (60) @(posedge clk);
+    expect_busy("write on the blocked engines");
+    register_reset(3);
+    expect_register(ADDRESS_STATUS, status_word(1'b0, 1'b0, 1'b0), "STATUS after the port reset");
+
+    // Fifteen reads bring the tag round
+    /* verilator unroll_disable */
+    for (int n = 0; n < 15; n++)
+      expect_constant(n % 4, STALE_SECTOR, STALE_FIRST_PAIR, "read between the reset and the write");
+
+    // Six combinations reach engines 7, 0 to 3 and 4, then the second write takes the tag
+    for (int n = 0; n < 6; n++)
+      queue_hit(passing_hit(STALE_SECTOR, 1'b1), 0);
+    wait_queue_sent(200);
+    repeat (100) @(posedge clk);
+    reg_write32(constant_address(0, STALE_SECTOR, STALE_SECOND_PAIR / 4, STALE_SECOND_PAIR % 4), second);
+    repeat (60) @(posedge clk);
+    expect_busy("second write on the blocked engines");
+
+    // Let out the tracks ahead of engine 4's second track
+    trk_allowance = 8;
+    trk_mode = 3;
+    wait_tracks(8, 2000);
+    repeat (200) @(posedge clk);
+    expect_busy("second write with engine 4's track ahead of it");
+
+    // Drain, then every engine holds both words
+    trk_mode = 0;
+    wait_slot_idle(status, 200);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("write after a stale completion: STATUS %h, expected idle", status));
+    image[STALE_SECTOR][2 * STALE_SECOND_PAIR] = second[15:0];
+    image[STALE_SECTOR][2 * STALE_SECOND_PAIR + 1] = second[31:16];
+    drain(3000);
+    /* verilator unroll_disable */
+    for (int engine = 0; engine < 8; engine++) begin
+      expect_constant(engine, STALE_SECTOR, STALE_SECOND_PAIR, "second write");
+      expect_constant(engine, STALE_SECTOR, STALE_FIRST_PAIR, "first write");
+    end
+    check_counters("stale completions");
+  endtask
+
   // Run: constants read back from every engine
   task automatic run_readback();
     logic [31:0] status;
@@ -1805,6 +1873,7 @@ module tf_top_tb;
     trk_ready = 1'b1;
     trk_mode = 0;
     trk_ready_percent = 100;
+    trk_allowance = 0;
     reg_req = 1'b0;
     reg_write = 1'b0;
     reg_addr = 16'h0;
@@ -1866,7 +1935,7 @@ module tf_top_tb;
     return name == "workload" || name == "latency" || name == "guessed" || name == "backpressure"
         || name == "duplicates" || name == "writes" || name == "core_reset" || name == "reg_reset"
         || name == "after_reset" || name == "rejects" || name == "readback"
-        || name == "stale_reply";
+        || name == "stale_reply" || name == "stale_write";
   endfunction
 
   task automatic finish_run();
@@ -1972,6 +2041,14 @@ module tf_top_tb;
     wait (run_started === 1'b1);
     if (test_name == "stale_reply") begin
       run_stale_reply();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started === 1'b1);
+    if (test_name == "stale_write") begin
+      run_stale_write();
       finish_run();
     end
   end
