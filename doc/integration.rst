@@ -355,11 +355,13 @@ Scan and test pins
 
 The core has full scan with 40 chains, each on one clock, with no lockup latches. In shift mode
 scan_en and test_mode are high and every clock runs at 10 ns. scan_en also opens every clock gate,
-and test_mode selects the reset bypass. Both must be low in functional mode. Every scan flop drives
-the chain from its inverting output, so a chain inverts once for each flop and inverter on it. The
-chain lengths are those that the scan stitch step of each level's layout flow reported in the
-release run of release 1.1, the same as in release 1.0: the chains are stitched again along the
-clock tree after it is built, with their lengths kept, so the synthesized netlist's order is stale.
+and test_mode selects the reset bypass. Both must be low in functional mode. scan_en is timed at the
+shift period with 3 ns outside the core, so the tester can switch it between shift and capture at
+that budget. Every scan flop drives the chain from its inverting output, so a chain inverts once for
+each flop and inverter on it. The chain lengths are those that the scan stitch step of each level's
+layout flow reported in the release run of release 1.1, the same as in release 1.0: the chains are
+stitched again along the clock tree after it is built, with their lengths kept, so the synthesized
+netlist's order is stale.
 
 Take each chain's order and polarity from ``tf_engine.scan_chains.txt`` and
 ``tf_top.scan_chains.txt``. ``scripts/scan_chains`` writes them from the final layouts and checks them
@@ -457,7 +459,12 @@ against the constraints.
      - 6 ns
      - 3 ns
      - 5 fF
-   * - scan_en, test_mode
+   * - scan_en
+     - clk
+     - held low
+     - 3 ns
+     - 5 fF
+   * - test_mode
      - clk
      - held low
      - held high
@@ -523,8 +530,8 @@ the three corners in both modes. Both views read the top's constraints as the mo
 because the port budgets count from a register that stands for the mean clock arrival over the
 registers. Read with the engines flat, that mean takes in the engines' registers and picks a
 register inside an engine, which is no property of the model. A pin's class follows its function and what its worst flat
-path reaches across the boundary. scan_en and test_mode have no path in either view, because both
-modes hold them constant, and rst_n has none in shift mode.
+path reaches across the boundary. test_mode has no path in either view, because both modes hold it
+constant. scan_en has paths in shift mode only, and rst_n only in functional mode.
 
 The table gives the ECO build's run on the layouts of release 1.1 (``make handoff-boundary-eco``
 on the stage-by-stage build, design freeze c7f5ba9, runs/engine_model.rst). The worst slack is at

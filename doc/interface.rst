@@ -625,8 +625,8 @@ their port budget plus one clk period.
      - Abandoned at the port. A plain register write may or may not have taken effect.
    * - ordered access pending across a register-port reset
      - The slot is emptied and STATUS, CORE_RESET_SEEN included, and READ_DATA return to 0. An item
-       already issued still runs, and its replies are discarded by tag. If STATUS.BUSY was set, you
-       must repeat that ordered access. Until you do, an issued write may stand in all engines or in
+       already issued still runs, and its replies are discarded. If STATUS.BUSY was set, you must
+       repeat that ordered access. Until you do, an issued write may stand in all engines or in
        none, and in some of them only if a core reset follows.
    * - traffic during a register-port reset
      - Not affected.

@@ -402,10 +402,12 @@ acknowledged, does nothing and sets STATUS.REFUSED. Every other register stays r
 trk_ready held low can never hang the register port.
 
 The slot gives each new ordered access the next value of a 4-bit tag and issues its item through
-the dispatcher. A write completes when all eight engines have replied with a write completion that
-carries the slot's tag. A read completes when the named engine replies with the slot's tag, and its
-data go to READ_DATA. A reply whose tag differs from the busy slot's is discarded. STATUS.BUSY shows
-that the slot holds an access that has not completed.
+the dispatcher. It also counts for each engine the ordered items issued and not yet answered, since
+an engine replies in the order of its items. A reply belongs to the busy slot only after the slot's
+item has been issued, and only when it carries the slot's tag and is the last reply that its engine
+owes. A write completes when all eight engines have replied so with a write completion. A read
+completes when the named engine has replied so, and its data go to READ_DATA. Every other reply is
+discarded. STATUS.BUSY shows that the slot holds an access that has not completed.
 
 A write item enters every engine's queue in the same cycle, between two combinations, and every
 engine applies it in order. Combinations dispatched before it are fitted with the old value and
@@ -458,7 +460,8 @@ term through which a raw reset would reach its flops in the functional mode.
      - kept
    * - core (rst_n)
      - Every control register of the top and the engines returns to its default. All queues, fits,
-       the filter buffer and both links' skid buffers are emptied, and the tag counter returns to 0.
+       the filter buffer and both links' skid buffers are emptied, and the tag counter and the
+       counts of owed replies return to 0.
        hit_ready and trk_valid stay low during the reset. STATUS.CORE_RESET_SEEN is set.
      - SRAM contents. The ordered-access slot with its tag, the rest of STATUS and READ_DATA. The
        core side of the register handshake.
@@ -483,8 +486,8 @@ releases rst_n after reg_rst_n.
 After a register-port reset the reg_clk side raises no request until it sees the core side's
 acknowledge level low, so a reset can neither repeat an access nor give a stale acknowledge. The
 slot is emptied. An item that it had already issued still runs in the engines, and its replies are
-discarded by tag. If STATUS.BUSY was set when you reset the register port, you must repeat that
-ordered access. Until you do, an issued write may stand in all engines or in none, and in some of
+discarded, because the counts of owed replies are kept. If STATUS.BUSY was set when you reset the
+register port, you must repeat that ordered access. Until you do, an issued write may stand in all engines or in none, and in some of
 them only if a core reset follows.
 
 
@@ -524,8 +527,10 @@ at least two ``clk`` cycles through its synchronizer.
    * - func
      - clk and reg_clk at the periods above, scan_en and test_mode low
    * - shift
-     - every clock at 10 ns (100 MHz) from the tester, scan_en and test_mode high, each reset
-       synchronizer bypassed so that rst_n and reg_rst_n act directly
+     - every clock at 10 ns (100 MHz) from the tester, test_mode high, each reset synchronizer
+       bypassed so that rst_n and reg_rst_n act directly. scan_en is high while the tester shifts
+       and is timed as an input with 30% of the period, so that its switch between shift and capture
+       is checked.
 
 The design has full scan. No ASAP7 scan flop has an asynchronous reset, which is why every flop
 outside the synchronizers resets synchronously. Scan flops are swapped in after the floorplan and
