@@ -311,9 +311,9 @@ Resets
 rst_n resets the core on clk, and reg_rst_n the register port on reg_clk. Both are active low,
 independent and asynchronous at the pin. Each enters a two-stage synchronizer in every clock domain
 that it resets, which clears at once and releases after two edges of that clock, so you need no
-timing between the reset pins and the clocks. Hold rst_n low for at least four clk cycles and
-reg_rst_n for at least two reg_clk cycles (doc/interface.rst, Resets). hit_ready, trk_valid and reg_ack fall as soon as their reset pin falls. The specification
-(Resets) gives what each reset clears and keeps.
+timing between the reset pins and the clocks. Hold each reset low for at least as long as the
+interface asks (doc/interface.rst, Resets). hit_ready, trk_valid and reg_ack fall as soon as their
+reset pin falls. The specification (Resets) gives what each reset clears and keeps.
 
 The constraints bound the path from each reset pin to its synchronizers to one clk period and check
 no hold on it. The paths that must act at once, through the synchronizers' asynchronous clears to

@@ -478,7 +478,8 @@ STATUS shows when it completes. After a write or a constant read, reg_rdata has 
 Bits not listed read 0. Writes to RO registers and to addresses not listed are ignored, and reads of
 addresses not listed return 0. Counters saturate at 0xFFFF_FFFF. TRACK_COUNT counts a track when the
 filter sends it, so it can lead the transfers on the track link by the two entries of the output
-buffer.
+buffer. DROP_COUNT counts a track when the filter drops it, and REJECT_COUNT counts a combination
+when it leaves the hit input, after the combinations ahead of it.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -557,7 +558,9 @@ Where requests meet
        trk_ready held low the read may stay busy, while every other register stays reachable.
    * - ordered write while trk_ready is low
      - The write is acknowledged at once and completes when every engine has emptied the results
-       ahead of it. Further ordered accesses are refused meanwhile, and the port never hangs.
+       ahead of it. Further ordered accesses are refused meanwhile, and the port never hangs. With
+       trk_ready low the top holds four tracks below the merge's engine registers: its track
+       register, the filter's stage and the track output's two entries.
    * - track with several matching buffer entries
      - It is sent only when its chi2 is lower than that of every match, with replacement 1, and
        only the most recent match is removed. Otherwise it is dropped.
@@ -604,7 +607,9 @@ their port budget plus one clk period.
      - cmb_ready and res_valid are low from the first clk edge at which the engine's rst_n is low.
    * - register access during a core reset
      - Not executed from the moment rst_n falls and not acknowledged during the reset. It is
-       executed and acknowledged after the reset ends, against the registers at their defaults.
+       executed and acknowledged after the reset ends, against the registers at their defaults. An
+       access executed before rst_n fell is still acknowledged, and reg_ack can rise during the
+       reset.
    * - STATUS after a core reset
      - CORE_RESET_SEEN is 1 until you write 1 to it or reset the register port.
    * - register access in the first cycle after a core reset
@@ -616,8 +621,9 @@ their port budget plus one clk period.
      - Kept in the slot and issued again ahead of the first combination after the reset. A write is
        then present in all eight engines, and a read returns the kept SRAM word.
    * - register access during a register-port reset
-     - reg_ack falls at the first reg_clk edge after reg_rst_n falls and stays low, and nothing is
-       executed. A request still held high after the reset is taken once the core side is idle.
+     - reg_ack falls as soon as reg_rst_n falls, without waiting for a reg_clk edge, and stays
+       low. Nothing is executed. A request still held high after the reset is taken once the core
+       side is idle.
    * - register access in the first reg_clk cycle after a register-port reset
      - Executed normally, after the core side has shown idle. No earlier access is repeated and no
        stale acknowledge is given.
@@ -626,7 +632,8 @@ their port budget plus one clk period.
    * - ordered access pending across a register-port reset
      - The slot is emptied and STATUS, CORE_RESET_SEEN included, and READ_DATA return to 0. An item
        already issued still runs, and its replies are discarded. If STATUS.BUSY was set, you must
-       repeat that ordered access. Until you do, an issued write may stand in all engines or in
-       none, and in some of them only if a core reset follows.
+       repeat that ordered access. Other ordered accesses may come before the repeat. Until you do,
+       an issued write may stand in all engines or in none, and in some of them only if a core
+       reset follows.
    * - traffic during a register-port reset
      - Not affected.

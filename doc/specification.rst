@@ -425,8 +425,8 @@ output falls as soon as the pin falls, and releases the output through the two s
 behind it resets synchronously. Because the output falls at once, no register access is executed
 after rst_n falls, and none is acknowledged after reg_rst_n falls. Each engine takes its reset from
 a register of its own at the top, one cycle after the top's logic, and inside the engine the logic
-behind the two queues takes it through one more register. Hold each reset pin low for at least eight
-cycles of its clock.
+behind the two queues takes it through one more register. The interface (Resets) gives the shortest
+reset that each pin needs.
 
 .. list-table:: Reset entry and exit, in rising edges of the domain's clock after the pin changes
    :header-rows: 1
@@ -487,8 +487,9 @@ After a register-port reset the reg_clk side raises no request until it sees the
 acknowledge level low, so a reset can neither repeat an access nor give a stale acknowledge. The
 slot is emptied. An item that it had already issued still runs in the engines, and its replies are
 discarded, because the counts of owed replies are kept. If STATUS.BUSY was set when you reset the
-register port, you must repeat that ordered access. Until you do, an issued write may stand in all engines or in none, and in some of
-them only if a core reset follows.
+register port, you must repeat that ordered access. Other ordered accesses may come before the
+repeat. Until you do, an issued write may stand in all engines or in none, and in some of them
+only if a core reset follows.
 
 
 Clocks, modes and scan
