@@ -239,6 +239,12 @@ GRADE_SIGNOFF_STEPS := engine-gds signoff-engine engine-views top-gds signoff-to
 signoff-1250mhz:
 	@$(MAKE) --no-print-directory GRADE=1250mhz SIGNOFF_STEPS="$(GRADE_SIGNOFF_STEPS)" signoff
 
+# Identities of releases 1.1 to 1.3
+# These targets rebuild a release's layouts and compare their DEFs with its digests. The engines'
+# DEFs still match, but the tops were laid out again with the reply-matching repair, so each target,
+# and the release targets that run them (release-1-2, release-1-3, release-1-4), holds up to commit
+# 3340bbf.
+
 # Release 1.1 as released
 # The frozen databases and the late change rebuilt in this checkout must give release 1.1's DEFs byte
 # for byte (runs/release_1_1.sha256), which shows that the grade moved nothing of it.
@@ -296,7 +302,7 @@ release-1-2-identity-fault:
 # off, timed flat with the engines, checked by the project's scripts, compared with the engine model
 # and handed off in build/wide. The wide top's sign-off runs as a release (SIGNOFF_WIDE_ARGS).
 WIDE_RELEASED_STEPS := engine-gds signoff-engine engine-views top-synth eco-engine signoff-engine-eco \
-	eco-engine-views released-engine-views-check released-engine-views-fault
+	eco-engine-views
 WIDE_SIGNOFF_STEPS := top-gds signoff-top top-flat scan-flush-final eco-reset-x slvt-design top-check \
 	top-check-fault hold-cells handoff-boundary scan-chains scan-chains-check handoff handoff-faults-wide
 SIGNOFF_WIDE_ARGS ?= --release
@@ -312,7 +318,9 @@ signoff-wide:
 # runs/release_1_1_eco_views.sha256 holds the content digests (time stamps zeroed) of the ECO engine's
 # DEF, GDS, LEF, netlist, mode constraints, Liberty and parasitics at three corners, as release 1.1's
 # commit builds them. The fault case shows the comparison failing on a wrong digest (one digit of the
-# slow Liberty's) and on a GDS whose content differs by one byte outside its time stamps.
+# slow Liberty's) and on a GDS whose content differs by one byte outside its time stamps. The engine's
+# model and shift constraints now carry scan_en's checks, so the comparison holds up to commit 3340bbf,
+# with the release targets that run it.
 RELEASED_VIEW_DIGESTS ?= runs/release_1_1_eco_views.sha256
 RELEASED_VIEWS_FAULT := $(BUILD_DIR)/released_views_fault
 .PHONY: released-engine-views-check released-engine-views-fault
@@ -447,6 +455,77 @@ release-1-4:
 	  test "$$(cat $(RELEASE_1_4_LOGS)/$$stream.status)" = 0 || status=1; \
 	done; \
 	echo "release-1-4: done in $$(( $$(date +%s) - start )) s, status $$status"; exit $$status
+
+# Every configuration from a clean checkout, with one sign-off run at a time
+# The layouts build side by side in their own folders: release 1.1's engine, its late change and top
+# in build, the 1.25 GHz grade in build/1250mhz, the wide outline in build/wide and the memory
+# derivative in build/sram256. The sign-off runs queue in one stream, the engines first, since each
+# top's layout needs its engine's views and those take the engine's sign-off extraction, and the
+# frozen top of release 1.1's build last, since the released builds share its layout. Each
+# configuration's flat timing and project checks follow its top's sign-off. Every step runs even
+# where an earlier one failed, unless it needs that one's result, and the run fails at its end if any
+# step did. Each step's log and time are in build/signoff_all. After a change that moves a top's
+# figures, give SIGNOFF_ARGS=--record and empty the release arguments (SIGNOFF_ECO_ARGS=
+# SIGNOFF_MEMORY_ARGS= SIGNOFF_WIDE_ARGS=), since a release run compares with the record.
+SIGNOFF_ALL_LOGS := $(BUILD_DIR)/signoff_all
+SIGNOFF_ALL_STEPS_base := top-flat scan-flush-final top-reset-x slvt-design engine-check top-check hold-cells \
+	handoff-boundary
+SIGNOFF_ALL_STEPS_eco := top-flat-eco eco-scan-flush eco-reset-x eco-slvt-design handoff-boundary-eco
+SIGNOFF_ALL_STEPS_grade := top-flat scan-flush-final top-reset-x slvt-design engine-check top-check hold-cells \
+	handoff-boundary scan-chains scan-chains-check handoff
+SIGNOFF_ALL_STEPS_wide := top-flat scan-flush-final eco-reset-x slvt-design top-check top-check-fault hold-cells \
+	handoff-boundary scan-chains scan-chains-check handoff handoff-faults-wide
+SIGNOFF_ALL_STEPS_sram256_engine := memory-abstract-check memory-abstract-fault engine-check engine-check-fault \
+	model-check one-address-faults fit-schedule sram256-mutants
+SIGNOFF_ALL_STEPS_sram256 := engine-clocks-released top-flat scan-flush-final top-reset-x slvt-design hold-cells \
+	handoff-boundary scan-chains scan-chains-check handoff
+.PHONY: signoff-all
+signoff-all:
+	@test -z "$(OUTLINE)$(GRADE)$(MEMORY)" || { echo "signoff-all: run it without OUTLINE, GRADE and MEMORY"; exit 1; }
+	@rm -rf $(SIGNOFF_ALL_LOGS); mkdir -p $(SIGNOFF_ALL_LOGS); start=$$(date +%s); logs=$(SIGNOFF_ALL_LOGS); \
+	step() { name=$$1; shift; begin=$$(date +%s); echo "signoff-all: $$name started $$(date -u +%H:%M:%S)"; \
+	  if $(MAKE) --no-print-directory "$$@" > $$logs/$$name.log 2>&1; then touch $$logs/$$name.ok; \
+	    echo "signoff-all: $$name done in $$(( $$(date +%s) - begin )) s"; \
+	  else touch $$logs/$$name.failed; echo "signoff-all: $$name FAILED after $$(( $$(date +%s) - begin )) s"; return 1; fi; }; \
+	after() { for name in "$$@"; do while [ ! -e $$logs/$$name.ok ] && [ ! -e $$logs/$$name.failed ]; do sleep 5; done; \
+	  [ -e $$logs/$$name.ok ] || return 1; done; }; \
+	steps() { prefix=$$1; options=$$2; shift 2; for target in "$$@"; do step $${prefix}_$$target $$options $$target; done; }; \
+	skip() { for name in "$$@"; do [ -e $$logs/$$name.ok ] || [ -e $$logs/$$name.failed ] || \
+	  { touch $$logs/$$name.failed; echo "signoff-all: $$name skipped" > $$logs/$$name.log; }; done; }; \
+	{ step base_engine_gds engine-gds && step base_eco_engine eco-engine || skip base_eco_engine; } & \
+	step grade_engine_gds GRADE=1250mhz engine-gds & \
+	step sram256_engine_gds MEMORY=sram256 engine-gds & \
+	{ after signoff_tf_engine && step base_engine_views engine-views && step base_top_gds top-gds || \
+	  skip base_engine_views base_top_gds; } & \
+	{ after signoff_tf_engine_eco && step base_eco_views eco-engine-views && after base_top_gds && \
+	  step base_eco_top eco-top || skip base_eco_views base_eco_top; } & \
+	{ after signoff_tf_engine_1250mhz && step grade_engine_views GRADE=1250mhz engine-views && \
+	  step grade_top_gds GRADE=1250mhz top-gds || skip grade_engine_views grade_top_gds; } & \
+	{ after base_eco_views base_top_gds && step wide_top_gds OUTLINE=wide top-gds || skip wide_top_gds; } & \
+	{ after signoff_tf_engine_sram256 && step sram256_engine_views MEMORY=sram256 engine-views && \
+	  after base_top_gds && step sram256_top_gds MEMORY=sram256 top-gds || skip sram256_engine_views sram256_top_gds; } & \
+	{ { after base_engine_gds && step signoff_tf_engine signoff-engine || skip signoff_tf_engine; }; \
+	  { after grade_engine_gds && step signoff_tf_engine_1250mhz GRADE=1250mhz signoff-engine || \
+	    skip signoff_tf_engine_1250mhz; }; \
+	  { after base_eco_engine && step signoff_tf_engine_eco signoff-engine-eco || skip signoff_tf_engine_eco; }; \
+	  { after sram256_engine_gds && step signoff_tf_engine_sram256 MEMORY=sram256 signoff-engine || \
+	    skip signoff_tf_engine_sram256; }; \
+	  { after base_eco_top && step signoff_tf_top_eco signoff-top-eco || skip signoff_tf_top_eco; }; \
+	  { after grade_top_gds && step signoff_tf_top_1250mhz GRADE=1250mhz signoff-top || skip signoff_tf_top_1250mhz; }; \
+	  { after sram256_top_gds && step signoff_tf_top_sram256 MEMORY=sram256 signoff-top || skip signoff_tf_top_sram256; }; \
+	  { after wide_top_gds && step signoff_tf_top_wide OUTLINE=wide signoff-top || skip signoff_tf_top_wide; }; \
+	  { after base_top_gds && step signoff_tf_top signoff-top || skip signoff_tf_top; }; } & \
+	{ after sram256_engine_views && steps sram256_engine MEMORY=sram256 $(SIGNOFF_ALL_STEPS_sram256_engine); } & \
+	{ after signoff_tf_top_eco && steps eco "" $(SIGNOFF_ALL_STEPS_eco); skip eco_handoff-boundary-eco; } & \
+	{ after signoff_tf_top eco_handoff-boundary-eco && steps base "" $(SIGNOFF_ALL_STEPS_base); } & \
+	{ after signoff_tf_top_1250mhz && steps grade GRADE=1250mhz $(SIGNOFF_ALL_STEPS_grade); } & \
+	{ after signoff_tf_top_wide && steps wide OUTLINE=wide $(SIGNOFF_ALL_STEPS_wide); } & \
+	{ after signoff_tf_top_sram256 && steps sram256 MEMORY=sram256 $(SIGNOFF_ALL_STEPS_sram256); } & \
+	wait; failed=$$(cd $$logs && ls *.failed 2> /dev/null | sed 's/\.failed$$//'); \
+	for name in $$failed; do echo "signoff-all: ---- $$name"; tail -20 $$logs/$$name.log; done; \
+	echo "signoff-all: done in $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "signoff-all: FAILED steps: $$(echo $$failed)"; exit 1; fi; \
+	echo "signoff-all: every step passed"
 
 # Run one configuration, unless its last run passed on inputs of the same content
 # The report lists every input that the run read; the configurations, benches and the engine's own
