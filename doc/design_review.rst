@@ -538,3 +538,60 @@ views of both SRAMs and release 1.1's engine records (DR-M3 to DR-M9). Runs name
      - low
      - Moved to a short comment at the memory option.
      - rtl/tf_constant_store.v
+
+
+Review of the reply matching and the scan-enable timing
+-------------------------------------------------------
+
+Two faults were found in the released design after release 1.4 (DR-R1 to DR-R3). The repair of the
+reply matching was then worked through cycle by cycle against the RTL of the dispatcher, the engine's
+queues and credits, the merge and the reset distribution, in both merge variants, with a scoreboard
+beside the top's testbench that was not committed (DR-R4 and DR-R5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-R1
+     - A read on engine 4 issued while the engine holds a track behind trk_ready low is abandoned by
+       a register-port reset. Fifteen reads later a read of another word on engine 4 takes the same
+       4-bit tag, and the abandoned read's reply completes it: READ_DATA reads 0xA5A5FC15 for
+       0x5A5A220E.
+     - high
+     - The slot counts for each engine the ordered items issued and not yet answered, kept across the
+       register-port reset and cleared by the core reset. A reply completes the slot only after the
+       slot's item has been issued and when it is the last reply that its engine owes.
+     - bench run stale_reply, which fails on the tag-only matching
+   * - DR-R2
+     - The same with a write: the abandoned write's completion with the tag counts for a later write,
+       which then reads complete (STATUS.BUSY 0) while engine 4 still holds a track ahead of it.
+     - high
+     - As DR-R1.
+     - bench run stale_write, which fails on the tag-only matching
+   * - DR-R3
+     - Both levels' shift constraints held scan_en at 1 and functional mode holds it at 0, so no run
+       timed scan_en to the flops' scan enables and the clock gates' test enables, though the
+       constraint comments said that shift mode timed it.
+     - medium
+     - Shift mode leaves scan_en free, with its input delay of 30% of the period. The engine's timing
+       model is written with scan_en free, so that it carries scan_en's and scan_in's checks, and the
+       top's layout flow repairs scan_en's hold.
+     - shift-mode setup and hold in sign-off and flat timing at both levels
+   * - DR-R4
+     - The RTL comment bounded the owed replies by eight and counted two merge entries, which only
+       the 1.25 GHz grade has. The dispatcher and the item queue hold at most two items together.
+     - low
+     - The comment gives six, seven in the grade. Four bits hold either.
+     - the scoreboard's highest count of four, with ten abandoned reads and three abandoned writes
+   * - DR-R5
+     - With the slot's item issued and the count at one, the tag comparison can no longer change the
+       outcome, so a mutant that removes it cannot be caught.
+     - low
+     - None. The engines still return the tag, and the comparison stays as a second check on the
+       reply. The mutant is equivalent and is listed among the known weaknesses.
+     - none, by construction

@@ -90,9 +90,9 @@ module tf_control_registers (
     // Count the replies that each engine owes
     // Every ordered item issued to an engine is owed one reply, and the engine returns its replies in
     // the order of its items. The counts are kept across a register-port reset, under which an issued
-    // item runs on, and cleared by the core reset, which empties the engines. No engine owes more than
-    // eight replies at once (the dispatcher's register, the item queue's two entries, the two result
-    // queue credits, the merge's two entries and its reply register), so four bits never wrap.
+    // item runs on, and cleared by the core reset, which empties the engines. An engine owes at most
+    // six replies at once (two in the dispatcher and item queue, two result credits, the merge's entry
+    // and reply register), seven in the 1.25 GHz grade with two merge entries, so four bits suffice.
     wire [7:0]  reply_source = 8'd1 << reply_engine;
     wire [7:0]  issued_to = item_broadcast ? 8'hff : (8'd1 << slot_engine);
     wire [31:0] owed;
