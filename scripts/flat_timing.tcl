@@ -5,7 +5,8 @@
 #   FLAT_ENGINE_NETLIST, FLAT_ENGINE_SPEF, FLAT_REPORT (file for the table), and optionally
 #   FLAT_RESET_SDC (constraints whose reset-to-output bounds are timed, FLAT_SDC by default).
 # It exits 1 when a path class has no path or fails setup or hold, or when a reset pin's path through
-# a synchronizer's clear to an output misses its bound or has none, or a bound has no such path.
+# a synchronizer's clear to an output misses its bound or has none, or a bound has no such path. In
+# shift mode the paths from scan_en are a class of their own.
 
 foreach name {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_ENGINE_NETLIST FLAT_ENGINE_SPEF FLAT_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -119,6 +120,13 @@ set classes [list \
   "engine to top" $engine_starts $top_ends \
   "top to engine" $top_starts $engine_ends \
   "inside the top" $top_starts $top_ends]
+
+# Time scan_en on its own in shift mode
+# Shift mode leaves scan_en free, so its paths to the scan enables and the clock gates' test enables
+# of both levels give the switch between shift and capture a figure of its own.
+if {$mode eq "shift"} {
+  lappend classes "from scan_en" [get_ports scan_en] [concat $engine_ends $top_ends]
+}
 set report [open $::env(FLAT_REPORT) w]
 set failures 0
 puts $report "# Flat timing, mode $mode, corner $corner; slack in ps"
