@@ -34,3 +34,16 @@ flat-reset-fault:
 	@grep -E "^rst_n +hit_ready .* MISS " $(FLAT_RESET_BUILD)/fault.txt || \
 	  { echo "flat-reset-fault: no miss reported from rst_n to hit_ready"; exit 1; }
 	@echo "flat-reset-fault: the check failed on the tight bound, as it must"
+
+# Show that the flat timing fails where scan_en has no path in shift mode
+# tests/cases/flat_scan_en_held.sdc holds scan_en high, as the shift constraints once did.
+.PHONY: flat-scan-en-fault
+flat-scan-en-fault:
+	@mkdir -p $(FLAT_RESET_BUILD)
+	@echo "flat-scan-en-fault: shift, fast, constraints from tests/cases/flat_scan_en_held.sdc"
+	@if $(call flat_run,shift,fast,$(FLAT_RESET_BUILD)/scan_en_fault,FLAT_SDC=tests/cases/flat_scan_en_held.sdc); then \
+	  echo "flat-scan-en-fault: the check passed with scan_en held"; exit 1; fi
+	@grep "^flat_timing:" $(FLAT_RESET_BUILD)/scan_en_fault.log
+	@grep -E "^from scan_en +setup +none +no path" $(FLAT_RESET_BUILD)/scan_en_fault.txt || \
+	  { echo "flat-scan-en-fault: no missing path reported from scan_en"; exit 1; }
+	@echo "flat-scan-en-fault: the check failed with scan_en held, as it must"
