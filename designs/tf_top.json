@@ -69,9 +69,7 @@
       "+test=reg_reset +seed=7",
       "+test=after_reset +seed=8",
       "+test=rejects +seed=9",
-      "+test=readback +seed=10",
-      "+test=stale_reply +seed=12",
-      "+test=stale_write +seed=13"
+      "+test=readback +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

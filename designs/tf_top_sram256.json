@@ -73,9 +73,7 @@
       "+test=after_reset +seed=8",
       "+test=rejects +seed=9",
       "+test=readback +seed=10",
-      "+test=eco_cut +seed=11",
-      "+test=stale_reply +seed=12",
-      "+test=stale_write +seed=13"
+      "+test=eco_cut +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,8 +8,8 @@
      track_spacing = cycle - last_track_cycle;
      last_track_cycle = cycle;
      found = -1;
-@@ -1852,6 +1853,381 @@
-     check_counters("readback");
+@@ -1869,6 +1870,381 @@
+     stale_read_case();
    endtask
  
 +  // Chi2 cut of the ECO build: a guessed fit also meets half the cut
@@ -390,12 +390,12 @@
    // Watchdog
    initial begin
      longint limit_ns;
-@@ -1935,7 +2311,7 @@
+@@ -1951,7 +2327,7 @@
+   function automatic logic known_run(string name);
      return name == "workload" || name == "latency" || name == "guessed" || name == "backpressure"
          || name == "duplicates" || name == "writes" || name == "core_reset" || name == "reg_reset"
-         || name == "after_reset" || name == "rejects" || name == "readback"
--        || name == "stale_reply" || name == "stale_write";
-+        || name == "stale_reply" || name == "stale_write" || name == "eco_cut";
+-        || name == "after_reset" || name == "rejects" || name == "readback";
++        || name == "after_reset" || name == "rejects" || name == "readback" || name == "eco_cut";
    endfunction
  
    task automatic finish_run();

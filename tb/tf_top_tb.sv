@@ -1583,6 +1583,10 @@ module tf_top_tb;
     end
     expect_register(ADDRESS_STATUS, status_word(1'b0, 1'b0, 1'b0), "STATUS after the port resets");
     check_counters("port reset");
+
+    // A stale write completion whose tag has come round
+    restart_core();
+    stale_write_case();
   endtask
 
   // Run: accesses in the first cycle after each reset
@@ -1702,13 +1706,21 @@ module tf_top_tb;
     check_counters("rejects");
   endtask
 
-  // Run: replies of ordered items abandoned by a register-port reset
+  // Case: replies of ordered items abandoned by a register-port reset
   // An item issued before a register-port reset runs on in its engine while trk_ready holds that
   // engine's results back. Its reply must complete no later access, even once sixteen further ordered
   // accesses have brought the 4-bit tag round to its own.
   localparam int STALE_SECTOR = 27;
   localparam int STALE_FIRST_PAIR = 124;   // word 31, quarter 0
   localparam int STALE_SECOND_PAIR = 121;  // word 30, quarter 1
+
+  // Restart the core, so that combinations are dispatched from engine 0 again
+  task automatic restart_core();
+    core_reset(12);
+    repeat (20) @(posedge clk);
+    reg_write32(ADDRESS_STATUS, 32'h8);
+    core_reset_seen = 1'b0;
+  endtask
 
   task automatic block_engine_4(string what);
     // Seven all-layer combinations go to engines 0 to 6 in turn, and with trk_ready low the track
@@ -1722,7 +1734,7 @@ module tf_top_tb;
       expect_constant(engine, STALE_SECTOR, STALE_FIRST_PAIR, {what, ", read on an open engine"});
   endtask
 
-  task automatic run_stale_reply();
+  task automatic stale_read_case();
     logic [31:0] status;
     logic [31:0] value;
     random_sector(STALE_SECTOR, 32, 700, 2000, 3000);
@@ -1757,11 +1769,11 @@ module tf_top_tb;
     check_counters("stale replies");
   endtask
 
-  // Run: a write completion of an abandoned write meets a later write with the same tag
+  // Case: a write completion of an abandoned write meets a later write with the same tag
   // Engine 4 then holds the stale completion, a track and the later write's completion, in that
   // order. Eight tracks are let out, which frees the stale completion and leaves the track, so the
   // later write must stay busy until engine 4 has emptied that track.
-  task automatic run_stale_write();
+  task automatic stale_write_case();
     logic [31:0] status;
     logic [31:0] value;
     logic [31:0] first;
@@ -1850,6 +1862,10 @@ module tf_top_tb;
     wait_slot_idle(status, 100);
     expect_constant(5, 17, pair, "read after write");
     check_counters("readback");
+
+    // A stale read reply whose tag has come round
+    restart_core();
+    stale_read_case();
   endtask
 
   // Watchdog
@@ -1934,8 +1950,7 @@ module tf_top_tb;
   function automatic logic known_run(string name);
     return name == "workload" || name == "latency" || name == "guessed" || name == "backpressure"
         || name == "duplicates" || name == "writes" || name == "core_reset" || name == "reg_reset"
-        || name == "after_reset" || name == "rejects" || name == "readback"
-        || name == "stale_reply" || name == "stale_write";
+        || name == "after_reset" || name == "rejects" || name == "readback";
   endfunction
 
   task automatic finish_run();
@@ -2033,22 +2048,6 @@ module tf_top_tb;
     wait (run_started === 1'b1);
     if (test_name == "readback") begin
       run_readback();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (run_started === 1'b1);
-    if (test_name == "stale_reply") begin
-      run_stale_reply();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (run_started === 1'b1);
-    if (test_name == "stale_write") begin
-      run_stale_write();
       finish_run();
     end
   end
