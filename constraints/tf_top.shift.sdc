@@ -61,6 +61,17 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 3000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
+# scan_en at 30% of the period against reg_clk too
+# scan_en switches the flops of both clocks, so it takes its budget against each clock, and the flops
+# of each clock are timed against that clock's delay alone. The crossing bounds below are for the
+# register port's synchronized paths and do not apply to scan_en.
+set_input_delay {*}$register -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
+# scan_en's delay on clk does not reach the reg_clk flops
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# scan_en's delay on reg_clk does not reach the clk flops
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # The register-port handshake crosses both ways through two-stage synchronizers, and
 # the captured address, data and read data stay stable until the synchronized level
 # has been seen, two destination cycles later. One core period bounds every such path.
