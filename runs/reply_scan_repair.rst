@@ -29,6 +29,8 @@ their figures moved.
     06:29:59  engine-gds (three builds side by side)       303 to 351 s
     06:35:02  eco-engine                                    100 s
     06:35:04  signoff-engine tf_engine                    1,716 s   SIGNOFF PASS, 28 passed
+    07:03:40  signoff-engine-eco --release --record          3 s   SIGNOFF ERROR, a release
+                                                                    cannot record
     07:03:43  signoff-engine tf_engine_1250mhz            1,558 s   SIGNOFF PASS, 28 passed
     07:04:23  engine-views, top-gds (tf_top)                 42, 414 s
     07:29:41  signoff-engine-eco tf_engine_eco --release  1,622 s   SIGNOFF FAIL, record
@@ -38,6 +40,11 @@ their figures moved.
     08:26:53  signoff-engine tf_engine_sram256 --record   1,645 s   SIGNOFF PASS, 28 passed
     08:54:18  signoff-top tf_top_1250mhz                  stopped   shift setup -3.2 ns, 14 bench runs
     08:54:23  engine-views, top-gds (derivative)             32, 73 s
+    09:33:10  signoff-top-eco tf_top_eco                  2,495 s   SIGNOFF FAIL
+    10:14:45  signoff-top tf_top_1250mhz                  2,484 s   SIGNOFF FAIL
+    10:56:09  signoff-top tf_top_sram256                  2,226 s   SIGNOFF FAIL
+    11:33:15  signoff-top tf_top_wide                     2,658 s   SIGNOFF FAIL
+    12:17:33  signoff-top tf_top                          stopped unfinished
 
 Engines
 -------
@@ -59,9 +66,9 @@ with ``--record``. Every other figure of each engine equals its earlier run.
 engine              verdict    setup SS      hold FF      shift setup SS      shift hold FF
 ==================  =========  ============  ===========  ==================  ==============
 tf_engine           PASS (28)  +29.3 ps      +13.8 ps     +6,596.8 ps         +13.8 ps
-tf_engine_eco       PASS (29)  +29.2 ps      +13.8 ps     +6,596.0 ps         +13.8 ps
+tf_engine_eco       PASS (29)  +29.2 ps      +13.8 ps     +6,596.1 ps         +13.8 ps
 tf_engine_1250mhz   PASS (28)  +42.8 ps      +14.6 ps     +5,198.0 ps         +14.6 ps
-tf_engine_sram256   PASS (28)  +31.0 ps      +13.9 ps     +6,603.0 ps         +13.9 ps
+tf_engine_sram256   PASS (28)  +31.0 ps      +13.9 ps     +6,603.5 ps         +13.9 ps
 ==================  =========  ============  ===========  ==================  ==============
 
 The shift setup figure is scan_en's at every engine: ``scan_en to
@@ -101,8 +108,8 @@ top                 failed checks                                               
 ==================  ============================================================  =========  ========
 tf_top_eco          equiv, rtl, constrained (27 passed)                           +31.2 ps   +12.7 ps
 tf_top_1250mhz      constrained (28 passed)                                       +13.4 ps   +10.7 ps
-tf_top_sram256      equiv, rtl, constrained (27 passed)                           see report
-tf_top_wide         gatesim, equiv, rtl, crossings, power, ir, electrical,        see report
+tf_top_sram256      equiv, rtl, constrained (27 passed)                           +27.9 ps   +12.7 ps
+tf_top_wide         gatesim, equiv, rtl, crossings, power, ir, electrical,        +37.9 ps   +10.3 ps
                     constrained (21 passed)
 tf_top              not finished (stopped at the end of the session)              -          -
 ==================  ============================================================  =========  ========
@@ -114,9 +121,9 @@ tf_top              not finished (stopped at the end of the session)            
   instead.
 - equiv and rtl, release 1.1's top netlist (ECO build and derivative): ``2 of 4128 registers' next
   states differ from the synthesised netlist: u_control_registers.g_owed[4].count[2], ...count[3]``
-  and 46 registers not proved against the RTL (chi2_cut and the counts). The grade's top passed both,
-  so this is read as synthesis's register handling of the new counts in this netlist; the equivalence
-  checker has not been run on it yet.
+  and 46 registers whose next states differ from the RTL (chi2_cut and the counts). The grade's top
+  passed both checks. The cause is not found yet, and the equivalence checker has not been run on
+  this netlist.
 - tf_top_wide failed eight checks, not yet diagnosed; one is a slew of 0.3203 ns against 0.32.
 - The ECO top's bench (16 of 16), mutants (90% all, 95% control), coverage (99.87% lines, 99.35%
   branches), frozen (6 of 6), levels and goals (7 of 7) passed.
