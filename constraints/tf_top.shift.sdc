@@ -63,14 +63,15 @@ set_output_delay {*}$register -min 0 $register_outputs
 
 # scan_en at 30% of the period against reg_clk too
 # scan_en switches the flops of both clocks, so it takes its budget against each clock, and the flops
-# of each clock are timed against that clock's delay alone. The crossing bounds below are for the
-# register port's synchronized paths and do not apply to scan_en.
+# of each clock are timed against that clock's delay with the full shift period.
 set_input_delay {*}$register -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
-# scan_en's delay on clk does not reach the reg_clk flops
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-# scan_en's delay on reg_clk does not reach the clk flops
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# Across the clocks, scan_en's delay on one clock reaches the other clock's flops. The tester's
+# clocks have no fixed phase, so each such path is bounded by one shift period from the launching
+# clock's edge, the same budget as within the clock; hold is left to the checks within each clock,
+# as for the handshake's crossings below.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # The register-port handshake crosses both ways through two-stage synchronizers, and
 # the captured address, data and read data stay stable until the synchronized level
