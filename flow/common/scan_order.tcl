@@ -40,18 +40,33 @@ proc scan_next_input {net} {
 }
 
 # Find the buffer input or port that a net reaches the scan output by
+# The chain's last flop drives logic too, and placement repair may put one buffer in front of the
+# port and of other loads alike. Restitching moves the pin that this returns onto the new last flop,
+# so a buffer input is returned only where that buffer drives the port alone; otherwise the port
+# itself moves, and the other loads stay on the flop that they read. A port moved so must not lose
+# an inversion of the path that it leaves.
 proc scan_tail {net out_port} {
-  set nets [list $net]
+  set nets [list [list $net 0]]
   while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net inverted
     set nets [lrange $nets 1 end]
     if {[lsearch -exact [$net getBTerms] $out_port] >= 0} { return $out_port }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![scan_passes $inst]} continue
       set output [[$inst findITerm Y] getNet]
-      if {[lsearch -exact [$output getBTerms] $out_port] >= 0} { return $iterm }
-      lappend nets $output
+      set parity [expr {$inverted ^ ![scan_is_buffer $inst]}]
+      if {[lsearch -exact [$output getBTerms] $out_port] >= 0} {
+        foreach load [$output getITerms] {
+          if {![$load isInputSignal]} continue
+          if {$parity} {
+            error "scan_order: [$output getName] drives [$out_port getName] inverted and other loads too"
+          }
+          return $out_port
+        }
+        return $iterm
+      }
+      lappend nets [list $output $parity]
     }
   }
   return ""
