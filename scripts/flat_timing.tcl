@@ -220,12 +220,14 @@ if {!$read_error} {
       set from {}
       set to {}
       set options {}
+      set through {}
       for {set index 0} {$index < [llength $words]} {incr index} {
         set word [lindex $words $index]
         switch -- $word {
           -ignore_clock_latency { lappend options $word }
           -from { set from [lindex $words [incr index]] }
           -to { set to [lindex $words [incr index]] }
+          -through { lappend through [lindex $words [incr index]] }
           default {
             if {$value ne "" || ![string is double -strict $word]} { error "set_max_delay $words is not read" }
             set value $word
@@ -234,6 +236,11 @@ if {!$read_error} {
       }
       set from [port_names $from]
       set to [port_names $to]
+      # A bound through a pin is a crossing's, such as scan_en's between the clocks; one between two
+      # ports with a -through is not read.
+      if {[llength $from] && [llength $to] && [llength $through]} {
+        error "set_max_delay $words is not read"
+      }
       if {[llength $from] && [llength $to]} {
         dict set reset_bounds [list $from $to] [list $value $options]
       }
