@@ -96,7 +96,7 @@ tf_top_1250mhz,die_area_um2,181139
 tf_top_1250mhz,excepted_endpoints,15622
 tf_top_1250mhz,exceptions,17
 tf_top_1250mhz,hold_slack_ns,0.010689
-tf_top_1250mhz,max_delays_ns,0.8
+tf_top_1250mhz,max_delays_ns,10.8
 tf_top_1250mhz,period_ns,0.8
 tf_top_1250mhz,power_mw,375.334
 tf_top_1250mhz,setup_slack_ns,0.013413
@@ -108,19 +108,19 @@ tf_top_eco,bench_latency_all_layer_cycles,30
 tf_top_eco,bench_latency_guessed_cycles,35
 tf_top_eco,bench_workload_end_ns,12243
 tf_top_eco,bench_workload_start_ns,9446
-tf_top_eco,cell_area_um2,3805.42
+tf_top_eco,cell_area_um2,3818.05
 tf_top_eco,core_area_um2,181139
 tf_top_eco,die_area_um2,181139
 tf_top_eco,excepted_endpoints,12853
 tf_top_eco,exceptions,17
-tf_top_eco,hold_slack_ns,0.012739
-tf_top_eco,max_delays_ns,0.8889
+tf_top_eco,hold_slack_ns,0.013583
+tf_top_eco,max_delays_ns,10.8889
 tf_top_eco,period_ns,0.8889
-tf_top_eco,power_mw,328.323
-tf_top_eco,setup_slack_ns,0.031231
+tf_top_eco,power_mw,328.321
+tf_top_eco,setup_slack_ns,0.042986
 tf_top_eco,synth_cells,12453
 tf_top_eco,timed_endpoints,23783
-tf_top_eco,wire_length_um,802744
+tf_top_eco,wire_length_um,803565
 tf_top_sram256,bench_combinations_per_kcycle,571.4
 tf_top_sram256,bench_latency_all_layer_cycles,30
 tf_top_sram256,bench_latency_guessed_cycles,35
@@ -144,16 +144,16 @@ tf_top_wide,bench_latency_all_layer_cycles,30
 tf_top_wide,bench_latency_guessed_cycles,35
 tf_top_wide,bench_workload_end_ns,12243
 tf_top_wide,bench_workload_start_ns,9446
-tf_top_wide,cell_area_um2,3853.33
+tf_top_wide,cell_area_um2,3841.71
 tf_top_wide,core_area_um2,194117
 tf_top_wide,die_area_um2,194117
-tf_top_wide,excepted_endpoints,376
-tf_top_wide,exceptions,16
-tf_top_wide,hold_slack_ns,0.010912
-tf_top_wide,max_delays_ns,0.8889
+tf_top_wide,excepted_endpoints,12853
+tf_top_wide,exceptions,17
+tf_top_wide,hold_slack_ns,0.009832
+tf_top_wide,max_delays_ns,10.8889
 tf_top_wide,period_ns,0.8889
-tf_top_wide,power_mw,328.736
-tf_top_wide,setup_slack_ns,0.063247
-tf_top_wide,synth_cells,12105
-tf_top_wide,timed_endpoints,19496
-tf_top_wide,wire_length_um,749892
+tf_top_wide,power_mw,328.638
+tf_top_wide,setup_slack_ns,0.074442
+tf_top_wide,synth_cells,12453
+tf_top_wide,timed_endpoints,23783
+tf_top_wide,wire_length_um,734379
