@@ -141,3 +141,94 @@ ECO build           +4,762.9 ps         +136.2 ps
 ``make flat-scan-en-fault`` on the ECO build failed the flat timing with no path from scan_en, as it
 must. The other project checks of the tops (scan flush, reset check, SLVT, hold cells, model
 comparison, hand-off) did not run, since they follow a passing top sign-off.
+
+Second build
+------------
+
+The first build's top failures had two causes, both found in the layout flow's own files.
+
+- **constrained.** The two false paths through scan_en removed the crossing bound. Commit e7c117a
+  bounds each of scan_en's paths across the clocks by ``set_max_delay -ignore_clock_latency`` of one
+  shift period (10 ns) from the launching clock's edge; hold stays with the checks inside each clock
+  and the handshake's hold false paths. An early run of the grade's synthesized top with the
+  engine's slow view passed constrained (19 of 19). Without the view, as in continuous integration,
+  the early runs of tf_top, tf_top_1250mhz, tf_top_wide and tf_top_sram256 passed (SIGNOFF PARTIAL).
+- **equiv, rtl and the wide top's eight checks.** The scan reorder after the clock tree
+  (``flow/common/scan_order.tcl``) restitched each chain's tail by moving the input of the buffer in
+  front of the scan output port onto the new last flop. Placement repair had put one buffer both in
+  front of chain 34's port and in front of three functional loads of
+  ``u_control_registers.g_owed[4].count[2]`` (``load_slew7986`` in release 1.1's top). After the
+  tree those loads read ``u_duplicate_filter.below_bin[57]``, which the stage databases show:
+  ``_02311_`` is driven through ``load_slew7986`` from ``count[2]`` in ``3_5_place_dp`` and from
+  ``below_bin[57]`` in ``4_1_cts``. In the wide top, chain 39's port buffer (``load_slew8100``) also
+  fed the inverter after ``u_register_port.request_level``. The register port then never
+  acknowledged: gatesim, the power and drop runs failed ("register access to 0000 hung without
+  reg_ack"), and the crossings check no longer found request_level's synchronizer. The grade's top
+  had no shared tail buffer and passed. Commit e4e0a01 returns a buffer only where it drives the
+  port alone and otherwise moves the port; a path that would lose an inversion so stops the flow.
+  A register-by-register comparison of each register's input cone, between the synthesized and
+  the routed netlist, found the two count bits' cones in the first build's top and none in the
+  second build's tops (base, grade, wide).
+- **Flat timing.** The reset-bound reader stopped on the new ``-through`` bound; commit 6e8ff6e
+  reads it as a crossing's bound.
+
+The same clone (r15) was brought to commit e4e0a01, with ``scripts/flat_timing.tcl`` of the commit
+after it, and every layout ran again from the changed stage at NUM_CORES=4 (steps in
+``runs/reply_scan_repair/second/steps.txt``). Each engine restarted at its clock tree and came out
+byte for byte as before (DEF ``f0b8e4d2...``, ``4c646f62...``, ``3cc36d36...``); the tops were
+synthesized again from the RTL of HEAD, whose netlist equals the first build's, and laid out again.
+The grade's top DEF is the first build's (``a013d71b...``); the base top's is ``e8e8630d...`` and
+the wide top's ``7612688f...``.
+
+The first whole run of the ECO top on the new layout passed every design check but failed levels:
+the engines' passing runs had read the RTL of commit 672d99d, whose comment in
+tf_control_registers.v differs from HEAD's, so each engine is signed off again before its top
+(``runs/reply_scan_repair/second/so_tf_top_eco_stale_rows.txt``; that run also failed equiv, rtl and
+constrained only on the pending rows that nothing failed under any more).
+
+Sign-off runs of the second build, one whole run at a time, ``-j 15``, with ``--record`` and no
+release arguments (excerpts in ``runs/reply_scan_repair/second/``):
+
+==================  ==========================  =========  ========  ============
+configuration       verdict                     setup SS   hold FF   shift setup
+==================  ==========================  =========  ========  ============
+tf_engine_eco       SIGNOFF PASS, 29 passed     +29.2 ps   +13.8 ps  +6,596.1 ps
+tf_top_eco          SIGNOFF PASS, 30 passed     +43.0 ps   +13.6 ps  +166.9 ps
+tf_engine_1250mhz   SIGNOFF PASS, 28 passed     +42.8 ps   +14.6 ps  +5,198.0 ps
+tf_top_1250mhz      SIGNOFF PASS, 29 passed     +13.4 ps   +10.7 ps  +123.4 ps
+tf_top_wide         SIGNOFF PASS, 29 passed     +74.4 ps   +9.8 ps   +289.5 ps
+tf_engine           SIGNOFF PASS, 28 passed     +29.3 ps   +13.8 ps  +6,596.8 ps
+==================  ==========================  =========  ========  ============
+
+The tops' shift setup figure is the register port's handshake crossing, bounded by one core period;
+scan_en's own paths have several nanoseconds to spare (flat timing below). tf_top_eco kept 0 cells
+added, 0 moved and 0 nets rerouted against the frozen top. The first grade top run of this build
+(16:38) was stopped once the ECO top's levels failure showed that every engine needed a new run.
+tf_top's run was stopped unfinished at the end of the session, and tf_engine_sram256 and
+tf_top_sram256 were not run.
+
+Flat timing, class from scan_en (``flat_eco.txt``, ``flat_1250mhz.txt``, ``flat_wide.txt``); every
+class of both modes passed at SS and FF in each:
+
+==================  ==================  ==================
+build               setup SS            hold FF
+==================  ==================  ==================
+ECO build           +4,761.2 ps         +127.9 ps
+1.25 GHz grade      +4,455.9 ps         +27.1 ps
+wide outline        +4,875.7 ps         +106.0 ps
+==================  ==================  ==================
+
+Project checks (verdict lines in ``project_steps.txt``): scan flush through 40 chains, the reset
+check and the SLVT share passed in all three builds, and the floorplan checks, scan chain
+descriptions and hand-off in the grade and the wide outline; ``make flat-scan-en-fault`` failed the
+flat timing with scan_en held, as it must. Two targets were missed:
+
+- Hold cells: 1,084 in the grade's top and 1,090 in the wide top, above the limit of 920; the base
+  top, which the ECO build and the derivative use, holds 1,013 (``make hold-cells`` run by hand on
+  the same layouts). None of them is driven from the scan_en port; the cause is not found.
+- The wide top's model comparison: the ECO engine's model reads scan_en's shift setup 54.5 to 93.2
+  ps better than flat timing at all eight engines, at each corner, and one scan input's setup up to
+  1.4 ps better (``model_vs_flat_wide_misses.tsv``). The grade's comparison passed.
+
+The hand-off folders were written from a working tree with the sign-off record, the pending rows,
+the two pictures and the flat timing script changed against e4e0a01, as their manifests say.
