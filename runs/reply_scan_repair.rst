@@ -232,3 +232,111 @@ flat timing with scan_en held, as it must. Two targets were missed:
 
 The hand-off folders were written from a working tree with the sign-off record, the pending rows,
 the two pictures and the flat timing script changed against e4e0a01, as their manifests say.
+
+Third build
+-----------
+
+The build folder of the second build was lost with its machine, so every level was built again at
+commit dd87138 in a checkout with an empty build folder and the locked files beside it, NUM_CORES=4
+for the layouts and one whole sign-off run at a time (``-j 11`` for the engines, ``-j 13`` for the
+tops); the steps and their times are in ``runs/reply_scan_repair/third/steps.txt``. Every layout came
+out byte for byte as in the second build: engine ``f0b8e4d2...``, derivative engine ``3cc36d36...``,
+base top ``e8e8630d...``. The wide top, rebuilt for the model comparison only (below), is
+``7612688f...`` again once its flow takes the ECO engine's clock arrival (196.14 ps at SS) from a
+partial run of that engine; with the frozen engine's (196.10 ps) it came out as another layout
+(``bce24ed8...``), which nothing below uses.
+
+Whole sign-off runs of this build (excerpts ``so_*.txt`` in ``runs/reply_scan_repair/third/``):
+
+==================  ==========================  =========  ========  ============
+configuration       verdict                     setup SS   hold FF   shift setup
+==================  ==========================  =========  ========  ============
+tf_engine           SIGNOFF PASS, 29 passed     +29.3 ps   +13.8 ps  +6,596.8 ps
+tf_engine_sram256   SIGNOFF PASS, 28 passed     +31.0 ps   +13.9 ps  +6,603.5 ps
+tf_top              SIGNOFF PASS, 29 passed     +43.4 ps   +13.6 ps  +166.9 ps
+tf_top_sram256      SIGNOFF PASS, 30 passed     +12.1 ps   +8.9 ps   +166.9 ps
+==================  ==========================  =========  ========  ============
+
+tf_engine ran without arguments and compared the record (19 of 19); the other three took
+``--record`` and wrote their rows in ``runs/signoff.csv``. tf_top_sram256 passed frozen against the
+base top after detailed routing and goals 9 of 9 (0 cells added, 0 moved, 0 nets rerouted; latency
+30 and 35 cycles; 571.4 combinations per 1,000 cycles). With the second build's six runs, every
+configuration now has a passing whole run on the design, flow and sign-off files of commit dd87138.
+
+Project checks (verdict lines in ``third/project_steps.txt``): flat timing of the base build and the
+derivative passed both modes at SS and FF; scan flush through the 4 engine and 40 top chains, the
+reset check and the SLVT share (2.6% and 1.8%) passed in both; the floorplan checks of the engine and
+the top, the derivative's scan chain descriptions and its hand-off folder (32 files, written from a
+working tree with ``runs/signoff.csv`` and ``tools/README.rst`` changed, as its manifest says)
+passed. Flat timing of the base build (``third/flat_base.txt``), worst slack by class:
+
+====================  ===========  =========
+class                 setup SS     hold FF
+====================  ===========  =========
+inside the engines    +32.3 ps     +13.8 ps
+engine to top         +75.9 ps     +106.8 ps
+top to engine         +45.8 ps     +38.9 ps
+inside the top        +50.1 ps     +14.4 ps
+from scan_en (shift)  +4,762.7 ps  +128.5 ps
+====================  ===========  =========
+
+Two targets are missed, each now with its cause:
+
+- Hold cells. ``make hold-cells``: the base top holds 1,013 (26 to SI pins, 211 to another hold
+  cell, 578 to D pins, 198 other), so the derivative's count fails its limit of 735, as the grade's
+  1,084 and the wide top's 1,090 fail 920 (second build).
+- Model comparison. ``make handoff-boundary`` fails on the base build (``third/model_vs_flat_base.tsv``)
+  and the derivative (``third/model_vs_flat_sram256.tsv``), and the ECO build's comparison, run from
+  partial extraction runs of the ECO engine and the ECO top (``third/model_vs_flat_eco.tsv``), fails
+  the same way: 24 pin checks, all at scan_en in shift setup, the model 12.4 to 60.2 ps (derivative
+  6.5 to 50.6 ps) better than flat timing. Every other class of pins passes. The wide top's
+  comparison, from partial extraction runs of its layout ``7612688f...``, gave the second build's
+  28 misses again (``third/model_vs_flat_wide.tsv``): scan_en 54.5 to 93.2 ps, and
+  u_engine_2/scan_in[2] 1.2 to 1.4 ps in setup at the typical and fast corners, not diagnosed.
+
+Hold cells of the new tops
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base top's hold cells by stage and root (``third/hold_roots.tcl``, which traces each hold cell
+upstream through buffers, inverters and other hold cells; ``third/hold_roots_*.txt``): 341 after
+the clock tree, 1,013 after global route, none added later. After global route 483 stand behind
+hit_data ports and 314 behind top registers' outputs; by the worst fast-corner hold path through
+each, 566 sit on hit_data to D paths and 371 on register to D paths, mostly inside the duplicate
+filter (235) and the track output (74). The scan_en constraint change is not the cause: a build of
+commit 4e6f9b5 (the RTL change alone, with the old constraints and views) held 943 at global route,
+and one of HEAD with scan_en false-pathed in the flow as before held 1,112; the count scatters with
+small changes of the netlist.
+
+The global route's hold repair is where the count grows. On the base top it found 258 endpoints
+under its 10 ps margin, the worst at -2.5 ps (TNS -4.5 ps), and inserted 672 hold buffers, 422 of
+them while its worst end stood at +7.9 ps; the paths through the hold cells then read 10 to 50 ps of
+hold slack at the fast corner, 635 of them more than 30 ps. The router's hold repair pads ends that
+already meet the margin by default. With a margin of 0 ps at global route only 2 endpoints were under
+it; every end met it after 145 hold buffers, and the repair went on to 768 (``grt_hold_margin0.txt``).
+A margin of 5 ps inserted 765 (``grt_hold_margin5.txt``); neither layout was finished. Repairing only the ends that miss the
+margin (``tools/experiments/top_hold_repair/``) inserted 176 at global route and left 517 hold cells
+in the routed base top (18 to SI pins, 179 to another hold cell, 244 to D pins, 76 other; 23,706
+placed cells against 24,232). That layout, in a scratch clone of dd87138 with the patch applied,
+passed a partial sign-off run of slack, electrical and clocks (setup +37.6 ps at SS, hold +9.5 ps
+at FF, against +43.4 and +13.6 ps) and flat timing in both modes at SS and FF (hold inside the top
++9.4 ps, inside the engines +13.8 ps). The change is not in the flow: it moves every top's layout,
+and each would then need its whole sign-off runs again.
+
+Model comparison at scan_en
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift constraints bound scan_en's paths across the clocks by ``set_max_delay
+-ignore_clock_latency 10000``. Flat timing of such a path into an engine takes no credit for the
+engine's own clock tree, while the model's setup check at the scan_en pin is written against the
+engine's clock pin and has that tree's latency folded in. For u_engine_0 at SS in the base build
+(``third/shift.slow.setup.*.paths.txt``): through the reg_clk-launched bound the model reads 6,024.3
+ps (setup check 170.5 ps at the pin) and flat timing 5,865.0 ps (281.4 ps from the pin to
+``u_fit_sequencer.gather_row[7]`` SE, setup 48.5 ps), 159 ps apart, about the engine's clock
+insertion behind its pin; through the clk-launched path the two read 5,902.2 and 5,902.0 ps. The
+comparison takes each view's worst path for the pin, so it reads the model 37.2 ps better there. In
+the wide top the same pin reads 6,089.8 against 5,930.1 ps through the bound (159.7 ps apart) and
+6,023.3 against 6,023.0 ps through the clk-launched path, so the comparison reads 93.2 ps.
+One setup arc at the pin cannot hold both a latency-credited check and a latency-ignoring bound; a
+setup margin on scan_en's model arcs of at least the engine's clock insertion would make the model
+pessimistic for both. Slack is 5.1 ns and more either way. The grade's comparison passed in the
+second build; it was not rerun.

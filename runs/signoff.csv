@@ -72,19 +72,19 @@ tf_top,bench_latency_all_layer_cycles,30
 tf_top,bench_latency_guessed_cycles,35
 tf_top,bench_workload_end_ns,12243
 tf_top,bench_workload_start_ns,9446
-tf_top,cell_area_um2,3747.41
+tf_top,cell_area_um2,3818.05
 tf_top,core_area_um2,181139
 tf_top,die_area_um2,181139
-tf_top,excepted_endpoints,376
-tf_top,exceptions,16
-tf_top,hold_slack_ns,0.012503
-tf_top,max_delays_ns,0.8889
+tf_top,excepted_endpoints,12853
+tf_top,exceptions,17
+tf_top,hold_slack_ns,0.013583
+tf_top,max_delays_ns,10.8889
 tf_top,period_ns,0.8889
-tf_top,power_mw,328.14
-tf_top,setup_slack_ns,0.055693
-tf_top,synth_cells,12105
-tf_top,timed_endpoints,19496
-tf_top,wire_length_um,798894
+tf_top,power_mw,328.298
+tf_top,setup_slack_ns,0.043357
+tf_top,synth_cells,12453
+tf_top,timed_endpoints,23783
+tf_top,wire_length_um,803565
 tf_top_1250mhz,bench_combinations_per_kcycle,571.4
 tf_top_1250mhz,bench_latency_all_layer_cycles,31
 tf_top_1250mhz,bench_latency_guessed_cycles,36
@@ -126,19 +126,19 @@ tf_top_sram256,bench_latency_all_layer_cycles,30
 tf_top_sram256,bench_latency_guessed_cycles,35
 tf_top_sram256,bench_workload_end_ns,12243
 tf_top_sram256,bench_workload_start_ns,9446
-tf_top_sram256,cell_area_um2,3805.42
+tf_top_sram256,cell_area_um2,3818.05
 tf_top_sram256,core_area_um2,181139
 tf_top_sram256,die_area_um2,181139
 tf_top_sram256,excepted_endpoints,12853
 tf_top_sram256,exceptions,17
-tf_top_sram256,hold_slack_ns,0.012693
-tf_top_sram256,max_delays_ns,0.8889
+tf_top_sram256,hold_slack_ns,0.008946
+tf_top_sram256,max_delays_ns,10.8889
 tf_top_sram256,period_ns,0.8889
-tf_top_sram256,power_mw,278.562
-tf_top_sram256,setup_slack_ns,0.027928
+tf_top_sram256,power_mw,278.56
+tf_top_sram256,setup_slack_ns,0.012106
 tf_top_sram256,synth_cells,12453
 tf_top_sram256,timed_endpoints,23783
-tf_top_sram256,wire_length_um,802744
+tf_top_sram256,wire_length_um,803565
 tf_top_wide,bench_combinations_per_kcycle,571.4
 tf_top_wide,bench_latency_all_layer_cycles,30
 tf_top_wide,bench_latency_guessed_cycles,35
