@@ -319,8 +319,16 @@ in the routed base top (18 to SI pins, 179 to another hold cell, 244 to D pins, 
 placed cells against 24,232). That layout, in a scratch clone of dd87138 with the patch applied,
 passed a partial sign-off run of slack, electrical and clocks (setup +37.6 ps at SS, hold +9.5 ps
 at FF, against +43.4 and +13.6 ps) and flat timing in both modes at SS and FF (hold inside the top
-+9.4 ps, inside the engines +13.8 ps). The change is not in the flow: it moves every top's layout,
-and each would then need its whole sign-off runs again.
++9.4 ps, inside the engines +13.8 ps; ``third/flat_base_hold_missed_only.txt``), and then a whole
+sign-off run: SIGNOFF PASS tf_top, 30 passed, the record against this build's tf_top rows among
+them (``third/so_tf_top_hold_missed_only.txt``). The same patch on the other two tops, each built in
+a scratch clone (the grade's engine ``4c646f62...`` again, its clock figures and the ECO engine's
+from partial runs of clocks), left 473 hold cells in the grade's top (15 to SI pins, 55 to another
+hold cell, 325 to D pins, 78 other) and 236 in the wide top (3, 1, 199, 33), against 1,084 and
+1,090; partial runs of slack, electrical and clocks passed on both (grade: setup +15.4 ps, hold +3.5
+ps; wide: setup +69.0 ps, hold +2.2 ps; ``third/so_partial_*``), and the wide top's flat timing
+passed both modes at SS and FF (hold inside the top +5.9 ps at FF). The change is not in the flow:
+it moves every top's layout, and each would then need its whole sign-off runs again.
 
 Model comparison at scan_en
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,7 +344,10 @@ insertion behind its pin; through the clk-launched path the two read 5,902.2 and
 comparison takes each view's worst path for the pin, so it reads the model 37.2 ps better there. In
 the wide top the same pin reads 6,089.8 against 5,930.1 ps through the bound (159.7 ps apart) and
 6,023.3 against 6,023.0 ps through the clk-launched path, so the comparison reads 93.2 ps.
-One setup arc at the pin cannot hold both a latency-credited check and a latency-ignoring bound; a
-setup margin on scan_en's model arcs of at least the engine's clock insertion would make the model
-pessimistic for both. Slack is 5.1 ns and more either way. The grade's comparison passed in the
-second build; it was not rerun.
+One setup arc at the pin cannot hold both a latency-credited check and a latency-ignoring bound.
+``third/model_scan_en_margin.patch`` makes scan_en's setup checks in the model longer by the engine's
+largest clock insertion at each corner (188.9, 141.5 and 117.6 ps); with views so written from the
+same extraction, the base build's comparison passed (``third/model_vs_flat_base_scan_en_margin.tsv``),
+the model now 74.8 to 161.1 ps pessimistic at scan_en and every other pin as before. The patch is
+not in the flow: the views are inputs of every top's layout and sign-off run. Slack is 5.1 ns and
+more either way. The grade's comparison passed in the second build; it was not rerun.
