@@ -12,27 +12,25 @@ proc driver_of {net} {
 }
 proc is_buf {inst} { regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName] }
 proc root_of {inst} {
-  set depth 0
+  set steps 0
   while 1 {
     set in ""
     foreach it [$inst getITerms] { if {[$it isInputSignal]} { set in $it; break } }
-    if {$in eq "" || [$in getNet] eq "NULL"} { return [list "unconnected" $depth] }
+    if {$in eq "" || [$in getNet] eq "NULL"} { return "unconnected" }
     lassign [driver_of [$in getNet]] kind obj
-    if {$kind eq "port"} { return [list "port:[regsub {\[\d+\]} $obj {[*]}]" $depth] }
-    if {$kind eq "none"} { return [list "nodriver" $depth] }
-    set d [$obj getInst]
-    incr depth
-    if {[is_buf $d] && $depth < 200} { set inst $d; continue }
-    set m [[$d getMaster] getName]
-    if {[[$d getMaster] isBlock]} { return [list "block:[$obj getMTerm]:[regsub {\[\d+\]} [[$obj getMTerm] getName] {[*]}]" $depth] }
-    return [list "cell:[regsub {_ASAP7.*} $m {}]/[[$obj getMTerm] getName]" $depth]
+    if {$kind eq "port"} { return "port:[regsub {\[\d+\]} $obj {[*]}]" }
+    if {$kind eq "none"} { return "nodriver" }
+    set inst [$obj getInst]
+    if {[is_buf $inst] && [incr steps] < 200} continue
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return "block:[regsub {\[\d+\]} [[$obj getMTerm] getName] {[*]}]" }
+    return "cell:[regsub {_ASAP7.*} [$master getName] {}]/[[$obj getMTerm] getName]"
   }
 }
 array set count {}
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} continue
-  lassign [root_of $inst] root depth
-  regsub {^block:[^:]*:} $root {block:} root
+  set root [root_of $inst]
   # sink kinds
   set kinds {}
   foreach it [$inst getITerms] {
