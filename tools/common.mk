@@ -123,7 +123,7 @@ endif
 # stage only where the content of its inputs changed. The settings that make passes on are written
 # there the same way.
 SRC_COPY := $(BUILD_DIR)/src
-SRC_COPY_PATHS := rtl constraints flow tools/synth.tcl
+SRC_COPY_PATHS := rtl constraints flow tools/synth.tcl tools/grt_hold_repair.tcl
 # Make calls side by side in one build folder copy under a lock: rsync's --delete removes another
 # rsync's temporary files, whose rename then fails.
 SRC_COPY_LOCK = exec 9> $(SRC_COPY).lock && flock 9

@@ -97,7 +97,7 @@ $(addprefix $(ECO_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef):
 	@echo "eco-engine-views: FAIL, $@ is missing; run the ECO engine's sign-off (make signoff-engine-eco) before its views"; exit 1
 
 $(ECO_VIEW_FILES) &: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def \
-		$(addprefix $(ECO_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef) flow/tf_engine/write_views.tcl $$(SDC_tf_engine) \
+		$(addprefix $(ECO_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef) flow/tf_engine/write_views.tcl flow/tf_engine/model_margins.tcl $$(SDC_tf_engine) \
 		$(SRC_COPY)/settings/engine_model
 	@$(call engine_views_check,$(ECO_SIGNOFF),$(ECO_RESULTS)/6_final.def)
 	@for step in $(ENGINE_VIEW_STEPS); do \

@@ -129,7 +129,7 @@ $(call signoff_extraction,$(ENGINE_SIGNOFF)):
 	@echo "engine-views: FAIL, $@ is missing; run the engine's sign-off (make signoff-engine) before its views"; exit 1
 
 $(ENGINE_VIEW_FILES) &: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.def $(call signoff_extraction,$(ENGINE_SIGNOFF)) \
-		$(call src_copy,flow/tf_engine/write_views.tcl $(SDC_tf_engine)) $(SRC_COPY)/settings/engine_model
+		$(call src_copy,flow/tf_engine/write_views.tcl flow/tf_engine/model_margins.tcl $(SDC_tf_engine)) $(SRC_COPY)/settings/engine_model
 	@$(call engine_views_check,$(ENGINE_SIGNOFF),$(ENGINE_RESULTS)/6_final.def)
 	@for step in $(ENGINE_VIEW_STEPS); do \
 	  $(ENGINE_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/write_views.tcl) VIEW_STEP=$$step \

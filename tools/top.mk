@@ -55,7 +55,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1 \
 	ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) ENGINE_LIB_FAST=$(ENGINE_LIB_FAST) \
-	ENGINE_GDS=$(ENGINE_GDS) $(TOP_ENGINE_CLOCK) \
+	ENGINE_GDS=$(ENGINE_GDS) $(TOP_ENGINE_CLOCK) GRT_HOLD_REPAIR_TCL=$(abspath $(SRC_COPY)/tools/grt_hold_repair.tcl) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Synthesize with the engine as a macro; without a sign-off mode the test pins stay free
@@ -86,7 +86,7 @@ TOP_HOOKS_3_3_place_gp := flow/tf_top/repeaters.tcl flow/tf_top/post_global_plac
 TOP_HOOKS_3_5_place_dp := flow/tf_top/post_detail_place.tcl
 TOP_HOOKS_4_1_cts := flow/tf_top/pre_cts.tcl flow/tf_top/post_cts.tcl flow/common/scan_order.tcl \
 	flow/common/port_delay.tcl
-TOP_HOOKS_5_1_grt := flow/tf_top/pre_global_route.tcl flow/tf_top/spine_report.tcl
+TOP_HOOKS_5_1_grt := flow/tf_top/pre_global_route.tcl flow/tf_top/spine_report.tcl tools/grt_hold_repair.tcl
 TOP_HOOKS_5_2_route := $(wildcard flow/tf_top/pre_detail_route.tcl flow/tf_top/post_detail_route.tcl)
 TOP_HOOKS_5_3_fillcell := $(wildcard flow/tf_top/pre_fill.tcl flow/tf_top/post_fill.tcl)
 top_restart = if [ -f $(TOP_RESULTS)/$(1).odb ] && [ -n "$(strip $(TOP_HOOKS_$(1)))" ] && \
