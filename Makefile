@@ -118,6 +118,7 @@ ci:
 	echo "ci: function checks on $(CI_FUNCTION_JOBS_tf_top) and $(CI_FUNCTION_JOBS_tf_engine) jobs, flow steps on $(CI_FLOW_CORES) core, logs in $(CI_LOGS)"; \
 	step function_tf_top $(call ci_function,tf_top) & pids=$$!; \
 	step function_tf_engine $(call ci_function,tf_engine) & pids="$$pids $$!"; \
+	step model_margins_fault $(MAKE) --no-print-directory model-margins-fault & pids="$$pids $$!"; \
 	{ step engine_synth $(CI_ENGINE_MAKE) engine-synth && \
 	  step engine_place $(CI_ENGINE_MAKE) engine-place $(CI_ENGINE_DEF) && \
 	  { step early_tf_engine $(CI_EARLY_ENGINE) & early=$$!; \
@@ -199,6 +200,15 @@ hold-cells-fault:
 	if [ $$status -ne 1 ] || ! echo "$$out" | grep -q "^hold_cells: FAIL, tf_engine has .* above its limit of 1"; then \
 	  echo "hold-cells-fault: FAIL, a limit of one hold cell did not fail the engine's layout"; exit 1; fi
 	@echo "hold-cells-fault: PASS, both faulty layouts and a limit below the count failed the count"
+
+# The engine model's margins on a small model, and their refusal of three faulty ones
+# tests/cases/model_margins_fault.tcl runs the edit that the engine's view script makes on its Liberty
+# model (flow/tf_engine/model_margins.tcl): the good model must come out with every kind of table
+# shifted by its margin, and a model whose scan_en has no setup check, one with no hold check and an
+# insertion of 0 must each stop the edit.
+.PHONY: model-margins-fault
+model-margins-fault:
+	@tclsh tests/cases/model_margins_fault.tcl $(BUILD_DIR)/model_margins_fault
 
 # Frozen databases of both levels
 # The engine's and the top's routed databases and GDS, and the engine's views, rebuilt from the

@@ -124,60 +124,19 @@ if {$step in {func shift}} {
     if {[info exists ::env(MODEL_SETUP_MARGINS)] && $::env(MODEL_SETUP_MARGINS) ne ""} {
         set setup_margin [dict get $::env(MODEL_SETUP_MARGINS) $corner]
     }
-    set note "hold checks and early clock-to-output arcs include a margin of $margin ps"
-    if {$setup_margin != 0} {
-        append note ", setup checks one of $setup_margin ps"
+    # Make scan_en's setup checks longer by the engine's largest clock insertion (model_margins.tcl)
+    set insertion 0
+    dict for {scene pins} [::clock_arrival::sinks clk] {
+        dict for {pin latency} $pins { set insertion [expr {max($insertion, $latency)}] }
     }
-    set file [open $model]
-    set lines [split [read $file] "\n"]
-    close $file
-    set type ""
-    set early 0
-    set shift 0
-    set tables [dict create hold 0 early 0 setup 0]
-    set edited {}
-    foreach line $lines {
-        if {[regexp {^(\s*comment : )"";$} $line -> head]} {
-            set line "$head\"$note\";"
-        }
-        if {[regexp {^\s*timing\(\) \{} $line]} {
-            set type ""
-            set early 0
-        }
-        regexp {timing_type : (\w+);} $line -> type
-        if {[regexp {^\s*sdf_cond :} $line]} {
-            set early 1
-        }
-        if {[regexp {^\s*(\w+)\(\w+\) \{} $line -> table]} {
-            if {$type eq "hold_rising" && $table in {rise_constraint fall_constraint}} {
-                set shift $margin
-                dict incr tables hold
-            } elseif {$type eq "setup_rising" && $setup_margin != 0 && $table in {rise_constraint fall_constraint}} {
-                set shift $setup_margin
-                dict incr tables setup
-            } elseif {$type eq "rising_edge" && $early && $table in {cell_rise cell_fall}} {
-                set shift [expr {-$margin}]
-                dict incr tables early
-            } else {
-                set shift 0
-            }
-        } elseif {[regexp {^\s*\}} $line]} {
-            set shift 0
-        } elseif {$shift != 0 && [regexp {^([^"]*")([^"]*)(".*)$} $line -> head values tail]} {
-            set values [join [lmap value [split $values ,] {format %.2f [expr {$value + $shift}]}] ,]
-            set line $head$values$tail
-        }
-        lappend edited $line
-    }
-    if {[dict get $tables hold] == 0 || [dict get $tables early] == 0 || ($setup_margin != 0 && [dict get $tables setup] == 0)} {
-        puts "write_views: FAIL, $model has [dict get $tables hold] hold tables, [dict get $tables early] early output tables and [dict get $tables setup] setup tables"
+    source [file join [file dirname [info script]] model_margins.tcl]
+    if {[catch {model_margins::edit $model $margin $setup_margin $insertion} tables]} {
+        puts "write_views: FAIL, $tables"
         exit 1
     }
-    set file [open $model w]
-    puts -nonewline $file [join $edited "\n"]
-    close $file
     puts "write_views: $model, hold margin $margin ps on [dict get $tables hold] hold tables and [dict get $tables early] early output tables"
     if {$setup_margin != 0} {
         puts "write_views: $model, setup margin $setup_margin ps on [dict get $tables setup] setup tables"
     }
+    puts [format "write_views: %s, scan_en's setup checks %.1f ps longer on %d tables" $model $insertion [dict get $tables scan_en]]
 }

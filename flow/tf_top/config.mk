@@ -73,7 +73,10 @@ export HOLD_SLACK_MARGIN = 10
 # After routing the flow's timing read 13 ps better than sign-off's extraction.
 export SETUP_SLACK_MARGIN = 20
 
-# Global route: time the spine's wires
+# Global route: hold repair only where the margin is missed, then time the spine's wires
+# After the tree the base top had 341 hold cells; a repair at global route that pads every end near
+# its margin added 672 more for 258 ends under it, and one that mends only those ends added 176.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/spine_report.tcl
 
 # Final report: resistance on the grid's top layers
@@ -90,7 +93,6 @@ export SKIP_REPORT_METRICS = 1
 ifeq ($(TF_OUTLINE),wide)
 export PLACE_DENSITY = 0.50
 export HOLD_DELAY_CELLS = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 endif
 
 # The 1.25 GHz grade
@@ -104,5 +106,4 @@ export EARLY_GATE_PATTERN = ^u_spine_merge\.g_input\\\[\d+\\\]\.u_head_gate\.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_detail_route.tcl
 export POST_ROUTE_SLVT_MARGIN = 10
 export HOLD_DELAY_CELLS = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 endif

@@ -17,3 +17,10 @@ if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
   set ::env(DONT_USE_CELLS) $names
   puts "pre_global_route: [llength $names] cells barred by name, repair may use $::env(HOLD_DELAY_CELLS)"
 }
+
+# Repair hold at global route only at the ends that miss the margin
+# GRT_HOLD_REPAIR_TCL holds the layout tool's own setting for it; the flow cannot run without it.
+if {![info exists ::env(GRT_HOLD_REPAIR_TCL)] || ![file exists $::env(GRT_HOLD_REPAIR_TCL)]} {
+  error "pre_global_route: GRT_HOLD_REPAIR_TCL does not name a file"
+}
+source $::env(GRT_HOLD_REPAIR_TCL)
