@@ -444,7 +444,7 @@ handoff-setup-margin-fault:
 	grep "^write_views:" $(SETUP_MARGIN_FAULT_LOG); \
 	if [ $$status -eq 0 ]; then \
 	  echo "handoff-setup-margin-fault: FAIL, the view script took a setup margin into a model without setup tables"; exit 1; fi; \
-	if ! grep -qE "^write_views: FAIL, .*/tf_engine_typical.lib has [1-9][0-9]* hold tables, [1-9][0-9]* early output tables and 0 setup tables$$" \
+	if ! grep -qE "^write_views: FAIL, .*/tf_engine_typical.lib has [1-9][0-9]* hold tables, [1-9][0-9]* early output tables, 0 setup tables and 0 scan_en setup tables$$" \
 	    $(SETUP_MARGIN_FAULT_LOG); then \
 	  tail -5 $(SETUP_MARGIN_FAULT_LOG); \
 	  echo "handoff-setup-margin-fault: FAIL, the view script stopped for another reason"; exit 1; fi
