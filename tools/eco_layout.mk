@@ -103,7 +103,8 @@ $(ECO_VIEW_FILES) &: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def \
 	@for step in $(ENGINE_VIEW_STEPS); do \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/tf_engine/write_views.tcl) VIEW_STEP=$$step \
 	    VIEWS_DIR=$(abspath $(ECO_VIEWS_DIR)) SIGNOFF_PARASITICS=$(abspath $(ECO_SIGNOFF))/parasitics \
-	    MODEL_HOLD_MARGINS="$(ENGINE_MODEL_HOLD_MARGINS)" RUN_LOG_NAME_STEM=views_$$step > /dev/null 2>&1 || \
+	    MODEL_HOLD_MARGINS="$(ENGINE_MODEL_HOLD_MARGINS)" \
+	    MODEL_SETUP_MARGINS="$(ENGINE_MODEL_SETUP_MARGINS)" RUN_LOG_NAME_STEM=views_$$step > /dev/null 2>&1 || \
 	    { grep "^write_views:" $(ECO_LOGS)/views_$$step.log; tail -5 $(ECO_LOGS)/views_$$step.log; exit 1; }; \
 	  grep "^write_views:" $(ECO_LOGS)/views_$$step.log; \
 	done

@@ -101,13 +101,16 @@ ENGINE_SIGNOFF := $(SIGNOFF_RUNS)/tf_engine$(BUILD_SUFFIX)
 # have a delay cell as port buffer (cmb_data of the farthest engine, the most at the slow corner).
 ENGINE_MODEL_HOLD_MARGINS ?= slow 17 typical 11 fast 7
 
-# Setup margins of the grade's Liberty model in ps, by corner
+# Setup margins of the Liberty model in ps, by corner
 # In the release run of release 1.2 the grade's model read setup up to 1.5 and 1.8 ps better than flat
 # timing at the typical and fast corner, on cmb_data of the farthest engine, and 0.2 ps at the slow
-# corner. The margins at the typical and fast corners cover that with a picosecond for another top
-# layout; the slow corner, whose view the top's flow closes setup on, keeps none. Release 1.1's model
-# has none.
-ENGINE_MODEL_SETUP_MARGINS ?= $(if $(GRADE),slow 0 typical 3 fast 3)
+# corner. The ECO engine's model in the wide top, laid out again with the hold repair at global route,
+# read u_engine_2/scan_in[2] 1.1 and 1.0 ps better at the typical and fast corner and 0.7 ps at the
+# slow, where the model holds the engine's clock pin wire as a lumped load and takes the clock late.
+# The margins at the typical and fast corners cover that with a picosecond or more for another top
+# layout; the slow corner, whose view the top's flow closes setup on, keeps none. Every build's
+# model, the ECO engine's too, carries them.
+ENGINE_MODEL_SETUP_MARGINS ?= slow 0 typical 3 fast 3
 $(call write_setting,engine_model,$(ENGINE_MODEL_HOLD_MARGINS)$(if $(ENGINE_MODEL_SETUP_MARGINS), setup $(ENGINE_MODEL_SETUP_MARGINS)))
 ENGINE_VIEW_STEPS := func shift slow typical fast
 ENGINE_VIEW_FILES := $(addprefix $(ENGINE_VIEWS_DIR)/,tf_engine.lef tf_engine.v tf_engine.func.sdc tf_engine.shift.sdc \
