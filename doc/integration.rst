@@ -522,6 +522,20 @@ so the difference is largest at the slow corner. Without the margin the model re
 better than flat timing at SS, 10.5 ps at the typical corner and 6.5 ps at FF on the layouts of
 release 1.1 (11.8, 9.2 and 6.1 ps on release 1.0's).
 
+Every setup check at an input is longer by 3 ps at the typical and the fast corner (none at the
+slow corner, whose view the top's flow closes setup on). The model holds the wire of the engine's
+clock pin as a lumped load too, so it takes the clock about 1 ps late and reads setup on inputs with
+short wires slightly better than flat timing; in the wide top u_engine_2/scan_in[2] read 1.1 and 1.0
+ps better at the typical and fast corner without the margin. scan_en's setup checks are longer again,
+by the engine's largest clock insertion at the corner (188.9, 141.5 and 117.6 ps at the slow,
+typical and fast corner in the base and ECO engine, 187.6, 140.4 and 114.3 ps in the memory
+derivative's). The top's shift constraints bound scan_en's paths across the clocks by
+``set_max_delay -ignore_clock_latency``, which in flat timing takes no credit for the engine's clock
+tree, while a setup check at the pin has that tree's latency folded in: without the insertion the
+model read scan_en 12.4 to 60.2 ps better than flat timing in the base build and up to 93.2 ps in
+the wide top. With it the model is pessimistic at scan_en by about the spread of the engine's clock
+arrivals, with more than 5 ns of slack in shift. The model's header comment states every margin.
+
 ``make handoff-boundary`` checks the models against flat timing on the signed-off layouts, and fails
 when any engine pin reads more than 1 ps better with the model. Every engine pin of every placement is
 timed twice through the top's sign-off netlist and parasitics: with the engine's model, and flat with
@@ -708,11 +722,12 @@ What differs for the integrator:
   from the mean arrival at the port registers, and 30% of the 10 ns period in shift. At 0.8 ns that
   leaves 0.323 ns inside the engine. They were not derived again from the grade's placed top, so
   take the boundary paths' margins from flat timing, not from the budgets.
-- The grade engine's Liberty model carries release 1.1's hold margins (17, 11 and 7 ps at the slow,
-  typical and fast corner) and, unlike release 1.1's, setup margins of 3 ps at the typical and fast
-  corners (none at the slow corner): without them it read setup up to 1.5 and 1.8 ps better than
-  flat timing on cmb_data of the farthest engine. Its header comment states both margins. It is
-  compared with flat timing on every boundary pin by ``make GRADE=1250mhz handoff-boundary``.
+- The grade engine's Liberty model carries the margins of every engine model (Engine model against
+  flat timing): hold margins of 17, 11 and 7 ps at the slow, typical and fast corner, setup margins
+  of 3 ps at the typical and fast corners, and scan_en's clock insertion. The setup margins were set
+  for the grade first: without them its model read setup up to 1.5 and 1.8 ps better than flat
+  timing on cmb_data of the farthest engine. Its header comment states every margin. It is compared
+  with flat timing on every boundary pin by ``make GRADE=1250mhz handoff-boundary``.
 - The grade adds one cycle in the merge: 31 and 36 cycles from hit to track without contention,
   against 30 and 35.
 
@@ -764,9 +779,9 @@ What differs for the integrator:
   408.3 ps over 4,009, all at SS in the flow). Take insertion delays and clock arcs from the wide
   top's own views, not from release 1.1's tables above.
 - Timing views: take the wide top's models, parasitics and figures from its own views and sign-off
-  run. The engine's Liberty model is release 1.1's ECO model with its hold margins (17, 11 and 7 ps),
-  compared again with flat timing in this top on every boundary pin by ``make OUTLINE=wide
-  handoff-boundary``.
+  run. The engine's Liberty model is the ECO engine's model with the margins of every engine model
+  (hold 17, 11 and 7 ps, setup 0, 3 and 3 ps, and scan_en's clock insertion), compared again with
+  flat timing in this top on every boundary pin by ``make OUTLINE=wide handoff-boundary``.
 - Latency and rate are release 1.1's (30 and 35 cycles, 571.4 combinations per 1,000 cycles): the
   merge did not take the register that the outline option allows.
 

@@ -1129,9 +1129,10 @@ differ only in these settings, which the grade's make call alone sets.
      - Setup is repaired to 10 ps and slew 10% inside the limit. scan_en's setup is left out of the
        layout flow's own constraints: the flow runs without a mode, and at the functional period
        scan_en's 5,400 test pins took repair's effort, while func holds scan_en low and shift times
-       it at 10 ns. The timing model carries setup margins of 3 ps at the typical and fast corners
-       besides release 1.1's hold margins, since without them it read setup up to 1.8 ps better than
-       flat timing on the farthest engine's long data inputs.
+       it at 10 ns. The timing model carries the margins of every engine model (doc/integration.rst,
+       Engine model against flat timing); its setup margins of 3 ps at the typical and fast corners
+       were set for the grade first, since without them it read setup up to 1.8 ps better than flat
+       timing on the farthest engine's long data inputs.
    * - top
      - The link-port offset is derived (below). The layer mask bits take a shorter port delay cell.
        Repair is kept off rst_n's port net, which it had emptied onto the pin. The merge's head
