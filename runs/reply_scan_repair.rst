@@ -351,3 +351,40 @@ same extraction, the base build's comparison passed (``third/model_vs_flat_base_
 the model now 74.8 to 161.1 ps pessimistic at scan_en and every other pin as before. The patch is
 not in the flow: the views are inputs of every top's layout and sign-off run. Slack is 5.1 ns and
 more either way. The grade's comparison passed in the second build; it was not rerun.
+
+Fourth build
+------------
+
+Both repairs that the third build tested outside the flow are now in it. Every top's global-route
+hold repair mends only the ends under its margin (``flow/tf_top/pre_global_route.tcl``, which
+sources ``tools/grt_hold_repair.tcl``; commits 91f0e19 and f36c344), and the engine's view script
+makes scan_en's setup checks longer by the engine's largest clock insertion at the corner
+(``flow/tf_engine/model_margins.tcl``, f36c344). Laid out again, the wide top read its engine model
+1.1 and 1.0 ps better than flat timing at u_engine_2/scan_in[2] (setup, typical and fast corner;
+``fourth/model_vs_flat_wide_no_setup_margin.tsv``), where the model holds the engine's clock pin wire
+as a lumped load and takes the clock late, so every engine model now carries the grade's setup margins
+of 3 ps at the typical and fast corners as well (ef614f5). With the margins the wide top's comparison
+passed, and no top layout moved: base top DEF ``25e94877...`` and wide top ``eb1c76bb...``, with and
+without the setup margins. The base top is the hold-repair experiment's layout of the third build
+byte for byte.
+
+The build reused this checkout's build folder, whose engine layouts (engine ``f0b8e4d2...``, ECO
+engine, derivative engine ``3cc36d36...``) and whose whole runs of tf_engine and tf_engine_sram256
+are the third build's; no input of those runs changed since. The grade's build folder was gone, and
+its engine was laid out again (``4c646f62...`` as before). Every layout step ran at NUM_CORES=4 from a
+working tree whose content is that of commit ef614f5, one whole sign-off run at a time (``-j 11`` for
+the engines, ``-j 12`` for the tops), the project checks beside them on two cores. The steps and
+their times are in ``fourth/steps.txt``.
+
+Whole sign-off runs of this build (verdict lines ``fourth/so_*.txt``):
+
+==================  ==========================  =========  ========  ============
+configuration       verdict                     setup SS   hold FF   shift setup
+==================  ==========================  =========  ========  ============
+tf_engine_eco       SIGNOFF PASS, 30 passed     +29.2 ps   +13.8 ps  +6,596.1 ps
+tf_engine_1250mhz   SIGNOFF PASS, 29 passed     +42.8 ps   +14.6 ps  +5,198.0 ps
+tf_top              SIGNOFF PASS, 30 passed     +37.6 ps   +9.5 ps   +172.7 ps
+==================  ==========================  =========  ========  ============
+
+tf_engine_eco ran as a release (``--release``, record 19 of 19 compared); tf_top compared the
+record (20 of 20) and passed levels against the third build's tf_engine run.
