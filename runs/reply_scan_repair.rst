@@ -388,3 +388,22 @@ tf_top              SIGNOFF PASS, 30 passed     +37.6 ps   +9.5 ps   +172.7 ps
 
 tf_engine_eco ran as a release (``--release``, record 19 of 19 compared); tf_top compared the
 record (20 of 20) and passed levels against the third build's tf_engine run.
+
+The memory derivative keeps the base top as it stands and merges only its engine's GDS, so the new
+base top reached its sign-off with the derivative engine of the third build (``3cc36d36...``). That
+run failed slack (``fourth/so_tf_top_sram256_engine_3cc36d36.txt``; stopped by hand during drc): setup
+-5.4 ps at SS from u_engine_3/res_valid through the spine's repeaters to
+u_spine_merge.g_input[3].u_input_gate, the one endpoint of 9,635 under zero. The derivative engine
+reaches res_valid 49 ps later than release 1.1's engine from its clock pin (265.0 against 215.8 ps
+at SS in its sign-off extraction): its register is an RVT flop (105.7 ps clock to QN against 77.3 ps
+for release 1.1's LVT flop), and an INVx1 drives the long wire to the port buffer (73.4 ps, 135 ps of
+slew) where release 1.1's engine has an INVx2 (50.0 ps). The third build's top had that path with
+more margin (the derivative's run read +12.1 ps there); the new hold repair changed the routing
+around the merge. The derivative's engine flow now swaps, before fill, the cells on the path from
+the register behind res_valid to its port buffer to faster twins of the same footprint: the
+inverter to SLVT, the register to LVT (``flow/tf_engine/pre_fill.tcl``, commit 6c3428e). No cell
+moves and no wire changes: the DEF (``0ba453ed...``; laid out at NUM_CORES=2, which rebuilt it from
+the floorplan) differs from ``3cc36d36...`` in those two masters and in the flavour of two fillers
+beside them. Partial runs (``fourth/so_partial_sram256_res_valid.txt``): the engine's slack and
+electrical checks pass (setup +31.0 ps, hold +13.9 ps), and the derivative top, with views written
+from that run, passes slack at setup +39.3 ps and hold +9.4 ps.
