@@ -835,6 +835,10 @@ unchanged.
   release 1.1's 0.30% and 1.81% on the worse rail, so the margin to 3% grows.
 - Timing views: take the top's and the engine's models, parasitics and figures from the derivative's
   own views and sign-off runs. The derivative engine's boundary paths use more of the port budgets
-  than release 1.1's engine, and the top reads less setup margin with its model (+12.7 ps against
-  +55.3 ps at SS) though the top's layout is the same; flat timing across both levels meets every
-  class (``runs/release_1_4.rst``).
+  than release 1.1's engine. Its synthesis and placement put an RVT register and a weak inverter on
+  a long wire behind res_valid, 49 ps slower from the clock pin to the port than in release 1.1's
+  engine; with the base top laid out again for the hold repair, the merge's input gate behind
+  u_engine_3 then missed setup by 5.4 ps. The derivative's engine flow gives that register its LVT
+  twin and the inverter its SLVT twin, of the same footprints, before fill; partial runs then read
+  the derivative top at +39.3 ps setup and +9.4 ps hold at SS and FF with its model
+  (``runs/reply_scan_repair.rst``, Fourth build).
