@@ -385,11 +385,13 @@ tf_engine_eco       SIGNOFF PASS, 30 passed     +29.2 ps   +13.8 ps  +6,596.1 ps
 tf_engine_1250mhz   SIGNOFF PASS, 29 passed     +42.8 ps   +14.6 ps  +5,198.0 ps
 tf_top              SIGNOFF PASS, 30 passed     +37.6 ps   +9.5 ps   +172.7 ps
 tf_top_1250mhz      SIGNOFF PASS, 30 passed     +15.4 ps   +3.5 ps   +121.2 ps
+tf_top_wide         SIGNOFF PASS, 30 passed     +69.0 ps   +2.2 ps   +275.9 ps
 ==================  ==========================  =========  ========  ============
 
 tf_engine_eco ran as a release (``--release``, record 19 of 19 compared); tf_top and tf_top_1250mhz
 compared the record and passed levels, tf_top against the third build's tf_engine run and the
-grade's top against this build's tf_engine_1250mhz run.
+grade's top against this build's tf_engine_1250mhz run. tf_top_wide ran as a release
+(``--release``; record 20 of 20, levels against this build's tf_engine_eco run, goals 6 of 6).
 
 Project checks (verdict lines in ``fourth/project_steps.txt``, flat timing in ``fourth/flat_*.txt``):
 in the base build and the grade, flat timing passed both modes at SS and FF (worst setup at SS +32.3
@@ -397,7 +399,10 @@ and +17.2 ps, inside the engines; worst hold at FF +9.4 and +10.8 ps, inside the
 through the 4 engine and 40 top chains, the reset check, the SLVT share (2.6% and 9.4%), both
 floorplan checks, the hold-cell count (base 517; grade 473 against its 920) and the model comparison
 (no pin more than 1 ps optimistic) passed; the grade's scan chain descriptions and hand-off folder
-passed as well.
+passed as well. In the wide build flat timing passed both modes at SS and FF (worst setup +32.0 ps
+inside the engines, worst hold +5.9 ps inside the top), and scan flush, the reset check, the SLVT
+share (2.9%), the floorplan check and its two faults, the hold-cell count (236 against 920), the
+model comparison, the scan chain descriptions, the hand-off and its faults passed.
 
 The memory derivative keeps the base top as it stands and merges only its engine's GDS, so the new
 base top reached its sign-off with the derivative engine of the third build (``3cc36d36...``). That
