@@ -408,7 +408,8 @@ The memory derivative keeps the base top as it stands and merges only its engine
 base top reached its sign-off with the derivative engine of the third build (``3cc36d36...``). That
 run failed slack (``fourth/so_tf_top_sram256_engine_3cc36d36.txt``; stopped by hand during drc): setup
 -5.4 ps at SS from u_engine_3/res_valid through the spine's repeaters to
-u_spine_merge.g_input[3].u_input_gate, the one endpoint of 9,635 under zero. The derivative engine
+u_spine_merge.g_input[3].u_input_gate, the one endpoint of 9,635 under zero; flat timing of the
+derivative's two extraction runs read the same path at -4.4 ps (func, SS). The derivative engine
 reaches res_valid 49 ps later than release 1.1's engine from its clock pin (265.0 against 215.8 ps
 at SS in its sign-off extraction): its register is an RVT flop (105.7 ps clock to QN against 77.3 ps
 for release 1.1's LVT flop), and an INVx1 drives the long wire to the port buffer (73.4 ps, 135 ps of
