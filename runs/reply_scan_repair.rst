@@ -387,6 +387,7 @@ tf_top              SIGNOFF PASS, 30 passed     +37.6 ps   +9.5 ps   +172.7 ps
 tf_top_1250mhz      SIGNOFF PASS, 30 passed     +15.4 ps   +3.5 ps   +121.2 ps
 tf_top_wide         SIGNOFF PASS, 30 passed     +69.0 ps   +2.2 ps   +275.9 ps
 tf_top_eco          SIGNOFF PASS, 31 passed     +37.2 ps   +9.5 ps   +172.7 ps
+tf_engine_sram256   SIGNOFF PASS, 29 passed     +31.0 ps   +13.9 ps  +6,603.5 ps
 ==================  ==========================  =========  ========  ============
 
 tf_engine_eco ran as a release (``--release``, record 19 of 19 compared); tf_top and tf_top_1250mhz
@@ -394,8 +395,10 @@ compared the record and passed levels, tf_top against the third build's tf_engin
 grade's top against this build's tf_engine_1250mhz run. tf_top_wide ran as a release
 (``--release``; record 20 of 20, levels against this build's tf_engine_eco run, goals 6 of 6).
 tf_top_eco ran as a release too (31 passed: frozen against the base top, levels against this
-build's tf_engine_eco run, goals and record among them); its project checks were running when this
-was written.
+build's tf_engine_eco run, goals and record among them). The ECO build's project checks passed:
+flat timing in both modes at SS and FF (worst setup +32.1 ps inside the engines, worst hold +9.4 ps
+inside the top), scan flush, the reset check, the SLVT share (2.6%) and the model comparison.
+tf_engine_sram256, with the res_valid swap below, ran as a release (record compared).
 
 Project checks (verdict lines in ``fourth/project_steps.txt``, flat timing in ``fourth/flat_*.txt``):
 in the base build and the grade, flat timing passed both modes at SS and FF (worst setup at SS +32.3
