@@ -388,6 +388,7 @@ tf_top_1250mhz      SIGNOFF PASS, 30 passed     +15.4 ps   +3.5 ps   +121.2 ps
 tf_top_wide         SIGNOFF PASS, 30 passed     +69.0 ps   +2.2 ps   +275.9 ps
 tf_top_eco          SIGNOFF PASS, 31 passed     +37.2 ps   +9.5 ps   +172.7 ps
 tf_engine_sram256   SIGNOFF PASS, 29 passed     +31.0 ps   +13.9 ps  +6,603.5 ps
+tf_top_sram256      SIGNOFF FAIL, record only   +39.3 ps   +9.4 ps   +172.7 ps
 ==================  ==========================  =========  ========  ============
 
 tf_engine_eco ran as a release (``--release``, record 19 of 19 compared); tf_top and tf_top_1250mhz
@@ -430,3 +431,14 @@ the floorplan) differs from ``3cc36d36...`` in those two masters and in the flav
 beside them. Partial runs (``fourth/so_partial_sram256_res_valid.txt``): the engine's slack and
 electrical checks pass (setup +31.0 ps, hold +13.9 ps), and the derivative top, with views written
 from that run, passes slack at setup +39.3 ps and hold +9.4 ps.
+
+The derivative's whole runs with the swap: SIGNOFF PASS tf_engine_sram256 (29 passed as a release,
+setup +31.0 ps, hold +13.9 ps; ``fourth/so_tf_engine_sram256.txt``), and tf_top_sram256 as a release
+(``fourth/so_tf_top_sram256.txt``): 30 checks passed, slack among them (setup +39.3 ps at SS, hold
++9.4 ps at FF), frozen against the base top, levels against the new engine run and goals, and the
+record failed on one figure: setup slack 39.3 ps against the recorded 12.1 ps, outside its 17.8 ps
+window. The record holds the third build's derivative on the earlier top; a run with ``--record``
+(which a release run cannot take) is needed to write the new figures, and there was no time left in
+the session for another whole run of the derivative's top (59 minutes of drc). The derivative's
+project checks were started on the same layouts as the session ended; their results are not part
+of this record.
