@@ -839,6 +839,6 @@ unchanged.
   a long wire behind res_valid, 49 ps slower from the clock pin to the port than in release 1.1's
   engine; with the base top laid out again for the hold repair, the merge's input gate behind
   u_engine_3 then missed setup by 5.4 ps. The derivative's engine flow gives that register its LVT
-  twin and the inverter its SLVT twin, of the same footprints, before fill; partial runs then read
-  the derivative top at +39.3 ps setup and +9.4 ps hold at SS and FF with its model
-  (``runs/reply_scan_repair.rst``, Fourth build).
+  twin and the inverter its SLVT twin, of the same footprints, before fill; the derivative top's
+  sign-off run then reads +39.3 ps setup at SS and +9.4 ps hold at FF with its model, and flat timing
+  reads that path at +40.4 ps (``runs/reply_scan_repair.rst``, Fourth build).

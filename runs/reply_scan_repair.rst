@@ -442,6 +442,7 @@ window. The record holds the third build's derivative on the earlier top; a run 
 the session for another whole run of the derivative's top (59 minutes of drc). The derivative's
 project checks on the same layouts passed (``fourth/project_steps.txt``, ``fourth/flat_sram256.txt``):
 flat timing in both modes at SS and FF (worst setup +29.2 ps inside the engines; the res_valid path
-from u_engine_3 at +40.4 ps, against -4.4 ps before the swap; worst hold +9.4 ps), scan flush through 4 and 40 chains, the SLVT share (1.8%), the hold-cell count (517 against
-the derivative's 735) and the model comparison. Its scan chain descriptions and hand-off were not
+from u_engine_3 at +40.4 ps, against -4.4 ps before the swap; worst hold +9.4 ps), scan flush through
+4 and 40 chains, the SLVT share (1.8%), the hold-cell count (517 against the derivative's 735) and
+the model comparison. Its scan chain descriptions and hand-off were not
 run again.
