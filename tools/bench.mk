@@ -156,6 +156,35 @@ engine-sectors-faults:
 	@$(call sectors_fault,sequencer_no_prefetch,rtl/tf_fit_sequencer.v,back to back: a track every)
 	@echo "engine-sectors-faults: PASS, both faulty copies failed the bench"
 
+# Top bench of the merge's order on the sources in folder $(1)
+# Eight batches of 9 to 16 all-layer combinations, each starting at another engine and held behind
+# trk_ready, must leave in the order of their combinations, each track as the model gives it.
+merge_order = $(POPPY) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps $(BENCH_DEFINES) \
+	--top tf_top_merge_order_tb $(addprefix $(1)/,model/tf_model_pkg.sv $(BENCH_RTL) tb/models/$(SRAM_NAME).v) \
+	tests/cases/tf_top_merge_order_tb.sv $(addprefix -v ,$(BENCH_CELLS)) +seed=1 +period_ns=0.8889
+
+.PHONY: merge-order
+merge-order:
+	@mkdir -p $(BENCH_BUILD)
+	$(call merge_order,$(SCHEDULE_SOURCES)) > $(BENCH_BUILD)/merge_order.log 2>&1 || true
+	@grep -E '^(merge order|ERROR)' $(BENCH_BUILD)/merge_order.log | head -20
+	@test "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/merge_order.log | tail -1)" = "BENCH PASS" || \
+	  { echo "merge-order: FAIL, log in $(BENCH_BUILD)/merge_order.log"; exit 1; }
+	@echo "merge-order: PASS"
+
+# Show that the merge order bench fails on a merge whose round-robin pointer never moves
+# The bench must end in BENCH FAIL with a track out of its combination's order.
+.PHONY: merge-order-fault
+merge-order-fault:
+	@$(call faulty_copy,merge-order-fault,merge_order_fault,spine_merge_fixed_priority,rtl/tf_spine_merge.v); \
+	echo "merge-order-fault: the merge order bench on tests/cases/spine_merge_fixed_priority.sed"; \
+	$(call merge_order,$$copy) > $$copy/merge_order.log 2>&1; \
+	grep -m 1 '^ERROR' $$copy/merge_order.log; \
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$copy/merge_order.log | tail -1)" != "BENCH FAIL" ] || \
+	   ! grep -q '^ERROR .*: round [0-7]: track [0-9]* of [0-9]* has tag' $$copy/merge_order.log; then \
+	  echo "merge-order-fault: FAIL, the bench did not fail on the merge order, log in $$copy/merge_order.log"; exit 1; fi
+	@echo "merge-order-fault: PASS, the bench failed on the fixed-priority merge"
+
 # Mutants of the memory derivative's code
 # Each case in tests/cases/mutants_sram256 is a sed script whose second line names the file of the
 # patched copy that it edits. Every run of the clean copy must pass first. A mutant is caught when one
