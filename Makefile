@@ -17,8 +17,8 @@ help:
 
 # Test command: everything that runs on every landing
 # Function checks at both levels (coverage since the RTL freeze), the engine's flow through
-# placement with its checks and equivalence, the constraints of both levels before routing, and the
-# reset and scan simulations.
+# placement with its checks and equivalence, the constraints of both levels before routing, the
+# reset and scan simulations, and the top's merge order bench with its faulty merge.
 CI_OUT := $(BUILD_DIR)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
@@ -119,6 +119,9 @@ ci:
 	step function_tf_top $(call ci_function,tf_top) & pids=$$!; \
 	step function_tf_engine $(call ci_function,tf_engine) & pids="$$pids $$!"; \
 	step model_margins_fault $(MAKE) --no-print-directory model-margins-fault & pids="$$pids $$!"; \
+	{ step merge_order $(MAKE) --no-print-directory merge-order && \
+	  step merge_order_fault $(MAKE) --no-print-directory merge-order-fault && \
+	  step grade_merge_order $(GRADE_MAKE) merge-order; } & pids="$$pids $$!"; \
 	{ step engine_synth $(CI_ENGINE_MAKE) engine-synth && \
 	  step engine_place $(CI_ENGINE_MAKE) engine-place $(CI_ENGINE_DEF) && \
 	  { step early_tf_engine $(CI_EARLY_ENGINE) & early=$$!; \

@@ -38,14 +38,14 @@ engines in one cycle, once every engine has shown cmb_ready and none is skipped.
 goes to the engine named in its address.
 
 ``tf_spine_merge`` holds one 113-bit input register per engine in the south band and grants
-round-robin among the full ones. An engine's res_ready is high when its register is empty. A granted
-track moves into the merge's track register, which feeds ``tf_duplicate_filter``, and a granted
-reply moves into a reply register of its own, which feeds ``tf_control_registers``. A reply is
-granted even while the track register waits for the filter, so replies to the control registers are
-never held behind a stalled track. Surviving tracks leave through ``tf_track_output``, a two-entry
-skid buffer. ``tf_register_port`` holds the register-port handshake on both sides of the crossing,
-``tf_control_registers`` holds the registers on ``clk`` and the ordered-access slot, and
-``tf_reset_sync`` synchronizes each reset.
+round-robin among the full ones, from the engine after the last one granted. An engine's res_ready
+is high when its register is empty. A granted track moves into the merge's track register, which
+feeds ``tf_duplicate_filter``, and a granted reply moves into a reply register of its own, which
+feeds ``tf_control_registers``. A reply is granted even while the track register waits for the
+filter, so replies to the control registers are never held behind a stalled track. Surviving tracks
+leave through ``tf_track_output``, a two-entry skid buffer. ``tf_register_port`` holds the
+register-port handshake on both sides of the crossing, ``tf_control_registers`` holds the registers
+on ``clk`` and the ordered-access slot, and ``tf_reset_sync`` synchronizes each reset.
 
 Inside the engine, items arrive in ``tf_item_queue`` (two entries) and are executed strictly in
 queue order. ``tf_fit_sequencer`` issues the windows of a fit, drives the SRAM addresses and operand
