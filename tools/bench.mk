@@ -130,6 +130,11 @@ engine_simulation = $(POPPY) sim --threads 1 --build-threads 1 --seed 1 --timesc
 	tb/models/$(SRAM_NAME).v) $(3) \
 	-v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(4) +period_ns=0.8889
 
+# One simulation of the top on the sources in folder $(1): bench $(2) in file $(3), plusargs $(4)
+top_simulation = $(POPPY) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps $(BENCH_DEFINES) --top $(2) \
+	$(addprefix $(1)/,model/tf_model_pkg.sv $(BENCH_RTL) tb/models/$(SRAM_NAME).v) $(3) \
+	$(addprefix -v ,$(BENCH_CELLS)) $(4) +period_ns=0.8889
+
 .PHONY: engine-sectors
 engine-sectors:
 	@mkdir -p $(BENCH_BUILD)
@@ -159,9 +164,7 @@ engine-sectors-faults:
 # Top bench of the merge's order on the sources in folder $(1)
 # Eight batches of 9 to 16 all-layer combinations, each starting at another engine and held behind
 # trk_ready, must leave in the order of their combinations, each track as the model gives it.
-merge_order = $(POPPY) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps $(BENCH_DEFINES) \
-	--top tf_top_merge_order_tb $(addprefix $(1)/,model/tf_model_pkg.sv $(BENCH_RTL) tb/models/$(SRAM_NAME).v) \
-	tests/cases/tf_top_merge_order_tb.sv $(addprefix -v ,$(BENCH_CELLS)) +seed=1 +period_ns=0.8889
+merge_order = $(call top_simulation,$(1),tf_top_merge_order_tb,tests/cases/tf_top_merge_order_tb.sv,+seed=1)
 
 .PHONY: merge-order
 merge-order:
@@ -200,9 +203,7 @@ MEMORY_CI_MUTANTS ?= sram256-mutants
 
 # Runs of the engine's and the top's benches on the sources in folder $(1)
 engine_bench = $(call engine_simulation,$(1),tf_engine_tb,$(1)/tb/tf_engine_tb.sv,$(2))
-top_bench = $(POPPY) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps $(BENCH_DEFINES) --top tf_top_tb \
-	$(addprefix $(1)/,model/tf_model_pkg.sv $(BENCH_RTL) tb/models/$(SRAM_NAME).v tb/tf_top_tb.sv) \
-	$(addprefix -v ,$(BENCH_CELLS)) $(2) +period_ns=0.8889
+top_bench = $(call top_simulation,$(1),tf_top_tb,$(1)/tb/tf_top_tb.sv,$(2))
 mutant_run_top_writes = $(call top_bench,$(1),+test=writes +seed=5)
 mutant_run_top_readback = $(call top_bench,$(1),+test=readback +seed=10)
 mutant_run_top_workload = $(call top_bench,$(1),+test=workload)
