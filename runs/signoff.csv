@@ -126,19 +126,19 @@ tf_top_sram256,bench_latency_all_layer_cycles,30
 tf_top_sram256,bench_latency_guessed_cycles,35
 tf_top_sram256,bench_workload_end_ns,12243
 tf_top_sram256,bench_workload_start_ns,9446
-tf_top_sram256,cell_area_um2,3818.05
+tf_top_sram256,cell_area_um2,3768.77
 tf_top_sram256,core_area_um2,181139
 tf_top_sram256,die_area_um2,181139
 tf_top_sram256,excepted_endpoints,12853
 tf_top_sram256,exceptions,17
-tf_top_sram256,hold_slack_ns,0.008946
+tf_top_sram256,hold_slack_ns,0.009424
 tf_top_sram256,max_delays_ns,10.8889
 tf_top_sram256,period_ns,0.8889
-tf_top_sram256,power_mw,278.56
-tf_top_sram256,setup_slack_ns,0.012106
+tf_top_sram256,power_mw,278.435
+tf_top_sram256,setup_slack_ns,0.039303
 tf_top_sram256,synth_cells,12453
 tf_top_sram256,timed_endpoints,23783
-tf_top_sram256,wire_length_um,803565
+tf_top_sram256,wire_length_um,803444
 tf_top_wide,bench_combinations_per_kcycle,571.4
 tf_top_wide,bench_latency_all_layer_cycles,30
 tf_top_wide,bench_latency_guessed_cycles,35
