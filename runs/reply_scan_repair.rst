@@ -437,12 +437,64 @@ setup +31.0 ps, hold +13.9 ps; ``fourth/so_tf_engine_sram256.txt``), and tf_top_
 (``fourth/so_tf_top_sram256.txt``): 30 checks passed, slack among them (setup +39.3 ps at SS, hold
 +9.4 ps at FF), frozen against the base top, levels against the new engine run and goals, and the
 record failed on one figure: setup slack 39.3 ps against the recorded 12.1 ps, outside its 17.8 ps
-window. The record holds the third build's derivative on the earlier top; a run with ``--record``
-(which a release run cannot take) is needed to write the new figures, and there was no time left in
-the session for another whole run of the derivative's top (59 minutes of drc). The derivative's
-project checks on the same layouts passed (``fourth/project_steps.txt``, ``fourth/flat_sram256.txt``):
-flat timing in both modes at SS and FF (worst setup +29.2 ps inside the engines; the res_valid path
-from u_engine_3 at +40.4 ps, against -4.4 ps before the swap; worst hold +9.4 ps), scan flush through
-4 and 40 chains, the SLVT share (1.8%), the hold-cell count (517 against the derivative's 735) and
-the model comparison. Its scan chain descriptions and hand-off were not
-run again.
+window. The record then held the third build's derivative on the earlier top; the record run below
+wrote this layout's figures, and the release run after it passed. The derivative's project checks
+on the same layouts passed (``fourth/project_steps.txt``, ``fourth/flat_sram256.txt``): flat timing
+in both modes at SS and FF (worst setup +29.2 ps inside the engines; the res_valid path from
+u_engine_3 at +40.4 ps, against -4.4 ps before the swap; worst hold +9.4 ps), scan flush through 4
+and 40 chains, the SLVT share (1.8%), the hold-cell count (517 against the derivative's 735) and the
+model comparison.
+
+Derivative top's record and release runs
+----------------------------------------
+
+The build folder was empty, and every layout was built again from committed files at NUM_CORES=4,
+one whole sign-off run at a time (steps and times in ``fourth/record_steps.txt``). Every DEF came
+out as in the fourth build byte for byte: engine ``f0b8e4d2...``, derivative engine ``0ba453ed...``,
+base top ``25e94877...``. The engines' whole runs passed again with the same figures: SIGNOFF PASS
+tf_engine (29 passed, record 19 of 19) and tf_engine_sram256 (29 passed as a release, record 19 of
+19; setup +31.0 ps, hold +13.9 ps).
+
+tf_top_sram256's whole run with ``--record`` (``make MEMORY=sram256 signoff-top
+SIGNOFF_MEMORY_ARGS=--record``, 54 minutes, at commit 993df82 with signoff/pending emptied) passed 30
+checks and wrote its 18 figures (``fourth/so_tf_top_sram256_record.txt``, SIGNOFF PASS with the
+record not compared). Commit 3b35c3d holds them in ``runs/signoff.csv``:
+
+=================  ==================  =============
+figure             earlier top         this layout
+=================  ==================  =============
+setup_slack_ns     0.012106            0.039303
+hold_slack_ns      0.008946            0.009424
+cell_area_um2      3818.05             3768.77
+power_mw           278.56              278.435
+wire_length_um     803565              803444
+=================  ==================  =============
+
+The release call ``make NUM_CORES=4 CI_CORES=12 signoff-sram256-top`` at commit 3b35c3d then ran
+the sign-off as a release and every project step of the derivative's top on the same databases
+(``fourth/so_tf_top_sram256_release.txt``, ``fourth/project_steps_sram256.txt``):
+
+- SIGNOFF PASS tf_top_sram256: 31 passed as a release, lock 3 of 3, frozen against the base top,
+  levels against the tf_engine_sram256 run above, goals 9 of 9, record 20 of 20; setup +39.3 ps at
+  SS, hold +9.4 ps at FF.
+- Flat timing passed in both modes at SS and FF. Worst setup at SS is +29.2 ps inside the engines,
+  and the res_valid path from u_engine_3 reads +40.4 ps. Worst hold at FF is +9.4 ps inside the top.
+- The clock report of both engines: mean insertion to the port registers is 192.8 ps at SS and
+  109.9 ps at FF, against release 1.1's ECO engine's 195.6 and 114.4 ps.
+- These passed as well:
+  - scan flush through 4 and 40 chains, and the reset check
+  - the SLVT share (1.8%)
+  - the hold-cell count: 298 in the engine and 517 in the top, against 550 and 735
+  - the model comparison: +0.6 ps at worst, on a scan input at SS
+  - the scan chain descriptions and their check against the sign-off netlists
+  - the hand-off ``build/sram256/handoff``: 32 files, with the checkout clean at 3b35c3d
+
+The release call wrote the derivative engine's views again, and merged the top's GDS again, before
+its sign-off run. The cause is the view script: it copies each corner's parasitics with their
+source's modification time in whole seconds, which falls before the source's own time. The views'
+make rule therefore reads as out of date on every call that needs the views. The merged GDS carries
+the time of its merge, so the record run and the release run read GDS files that differ in bytes. Of
+the 37 inputs that both runs' reports list, only that GDS differs. A further merge of the same
+inputs, compared with the release run's GDS record by record, differs in the dates of the library
+and its structures alone. The DEF, the engine's GDS, its views and the netlists were the same byte
+for byte. The hand-off holds the GDS that the release run read (``d4e5efe7...``).

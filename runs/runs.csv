@@ -70,3 +70,4 @@ sram256-engine-2,tf_engine_sram256,draft of 3ef8ac3,global route; SRAM clock one
 sram256-engine-3,tf_engine_sram256,draft of 3ef8ac3,routed and GDS; SRAM clock two tree levels up (295 hold cells; sign-off slack and electrical passed),9,32330,28137,5519,5120.0,+27.5,0.0,14.5,0,0,1.8,tf_engine_sram256.rst
 sram256-engine-final,tf_engine_sram256,7761a96,signed off (release run at 87bd0cc); quarter replace at constant indexes; DEF 3cc36d36,9,32653,28149,5519,5074.8,+31.0,0.0,13.9,0,0,1.7,release_1_4.rst
 sram256-top,tf_top_sram256,7761a96,signed off (release run at 87bd0cc); release 1.1's frozen top with the derivative engine,9,23392,12105,,3747.4,+12.7,0.0,5.0,0,0,1.7,release_1_4.rst
+sram256-top-fourth,tf_top_sram256,3b35c3d,signed off (record run then release run at 3b35c3d); base top of the fourth build (DEF 25e94877) with the derivative engine 0ba453ed,9,23706,12460,4128,3768.8,+39.3,0.0,9.4,0,0,1.8,reply_scan_repair.rst
